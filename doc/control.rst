@@ -116,9 +116,9 @@ Every crossing to clk_core is a toggle through ``sync_2ff``:
      - ``u_sync_ack`` (clk_spi)
      - ``rd_hold`` in clk_core, loaded with the acknowledge toggle and stable
        until the next request
-   * - ``spi_csn`` seen high
-     - ``u_sync_csn`` (clk_core)
-     - none (sets the armed flag)
+   * - ``spi_csn`` falling
+     - none: ``armed`` is clocked by ``spi_csn``
+     - none (releases the frame state's clear)
 
 The core takes a completed write within 3 clk_core cycles of the toggle (about
 22 ns), or later when a tap access is pending: at most 33 cycles (241 ns), or
@@ -144,13 +144,20 @@ Register reads have no side effects, which is what makes this prefetch safe: a
 read frame that ends early has fetched one word that nobody takes.
 
 After ``rst_n`` the SPI side must ignore a frame that was already running. A
-flag in clk_core, ``armed``, is cleared by ``rst_n`` and set when
-``u_sync_csn`` sees ``spi_csn`` high. The frame state is held clear while the
-flag is low. The flag only rises while ``spi_csn`` is high, when the frame
-state is held clear by ``spi_csn`` anyway, so its release never meets a
-``spi_sclk`` edge. The synchronizer and the flag take 3 clk_core cycles after
-the release of ``rst_n`` (5 with ``reset_sync``), so the first frame may start
-10 cycles (73 ns) after ``rst_n`` rises.
+flag, ``armed``, is cleared by the core reset and set by the next falling
+edge of ``spi_csn``: the flop is clocked by ``spi_csn`` through an inverter
+(its own clock, clk_csn, in the constraints), because no SPI clock runs while
+``spi_csn`` is high. A fall with the reset released means that ``spi_csn``
+was high after the release, which is the rule. A frame that was running when
+the reset ended keeps the flag low to its end, and with it the frame state's
+clear. The flag rises as the frame starts, at least half an ``spi_sclk``
+period before the first rising edge, so its release of the clear never meets
+an edge. The first frame may start as soon as ``reset_sync`` has released
+the core reset, 2 clk_core cycles after ``rst_n`` rises.
+
+An earlier version synchronized ``spi_csn`` into clk_core. That path carried
+the host's 20 ns input delay inside the 7.30 ns bound of a crossing, and
+failed it by 17 ns.
 
 Register file
 -------------
@@ -343,8 +350,7 @@ time is the following:
      - its release comes on the second clk_core edge after ``rst_n`` rises
    * - SPI synchronizers
      - 2
-     - the toggle flops on both sides are cleared together, and
-       ``u_sync_csn`` needs two edges before the port is armed
+     - the toggle flops on both sides are cleared together
    * - pipelines
      - 0
      - every pipeline register is cleared directly

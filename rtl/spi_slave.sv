@@ -36,7 +36,8 @@ module spi_slave (
 
   logic        clk_spi;
   logic        frame_rst_n;
-  logic        csn_sync;
+  logic        csn_fall;
+  logic        clk_arm;
   logic        armed;
 
   logic [1:0]  stage;
@@ -80,20 +81,25 @@ module spi_slave (
     .clk_out   (clk_spi)
   );
 
-  // Armed once spi_csn has been seen high after reset, so that a frame
-  // running at the release of rst_n is ignored to its end. The flag only
-  // rises while spi_csn is high, when the frame state is held clear anyway.
-  sync_2ff u_sync_csn (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (spi_csn),
-    .q     (csn_sync)
+  // Armed by the first fall of spi_csn after reset, so that a frame running
+  // at the release of rst_n is ignored to its end. A fall seen with the
+  // reset released means that spi_csn was high after the release. The flag
+  // is clocked by spi_csn itself because no SPI clock runs while spi_csn is
+  // high, and a clk_core synchronizer on the pad would carry the host's
+  // 20 ns input delay inside the 7.30 ns bound of a crossing.
+  assign csn_fall = ~spi_csn;
+
+  clock_mux u_arm_mux (
+    .clk_func  (csn_fall),
+    .clk_test  (clk),
+    .test_mode (test_mode),
+    .clk_out   (clk_arm)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_arm or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (csn_sync) begin
+    end else begin
       armed <= 1'b1;
     end
   end

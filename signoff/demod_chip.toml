@@ -103,10 +103,10 @@ reason = "analog pins of the ADC macro, wired straight to their analog pads"
 # are stitched by location, through the lanes' segments, after the first
 # placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_core.u_ffe0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan is inserted and stitched by the layout flow"
+reason = "scan is inserted and stitched by the layout flow, through the lane's own segment, whose input synthesis ties low"
 
 # Crossings
 [[crossing]]
@@ -117,14 +117,13 @@ reason = "the pad reset is asserted at once and released into clk_core through r
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode every clear comes straight from the pad, so that a shifted zero never clears a chain"
+from = ["*u_rst.u_stage2"]
+reason = "the synchronized core reset also clears the SPI domain; at its release no SPI register can change, because the frame state stays clear until spi_csn falls and the others load only at the end of a frame's word, and the armed flag that the fall sets has half an SPI period before the first spi_sclk edge to settle"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["spi_csn"]
-reason = "an outside pin, seen in clk_core through a two-flop synchronizer that arms the SPI slave after reset"
+scheme = "other"
+from = ["*u_spi.armed"]
+reason = "the armed flag rises as spi_csn falls and releases the frame state's clear, half an SPI period or more before the first spi_sclk edge of the frame; only the reset clears it"
 
 [[crossing]]
 scheme = "synchroniser"

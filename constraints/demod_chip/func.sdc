@@ -27,6 +27,13 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # clk_spi
 create_clock -name clk_spi -period 50.0 [get_ports spi_sclk]
 
+# clk_csn
+# The SPI port arms on the first fall of spi_csn after reset, in a flop that
+# spi_csn clocks through an inverter, because no SPI clock runs while spi_csn
+# is high. The host may drop spi_csn at any time, so the clock has no phase
+# relation to the others, and its period is that of a shortest frame.
+create_clock -name clk_csn -period 50.0 [get_ports spi_csn]
+
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -100,10 +107,18 @@ set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
+# The armed flag releases the frame state as spi_csn falls, half an SPI
+# period or more before the first spi_sclk edge, and the core reset clears
+# the flag. Both are bounded like the crossings above.
+set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk_csn] -to [get_clocks clk_spi]
+set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk_core] -to [get_clocks clk_csn]
+set_false_path -hold -from [get_clocks clk_csn] -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_csn]
+
 # Reset
 # rst_n is asserted asynchronously and released through reset_sync in
-# clk_core; the SPI domain and the dividers take it straight from the pad.
-# Its paths are bounded like crossings.
+# clk_core, whose output clears the SPI domain too. Its paths are bounded
+# like crossings.
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 7.30 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
