@@ -12,6 +12,18 @@ module demod_tb;
   localparam int DECODE_CYCLES = 5000;
   localparam int DECODE_WORDS = 100;
 
+  // AGC: windows of 512 ADC samples, and enough of them for the control
+  // word to cross its whole range at the largest step (1023 a window)
+  localparam int SYNTHETIC_CODES = 4096;
+  localparam int AGC_WINDOW_CYCLES = 1024;
+  localparam int AGC_SETTLE_WINDOWS = 38;
+  localparam int AGC_SLACK = 8;
+  localparam logic [15:0] AGC_ENABLE = 16'h8000;
+  localparam logic [15:0] AGC_TARGET_MAX = 16'h03ff;
+
+  // adaptation from taps at full scale
+  localparam int SATURATION_CYCLES = 10000;
+
   // pins
   logic       clk = 1'b0;
   logic       rst_n = 1'b1;
@@ -640,6 +652,37 @@ module demod_tb;
                       (channel != 0) ? "b" : "a", lane, k, read_back[k], written[k]));
   endtask
 
+  // taps at full scale: I at +1 and Q at -1 for k = 0, 4, 8, the other
+  // way round for k = 2, 6, 10
+  function automatic logic [31:0] full_scale_tap(int k);
+    return (k % 4 == 0) ? 32'h7fff_8000 : 32'h8000_7fff;
+  endfunction
+
+  // Updates saturate at 16 bits: a tap that started at full scale may only
+  // have moved inwards, by at most one step per symbol of its channel (one
+  // slot in 24 cycles). A step is at most |x_I| + |x_Q| = 4095 for an FFE
+  // tap and 64 (15 + 15) for a DFE tap, rounded after the shift.
+  task automatic expect_saturated_tap(input int channel, input int lane, input int k);
+    logic [31:0] tap;
+    logic [31:0] start;
+    int shift;
+    int term;
+    int drift;
+    int part [2];
+    int limit [2];
+    read_tap(channel, lane, k, tap);
+    start = full_scale_tap(k);
+    shift = (lane < FFE_LANES) ? int'(param("mu_ffe")) : int'(param("mu_dfe"));
+    term = (lane < FFE_LANES) ? 4095 : 64 * 30;
+    drift = (SATURATION_CYCLES / 24 + 2) * ((term + (1 << shift) / 2) >> shift);
+    part = '{int'($signed(tap[31:16])), int'($signed(tap[15:0]))};
+    limit = '{int'($signed(start[31:16])), int'($signed(start[15:0]))};
+    for (int n = 0; n < 2; n++)
+      check((limit[n] > 0) ? (part[n] >= limit[n] - drift) : (part[n] <= limit[n] + drift),
+            $sformatf("tap (%s, lane %0d, %0d) reads 0x%08h after adapting from 0x%08h, more than %0d from it",
+                      (channel != 0) ? "b" : "a", lane, k, tap, start, drift));
+  endtask
+
   task automatic expect_initial_taps(input int channel, input int lane);
     logic [31:0] taps [TAPS];
     read_lane(channel, lane, taps);
@@ -813,7 +856,7 @@ module demod_tb;
   endtask
 
   // decoding from converged taps, both channels, words checked throughout
-  task automatic test_decode(input string name, input int window, input int minimum_words);
+  task automatic test_decode(input string name, input int window, input int minimum_words, input bit signal_loss = 0);
     watchdog_ns = 2.5e6;
     load_case(name);
     power_on();
@@ -824,6 +867,36 @@ module demod_tb;
     expect_decoding(1, minimum_words);
     expect_reg(REG_STICKY, 16'h0, 16'hffff, "no tap refusal or output overflow");
     expect_reg(REG_STATUS, STATUS_LOCK_A | STATUS_LOCK_B, 16'hffff, "both channels locked");
+    if (signal_loss)
+      lose_signal(minimum_words);
+  endtask
+
+  // Channel a's input falls silent. Its lock survives the first bad lock
+  // windows and is lost within four, with its interrupt, while channel b
+  // decodes on.
+  task automatic lose_signal(input int minimum_words);
+    int window_cycles;
+    int state;
+    logic [15:0] value;
+    window_cycles = (1 << lock_window) * int'(1.0e9 / (period_ns * real'(param("symbol_rate_a"))) + 1);
+    write_reg(REG_IRQ_MASK, IRQ_LOCK_LOST_A);
+    write_reg(REG_IRQ_STATUS, IRQ_ALL);
+    unwatch_channel(0);
+    for (int n = 0; n < adc_stimulus_pkg::length; n++)
+      adc_stimulus_pkg::codes_a[n] = 10'h200;
+    cycles(2 * window_cycles);
+    check(sym_a_lock === 1'b1, "sym_a_lock fell within two lock windows of a lost signal");
+    check(irq === 1'b0, "interrupt within two lock windows of a lost signal");
+    cycles(5 * window_cycles);
+    check(sym_a_lock === 1'b0, "sym_a_lock still high seven lock windows after the signal was lost");
+    check(irq === 1'b1, "no lock-lost interrupt after the signal was lost");
+    read_reg(REG_IRQ_STATUS, value);
+    check((value & (IRQ_LOCK_LOST_A | IRQ_LOCK_LOST_B)) == IRQ_LOCK_LOST_A,
+          $sformatf("interrupt causes 0x%04h after channel a lost its signal", value));
+    channel_state(0, state);
+    check(state != STATE_LOCKED, "channel a still LOCKED after it lost its signal");
+    check(sym_b_lock === 1'b1, "sym_b_lock fell while channel a lost its signal");
+    expect_decoding(1, 2 * minimum_words);
   endtask
 
   // blind acquisition from the initial taps to lock
@@ -1253,17 +1326,24 @@ module demod_tb;
     expect_decoding(0, 200);
 
     // A restart brings a channel back from any state: channel b runs frozen
-    // on random taps for a while, then restarts and takes its converged
-    // taps again, while channel a goes on.
+    // on random taps for a while, then adapts from them, then restarts and
+    // takes its converged taps again, while channel a goes on. Every even
+    // tap starts at full scale, so the updates meet both limits.
     write_reg(channel_reg(1, CH_CTRL), channel_mode(1, CH_FREEZE | CH_DD_START));
     wait_state(1, STATE_TIMING, 20000);
     for (int lane = 0; lane < LANES; lane++) begin
       logic [31:0] taps [TAPS];
       foreach (taps[k])
-        taps[k] = random_tap();
+        taps[k] = (k % 2 != 0) ? random_tap() : full_scale_tap(k);
       write_lane(1, lane, taps);
     end
-    cycles(15000);
+    cycles(5000);
+    write_reg(channel_reg(1, CH_CTRL), channel_mode(1, CH_DD_START));
+    cycles(SATURATION_CYCLES);
+    write_reg(channel_reg(1, CH_CTRL), channel_mode(1, CH_FREEZE | CH_DD_START));
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < TAPS; k += 2)
+        expect_saturated_tap(1, lane, k);
     restart_stream(1);
     write_reg(REG_CTRL, CTRL_RESTART_B | CTRL_ENABLE_A | CTRL_ENABLE_B);
     wait_state(1, STATE_TIMING, 20000);
@@ -1348,6 +1428,117 @@ module demod_tb;
     first_access_after_rst_n("after the divider phases");
     u_spi.write(REG_LOCK_LEVEL, 16'h2468);
     expect_reg(REG_LOCK_LEVEL, 16'h2468, 16'hffff, "write after the resets");
+
+    // Test mode, entered and left under rst_n: the ADC clock and fwd_clk
+    // stay low throughout, and the chip comes back in its reset state.
+    stop_checks();
+    u_spi.quiet = 1;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    cycles(RESET_CYCLES);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    begin
+      int unsigned adc_edges;
+      int fwd_high;
+      adc_edges = adc_stimulus_pkg::clock_edges;
+      fwd_high = 0;
+      repeat (200) begin
+        @(negedge clk);
+        fwd_high += int'(fwd_clk !== 1'b0);
+      end
+      check(fwd_high == 0, $sformatf("fwd_clk not low in %0d of 200 cycles in test mode", fwd_high));
+      check(adc_stimulus_pkg::clock_edges == adc_edges,
+            $sformatf("%0d ADC clock edges in 200 cycles of test mode", adc_stimulus_pkg::clock_edges - adc_edges));
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    cycles(RESET_CYCLES);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    after_release();
+    first_access_after_rst_n("first access after test mode");
+    expect_reset_map(REG_LOCK_WINDOW, 7, "after test mode");
+    fwd_check_running("test mode");
+  endtask
+
+  // Synthetic ADC codes: a channel repeats its high code for half_period
+  // samples and then its low code for as many.
+  function automatic void fill_codes(int channel, logic [9:0] high, logic [9:0] low, int half_period);
+    for (int n = 0; n < SYNTHETIC_CODES; n++)
+      if (channel != 0)
+        adc_stimulus_pkg::codes_b[n] = ((n / half_period) % 2 == 0) ? high : low;
+      else
+        adc_stimulus_pkg::codes_a[n] = ((n / half_period) % 2 == 0) ? high : low;
+    adc_stimulus_pkg::length = SYNTHETIC_CODES;
+    adc_stimulus_pkg::restart(channel, 0);
+  endfunction
+
+  // core cycles with the pin high, sampled between clock edges
+  task automatic count_high(input int count, output int high_a, output int high_b);
+    high_a = 0;
+    high_b = 0;
+    repeat (count) begin
+      @(negedge clk);
+      high_a += int'(agc_a === 1'b1);
+      high_b += int'(agc_b === 1'b1);
+    end
+  endtask
+
+  // The density of ones on an AGC pin is its control word over 2^16, one bit
+  // per ADC sample. Full scale leaves at most one sample in 65,536 low.
+  task automatic expect_agc_density(input int count, input real density_a, input real density_b, input string what);
+    int high [2];
+    real expected [2];
+    count_high(count, high[0], high[1]);
+    expected = '{density_a, density_b};
+    for (int channel = 0; channel < 2; channel++)
+      check(high[channel] >= $rtoi(expected[channel] * count) - AGC_SLACK
+            && high[channel] <= $rtoi(expected[channel] * count) + AGC_SLACK,
+            $sformatf("%s: agc_%s high in %0d of %0d cycles, expected a density of %0.4f",
+                      what, (channel != 0) ? "b" : "a", high[channel], count, expected[channel]));
+  endtask
+
+  // the AGC's power of each channel, twice the mean code magnitude
+  task automatic expect_agc_power(input logic [15:0] power_a, input logic [15:0] power_b, input string what);
+    expect_reg(channel_reg(0, CH_AGC_POWER), power_a, 16'hffff, {what, ", channel a"});
+    expect_reg(channel_reg(1, CH_AGC_POWER), power_b, 16'hffff, {what, ", channel b"});
+  endtask
+
+  // AGC from synthetic codes: power readings, the control word held at its
+  // reset value, and its limits at both ends. Channel a is silent while
+  // channel b swings over the full scale (a negative code counts one step
+  // low, so 0x000 weighs as much as 0x3ff); then channel b holds the most
+  // negative code at half the ADC rate, where the mixer's cosine is -1.
+  task automatic test_agc();
+    write_reg(REG_CTRL, CTRL_DP_RESET);
+    fill_codes(0, 10'h200, 10'h200, 1);
+    fill_codes(1, 10'h3ff, 10'h000, 32);
+    write_reg(REG_AGC_CTRL, AGC_TARGET_MAX);
+    write_pair(channel_reg(1, CH_NCO_FREQ_LO), 16'h0000, 16'h0000);
+    write_reg(REG_CTRL, 16'h0);
+    cycles(3 * AGC_WINDOW_CYCLES);
+    expect_agc_power(0, 1022, "AGC power of a silent and a full-scale channel");
+    expect_agc_density(4096, 0.5, 0.5, "AGC disabled");
+
+    write_reg(REG_CTRL, CTRL_DP_RESET);
+    write_reg(REG_AGC_CTRL, AGC_ENABLE | AGC_TARGET_MAX);
+    write_reg(REG_CTRL, 16'h0);
+    cycles(AGC_SETTLE_WINDOWS * AGC_WINDOW_CYCLES);
+    expect_agc_power(0, 1022, "AGC power at the highest target");
+    expect_agc_density(4096, 1.0, 0.5, "AGC at the highest target");
+
+    write_reg(REG_CTRL, CTRL_DP_RESET);
+    fill_codes(1, 10'h000, 10'h000, 1);
+    write_pair(channel_reg(1, CH_NCO_FREQ_LO), 16'h0000, 16'h8000);
+    write_reg(REG_AGC_CTRL, AGC_ENABLE);
+    write_reg(REG_CTRL, 16'h0);
+    cycles(AGC_SETTLE_WINDOWS * AGC_WINDOW_CYCLES);
+    expect_agc_power(0, 1022, "AGC power at target 0");
+    expect_agc_density(4096, 0.5, 0.0, "AGC at target 0");
+    write_reg(REG_CTRL, CTRL_DP_RESET);
   endtask
 
   // register map, access types, interrupt, tap port with the channels off,
@@ -1357,7 +1548,7 @@ module demod_tb;
     logic [15:0] value;
     logic [31:0] lane_b [TAPS];
     logic [31:0] read_back [TAPS];
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 2.0e6;
     load_case("plain");
 
     reset_from_unknown(8);
@@ -1477,6 +1668,8 @@ module demod_tb;
     write_reg(REG_CTRL, 16'h0);
     cycles(4);
     expect_reg(channel_reg(0, CH_STATUS), 16'h0, CH_STATE_MASK, "channel a off after ENABLE_A falls");
+
+    test_agc();
     read_reg(REG_ID, value);
     check(value === ID_VALUE, "ID at the end");
   endtask
@@ -1488,7 +1681,7 @@ module demod_tb;
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": test_workload();
-      "qam64": test_decode("qam64", 10000, 200);
+      "qam64": test_decode("qam64", 10000, 200, 1);
       "carrier_echo": test_decode("carrier_echo", 10000, 200);
       "adjacent": test_decode("adjacent", 10000, 200);
       "blind": test_blind();
