@@ -541,6 +541,8 @@ module ffe_lane_tb;
       fail($sformatf("outputs in reset: psum_valid %b smp_out_valid %b tap_done %b", psum_valid, smp_out_valid, tap_done));
   end
 
+  // What rst_n clears. The sample rings are registers and start from zero;
+  // the tap SRAM keeps its words.
   function automatic void forget_state();
     slot_start = 1'b0;
     slot_active = 1'b0;
@@ -548,8 +550,11 @@ module ffe_lane_tb;
     err_valid = 1'b0;
     load_queue.delete();
     for (int channel = 0; channel < 2; channel++) begin
-      for (int k = 0; k < RING; k++)
-        ring_known[channel][k] = 0;
+      for (int k = 0; k < RING; k++) begin
+        ring_i[channel][k] = 0;
+        ring_q[channel][k] = 0;
+        ring_known[channel][k] = 1;
+      end
       error_pending[channel] = 0;
       slot_is_active[channel] = 0;
       next_active[channel] = 0;
