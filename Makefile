@@ -48,6 +48,7 @@ SCAN_HELD_ffe_lane := scan_en=0 test_mode=0
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGNS)/$(1).json"))["files"]))')
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Content keys
 # A step runs only when the sha256 sum over its inputs and its command differs

@@ -122,8 +122,8 @@ reason = "the synchronized core reset also clears the SPI domain; at its release
 
 [[crossing]]
 scheme = "other"
-from = ["*u_spi.armed"]
-reason = "the armed flag rises as spi_csn falls and releases the frame state's clear, half an SPI period or more before the first spi_sclk edge of the frame; only the reset clears it"
+from = ["*u_spi.armed", "spi_csn"]
+reason = "spi_csn clears the SPI frame state while high; as it falls, the armed flag rises and the clear is released, half an SPI period or more before the first spi_sclk edge of the frame, and only the reset clears the flag"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -109,11 +109,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # The armed flag releases the frame state as spi_csn falls, half an SPI
 # period or more before the first spi_sclk edge, and the core reset clears
-# the flag. Both are bounded like the crossings above.
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk_csn] -to [get_clocks clk_spi]
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk_core] -to [get_clocks clk_csn]
-set_false_path -hold -from [get_clocks clk_csn] -to [get_clocks clk_spi]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_csn]
+# the flag. Both are bounded like the crossings above, and so are the scan
+# connections into and out of the flag's flop, which scan enable leaves
+# unused here.
+set_max_delay -ignore_clock_latency 7.30 -from [get_clocks clk_csn] -to [get_clocks {clk_spi clk_core}]
+set_max_delay -ignore_clock_latency 7.30 -from [get_clocks {clk_core clk_spi}] -to [get_clocks clk_csn]
+set_false_path -hold -from [get_clocks clk_csn] -to [get_clocks {clk_spi clk_core}]
+set_false_path -hold -from [get_clocks {clk_core clk_spi}] -to [get_clocks clk_csn]
 
 # Reset
 # rst_n is asserted asynchronously and released through reset_sync in

@@ -120,9 +120,10 @@ proc free_output_port {name} {
 }
 
 # A chain that ends on a synchronizer's first stage fails the crossing check,
-# so the last flop of such a chain trades places with the nearest one before
-# it that is no first stage
-set scan_end_avoid {*u_stage1*}
+# and one that starts or ends in the SPI port's domain crosses clocks at its
+# scan pad, so such a flop trades places with the nearest one in the chain
+# that is neither
+set scan_end_avoid {*u_stage1* *u_spi.*}
 
 proc avoided_at_end {inst} {
     foreach pattern $::scan_end_avoid {

@@ -112,7 +112,11 @@ set stage route_global
 write_figures [timing_figures]
 set stage route
 
+# Sign-off's extraction reads slews and loads a few percent above the global
+# routes' estimate, so slew and capacitance are repaired with a margin (the
+# test_mode pad's wide net and the SRAMs' outputs sat within 3% of their limits).
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
 detailed_placement

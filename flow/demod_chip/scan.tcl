@@ -103,20 +103,77 @@ proc scan_stitch_chip {chains band lane_master lane_length} {
         expr {[[$inst getMaster] getName] eq $lane_master ? $lane_length : 1}}]
     set total [tcl::mathop::+ {*}$weights]
     set count [llength $chains]
-    set lengths {}
+
+    # Chain boundaries
+    set ends {}
     set index 0
     set done 0
     for {set chain 0} {$chain < $count} {incr chain} {
-        lassign [lindex $chains $chain] in_port out_port
         set goal [expr {($chain + 1) * $total / $count}]
-        set previous [pad_core_net $in_port]
         set length 0
         while {$index < [llength $ordered]} {
-            set inst [lindex $ordered $index]
             set weight [lindex $weights $index]
             if {$chain < $count - 1 && $length > 0 && $done + $weight / 2.0 > $goal} {
                 break
             }
+            incr length $weight
+            incr done $weight
+            incr index
+        }
+        lappend ends $index
+    }
+
+    # Chain ends
+    # The last element of a chain trades places with the nearest flop before
+    # it that may end a chain (see avoided_at_end), and the first with the
+    # nearest after it, since the scan input pads are timed on clk_core too.
+    # Each pair are single flops, so the chain keeps its length.
+    set start 0
+    foreach end $ends {
+        if {[lindex $weights $start] == 1 && [avoided_at_end [lindex $ordered $start]]} {
+            set swapped 0
+            for {set i [expr {$start + 1}]} {$i < $end - 1} {incr i} {
+                if {[lindex $weights $i] == 1 && ![avoided_at_end [lindex $ordered $i]]} {
+                    set other [lindex $ordered $i]
+                    lset ordered $i [lindex $ordered $start]
+                    lset ordered $start $other
+                    set swapped 1
+                    break
+                }
+            }
+            if {!$swapped} {
+                fail "no flop of the chain starting at element $start may start it"
+            }
+        }
+        set last [expr {$end - 1}]
+        if {[lindex $weights $last] == 1 && [avoided_at_end [lindex $ordered $last]]} {
+            set swapped 0
+            for {set i [expr {$last - 1}]} {$i >= $start} {incr i -1} {
+                if {[lindex $weights $i] == 1 && ![avoided_at_end [lindex $ordered $i]]} {
+                    set other [lindex $ordered $i]
+                    lset ordered $i [lindex $ordered $last]
+                    lset ordered $last $other
+                    set swapped 1
+                    break
+                }
+            }
+            if {!$swapped} {
+                fail "no flop of the chain ending at element $last may end it"
+            }
+        }
+        set start $end
+    }
+
+    # Stitch
+    set lengths {}
+    set index 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        lassign [lindex $chains $chain] in_port out_port
+        set previous [pad_core_net $in_port]
+        set length 0
+        while {$index < [lindex $ends $chain]} {
+            set inst [lindex $ordered $index]
+            set weight [lindex $weights $index]
             if {$weight == 1} {
                 set input [$inst findITerm SCD]
                 set output_pin Q
@@ -128,13 +185,13 @@ proc scan_stitch_chip {chains band lane_master lane_length} {
             $input connect $previous
             set previous [output_net $inst $output_pin]
             incr length $weight
-            incr done $weight
             incr index
         }
         set out [free_pad_input $out_port]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${out_port}_driver]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $out
+        puts "scan chain $chain ends on [[lindex $ordered [expr {$index - 1}]] getName]"
         lappend lengths $length
     }
     return $lengths

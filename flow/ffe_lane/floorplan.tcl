@@ -8,10 +8,11 @@ load_netlist $build/synth.v
 remove_buffers
 
 # Outline
-# 760 um across takes the SRAM with a 20 um halo on each side, and 114 rows
-# leave the logic 264 um below the SRAM's halo.
+# 760 um across takes the SRAM with a 20 um halo on each side. 133 rows
+# leave the logic 336 um below the SRAM's halo, where its cells fill about
+# 53% of the free rows once routed (114 rows gave 67%).
 set die_width [expr {1584 * 0.48}]
-set die_height [expr {114 * 3.78}]
+set die_height [expr {133 * 3.78}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 1.92 3.78 [expr {$die_width - 1.92}] [expr {$die_height - 3.78}]] \
     -site CoreSite
