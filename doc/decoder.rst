@@ -724,18 +724,67 @@ Open points
   It steers decision-directed on every symbol while the equalizer is frozen
   (state TIMING), so on a closed eye, for example while the host loads a
   channel's taps, its frequency can run far off. In the chip bench's taps test
-  channel A (256-QAM, +3 kHz) ran to -8 kHz in TIMING and on to -23 kHz in
-  decision-directed mode, and never locked. Four changes were tried in
-  whole-chip runs of the workload, qam64, carrier_echo, adjacent, blind and
-  taps tests: no integral term while frozen (fails carrier_echo and blind),
-  the integral term on corner symbols only while frozen (fails carrier_echo,
-  blind and taps), a frequency restart when adaptation begins without carrier
-  lock (fails carrier_echo, whose 256-QAM channel at +10 kHz does not pull in
-  from zero in decision-directed mode with the equalizer adapting), and wider
-  gains until lock, alone (fails taps) or with the restart (fails
-  carrier_echo). The present loop fails only taps. A frequency estimate that
-  does not depend on decisions, for example from the fourth power of the
-  sums, is needed and not designed.
+  channel A (256-QAM, +3 kHz) ran to -5 to -9 kHz in TIMING after it was turned
+  off and on, and its carrier lock came at cycle 123,335, 32,000 cycles after
+  decision-directed mode began. Four changes were tried in whole-chip runs of
+  the workload, qam64, carrier_echo, adjacent, blind and taps tests: no
+  integral term while frozen (fails carrier_echo and blind), the integral term
+  on corner symbols only while frozen (fails carrier_echo, blind and taps), a
+  frequency restart when adaptation begins without carrier lock (fails
+  carrier_echo, whose 256-QAM channel at +10 kHz does not pull in from zero in
+  decision-directed mode with the equalizer adapting), and wider gains until
+  lock, alone (fails taps) or with the restart (fails carrier_echo).
+* Two loops on the fourth power of the sums were then tried in all 12 runs of
+  the chip bench, each active only while a channel is frozen and unlocked.
+  Both cut each sum to whole levels (``v + e >>> 12``), raise it to the fourth
+  power, add the powers over blocks of 32 symbols and step the frequency by
+  ``Im(m * conj(m_last))`` of the block sums cut to 6-bit mantissas, which
+  corrects about half, then a quarter, then an eighth of the error a block.
+  On the chip's own FFE sums of the frozen stretches of 11 channels of these
+  tests, run through a bit-true copy of the loop from 8 random starts each,
+  the frequency ended within 2 kHz in 88 of 88 runs (584 Hz rms). In the chip
+  the frequency of channel A in the taps test was within 0.5 kHz of +3 kHz
+  when decision-directed mode began.
+
+  The first loop lets the phase turn at that frequency. It passes taps but
+  fails carrier_echo and blind: channel A of carrier_echo reached 10.1 kHz
+  (+10 kHz) but, released at a random phase with its equalizer adapting, was
+  pulled to between 1 and 7.5 kHz and never locked, and in blind both
+  channels stayed in BLIND far longer (B until cycle 92,706 and A until
+  106,518, against 58,026 and 71,838 now), so that A did not lock within the
+  case. The second loop adds the fourth-power phase detector ``-Im(z^4)``,
+  shifted left by 7 into the phase and by 0 into the frequency, which held
+  the phase within 2.7 degrees rms on the same offline sums. It passes 11 runs with sustained
+  5.4438 Msym/s, and fails taps exactly as the present loop does. It also
+  costs 2,600 cells: a quick synthesis of ``carrier_loop`` gives 5,063 cells
+  (373 flip-flops) against 2,464 (203), most of it the four multipliers of
+  the fourth power (about 800 cells for the second pair) and the mantissa
+  shifter. The worst path without wires keeps 0.86 ns at 0.62 ns of
+  uncertainty. Neither loop is in the RTL.
+* The taps test does not fail on the carrier alone. With the second loop
+  channel A was at 3.40 kHz and within 1 degree (fourth-power estimate over
+  its last 50 symbols) when it was released at cycle 91,078, yet its mean
+  error magnitude over those symbols was 5,070 sum units (1,000 to 1,300 when
+  locked), and decision-directed mode then took the frequency to 10 kHz
+  before the equalizer found the signal again. Every variant, the present
+  loop included, reached carrier lock between cycles 115,295 and 123,335. In
+  the workload test the same taps and carrier opened the eye within 2,000
+  cycles of the release. After channel A is turned off and on, its timing
+  integrator swings between -6,072 and +11,850 in TIMING (-3,099 to +1,963
+  in TIMING at the workload test's start), the timing lock comes 32,143
+  cycles after TIMING began (12,823 at that start), and the release, which
+  the host has already written, follows at once. So at the release the
+  timing and the loaded taps do not fit the signal, which a carrier loop
+  cannot repair.
+* The 34 wrong words of the present taps failure leave from cycle 154,212
+  (1,125.7 us). In every variant channel A's error magnitude rises from
+  about 1,300 to 3,000 between cycles 148,030 and 155,000 while its
+  frequency holds at 2.6 to 3.2 kHz. Its timing integrator moves from about 0
+  to -1,000 and -1,500 between cycles 145,000 and 150,000, and channel B's
+  ADC codes start over at cycle 148,022 (1,080.6 us) while channel B is
+  disabled. The first loop passed taps only because its earlier lock ended
+  the run at cycle 153,613, before those words left. The cause lies outside
+  the carrier loop and is not found yet.
 * The unit benches build with Verilator's lint and style warnings off. The
   RTL modules are lint clean with ``-Wall``, the benches are not.
 * No static timing with wires, gate-level simulation, scan, coverage or mutant
