@@ -465,7 +465,9 @@ Ports
      - tap access, held until ``tap_done``
    * - ``tap_done``, ``tap_rdata[31:0]``
      - out
-     - one-cycle answer; read data valid with it
+     - one-cycle answer; read data valid with it. ``tap_rdata`` holds the
+       last tap read until the next read answer, so a write-back does not
+       spend the power of a read.
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, out
      - scan; ``scan_en`` opens the ring's clock gates; ``scan_out`` is tied 0

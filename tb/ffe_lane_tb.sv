@@ -102,6 +102,7 @@ module ffe_lane_tb;
   int unsigned reads_checked = 0;
   int unsigned writes_done = 0;
   int unsigned updates = 0;
+  int unsigned holds_checked = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -199,6 +200,10 @@ module ffe_lane_tb;
   int access_index;
   logic [31:0] access_data;
   int access_gap = 0;
+
+  // last read answer, which tap_rdata holds until the next one
+  bit read_seen = 0;
+  logic [31:0] last_read;
 
   // taps still to be written, as 12 * channel + index
   int load_queue [$];
@@ -341,6 +346,13 @@ module ffe_lane_tb;
       sample_q.delete(cycle);
     end
 
+    if (read_seen && !(tap_done === 1'b1 && access_busy && !access_we)) begin
+      if (tap_rdata !== last_read)
+        fail($sformatf("cycle %0d: tap_rdata 0x%08h between read answers, last answer 0x%08h", cycle, tap_rdata, last_read));
+      else
+        holds_checked++;
+    end
+
     if (tap_done === 1'b1 && !access_busy)
       fail($sformatf("cycle %0d: tap_done with no access", cycle));
     else if (tap_done !== 1'b0 && tap_done !== 1'b1)
@@ -381,6 +393,8 @@ module ffe_lane_tb;
         else
           reads_checked++;
       end
+      read_seen = 1;
+      last_read = tap_rdata;
       // the access took the write-back cycle, so this symbol's update is lost
       memory[access_chan][access_index] = slot_taps[access_chan][access_index];
       memory_known[access_chan][access_index] = slot_taps_known[access_chan][access_index];
@@ -564,6 +578,7 @@ module ffe_lane_tb;
     sample_due.delete();
     access_busy = 0;
     tap_req = 1'b0;
+    read_seen = 0;
   endfunction
 
   // Start the frame anew: the next slot_start comes in the following cycle.
@@ -680,9 +695,9 @@ module ffe_lane_tb;
     running = 0;
     wait_cycles(2);
 
-    $display("ffe_lane_tb: %0d partial sums, %0d samples out, %0d updates, %0d reads, %0d writes",
-             psums_checked, samples_checked, updates, reads_checked, writes_done);
-    if (psums_checked < 100 || samples_checked < 100 || reads_checked < 20 || writes_done < 20)
+    $display("ffe_lane_tb: %0d partial sums, %0d samples out, %0d updates, %0d reads, %0d writes, %0d cycles of held read data",
+             psums_checked, samples_checked, updates, reads_checked, writes_done, holds_checked);
+    if (psums_checked < 100 || samples_checked < 100 || reads_checked < 20 || writes_done < 20 || holds_checked < 100)
       fail("too little was checked");
     if (errors != 0) begin
       $display("ffe_lane_tb: %0d errors", errors);
