@@ -9,6 +9,9 @@ module scan_shift_tb;
 
   logic       clk = 1'b0;
   logic [3:0] scan_in = '0;
+  logic       spi_sclk = 1'b0;
+  logic       spi_mosi = 1'b0;
+  logic [15:0] spi_lfsr = 16'hBEEF;
   wire  [3:0] scan_out;
 
   wire        spi_miso;
@@ -34,9 +37,9 @@ module scan_shift_tb;
   demod_chip u_chip (
     .clk         (clk),
     .rst_n       (1'b1),
-    .spi_sclk    (1'b0),
+    .spi_sclk    (spi_sclk),
     .spi_csn     (1'b1),
-    .spi_mosi    (1'b0),
+    .spi_mosi    (spi_mosi),
     .spi_miso    (spi_miso),
     .irq         (irq),
     .scan_en     (1'b1),
@@ -119,6 +122,12 @@ module scan_shift_tb;
         stimulus[chain].push_back(next_bit(lfsr[chain]));
         scan_in[chain] = stimulus[chain][cycle];
       end
+
+      // The tester may switch the SPI pins with the scan inputs. In test
+      // mode they reach only data pins that scan enable leaves unused, so a
+      // chain that took them would not come out intact.
+      spi_sclk = next_bit(spi_lfsr);
+      spi_mosi = next_bit(spi_lfsr);
       #(PERIOD / 4);
       clk = 1'b1;
       #(PERIOD / 2);

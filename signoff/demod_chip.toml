@@ -56,6 +56,12 @@ sdc = ["constraints/demod_chip/func.sdc"]
 name = "shift"
 sdc = ["constraints/demod_chip/shift.sdc"]
 
+# spi_csn clocks the SPI port's armed flag, and falls at most once a frame
+[[timing.clock]]
+name = ["clk_csn"]
+modes = ["func"]
+period_ns = 50.0
+
 # Port budgets beyond the specification's
 # AGC bits feed an RC filter on the board, irq is a level and the scan
 # outputs carry a flop of the last chain segment, so none is sampled on a
@@ -134,3 +140,20 @@ reason = "write and read request toggles into clk_core and the read acknowledge 
 scheme = "qualified"
 from = ["*u_spi.hold_addr", "*u_spi.hold_data", "*u_spi.req_addr", "*u_spi.rd_hold"]
 reason = "held from before their toggle is sent until the other side has taken them"
+
+# Coverage
+# Code that the chip cannot reach in function, each with the reason
+[[coverage.exclude]]
+module = "lock_detect"
+text = ["err_mean <= (mean_wide > SUM_W'(16'hFFFF))"]
+reason = "a window's mean of 2^N error magnitudes of 16 bits never exceeds 0xFFFF, so the clamp of ERR_MEAN never acts"
+
+[[coverage.exclude]]
+module = "lane_taps"
+text = ["end else if (s0_run && s0_index == LAST_TAP) begin"]
+reason = "eq_ctrl's free-running frame gives slot_start every 12 cycles, in the cycle of the slot's last position, so a slot never ends without the next one starting"
+
+[[coverage.exclude]]
+module = "viterbi"
+text = ["if (here == 5) begin", "if (ago == 0) begin"]
+reason = "tcm_sync moves a channel to the slip position only in the cycle that drops its sync, and leaves it on the next symbol, so the decisions never meet group position 5 while in sync"

@@ -59,10 +59,10 @@ set_case_analysis 0 [get_ports test_mode]
 # their pads, so they get a board edge rather than a driving cell of the kit.
 set_load 10.0 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers once the
-# tree is built
-set core_outside [at_mean_arrival clk_core]
-set spi_outside [at_mean_arrival clk_spi]
+# Port budgets count from the clock's edge at its own pin, as the board sees
+# it, so the pads and the clock tree's insertion delay come out of them.
+set core_outside [list -clock clk_core]
+set spi_outside [list -clock clk_spi]
 set board_inputs [get_ports {rst_n spi_sclk spi_csn spi_mosi scan_in[*]}]
 set_input_transition 1.0 [get_ports clk]
 set_input_transition 1.0 $board_inputs

@@ -38,7 +38,7 @@ set_input_transition 1.0 [get_ports {clk spi_sclk spi_csn spi_mosi scan_in[*]}]
 # the board on each side, the rest is the chip's.
 set driven [get_ports {scan_in[*] spi_sclk spi_csn spi_mosi}]
 set strobed [get_ports {scan_out[*] spi_miso irq agc_a agc_b sym_a_* sym_b_*}]
-set tester [at_mean_arrival clk_scan]
+set tester [list -clock clk_scan]
 set_input_delay {*}$tester -max 16.0 $driven
 set_input_delay {*}$tester -min 0.1 $driven
 set_output_delay {*}$tester -max 16.0 $strobed

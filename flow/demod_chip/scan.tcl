@@ -76,7 +76,9 @@ proc free_pad_input {port} {
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
     }
-    set net [odb::dbNet_create $block ${port}_chain]
+    # A bracket in a new name would reach the netlist and the parasitics
+    # escaped, and sign-off could then not match them
+    set net [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9_]} ${port}_chain _]]
     $pad_input connect $net
     return $net
 }
@@ -188,7 +190,8 @@ proc scan_stitch_chip {chains band lane_master lane_length} {
             incr index
         }
         set out [free_pad_input $out_port]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${out_port}_driver]
+        set name [regsub -all {[^A-Za-z0-9_]} ${out_port}_driver _]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $out
         puts "scan chain $chain ends on [[lindex $ordered [expr {$index - 1}]] getName]"
