@@ -783,8 +783,37 @@ Open points
   to -1,000 and -1,500 between cycles 145,000 and 150,000, and channel B's
   ADC codes start over at cycle 148,022 (1,080.6 us) while channel B is
   disabled. The first loop passed taps only because its earlier lock ended
-  the run at cycle 153,613, before those words left. The cause lies outside
-  the carrier loop and is not found yet.
+  the run at cycle 153,613, before those words left.
+* Channel B plays no part in the taps failure. In a copy of the bench whose
+  ADC model holds channel B at mid-scale from its wrap on, in one that keeps
+  channel B enabled, and in one that leaves out the tap traffic to channel
+  B, channel A's words, its timing integrator, carrier frequency, error
+  magnitude and taps stayed the same to the last bit, and the same 34 words
+  failed. The wrap at cycle 148,022 only happens to fall near the start of
+  the bad stretch.
+* The taps failure is a weakness of timing recovery on this case rather than
+  of the restart. The workload test, which starts both channels once from
+  their converged taps, was run for 100,000 cycles from four other points of
+  the same record (ADC codes 1,000, 2,000, 5,000 and 9,000), and every run
+  failed: channel A sent 2, 81 and 12 wrong words in three of them, and
+  channel B 128 with its lock lost in the fourth. In the three failures of
+  channel A its timing integrator first walks to between -1,380 and -2,130
+  (210 to 320 ppm, against a signal without rate offset), its error
+  magnitude then rises from about 1,300 to peaks of 3,700 to 4,100 while the
+  carrier frequency holds, and the words fail with lock still high. In the
+  run from code 2,000 the on-time samples drifted by 0.075 of a symbol over
+  12,000 cycles before the failure, and in taps by 0.055. The run from code
+  2,000 fails in the same stretch of the record as taps (codes 45,000 to
+  48,500), and the workload test's own start passes that stretch with a peak
+  of 1,923. With timing gains of 4 and 11 the taps test sent 159 wrong
+  words, and with 3 and 11 channel B failed instead. The equalizer state is
+  not the difference: at the same point of the record the FFE and DFE taps
+  of taps and of the passing workload run differed by less than 0.5% of the
+  centre tap. The model has decoded the record only from its start, without
+  error, so we do not know whether it shares the weakness. The wider
+  integrator swings and the slow timing lock after the restart in taps are
+  of the same kind: channel A of a first start from code 5,000 swung between
+  -6,639 and +12,502.
 * The unit benches build with Verilator's lint and style warnings off. The
   RTL modules are lint clean with ``-Wall``, the benches are not.
 * No static timing with wires, gate-level simulation, scan, coverage or mutant

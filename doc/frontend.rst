@@ -531,6 +531,16 @@ Open points
   The equalizer has to recover the rest, which no bench has shown yet.
 * The lock detector has not been tried with noise; a noisy signal lowers the
   ratio of on-time to mid magnitudes.
+* The timing loop wanders on the workload case (256-QAM, roll-off 0.12,
+  Es/N0 38 dB, no rate offset). With gains of 4 and 10 its integrator walks
+  to 200 to 300 ppm within some 5,000 cycles and the on-time samples drift
+  by 0.05 to 0.08 of a symbol, which the equalizer does not follow, and the
+  decoder then sends wrong words with lock high. Started from four points of
+  the record other than its beginning, the chip failed in every run, and the
+  chip bench's taps failure is one more such stretch (see the decoder's open
+  points). Gains of 4 and 11 or 3 and 11 did not cure it. A quieter timing
+  error for small roll-offs, or a loop that hands the fine timing to the
+  equalizer once it adapts, are the changes we would try next.
 * The AGC polarity is fixed (more ones for more gain) and its loop gain is
   fixed.
 * The timing figures are synthesis estimates of each module alone, without
