@@ -813,7 +813,9 @@ Open points
   error, so we do not know whether it shares the weakness. The wider
   integrator swings and the slow timing lock after the restart in taps are
   of the same kind: channel A of a first start from code 5,000 swung between
-  -6,639 and +12,502.
+  -6,639 and +12,502. Of two further starts, from codes 3,000 and 8,000,
+  the first passed (channel A locked only at 663 us) and in the second
+  channel A did not lock within the 100,000 cycles.
 * The unit benches build with Verilator's lint and style warnings off. The
   RTL modules are lint clean with ``-Wall``, the benches are not.
 * No static timing with wires, gate-level simulation, scan, coverage or mutant
