@@ -215,6 +215,26 @@ check-designs:
 designs:
 	python3 scripts/check_design_files.py $(DESIGNS)/demod_chip.json --all-rtl --write
 
+# Sign-off
+# Every level from its sources to GDS, then the sign-off command on each
+# level, the lane first, and the project's own checks on the routed chip.
+# Every step runs whatever the ones before it gave, and the target fails if
+# any of them failed. A whole run of the chip takes hours, most of it in DRC.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_GDS := ffe_lane-final demod_chip-final
+SIGNOFF_CHECKS := scan-shift reset-x
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_GDS) || failed=1; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	done; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # CI
 # Every step runs, each in its own make, and the run fails if any of them does.
 CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-demod_chip ffe_lane-place ffe_lane-equiv \
@@ -242,3 +262,5 @@ help:
 	@echo "make ffe_lane-picture demod_chip-picture  layout pictures"
 	@echo "make adc-gds                            the ADC macro's GDS abstract"
 	@echo "make ci                                 the CI steps, as .ci/run calls them"
+	@echo "make signoff                            every level to GDS, sign-off on each, and the project's own checks"
+	@echo "make scan-shift reset-x                 scan shift and four-state reset simulations of the routed chip"

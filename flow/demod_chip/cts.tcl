@@ -26,6 +26,26 @@ set adc_moves [balance_adc_clock]
 # and their clock share the tree and its derates down to the last buffer.
 set fwd_leaf_words [align_fwd_clock]
 
+# spi_mosi in shift
+# The tester may change spi_mosi 0.1 ns after the scan clock's edge at its
+# pin, and in test mode the SPI flops take that clock through the core's
+# tree, which sign-off found 1.16 ns too late for hold at the slow corner
+# (0.50 ns at the fast one). The functional constraints cannot show it, since
+# the SPI port then runs on spi_sclk, so three delay cells follow the pad.
+# Functional setup from spi_mosi had 3.4 ns to spare.
+set mosi_net [get_nets [[pad_core_net spi_mosi] getName]]
+set mosi_loads [lmap pin [get_pins -of_objects $mosi_net -filter "direction == input"] {get_full_name $pin}]
+for {set cell 0} {$cell < 3} {incr cell} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $mosi_loads \
+        -buffer_name spi_mosi_delay -net_name spi_mosi_delay
+}
+# Repair would take them for buffers on a setup path and remove them
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spi_mosi_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Repair
 # Hold into the SRAMs' data and address pins needs about 0.9 ns at the slow
 # corner, so hold is repaired with a margin for the routed wires.

@@ -115,9 +115,12 @@ set stage route
 # Sign-off's extraction reads slews and loads a few percent above the global
 # routes' estimate, so slew and capacitance are repaired with a margin (the
 # test_mode pad's wide net and the SRAMs' outputs sat within 3% of their limits).
+# Sign-off read the longest wires (the scan inputs' run across the die to
+# their chains' first flops) up to 0.06 ns slower than the global routes, so
+# setup is repaired with a margin of 0.15 ns.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
