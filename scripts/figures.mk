@@ -1,0 +1,41 @@
+# Layout figures of both levels against the specification's targets, from
+# the routed chip and lane. Each target prints its figures and a PASS or FAIL
+# line, and fails on a miss.
+
+FIGURES_CHIP ?= build/demod_chip
+FIGURES_LANE ?= build/ffe_lane
+FIGURES_LANE_VIEWS ?= build/demod_chip/lane
+FIGURES_OUT ?= build/figures/sessions
+FIGURES_THREADS ?= 3
+FIGURES_SIGNOFF ?= runs/signoff.csv
+
+FIGURES_ARGS = --chip-netlist $(FIGURES_CHIP)/final.v --chip-spef $(FIGURES_CHIP)/route.spef \
+	--chip-def $(FIGURES_CHIP)/final.def --lane-netlist $(FIGURES_LANE)/final.v \
+	--lane-spef $(FIGURES_LANE)/route.spef --lane-def $(FIGURES_LANE)/final.def \
+	--lane-lef $(FIGURES_LANE_VIEWS)/ffe_lane.lef --analog-pad-lib $(ANALOG_PAD_LIB) \
+	--signoff-figures $(FIGURES_SIGNOFF) --out $(FIGURES_OUT) --threads $(FIGURES_THREADS)
+FIGURES_SCRIPTS := scripts/figures.py scripts/figures_session.tcl scripts/flat_design.tcl
+
+.PHONY: flat-timing utilization adc-skew clock-skew figures
+
+# Setup and hold flat across the lane's boundary, func and shift, slow and fast
+flat-timing: $(ANALOG_PAD_LIB)
+	python3 scripts/figures.py flat-timing $(FIGURES_ARGS)
+
+# Standard cells over the free core, chip and lane, against 53%
+utilization:
+	python3 scripts/figures.py utilization $(FIGURES_ARGS)
+
+# ADC clock pin against its capture flops at every corner, within 0.6 ns
+adc-skew: $(ANALOG_PAD_LIB)
+	python3 scripts/figures.py adc-skew $(FIGURES_ARGS)
+
+# Arrival spread and insertion of every clock tree at both levels and corners
+clock-skew: $(ANALOG_PAD_LIB)
+	python3 scripts/figures.py clock-skew $(FIGURES_ARGS)
+
+# All four, each judged on its own even when another fails
+figures: $(ANALOG_PAD_LIB)
+	@failed=; for figure in flat-timing utilization adc-skew clock-skew; do \
+	    echo "== $$figure"; $(MAKE) --no-print-directory $$figure || failed="$$failed $$figure"; done; \
+	if [ -n "$$failed" ]; then echo "figures FAIL:$$failed"; exit 1; fi; echo "figures PASS"

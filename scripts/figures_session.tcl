@@ -1,0 +1,132 @@
+# Timing, clock and ADC clock figures of one level, corner and mode, one
+# tab-separated record a line, for scripts/figures.py
+
+source [file dirname [info script]]/flat_design.tcl
+
+proc emit {args} {
+    puts "FIGURE\t[join $args \t]"
+}
+
+proc ns {seconds} {
+    format %.4f [expr {$seconds * 1e9}]
+}
+
+proc inside_lane {name} {
+    string match $::lane_instance/* $name
+}
+
+# Annotation
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "cannot read report_parasitic_annotation"
+}
+emit annotation $unannotated $partial
+
+set reports [input FIGURES_REPORTS]
+sta::worst_slack_cmd max
+
+# Slack
+# Every end's worst path, and the worst paths across the lane's boundary,
+# each labelled by where it starts and ends
+if {"timing" in $reports} {
+    foreach {side check} {max setup min hold} {
+        emit worst $check [ns [sta::worst_slack_cmd $side]] [ns [sta::total_negative_slack_cmd $side]]
+        foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+            emit failing $check [format %.4f [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]
+        }
+        if {$level ne "chip"} {
+            continue
+        }
+        set boundary [get_pins -of_objects [get_cells $lane_instance] -filter "direction != internal"]
+        if {![llength $boundary]} {
+            error "no pins on $lane_instance"
+        }
+        foreach end [find_timing_paths -path_delay $side -through $boundary -group_path_count 1000000 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $end startpoint]]
+            set finish [get_full_name [get_property $end endpoint]]
+            set route [expr {[inside_lane $start] ? "out" : "in"}]
+            if {[inside_lane $start] == [inside_lane $finish]} {
+                set route [expr {[inside_lane $start] ? "around" : "through"}]
+            }
+            emit boundary $check $route [format %.4f [get_property $end slack]] $start $finish
+        }
+    }
+}
+
+# Clock arrivals
+# Early and late arrival of each clock's active edge at every register clock
+# pin, macros included and marked, and at each port that a clock is defined on
+if {"clocks" in $reports} {
+    set blocks [::clock_arrival::macros]
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        set macro [expr {[[[$pin instance] cell] name] in $blocks}]
+        set early [::clock_arrival::edges $vertex $edge min]
+        set late [::clock_arrival::edges $vertex $edge max]
+        dict for {key time} $late {
+            lassign $key clock scene source
+            if {![dict exists $early $key]} {
+                continue
+            }
+            emit sink $clock $macro [inside_lane [get_full_name $pin]] [ns [dict get $early $key]] [ns $time] [get_full_name $pin]
+        }
+    }
+    foreach clock [all_clocks] {
+        foreach source [$clock sources] {
+            if {![$source is_top_level_port] || [sta::pin_direction $source] ne "output"} {
+                continue
+            }
+            set vertex [lindex [$source vertices] 0]
+            set early [::clock_arrival::edges $vertex rise min]
+            set late [::clock_arrival::edges $vertex rise max]
+            dict for {key time} $late {
+                if {[dict exists $early $key]} {
+                    emit port [lindex $key 0] [ns [dict get $early $key]] [ns $time] [get_full_name $source]
+                }
+            }
+        }
+    }
+}
+
+# ADC clock
+# The flow's own procs find the ADC and the flops that its data reach first.
+# Their clocks' rising edges are compared midway between early and late, as
+# the flow compares them.
+if {"adc" in $reports} {
+    proc fail {message} {
+        error $message
+    }
+    source $root/flow/demod_chip/adc_clock.tcl
+    proc rising_midway {pin clock} {
+        set times {}
+        foreach side {min max} {
+            dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+                if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+                    lappend times $time
+                }
+            }
+        }
+        if {[llength $times] < 2} {
+            error "no rising arrival of $clock at [get_full_name $pin]"
+        }
+        expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+    }
+    set adc [adc_instance]
+    set adc_pin [get_pins [$adc getName]/clk]
+    set adc_at [rising_midway $adc_pin clk_adc]
+    emit adc_pin [ns $adc_at] [get_full_name $adc_pin]
+    set captures [capture_flops $adc]
+    if {![llength $captures]} {
+        error "the ADC's data reach no flop"
+    }
+    foreach flop $captures {
+        emit adc_offset [ns [expr {[rising_midway [get_pins $flop/CLK] clk_core] - $adc_at}]] $flop
+    }
+}
+emit end
