@@ -193,7 +193,7 @@ def clock_skew(args):
                 print(spread_line(f"{clock} {part} {kind}", sinks))
             for record in records:
                 if record[0] == "port":
-                    print(f"  {record[1] + ' at port ' + record[3]:34} {'':6} {number(record[3 - 1], level):7.3f}"
+                    print(f"  {record[1] + ' at port ' + record[4]:34} {'':6} {number(record[3], level):7.3f}"
                           f" (early {number(record[2], level):.3f})")
             if level == "chip" and ("clk_core", "lane", "registers") not in groups:
                 missing.append(f"chip {corner}: no lane register on clk_core")
