@@ -14,7 +14,6 @@ FIGURES_ARGS = --chip-netlist $(FIGURES_CHIP)/final.v --chip-spef $(FIGURES_CHIP
 	--lane-spef $(FIGURES_LANE)/route.spef --lane-def $(FIGURES_LANE)/final.def \
 	--lane-lef $(FIGURES_LANE_VIEWS)/ffe_lane.lef --analog-pad-lib $(ANALOG_PAD_LIB) \
 	--signoff-figures $(FIGURES_SIGNOFF) --out $(FIGURES_OUT) --threads $(FIGURES_THREADS)
-FIGURES_SCRIPTS := scripts/figures.py scripts/figures_session.tcl scripts/flat_design.tcl
 
 .PHONY: flat-timing utilization adc-skew clock-skew figures
 
@@ -37,5 +36,5 @@ clock-skew: $(ANALOG_PAD_LIB)
 # All four, each judged on its own even when another fails
 figures: $(ANALOG_PAD_LIB)
 	@failed=; for figure in flat-timing utilization adc-skew clock-skew; do \
-	    echo "== $$figure"; $(MAKE) --no-print-directory $$figure || failed="$$failed $$figure"; done; \
+	    echo "== $$figure"; python3 scripts/figures.py $$figure $(FIGURES_ARGS) || failed="$$failed $$figure"; done; \
 	if [ -n "$$failed" ]; then echo "figures FAIL:$$failed"; exit 1; fi; echo "figures PASS"
