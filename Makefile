@@ -215,6 +215,8 @@ check-designs:
 designs:
 	python3 scripts/check_design_files.py $(DESIGNS)/demod_chip.json --all-rtl --write
 
+include scripts/figures.mk
+
 # Sign-off
 # Every level from its sources to GDS, then the sign-off command on each
 # level, the lane first, and the project's own checks on the routed chip.
@@ -222,7 +224,7 @@ designs:
 # any of them failed. A whole run of the chip takes hours, most of it in DRC.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_GDS := ffe_lane-final demod_chip-final
-SIGNOFF_CHECKS := scan-shift reset-x
+SIGNOFF_CHECKS := scan-shift reset-x figures
 .PHONY: signoff
 signoff:
 	@failed=0; \

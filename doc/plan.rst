@@ -327,7 +327,7 @@ cycle.
 Floorplan
 ---------
 
-The die is 2,400.00 x 2,543.94 um. From each die edge inwards there are 70 um
+The die is 2,400.00 x 2,585.52 um. From each die edge inwards there are 70 um
 to the seal ring's inner edge, a 70 um bond pad, a 180 um pad cell and 40 um
 for the core ring and its gap, so the pad frame takes 360 um at the sides and
 362.88 um at the top and bottom (the core starts on a whole row). The core is
@@ -344,20 +344,21 @@ halos, is 53% used once scan, the clock tree and repair are in.
    * - Figure
      - Value
    * - Standard cells after synthesis
-     - 788,391 um2
+     - 793,784 um2
    * - Scan flops over plain ones
-     - 124,715 um2
+     - 125,107 um2
    * - Growth from the tree and repair, measured at this chip
-     - 9%, so 995,286 um2
+     - 9%, so 1,001,591 um2
    * - Free core needed at 53%
-     - 1,877,897 um2
+     - 1,889,793 um2
    * - Blocked by the ADC with its keep-out, the lane and five SRAMs with
        their halos
-     - 1,178,827 um2
-   * - Core height (481 rows of 3.78 um)
-     - 1,818.18 um
+     - about 1,234,600 um2
+   * - Core height (492 rows of 3.78 um, with the lane at 133 rows)
+     - 1,859.76 um
    * - Utilization of the free core, measured
-     - 52.9% after the clock tree, 53.5% routed
+     - 52.6% routed by the flow's count, 52.5% with the keep-outs'
+       overlaps counted once (make utilization, commit bb7b2a2)
 
 The ADC sits in the core's southwest corner with its digital pins on its
 north and east edges, and the capture flops sit at the keep-out's edge. The
@@ -366,5 +367,6 @@ decision core, and the east half of that band, which a second lane would
 take, holds front-end logic. The DFE tap SRAMs and survivor SRAM A stand back
 to back above the decision core with their pins facing it, and survivor SRAM
 B sits at the north edge. The output flops and the fwd_clk flop sit together
-in the southeast corner beside the east pads. The scan chains hold 2,436,
-2,437, 2,437 and 2,437 flops, the lane's segment of 1,155 counted.
+in the southeast corner beside the east pads. The scan chains hold 2,443,
+2,444, 2,443 and 2,444 flops, the lane's segment of 1,155 counted, and none
+starts or ends in the SPI port's domain.
