@@ -33,11 +33,11 @@ proc master_size {name} {
 # The free core is the core less the ADC with its keep-out and the lanes and
 # SRAMs with their halos. It is sized so that the standard cells of the
 # netlist fill 53% of it once scan flops have replaced the plain ones and
-# the clock tree and repairs have added theirs, which at this chip comes to
-# 9% of the scan netlist's cell area. The height is the nearest whole row,
-# and the plan's outline of 472 rows is the least.
+# the clock tree and repairs have added theirs, which at this chip came to
+# 8% of the scan netlist's cell area in the routed layout. The height is the
+# nearest whole row, and the plan's outline of 472 rows is the least.
 set target_utilization 0.53
-set growth 1.09
+set growth 1.08
 set least_rows 472
 set cell_area 0.0
 set scan_extra 0.0
