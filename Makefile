@@ -223,6 +223,7 @@ include scripts/figures.mk
 # Every step runs whatever the ones before it gave, and the target fails if
 # any of them failed. A whole run of the chip takes hours, most of it in DRC.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_ARGS ?=
 SIGNOFF_GDS := ffe_lane-final demod_chip-final
 SIGNOFF_CHECKS := scan-shift reset-x figures
 .PHONY: signoff
@@ -230,7 +231,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_GDS) || failed=1; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
 	done; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || failed=1; \
@@ -265,4 +266,5 @@ help:
 	@echo "make adc-gds                            the ADC macro's GDS abstract"
 	@echo "make ci                                 the CI steps, as .ci/run calls them"
 	@echo "make signoff                            every level to GDS, sign-off on each, and the project's own checks"
+	@echo "make signoff SIGNOFF_ARGS=--record      the same, writing sign-off's figures to runs/signoff.csv"
 	@echo "make scan-shift reset-x                 scan shift and four-state reset simulations of the routed chip"
