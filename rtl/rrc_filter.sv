@@ -54,37 +54,32 @@ module rrc_filter (
   logic signed [11:0] half_q;
   logic               half_valid;
   logic               half_chan;
-  logic         [3:0] step [2];
-  logic               busy [2];
 
-  // per-channel multiply-add
-  logic signed [12:0] folded [2];
-  logic         [2:0] folded_tap [2];
-  logic               folded_q [2];
-  logic               folded_valid [2];
-  logic signed [21:0] accumulator [2];
-  logic               accumulate_q [2];
-  logic               accumulate_done [2];
-  logic signed [11:0] result_i [2];
-  logic signed [11:0] result_q [2];
-  logic               ready [2];
-  logic               label [2];
+  // per-channel sequencer and results, driven from g_channel
+  logic         [3:0] chan_step [2];
+  logic               chan_busy [2];
+  logic signed [11:0] chan_result_i [2];
+  logic signed [11:0] chan_result_q [2];
+  logic               chan_ready [2];
+  logic               chan_label [2];
 
   // Half-band input. The lines sit on clocks gated by their own channel's
   // input. I pairs are taken as the sample arrives, from the line before the
   // shift (delays 1 to 6); Q pairs follow in the next cycle, from the line
   // after it (delays 0 to 6). Inputs are at least two cycles apart.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decim_keep[0] <= 1'b0;
-      decim_keep[1] <= 1'b0;
-    end else if (fa_valid) begin
-      decim_keep[fa_chan] <= ~decim_keep[fa_chan];
-    end
-  end
-
   for (genvar c = 0; c < 2; c++) begin : g_decim_line
     logic clk_line;
+    logic keep;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        keep <= 1'b0;
+      end else if (fa_valid && (fa_chan == 1'(c))) begin
+        keep <= ~keep;
+      end
+    end
+
+    assign decim_keep[c] = keep;
 
     clock_gate u_gate (
       .clk(clk),
@@ -240,7 +235,24 @@ module rrc_filter (
 
   // Steps 0 to 5 fold I pairs and 6 to 11 fold Q pairs. Inputs of one
   // channel are at least 12 cycles apart, so the line holds still for a run.
+  // The registers are declared per block, not as arrays indexed by channel,
+  // because the RTL reader of the sign-off check flattens such an array into
+  // one vector with channel 0 in its top bits, whose bits then pair with no
+  // register of the netlist, or with the other channel's.
   for (genvar c = 0; c < 2; c++) begin : g_channel
+    logic         [3:0] step;
+    logic               busy;
+    logic signed [12:0] folded;
+    logic         [2:0] folded_tap;
+    logic               folded_q;
+    logic               folded_valid;
+    logic signed [21:0] accumulator;
+    logic               accumulate_q;
+    logic               accumulate_done;
+    logic signed [11:0] result_i;
+    logic signed [11:0] result_q;
+    logic               ready;
+    logic               label;
     logic         [2:0] tap;
     logic               use_q;
     logic signed [11:0] near;
@@ -251,89 +263,96 @@ module rrc_filter (
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [13:0] scaled;
 
-    assign use_q = (step[c] >= 4'd6);
-    assign tap = use_q ? 3'(step[c] - 4'd6) : step[c][2:0];
+    assign use_q = (step >= 4'd6);
+    assign tap = use_q ? 3'(step - 4'd6) : step[2:0];
     assign near = use_q ? shape_q[c][4'(tap)] : shape_i[c][4'(tap)];
     assign far = use_q ? shape_q[c][4'd11 - 4'(tap)] : shape_i[c][4'd11 - 4'(tap)];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        step[c] <= '0;
-        busy[c] <= 1'b0;
+        step <= '0;
+        busy <= 1'b0;
       end else if (half_valid && (half_chan == 1'(c))) begin
-        step[c] <= '0;
-        busy[c] <= 1'b1;
-      end else if (busy[c]) begin
-        step[c] <= step[c] + 4'd1;
-        busy[c] <= (step[c] != 4'd11);
+        step <= '0;
+        busy <= 1'b1;
+      end else if (busy) begin
+        step <= step + 4'd1;
+        busy <= (step != 4'd11);
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        folded[c] <= '0;
-        folded_tap[c] <= '0;
-        folded_q[c] <= 1'b0;
-        folded_valid[c] <= 1'b0;
+        folded <= '0;
+        folded_tap <= '0;
+        folded_q <= 1'b0;
+        folded_valid <= 1'b0;
       end else begin
-        folded[c] <= near + far;
-        folded_tap[c] <= tap;
-        folded_q[c] <= use_q;
-        folded_valid[c] <= busy[c];
+        folded <= near + far;
+        folded_tap <= tap;
+        folded_q <= use_q;
+        folded_valid <= busy;
       end
     end
 
-    assign coefficient = matched_tap((c == 0) ? cfg_qam256_a : cfg_qam256_b, folded_tap[c]);
-    assign product_sum = folded[c] * coefficient + ((folded_tap[c] == 3'd0) ? 23'sd128 : 23'(accumulator[c]));
+    assign coefficient = matched_tap((c == 0) ? cfg_qam256_a : cfg_qam256_b, folded_tap);
+    assign product_sum = folded * coefficient + ((folded_tap == 3'd0) ? 23'sd128 : 23'(accumulator));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        accumulator[c] <= '0;
-        accumulate_q[c] <= 1'b0;
-        accumulate_done[c] <= 1'b0;
+        accumulator <= '0;
+        accumulate_q <= 1'b0;
+        accumulate_done <= 1'b0;
       end else begin
-        if (folded_valid[c]) begin
-          accumulator[c] <= product_sum[21:0];
+        if (folded_valid) begin
+          accumulator <= product_sum[21:0];
         end
-        accumulate_q[c] <= folded_q[c];
-        accumulate_done[c] <= folded_valid[c] && (folded_tap[c] == 3'd5);
+        accumulate_q <= folded_q;
+        accumulate_done <= folded_valid && (folded_tap == 3'd5);
       end
     end
 
-    assign scaled = accumulator[c][21:8];
+    assign scaled = accumulator[21:8];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        result_i[c] <= '0;
-        result_q[c] <= '0;
-      end else if (accumulate_done[c]) begin
-        if (accumulate_q[c]) begin
-          result_q[c] <= clamp(scaled);
+        result_i <= '0;
+        result_q <= '0;
+      end else if (accumulate_done) begin
+        if (accumulate_q) begin
+          result_q <= clamp(scaled);
         end else begin
-          result_i[c] <= clamp(scaled);
+          result_i <= clamp(scaled);
         end
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        ready[c] <= 1'b0;
-      end else if (accumulate_done[c] && accumulate_q[c]) begin
-        ready[c] <= 1'b1;
-      end else if (ready[c] && (c == 0 || !ready[0])) begin
-        ready[c] <= 1'b0;
+        ready <= 1'b0;
+      end else if (accumulate_done && accumulate_q) begin
+        ready <= 1'b1;
+      end else if (ready && (c == 0 || !chan_ready[0])) begin
+        ready <= 1'b0;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        label[c] <= 1'b0;
+        label <= 1'b0;
       end else if (loop_clear[c]) begin
-        label[c] <= 1'b0;
-      end else if (ready[c] && (c == 0 || !ready[0])) begin
-        label[c] <= ~label[c];
+        label <= 1'b0;
+      end else if (ready && (c == 0 || !chan_ready[0])) begin
+        label <= ~label;
       end
     end
+
+    assign chan_step[c] = step;
+    assign chan_busy[c] = busy;
+    assign chan_result_i[c] = result_i;
+    assign chan_result_q[c] = result_q;
+    assign chan_ready[c] = ready;
+    assign chan_label[c] = label;
   end
 
   // output, channel A first when both are ready
@@ -345,17 +364,17 @@ module rrc_filter (
       tr_i <= '0;
       tr_q <= '0;
     end else begin
-      tr_valid <= ready[0] || ready[1];
-      tr_chan <= !ready[0];
-      tr_ontime <= ready[0] ? label[0] : label[1];
-      tr_i <= ready[0] ? result_i[0] : result_i[1];
-      tr_q <= ready[0] ? result_q[0] : result_q[1];
+      tr_valid <= chan_ready[0] || chan_ready[1];
+      tr_chan <= !chan_ready[0];
+      tr_ontime <= chan_ready[0] ? chan_label[0] : chan_label[1];
+      tr_i <= chan_ready[0] ? chan_result_i[0] : chan_result_i[1];
+      tr_q <= chan_ready[0] ? chan_result_q[0] : chan_result_q[1];
     end
   end
 
   /* verilator lint_off SYNCASYNCNET */
   line_still: assert property (@(posedge clk) disable iff (!rst_n)
-    !half_valid || !busy[half_chan] || step[half_chan] == 4'd11)
+    !half_valid || !chan_busy[half_chan] || chan_step[half_chan] == 4'd11)
     else $error("rrc_filter: matched filter input arrived during a run");
   /* verilator lint_on SYNCASYNCNET */
 
