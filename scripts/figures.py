@@ -11,6 +11,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import merge_spef
+
 ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "figures_session.tcl"
 
@@ -30,7 +32,7 @@ def session_env(args, level, mode, corner, reports):
                ANALOG_PAD_LIB=str(Path(args.analog_pad_lib).resolve()),
                CHIP_NETLIST=str(Path(args.chip_netlist).resolve()),
                LANE_NETLIST=str(Path(args.lane_netlist).resolve()),
-               CHIP_SPEF=str(Path(args.chip_spef).resolve()),
+               CHIP_SPEF=str(Path(args.merged_spef).resolve()),
                LANE_SPEF=str(Path(args.lane_spef).resolve()))
     return env
 
@@ -63,9 +65,25 @@ def run_session(args, level, mode, corner, reports):
     return records
 
 
+def merge_parasitics(args):
+    """The chip's parasitics with the lane's joined at its pins, so that the
+    nets that cross the lane's edge are timed with their whole wire."""
+    merged = Path(args.out) / "chip_with_lane.spef"
+    try:
+        joined, _ = merge_spef.merge(args.chip_spef, args.lane_spef, args.lane_instance, merged,
+                                     args.chip_netlist)
+    except merge_spef.SpefError as error:
+        raise Failure(f"parasitics not joined: {error}")
+    if joined == 0:
+        raise Failure("parasitics: no net joined across the lane's pins")
+    args.merged_spef = str(merged)
+
+
 def run_sessions(args, jobs):
     """Runs (level, mode, corner, reports) jobs side by side; {(level, mode, corner): records}."""
     Path(args.out).mkdir(parents=True, exist_ok=True)
+    if any(job[0] == "chip" for job in jobs):
+        merge_parasitics(args)
     found = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         futures = {pool.submit(run_session, args, *job): job[:3] for job in jobs}
@@ -82,9 +100,14 @@ def number(text, what):
 
 
 def annotation_line(key, records):
+    """The session's count of drivers without wires; any but the analog pads'
+    fails, since their paths would be timed on pin loads alone."""
     for record in records:
         if record[0] == "annotation":
-            return f"  parasitics: {record[1]} drivers unannotated, {record[2]} partially ({' '.join(key)})"
+            if record[1] != "0" or record[2] != "0":
+                raise Failure(f"{' '.join(key)}: {record[1]} drivers without parasitics and {record[2]}"
+                              " partly without, besides the analog pads")
+            return f"  parasitics: every driver annotated but the analog pads' ({' '.join(key)})"
     raise Failure(f"{' '.join(key)}: no annotation record")
 
 
@@ -392,6 +415,7 @@ def main():
     parser.add_argument("--halo", type=float, default=20.0)
     parser.add_argument("--adc-keep-out", type=float, default=40.0)
     args = parser.parse_args()
+    args.merged_spef = args.chip_spef
     os.chdir(ROOT)
     judge = {"flat-timing": flat_timing, "clock-skew": clock_skew, "adc-skew": adc_skew,
              "utilization": utilization}[args.figure]

@@ -16,12 +16,35 @@ proc inside_lane {name} {
 }
 
 # Annotation
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# Drivers without parasitics, less the analog pads' (their nets are special
+# wires that no extraction reads) and drivers with no load
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set counts {unannotated 0 partial 0}
+set kind ""
+foreach line [split $annotation \n] {
+    if {[regexp {Found \d+ unannotated drivers} $line]} {
+        set kind unannotated
+    } elseif {[regexp {Found \d+ partially unannotated drivers} $line]} {
+        set kind partial
+    } elseif {[regexp {^ (\S+)$} $line -> driver] && $kind ne ""} {
+        if {[string match */padres $driver]} {
+            continue
+        }
+        set pin [get_pins -quiet $driver]
+        if {![llength $pin]} {
+            error "no driver $driver"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            continue
+        }
+        dict incr counts $kind
+    }
+}
+if {$kind ne "partial"} {
     error "cannot read report_parasitic_annotation"
 }
-emit annotation $unannotated $partial
+emit annotation [dict get $counts unannotated] [dict get $counts partial]
 
 set reports [input FIGURES_REPORTS]
 sta::worst_slack_cmd max
@@ -39,9 +62,18 @@ if {"timing" in $reports} {
         if {$level ne "chip"} {
             continue
         }
-        set boundary [get_pins -of_objects [get_cells $lane_instance] -filter "direction != internal"]
+        set boundary {}
+        set names [open [input_file CHIP_SPEF].boundary]
+        foreach name [split [read -nonewline $names] \n] {
+            set net [get_nets -quiet $name]
+            if {![llength $net]} {
+                error "no net $name across the lane's edge"
+            }
+            lappend boundary $net
+        }
+        close $names
         if {![llength $boundary]} {
-            error "no pins on $lane_instance"
+            error "no net crosses the edge of $lane_instance"
         }
         foreach end [find_timing_paths -path_delay $side -through $boundary -group_path_count 1000000 -endpoint_path_count 1] {
             set start [get_full_name [get_property $end startpoint]]

@@ -1,6 +1,5 @@
 # One level for the timer at one corner and mode: the lane alone, or the chip
-# flat with the lane's routed netlist in place of its box, each level with its
-# own parasitics
+# flat with the lane's routed netlist in place of its box
 
 # Inputs come from the environment, so that make can point them at any build
 proc input {name} {
@@ -60,15 +59,13 @@ foreach file $liberty_files {
 
 # Netlists
 # The chip's netlist names the lane as a box. The lane's module, read second,
-# fills it, so that the timer sees one hierarchy.
+# fills it, and linking flattens both, so that each net that crosses the
+# lane's edge is one net with one parasitic network.
 if {$level eq "chip"} {
     read_verilog [input_file CHIP_NETLIST]
     read_verilog [input_file LANE_NETLIST]
-    link_design -hier demod_chip
-    if {[llength [get_cells $lane_instance]] != 1} {
-        error "no instance $lane_instance in the chip"
-    }
-    if {[llength [get_cells $lane_instance/*]] == 0} {
+    link_design demod_chip
+    if {[llength [get_cells -quiet $lane_instance/*]] == 0} {
         error "$lane_instance holds no cells: the lane's netlist did not fill it"
     }
 } elseif {$level eq "lane"} {
@@ -78,11 +75,13 @@ if {$level eq "chip"} {
     error "unknown level $level"
 }
 
-# Parasitics, the chip's and then the lane's below its instance
+# Parasitics
+# For the chip, one file with the lane's nets below its instance and each net
+# that crosses the lane's edge joined into one, since the timer leaves a net
+# whose wire comes in two files with pin loads alone
 proc read_parasitics {} {
     if {$::level eq "chip"} {
         read_spef [input_file CHIP_SPEF]
-        read_spef -path $::lane_instance [input_file LANE_SPEF]
     } else {
         read_spef [input_file LANE_SPEF]
     }
