@@ -327,7 +327,7 @@ cycle.
 Floorplan
 ---------
 
-The die is 2,400.00 x 2,585.52 um. From each die edge inwards there are 70 um
+The die is 2,400.00 x 2,574.18 um. From each die edge inwards there are 70 um
 to the seal ring's inner edge, a 70 um bond pad, a 180 um pad cell and 40 um
 for the core ring and its gap, so the pad frame takes 360 um at the sides and
 362.88 um at the top and bottom (the core starts on a whole row). The core is
@@ -348,17 +348,18 @@ halos, is 53% used once scan, the clock tree and repair are in.
    * - Scan flops over plain ones
      - 125,107 um2
    * - Growth from the tree and repair, measured at this chip
-     - 9%, so 1,001,591 um2
+     - 8%, so 992,402 um2
    * - Free core needed at 53%
-     - 1,889,793 um2
+     - 1,872,455 um2
    * - Blocked by the ADC with its keep-out, the lane and five SRAMs with
        their halos
      - about 1,234,600 um2
-   * - Core height (492 rows of 3.78 um, with the lane at 133 rows)
-     - 1,859.76 um
+   * - Core height (489 rows of 3.78 um, with the lane at 133 rows)
+     - 1,848.42 um
    * - Utilization of the free core, measured
-     - 52.6% routed by the flow's count, 52.5% with the keep-outs'
-       overlaps counted once (make utilization, commit bb7b2a2)
+     - 53.1% routed (993,115 um2 of cells in 1,870,475 um2, make
+       utilization), 52.9% after the clock tree (make check-chip-floorplan),
+       layout of commit 5bf49fa
 
 The ADC sits in the core's southwest corner with its digital pins on its
 north and east edges, and the capture flops sit at the keep-out's edge. The
