@@ -816,6 +816,20 @@ Open points
   -6,639 and +12,502. Of two further starts, from codes 3,000 and 8,000,
   the first passed (channel A locked only at 663 us) and in the second
   channel A did not lock within the 100,000 cycles.
+* The timing wander behind the taps failure comes from a badly damped timing
+  loop (damping about 0.2, natural period about 940 symbols at 5.45 Msym/s)
+  and from the 6-bit cut of its mid sample, which sets the detector's noise
+  at low frequencies (see the front end's open points for the figures). Ten
+  changes of the loop were run through the chip bench, and each failed some
+  run. In the runs that they broke, a channel's carrier did not pull in while
+  its equalizer was frozen (channel A of carrier_echo at +10 kHz, channel B
+  of blind at -10 kHz) or ran off (channel B of plain to about -14 kHz in the
+  resets run), so the carrier's acquisition on a closed eye above decides
+  which runs pass as much as the timing does. With the 8-bit mid sample and
+  three fraction bits in the integrator, taps and the workload test passed
+  (5.4466 Msym/s) and resets failed, and from four other starts of the
+  workload record channel B sent 26 and 44 wrong words in two runs and a
+  channel locked late or never in the other two.
 * The unit benches build with Verilator's lint and style warnings off. The
   RTL modules are lint clean with ``-Wall``, the benches are not.
 * No static timing with wires, gate-level simulation, scan, coverage or mutant

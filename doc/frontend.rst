@@ -532,15 +532,96 @@ Open points
 * The lock detector has not been tried with noise; a noisy signal lowers the
   ratio of on-time to mid magnitudes.
 * The timing loop wanders on the workload case (256-QAM, roll-off 0.12,
-  Es/N0 38 dB, no rate offset). With gains of 4 and 10 its integrator walks
-  to 200 to 300 ppm within some 5,000 cycles and the on-time samples drift
-  by 0.05 to 0.08 of a symbol, which the equalizer does not follow, and the
-  decoder then sends wrong words with lock high. Started from four points of
-  the record other than its beginning, the chip failed in every run, and the
-  chip bench's taps failure is one more such stretch (see the decoder's open
-  points). Gains of 4 and 11 or 3 and 11 did not cure it. A quieter timing
-  error for small roll-offs, or a loop that hands the fine timing to the
-  equalizer once it adapts, are the changes we would try next.
+  Es/N0 38 dB, no rate offset). Its integrator walks to 200 to 300 ppm within
+  some 5,000 cycles, the on-time samples drift by 0.05 to 0.08 of a symbol,
+  which the equalizer does not follow, and the decoder then sends wrong words
+  with lock high (the chip bench's taps run). The causes, with their figures,
+  are below. No change of the loop has yet passed all twelve chip bench runs,
+  so the loop is still as described above.
+
+  The loop is badly damped. At the nominal level of a 256-QAM channel the
+  detector gives about 4,700 error units per symbol of timing offset (the same
+  in the RTL, swept open loop, and in the model), so with gains of 4 and 10
+  the proportional path corrects 0.0029 of the offset per symbol and the
+  integrator 4.5e-5. That is a natural period of about 940 symbols (23,600
+  cycles at 5.45 Msym/s) and a damping factor of about 0.2. Such a loop
+  raises the detector noise near its natural period, and the drifts seen in
+  the chip (0.055 to 0.075 of a symbol within 12,000 cycles) are half periods
+  of it. Acquisition overshoots for the same reason: on signals without rate
+  offset the integrator swings to +-12,000 (1,900 ppm) in the first 16,000
+  cycles, and lock is often declared with it still several hundred ppm off.
+
+  The 6-bit cut of the mid sample sets the detector's noise at low
+  frequencies. Per symbol the error has a spread of about 7,100 units either
+  way, but the Gardner self-noise falls towards zero frequency, while the
+  cut's quantization noise does not. Averaged over 1,024 and 4,096 symbols the
+  error's spread (scaled back to one symbol) is 358 and 336 with six bits, 211
+  and 162 with eight, and 184 and 120 at full width. The cut's truncation bias
+  does no harm, since it multiplies ``p - y``, whose sum over a run is only
+  the difference of its first and last samples; rounding to six bits gave the
+  same wander. In the model, over five records of 23,800 symbols, the range of
+  40-symbol means of the timing phase was 0.039 to 0.054 of a symbol with six
+  bits, 0.019 to 0.027 with eight, and 0.008 to 0.022 with eight bits and an
+  integrator eight times slower after lock.
+
+  The RTL's loop is the model's loop with a delay. Its detector output matched
+  the model's formula on all 5,727 on-time samples of a run, and a bit-true
+  copy of the unit bench's chain, closed with the correction taking effect 8
+  half-band samples (1.3 symbols) after the on-time sample's last input,
+  reproduced the RTL's on-time samples exactly. With that delay the timing
+  phase on one record wandered over 0.059 of a symbol against 0.025 with a
+  delay of one sample, so ``model/receiver.py``, which applies the correction
+  at once, shows about half of the RTL's wander.
+
+  The changes below were run through the chip bench (the first seven rows with
+  the sign-off bench check, the others with a copy of the same bench). Most of
+  them cured the taps run, but every one failed other runs:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Change (mid sample cut to 8 bits in every row but the first)
+       - Runs that failed
+     * - none
+       - taps
+     * - 8-bit mid sample alone
+       - carrier_echo, restart
+     * - and 3 fraction bits in the integrator
+       - resets
+     * - and an integrator 8 times slower after lock
+       - workload, adjacent, resets, dp_reset, restart, taps
+     * - and twice the proportional gain before lock, integrator 8 times slower
+         after it
+       - workload, carrier_echo, restart
+     * - and twice the proportional gain before lock
+       - carrier_echo, restart
+     * - and twice the proportional gain before lock, integrator 2 times slower
+         after it
+       - carrier_echo, restart
+     * - and twice the proportional gain throughout
+       - carrier_echo, taps
+     * - and twice the proportional gain, integrator 2 times slower
+       - carrier_echo, taps
+     * - and the integrator held until lock
+       - blind, carrier_echo
+     * - and the integrator held until lock, 4 times slower after it
+       - blind
+
+  Where a run failed after such a change, a channel's carrier did not pull in
+  while its equalizer was frozen: channel A of carrier_echo (+10 kHz) and
+  channel B of blind (-10 kHz) stayed within about 5 kHz of zero, and
+  channel B of plain (0 Hz, in the resets run) ran to about -14 kHz. The carrier's pull-in on a
+  closed eye depends on the timing samples it happens to see (see the
+  decoder's open points), so a timing change moves the failure to another
+  run. The change with 3 fraction bits in the integrator was also started
+  from four other points of the workload record (ADC codes 1,000, 2,000,
+  5,000 and 9,000, 100,000 cycles each): all four failed, two of them with 26
+  and 44 wrong words on channel B and two with a channel that locked late or
+  never, where the unchanged loop sends 2, 81 and 12 wrong words on channel A
+  and loses channel B in the fourth. A damped loop for the 0.12 roll-off
+  (more proportional gain or a slower integrator after lock, and the 8-bit
+  mid sample) can only be judged once the carrier acquires reliably while the
+  equalizer is frozen.
 * The AGC polarity is fixed (more ones for more gain) and its loop gain is
   fixed.
 * The timing figures are synthesis estimates of each module alone, without
