@@ -143,6 +143,123 @@ set drc_report $build/reports/route.drc
 detailed_route -output_drc $drc_report -verbose 0
 check_antennas -report_file $build/reports/route.antenna
 
+# Analog wires as routed nets
+# Extraction reads only ordinary wires, so once the router is done each
+# analog net becomes an ordinary net on its special wire's rectangle, under a
+# rule of the wire's width. The wire starts just inside the pad's core-side
+# pin and ends halfway into the ADC's pin, and a short second piece joins the
+# pad's outer pin to the bond pad, so that the extracted network holds every
+# terminal of the net. The port's terminal moves from the bond pad to the
+# wire's middle: extraction stops (ODB-0420) on a port terminal that lies
+# inside an instance's pin.
+proc analog_rule {width} {
+    set block [ord::get_db_block]
+    set name analog_[format %g [ord::dbu_to_microns $width]]um
+    set rule [$block findNonDefaultRule $name]
+    if {$rule ne "NULL"} {
+        return $rule
+    }
+    set rule [odb::dbTechNonDefaultRule_create $block $name]
+    foreach layer [[$block getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+            $layer_rule setWidth [expr {max($width, [$layer getWidth])}]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+    return $rule
+}
+
+proc analog_routes {} {
+    set block [ord::get_db_block]
+    set adc [lindex [insts_of_master $::adc_master] 0]
+    set inside [ord::microns_to_dbu 0.1]
+    set reach [ord::microns_to_dbu 1.0]
+    set count 0
+    foreach iterm [$adc getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] ne "ANALOG" || $net eq "NULL" || ![$net isSpecial]} {
+            continue
+        }
+        set boxes [concat {*}[lmap swire [$net getSWires] {$swire getWires}]]
+        if {[llength $boxes] != 1} {
+            fail "analog net [$net getName] has [llength $boxes] wire shapes"
+        }
+        set box [lindex $boxes 0]
+        set layer [$box getTechLayer]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        set pad ""
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "sg13g2_IOPadAnalog"} {
+                set pad [[$other getInst] getBBox]
+            }
+        }
+        set horizontal [expr {$x2 - $x1 > $y2 - $y1}]
+        set rule [analog_rule [expr {$horizontal ? $y2 - $y1 : $x2 - $x1}]]
+        set layer_rule [$rule getLayerRule $layer]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        # The pins of a special net are marked special too, and an ordinary
+        # net in DEF lists only pins that are not
+        $net clearSpecial
+        foreach pin [$net getITerms] {
+            $pin clearSpecial
+        }
+        $net setNonDefaultRule $rule
+
+        # West pins run east from their pads, south pins north. Ends
+        # carry no extension, so the wire covers the old rectangle alone.
+        if {$horizontal} {
+            set y [expr {($y1 + $y2) / 2}]
+            set middle [list [expr {($x1 + $x2) / 2}] $y]
+            set main [list [expr {$x1 - $inside}] $y $x2 $y]
+            set outer [list [expr {[$pad xMin] + $reach}] $y [expr {[$pad xMin] - $reach}] $y]
+        } else {
+            set x [expr {($x1 + $x2) / 2}]
+            set middle [list $x [expr {($y1 + $y2) / 2}]]
+            set main [list $x [expr {$y1 - $inside}] $x $y2]
+            set outer [list $x [expr {[$pad yMin] + $reach}] $x [expr {[$pad yMin] - $reach}]]
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED $layer_rule
+        $encoder addPoint {*}[lrange $main 0 1] 0
+        $encoder addPoint {*}$middle
+        $encoder addPoint {*}[lrange $main 2 3] 0
+        $encoder newPath $layer ROUTED $layer_rule
+        $encoder addPoint {*}[lrange $outer 0 1] 0
+        $encoder addPoint {*}[lrange $outer 2 3] 0
+        $encoder end
+
+        # Port terminal: 2 um of the wire around its middle
+        lassign $middle mx my
+        set half [ord::microns_to_dbu 1.0]
+        if {$horizontal} {
+            set terminal [list [expr {$mx - $half}] $y1 [expr {$mx + $half}] $y2]
+        } else {
+            set terminal [list $x1 [expr {$my - $half}] $x2 [expr {$my + $half}]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $layer {*}$terminal
+            $pin setPlacementStatus FIRM
+        }
+        incr count
+    }
+    return $count
+}
+set analog_routed [analog_routes]
+if {$analog_routed != $analog} {
+    fail "$analog analog wires drawn, $analog_routed turned into routed nets"
+}
+
 # Every signal net but those that reach a pad has the router's wires. A port's
 # net at a pad is joined where its bond pad abuts the pad's pin.
 require_routed_signals
