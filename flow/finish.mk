@@ -1,11 +1,13 @@
 # Seal ring and fill of the chip's GDS
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PYTHON_EXE ?= python3
 CHIP_DIE := $(shell awk '/^DIEAREA/ { printf "%.3f %.3f", $$7 / 1000, $$8 / 1000 }' build/demod_chip/final.def 2>/dev/null)
 
 # The kit's seal ring at the die's outline. Its cell takes w along y and l
 # along x, so the die's height goes in as width.
 build/demod_chip/sealring.gds: build/demod_chip/final.def
+	mkdir -p build/demod_chip/logs
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	    -rd width=$(word 2,$(CHIP_DIE)) -rd height=$(word 1,$(CHIP_DIE)) -rd output=$@ > build/demod_chip/logs/sealring.log 2>&1
 
@@ -15,6 +17,6 @@ build/demod_chip/sealring.gds: build/demod_chip/final.def
 .PHONY: demod_chip-gds
 demod_chip-gds: build/demod_chip/final_filled.gds
 build/demod_chip/final_filled.gds: build/demod_chip/final.gds build/demod_chip/sealring.gds flow/common/sealring_fill.py
-	$(PYTHON_EXE) flow/common/sealring_fill.py build/demod_chip/final.gds $@ \
+	$(PYTHON_EXE) flow/common/sealring_fill.py build/demod_chip/final.gds $@ --jobs 3 \
 	    --sealring build/demod_chip/sealring.gds --keep-out demod_adc=40 > build/demod_chip/logs/fill.log 2>&1 \
 	    || { tail -20 build/demod_chip/logs/fill.log; exit 1; }
