@@ -313,8 +313,11 @@ foreach bond [insts_of_master bondpad_70x70] {
 # cut now, while the ADC is the only macro placed, and routing is blocked on
 # every layer except two corridors that lead its north pins out on Metal2
 # and its east pins out on Metal3; each corridor is a dead end, so only the
-# ADC's own nets can use it.
-cut_rows -halo_width_x $keep_out -halo_width_y $keep_out -row_min_width 20
+# ADC's own nets can use it. Cells keep 8 um more, a routing cell and a bit:
+# a pin in the routing cell that the blockage's edge cuts has no track out
+# of it, which failed global routing on four nets.
+set cell_keep_out [expr {$keep_out + 8.0}]
+cut_rows -halo_width_x $cell_keep_out -halo_width_y $cell_keep_out -row_min_width 20
 
 set adc_right [expr {$adc_x + $adc_width}]
 set adc_top [expr {$adc_y + $adc_height}]
