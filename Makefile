@@ -216,6 +216,7 @@ designs:
 	python3 scripts/check_design_files.py $(DESIGNS)/demod_chip.json --all-rtl --write
 
 include scripts/figures.mk
+include flow/finish.mk
 
 # Sign-off
 # Every level from its sources to GDS, then the sign-off command on each
@@ -224,7 +225,7 @@ include scripts/figures.mk
 # any of them failed. A whole run of the chip takes hours, most of it in DRC.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_GDS := ffe_lane-final demod_chip-final
+SIGNOFF_GDS := ffe_lane-final demod_chip-final demod_chip-gds
 SIGNOFF_CHECKS := scan-shift reset-x figures
 .PHONY: signoff
 signoff:
@@ -264,6 +265,7 @@ help:
 	@echo "make check-adc-views                    committed ADC views against their generator"
 	@echo "make ffe_lane-picture demod_chip-picture  layout pictures"
 	@echo "make adc-gds                            the ADC macro's GDS abstract"
+	@echo "make demod_chip-gds                     the chip's GDS with seal ring and fill, for sign-off"
 	@echo "make ci                                 the CI steps, as .ci/run calls them"
 	@echo "make signoff                            every level to GDS, sign-off on each, and the project's own checks"
 	@echo "make signoff SIGNOFF_ARGS=--record      the same, writing sign-off's figures to runs/signoff.csv"

@@ -4,7 +4,8 @@ design = "designs/demod_chip.json"
 [files]
 synth = "build/demod_chip/synth.v"
 def = "build/demod_chip/final.def"
-gds = "build/demod_chip/final.gds"
+# the routed chip with the seal ring and fill that make demod_chip-gds adds
+gds = "build/demod_chip/final_filled.gds"
 
 # The kit's cells with its pad cells and the platform's bond pad
 [platform]
