@@ -132,6 +132,14 @@ demod_chip-picture: demod_chip-place
 	    taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/demod_chip/logs/picture.log 2>&1
 	convert build/demod_chip/place.png -colors 64 PNG8:build/demod_chip/place_small.png
 
+# The same picture of the routed chip, wires hidden
+.PHONY: demod_chip-final-picture
+demod_chip-final-picture: demod_chip-final
+	QT_QPA_PLATFORM=offscreen DEF=build/demod_chip/final.def LANE_LEF=$(LANE_VIEWS_DIR)/ffe_lane.lef \
+	    PICTURE=build/demod_chip/final.png WIDTH=900 \
+	    taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/demod_chip/logs/final_picture.log 2>&1
+	convert build/demod_chip/final.png -colors 64 PNG8:build/demod_chip/final_small.png
+
 # The chip's clocks after the tree, one corner a session
 .PHONY: demod_chip-clocks
 demod_chip-clocks: demod_chip-cts
