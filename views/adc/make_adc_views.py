@@ -28,6 +28,17 @@ SUPPLY_WIDTH = 20.0
 WEST_PINS = ["avss[0]", "avdd[0]", "in_a_n", "in_a_p"]
 SOUTH_PINS = ["avss[1]", "avdd[1]", "vrefn", "vrefp", "in_b_n", "in_b_p"]
 
+# Digital supply: dvdd and dvss are TopMetal1 straps over the east part of
+# the body, beside the digital pins, and TopMetal2 is left free above them so
+# that the chip's TopMetal2 straps can cross and drop onto them. The straps'
+# length spans at least two periods of a 50 um mesh.
+SUPPLY_PINS = {"dvss": ("GROUND", 398.0), "dvdd": ("POWER", 410.0)}
+SUPPLY_STRAP_WIDTH = 5.0
+SUPPLY_BOTTOM = 236.0
+SUPPLY_TOP = 358.0
+SUPPLY_CLEARANCE = 2.0
+OPEN_ABOVE = ("TopMetal2", (390.0, SUPPLY_BOTTOM, WIDTH, HEIGHT))
+
 # Obstructions stand this far from every pin on its own layer. A wire as wide
 # as an analog pin (10 um and more) needs 0.6 um to other metal along a run of
 # 10 um, so those pins get more.
@@ -39,6 +50,14 @@ OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "To
 CLOCK_GATE_AREA = 0.2
 OUTPUT_DIFF_AREA = 1.4
 ANALOG_DIFF_AREA = 100.0
+
+# Digital supply current (estimate): 1.0 mA at 1.2 V for the clock input,
+# the converters' digital logic and the 20 output drivers, drawn as energy on
+# each edge of the 68.5 MHz sample clock and scaled with the square of the
+# supply at the other corners
+DIGITAL_CURRENT_MA = 1.0
+NOMINAL_SUPPLY = 1.2
+SAMPLE_CLOCK_MHZ = 68.5
 
 # Timing window of the data outputs against the clock pin's rising edge
 LATEST_CHANGE = 3.4
@@ -100,9 +119,15 @@ def clip(rect):
     return (max(0.0, x1), max(0.0, y1), min(WIDTH, x2), min(HEIGHT, y2))
 
 
+def supply_pins():
+    half = SUPPLY_STRAP_WIDTH / 2
+    return [(name, "TopMetal1", use, (x - half, SUPPLY_BOTTOM, x + half, SUPPLY_TOP))
+            for name, (use, x) in SUPPLY_PINS.items()]
+
+
 def pin_rects():
     return [(name, layer, direction, tuple(snap(v) for v in clip(rect)))
-            for name, layer, direction, rect in digital_pins() + analog_pins()]
+            for name, layer, direction, rect in digital_pins() + analog_pins() + supply_pins()]
 
 
 def subtract(rect, holes):
@@ -135,8 +160,10 @@ def obstructions(pins):
         for _, pin_layer, direction, r in pins:
             if pin_layer != layer:
                 continue
-            gap = ANALOG_CLEARANCE if direction == "INOUT" else CLEARANCE
+            gap = {"INOUT": ANALOG_CLEARANCE, "POWER": SUPPLY_CLEARANCE, "GROUND": SUPPLY_CLEARANCE}.get(direction, CLEARANCE)
             holes.append(tuple(snap(v) for v in clip((r[0] - gap, r[1] - gap, r[2] + gap, r[3] + gap))))
+        if layer == OPEN_ABOVE[0]:
+            holes.append(OPEN_ABOVE[1])
         shapes[layer] = subtract((0.0, 0.0, WIDTH, HEIGHT), holes)
     return shapes
 
@@ -151,6 +178,11 @@ def write_lef(path):
              "MACRO demod_adc", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", "  FOREIGN demod_adc 0 0 ;",
              f"  SIZE {fmt(WIDTH)} BY {fmt(HEIGHT)} ;", "  SYMMETRY X Y ;"]
     for name, layer, direction, rect in pins:
+        if direction in ("POWER", "GROUND"):
+            lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {direction} ;", "    PORT",
+                      f"      LAYER {layer} ;", "        RECT " + " ".join(fmt(v) for v in rect) + " ;",
+                      "    END", f"  END {name}"]
+            continue
         use = "CLOCK" if name == "clk" else "ANALOG" if direction == "INOUT" else "SIGNAL"
         lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;"]
         if direction == "INPUT":
@@ -188,6 +220,12 @@ def timing_group(delay, corner, edges):
     return lines
 
 
+def clock_edge_energy(voltage):
+    """Energy in pJ (pF V^2) on each clock edge that draws the digital current at this supply."""
+    power_mw = DIGITAL_CURRENT_MA * NOMINAL_SUPPLY * (voltage / NOMINAL_SUPPLY) ** 2
+    return power_mw / SAMPLE_CLOCK_MHZ / 2 * 1e3
+
+
 def write_liberty(path, name, corner):
     lines = [f"/* {HEADER} */", f"library ({name}) {{", "  delay_model : table_lookup;",
              '  time_unit : "1ns";', '  voltage_unit : "1V";', '  current_unit : "1mA";',
@@ -203,6 +241,7 @@ def write_liberty(path, name, corner):
              f"  operating_conditions ({name}) {{", "    process : 1;",
              f"    voltage : {corner['voltage']};", f"    temperature : {corner['temperature']};", "  }",
              f"  default_operating_conditions : {name};",
+             f"  voltage_map (VDD, {corner['voltage']});", "  voltage_map (VSS, 0.0);",
              "  lu_table_template (adc_output) {", "    variable_1 : input_net_transition;",
              "    variable_2 : total_output_net_capacitance;",
              '    index_1 ("' + ", ".join(f"{v}" for v in CLOCK_SLEWS) + '");',
@@ -213,11 +252,21 @@ def write_liberty(path, name, corner):
              "    bit_from : 1;", "    bit_to : 0;", "    downto : true;", "  }",
              "  cell (demod_adc) {", f"    area : {WIDTH * HEIGHT:.1f};", "    is_macro_cell : true;",
              "    dont_use : true;", "    dont_touch : true;", "    interface_timing : true;",
+             "    pg_pin (dvdd) {", "      voltage_name : VDD;", "      pg_type : primary_power;", "    }",
+             "    pg_pin (dvss) {", "      voltage_name : VSS;", "      pg_type : primary_ground;", "    }",
              "    pin (clk) {", "      direction : input;", "      clock : true;",
+             '      related_power_pin : "dvdd";', '      related_ground_pin : "dvss";',
              f"      capacitance : {corner['clock_cap']};", f"      max_transition : {MAX_TRANSITION};",
-             f"      min_pulse_width_high : {MIN_PULSE};", f"      min_pulse_width_low : {MIN_PULSE};", "    }"]
+             f"      min_pulse_width_high : {MIN_PULSE};", f"      min_pulse_width_low : {MIN_PULSE};"]
+    # The digital side's whole current, as half a sample period's energy on
+    # each clock edge
+    energy = clock_edge_energy(corner["voltage"])
+    lines += ["      internal_power () {", '        related_pg_pin : "dvdd";',
+              f'        rise_power (scalar) {{ values ("{energy:.4f}"); }}',
+              f'        fall_power (scalar) {{ values ("{energy:.4f}"); }}', "      }", "    }"]
     for bus in ("data_a", "data_b"):
         lines += [f"    bus ({bus}) {{", "      bus_type : bus10;", "      direction : output;",
+                  '      related_power_pin : "dvdd";', '      related_ground_pin : "dvss";',
                   f"      max_capacitance : {MAX_CAPACITANCE};", f"      max_transition : {MAX_TRANSITION};"]
         # The window's two edges are separate arcs: the latest bounds setup
         # and the earliest bounds hold, at every load up to max_capacitance.
