@@ -55,6 +55,11 @@ keep-out, and its analog pins face the pads that they are bonded to.
      - south, Metal2
      - x = 12, 92, 172, 252, 332, 412
      - 20, 20, 10, 10, 10, 10
+   * - ``dvss``, ``dvdd``
+     - ground, power
+     - over the body, TopMetal1, y = 236 to 358
+     - x = 398, 410
+     - 5, 5
 
 The digital pins are 1.0 um deep and centred on the routing tracks (0.48 um
 apart in x on Metal2, 0.42 um in y on Metal3) whenever the macro's origin is
@@ -99,16 +104,48 @@ from pad to pin on AVSS, where 2 squares of Metal3 at 0.103 ohm come to
 figure. AVDD's real drop on its wire at 18 mA is about 4 mV.
 
 Obstructions cover the whole body on Metal1 to TopMetal2, except 0.4 um
-around each digital pin and 1.0 um around each analog pin on its own layer.
+around each digital pin, 1.0 um around each analog pin and 2.0 um around each
+supply strap on its own layer, and TopMetal2 over the supply straps (x from
+390 um to the east edge, y from 236 um to the north edge).
 A wire as wide as an analog pin (10 um and more) needs 0.6 um to other metal
 along a run of 10 um, and with 0.4 um the router found four spacing faults
-where the AVDD and AVSS wires meet their pins. Nothing of the core crosses the
-macro, and the floorplan keeps a further 40 um around it free of cells,
-straps and wires.
+where the AVDD and AVSS wires meet their pins. Apart from the supply straps
+described below, nothing of the core crosses the macro, and the floorplan
+keeps a further 40 um around it free of cells, straps and wires.
 
 The antenna figures are estimates: ``clk`` has 0.2 um2 of gate, each data
 output 1.4 um2 of drain (as the kit's strength-4 buffer), and each analog pin
 100 um2 of diode from its protection.
+
+Digital supply
+--------------
+
+The clock input, the converters' digital logic and the 20 data drivers run
+from the core supply, through the pins ``dvdd`` and ``dvss``. AVDD and AVSS
+stay the analog supply, from their own pads. The two supply pins are
+TopMetal1 straps 5 um wide and 122 um long over the macro's east part, beside
+its digital pins, and the macro keeps TopMetal2 free above them. The
+requirements give no figure for this supply, so its current is our estimate
+of 1.0 mA at 1.2 V (1.2 mW), which the Liberty states as 8.76 pJ on each edge
+of the 68.5 MHz clock pin and scales with the square of the supply at the
+other corners (7.10 pJ slow, 10.60 pJ fast). ``dvss`` and ``dvdd`` are also
+the Liberty's ``pg_pin`` entries, to which the clock and data pins are
+related.
+
+In the chip the core's TopMetal2 straps reach them across the keep-out. The
+power grid stage joins ``dvdd`` to VDD and ``dvss`` to VSS, opens the
+keep-out's TopMetal2 blockage east of the ADC over the straps' length (y from
+236 um to 358 um of the macro), and gives the ADC a grid of its own that only
+joins TopMetal1 to TopMetal2. The mesh's TopMetal2 straps in that band then
+run on westward across the keep-out and end on the macro's straps with the
+grid's own via arrays. With the mesh's pitch of 50.4 um that is three VDD
+straps and two VSS straps, which run 94 um (VDD) and 81 um (VSS) from the
+mesh's first TopMetal1 strap of their net east of the keep-out to the
+macro's straps. The straps carry no signal and lie
+on TopMetal2, which no cell or signal of the core uses, so the keep-out
+still holds no cell or signal wire. The straps' length is chosen to cover at
+least two periods of a mesh up to about 60 um pitch, so that both nets always
+meet it.
 
 Timing
 ------
@@ -178,8 +215,9 @@ fitted as a straight line over its load range. The clock pin's capacitance is
 that of a clock buffer input, rounded up. ``clk`` has a minimum pulse width
 of 5.0 ns high and low, which the 7.3 ns halves of the ADC clock meet with
 room. Outputs are limited to 0.2 pF and 1.5 ns. The analog pins have no
-timing and no capacitance, and the views give the macro no supply pin, so
-they have no power figures.
+timing and no capacitance. The only power figure is the digital supply's
+energy on the clock pin (see Digital supply), and the analog supply's power
+is left out of the views, since AVDD feeds no core rail.
 
 GDS abstract
 ------------
@@ -205,22 +243,36 @@ Checks
    * - Liberty read by synthesis and by Yosys (``read_liberty -lib``)
      - every port with its width and direction, macro kept
    * - LEF read by the layout tool
-     - one block, 31 pins
+     - one block, 33 pins (31 signal and analog, 2 supply)
    * - Kit DRC deck on the lone GDS abstract
      - only density rules (M1.j to M5.j, TM1.c, TM2.c, AFil.g, GFil.g),
        which are judged on the whole chip after fill
    * - ``make check-adc-views``: the committed LEF and Liberty against what
        the generator writes now (in CI)
      - equal; a LEF with a changed size fails it
+   * - Power grid stage of the chip: the ADC's supply straps
+     - three VDD and two VSS TopMetal2 straps end on ``dvdd`` and ``dvss``
+       with 2 x 2 via arrays, and every shape of VDD and VSS is connected
+   * - Sign-off's macro check
+     - 15 of 15 items, ``supply/demod_adc`` among them
+   * - Sign-off's IR drop at the workload's power (ADC 1.21 mW)
+     - VDD 0.53% (6.41 mV), VSS 0.52% (6.27 mV, worst at ``dvss``), against
+       2%; ``dvdd`` sits 6.25 mV below the supply
    * - Sign-off's parasitics check
      - every one of 56,138 loaded nets annotated at all three corners, the
        ten analog nets included
    * - Sign-off's routing check, with the analog wires as routed nets
      - 5 of 5 items, no marker from the router's checker
+   * - Sign-off's LVS
+     - 27 of 28 items; the one left asks for the lane's own passing run,
+       which that copy of the project did not hold
 
-The parasitics and routing rows come from a copy of the routed chip to which
-a script applied the analog routed nets exactly as the routing stage now
-draws them.
+The sign-off rows come from a copy of the routed chip at the start of this
+work, to which a script applied the ADC's supply straps and the analog routed
+nets exactly as the power grid and routing stages now draw them, because the
+flow rebuilt at three threads stopped at global routing (congestion in the
+gcells on the keep-out's northeast corner, where the capture cells sat flush
+with it). DRC of that copy was not run.
 
 Open points
 -----------
@@ -230,18 +282,10 @@ Open points
 - The abstract has no metal of its own, so the chip's fill goes over the
   outline. The mixed-signal team's layout must replace the abstract before
   fill and density are judged.
-- The views give the macro no supply pin, so sign-off's macro check misses
-  a power and a ground pin and the IR drop is not counted. One design was
-  tried and taken back out: ``dvdd`` and ``dvss`` as TopMetal1 straps 5 um
-  wide over the body (x = 398 and 410 um, y = 236 to 358 um), TopMetal2 left
-  free above them, an estimated 1.0 mA at 1.2 V as 8.76 pJ on each clock
-  edge, and the power grid opening the keep-out's TopMetal2 blockage over
-  their length so that three VDD and two VSS mesh straps cross onto them.
-  On a routed copy sign-off then passed its macro check (15 of 15) and IR
-  drop (VDD 0.53%, VSS 0.52%, worst at ``dvss``, against 2%). In the flow,
-  though, the capture cells and the ADC clock gate were placed flush with
-  the keep-out's northeast corner, and global routing stopped on congestion
-  there. The cause of the shift is not found yet.
+- The digital supply pins, their place over the body and their current
+  (1.0 mA) are our estimate. The mixed-signal team must confirm that the
+  macro's digital side runs from the core supply and that TopMetal2 may
+  cross its digital corner, or give its own pins.
 - The extracted resistance of the analog wires is that of a narrow wire
   (see Pins). A check of the AVDD and AVSS wires' drop and current density
   of our own is not written.
