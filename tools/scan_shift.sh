@@ -33,12 +33,13 @@ done
 command -v "${sim%% *}" > /dev/null || fail "no simulator ${sim%% *}"
 mkdir -p "$out" || fail "cannot make $out"
 
-# Lengths the layout reports, from a placement no newer than the netlist
-[ "$figures" -nt "$chip" ] && fail "$figures is newer than $chip, which is then not from that placement"
+# Lengths the layout reports. The flow redoes a stage when its inputs'
+# content changes and may rewrite an unchanged stage's reports, so dates
+# prove nothing here; a netlist from another placement fails the comparison
+# of chain lengths below.
 expected=$(awk '$1 == "scan_chain_flops" {print $2}' "$figures")
 IFS=/ read -r -a lengths <<< "$expected"
 [ ${#lengths[@]} -eq 4 ] || fail "$figures gives no four chain lengths (scan_chain_flops '$expected')"
-[ "$lane_figures" -nt "$lane" ] && fail "$lane_figures is newer than $lane, which is then not from that placement"
 lane_length=$(awk '$1 == "scan_chain_flops" {print $2}' "$lane_figures")
 [[ $lane_length =~ ^[0-9]+$ ]] || fail "$lane_figures gives no lane chain length"
 
