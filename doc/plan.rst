@@ -327,7 +327,7 @@ cycle.
 Floorplan
 ---------
 
-The die is 2,400.00 x 2,574.18 um. From each die edge inwards there are 70 um
+The die is 2,400.00 x 2,581.74 um. From each die edge inwards there are 70 um
 to the seal ring's inner edge, a 70 um bond pad, a 180 um pad cell and 40 um
 for the core ring and its gap, so the pad frame takes 360 um at the sides and
 362.88 um at the top and bottom (the core starts on a whole row). The core is
@@ -344,25 +344,30 @@ halos, is 53% used once scan, the clock tree and repair are in.
    * - Figure
      - Value
    * - Standard cells after synthesis
-     - 793,784 um2
+     - 799,452 um2
    * - Scan flops over plain ones
      - 125,107 um2
    * - Growth from the tree and repair, measured at this chip
-     - 8%, so 992,402 um2
+     - 8%, so 998,524 um2
    * - Free core needed at 53%
-     - 1,872,455 um2
+     - 1,884,006 um2
    * - Blocked by the ADC with its keep-out, the lane and five SRAMs with
        their halos
      - about 1,234,600 um2
-   * - Core height (489 rows of 3.78 um, with the lane at 133 rows)
-     - 1,848.42 um
+   * - Core height (491 rows of 3.78 um, with the lane at 133 rows)
+     - 1,855.98 um
    * - Utilization of the free core, measured
-     - 53.1% routed (993,115 um2 of cells in 1,870,475 um2, make
+     - 53.1% routed (999,493 um2 of cells in 1,883,176 um2, make
        utilization), 52.9% after the clock tree (make check-chip-floorplan),
-       layout of commit 5bf49fa
+       layout of commit 9814913
 
 The ADC sits in the core's southwest corner with its digital pins on its
-north and east edges, and the capture flops sit at the keep-out's edge. The
+north and east edges, and the capture flops sit at the keep-out's edge. Rows
+end 8 um beyond the 40 um keep-out, so that no cell pin falls into a routing
+cell that the keep-out's wiring blockage cuts, and the ADC's digital supply
+pins take the core's TopMetal2 straps across the keep-out. The strip counts as
+free core in the table above, since cells are barred from it only for
+routing's sake. The
 lane is placed above the ADC band, mirrored so that its pins face the
 decision core, and the east half of that band, which a second lane would
 take, holds front-end logic. The DFE tap SRAMs and survivor SRAM A stand back
