@@ -255,24 +255,21 @@ Checks
        with 2 x 2 via arrays, and every shape of VDD and VSS is connected
    * - Sign-off's macro check
      - 15 of 15 items, ``supply/demod_adc`` among them
-   * - Sign-off's IR drop at the workload's power (ADC 1.21 mW)
-     - VDD 0.53% (6.41 mV), VSS 0.52% (6.27 mV, worst at ``dvss``), against
-       2%; ``dvdd`` sits 6.25 mV below the supply
+   * - Sign-off's IR drop at the workload's power
+     - VDD 0.60% (7.15 mV), VSS 0.60% (7.19 mV), against 2%
    * - Sign-off's parasitics check
-     - every one of 56,138 loaded nets annotated at all three corners, the
-       ten analog nets included
+     - every loaded net annotated at all three corners, the ten analog nets
+       included
    * - Sign-off's routing check, with the analog wires as routed nets
      - 5 of 5 items, no marker from the router's checker
    * - Sign-off's LVS
-     - 27 of 28 items; the one left asks for the lane's own passing run,
-       which that copy of the project did not hold
+     - 27 of 27 items, the ADC a black box
 
-The sign-off rows come from a copy of the routed chip at the start of this
-work, to which a script applied the ADC's supply straps and the analog routed
-nets exactly as the power grid and routing stages now draw them, because the
-flow rebuilt at three threads stopped at global routing (congestion in the
-gcells on the keep-out's northeast corner, where the capture cells sat flush
-with it). DRC of that copy was not run.
+The sign-off rows come from the chip's whole sign-off run on the layout of
+commit 9814913 (``runs/demod_chip-signoff-4.rst``). With the supply straps in,
+the placer first put the capture cells flush with the keep-out and global
+routing stopped there; the rows now end 8 um beyond the keep-out, which cured
+it.
 
 Open points
 -----------
