@@ -19,3 +19,7 @@ demod_chip-signoff-1,demod_chip,cts,-17.100,-17.100,0.051,,,6105456,56041,52.9
 demod_chip-signoff-1,demod_chip,global_route,-16.987,-16.987,-0.209,0,,6105456,56041,52.9
 demod_chip-signoff-1,demod_chip,route,-16.963,-16.963,0.040,0,0,6105456,56790,53.5
 demod_chip-signoff-1,demod_chip,signoff,-16.953,-16.953,0.040,0,0,6105456,56790,53.5
+demod_chip-signoff-4,demod_chip,place,0.000,0.000,-0.403,,,6196176,,51.1
+demod_chip-signoff-4,demod_chip,cts,0.000,0.000,0.050,,,6196176,,52.9
+demod_chip-signoff-4,demod_chip,global_route,0.000,0.000,-0.060,0,,6196176,,52.9
+demod_chip-signoff-4,demod_chip,route,0.000,0.000,0.047,0,0,6196176,,53.1
