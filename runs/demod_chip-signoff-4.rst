@@ -8,8 +8,9 @@ included, DRC of the GDS with seal ring and fill among them. The lane's own
 whole run (``signoff run signoff/ffe_lane.toml --record``) ran beside it on
 the same lane and passed again with the figures of
 ``runs/ffe_lane-signoff-2.rst``. The run had no verdict yet when this record was written: every check but
-drc had finished, and in drc the kit's density deck and one extra deck were
-still running (the main deck and five extra decks had finished with no
+drc had finished, and in drc the kit's density deck was still running, at
+Metal2 after 27 minutes on Metal1 (the main deck and all six extra decks had
+finished with no
 counted marker, only the recommended Pad.fR markers where bond pads meet
 their pad cells, 1,100 of them)::
 
@@ -80,7 +81,7 @@ covered but for 0.8 um, so they had no track out (GRT-0116 at x 813.6 to
      - 0.60% (7.15 mV) and 0.60% (7.19 mV)
    * - DRC
      - not run (no seal ring or fill)
-     - main and extra decks clean but one, density deck still running
+     - main and extra decks clean, density deck still running
    * - Die
      - 2,400.00 x 2,585.52 um
      - 2,400.00 x 2,581.74 um

@@ -44,7 +44,7 @@ parasitics that sign-off extracts.
 | Utilization of the free core | 53% | chip 53.1% (52.9% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
 | Power, chip | | power check passes; the whole run prints its figure at its end (116.2 mW on an earlier layout of `5bf49fa`, 101.2 mW at `bb7b2a2`) | sign-off power |
 | Static IR drop per core rail | 3% (2% top, 1% lane) | VDD 0.60% (7.15 mV), VSS 0.60% (7.19 mV) | sign-off ir |
-| DRC | no violation | lane clean; on the chip the kit's main deck and five of six extra decks gave no counted marker (only the recommended Pad.fR markers where bond pads meet their pad cells); the density deck and one extra deck were still running | sign-off drc |
+| DRC | no violation | lane clean; on the chip the kit's main deck and all six extra decks gave no counted marker (only the recommended Pad.fR markers where bond pads meet their pad cells); the density deck was still running | sign-off drc |
 | LVS | every pin on its net | lane clean; chip 27 of 27 items | sign-off lvs |
 | Coverage of the chip's RTL | 90% | 99.2% of lines and branches over 11 runs, measured at `b730475` (sign-off's check stops at run taps) | `signoff/pending` |
 | Cells | about 32,000 (estimate) | 48,717 at synthesis at the top, 6,078 in the lane | sign-off size, `doc/plan.rst` |
@@ -89,8 +89,8 @@ Each item stands in `signoff/pending` with its figure.
   judges no coverage.
 - Gate simulation fails run `taps` on the final netlist, and five runs from
   some random start states on the synthesized one, from the same wander.
-- The chip's DRC density deck (the fill's work) and one extra deck had not
-  finished when these figures were written, so the chip's whole run has no
+- The chip's DRC density deck (the fill's work) had not finished when these
+  figures were written, so the chip's whole run has no
   verdict yet; its drc row stays in `signoff/pending`.
 - The ADC's digital supply current (1.0 mA) and its place on the macro are
   our estimates, until the mixed-signal team's views replace ours.
