@@ -233,7 +233,7 @@ include flow/finish.mk
 # any of them failed. A whole run of the chip takes hours, most of it in DRC.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_GDS := ffe_lane-final demod_chip-final demod_chip-gds
+SIGNOFF_GDS := ffe_lane-final demod_chip-final demod_chip-gds $(ANALOG_PAD_LIB)
 SIGNOFF_CHECKS := scan-shift reset-x figures
 .PHONY: signoff
 signoff:
