@@ -233,12 +233,14 @@ include flow/finish.mk
 # any of them failed. A whole run of the chip takes hours, most of it in DRC.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_GDS := ffe_lane-final demod_chip-final demod_chip-gds $(ANALOG_PAD_LIB)
+# The seal ring and fill read the routed layout, so a second make builds them
+SIGNOFF_LAYOUTS := ffe_lane-final demod_chip-final
+SIGNOFF_VIEWS := demod_chip-gds $(ANALOG_PAD_LIB)
 SIGNOFF_CHECKS := scan-shift reset-x figures
 .PHONY: signoff
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_GDS) || failed=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) && $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) || failed=1; \
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
 	done; \

@@ -2,14 +2,16 @@
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PYTHON_EXE ?= python3
-CHIP_DIE := $(shell awk '/^DIEAREA/ { printf "%.3f %.3f", $$7 / 1000, $$8 / 1000 }' build/demod_chip/final.def 2>/dev/null)
 
-# The kit's seal ring at the die's outline. Its cell takes w along y and l
-# along x, so the die's height goes in as width.
+# The kit's seal ring at the die's outline, read from the routed DEF when the
+# rule runs. Its cell takes w along y and l along x, so the die's height goes
+# in as width.
 build/demod_chip/sealring.gds: build/demod_chip/final.def
 	mkdir -p build/demod_chip/logs
+	die=($$(awk '/^DIEAREA/ { printf "%.3f %.3f", $$7 / 1000, $$8 / 1000 }' $<)); \
+	[ $${#die[@]} -eq 2 ] || { echo "no DIEAREA in $<"; exit 1; }; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$(word 2,$(CHIP_DIE)) -rd height=$(word 1,$(CHIP_DIE)) -rd output=$@ > build/demod_chip/logs/sealring.log 2>&1
+	    -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$@ > build/demod_chip/logs/sealring.log 2>&1
 
 # The chip's GDS with seal ring, metal and Activ fill, for sign-off's drc and lvs.
 # The lane gets no fill of its own: its rows are full of filler cells, which
