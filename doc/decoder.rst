@@ -204,30 +204,30 @@ checks it.
      - slicer outputs registered; I: targets that reach the new minimum,
        best state
      - I targets 0 to 7, held a cycle; history shifted
-     - rotation steps 0 to 2; first detector product
+     - rotation steps 0 to 2; first detector product; whole levels
    * - 2
      - Q: best state; I: lineage through the predecessor's path
      - I targets 8 to 15, I metrics and paths written
-     - rotation steps 3 to 5; detector; ``sts_err_*`` out;
-       candidates written (port B)
+     - rotation steps 3 to 5; detector; fourth-power factors; ``sts_err_*``
+       out; candidates written (port B)
    * - 3
      - Q: lineage; I: decisions and cosets; ``best_*`` out
      - Q targets 0 to 7
-     - rotation steps 6 to 8; frequency updated; sync window updated, slip
-       if any
+     - rotation steps 6 to 8; fourth-power detector; sync window updated,
+       slip if any
    * - 4
      - Q: decisions and cosets
      - Q targets 8 to 15, Q metrics and paths written
-     - ``err_*`` out; phase takes the new frequency
+     - ``err_*`` out; frequency updated
    * - 5
      - ``dec_valid``, ``dec_new_*``, ``dec_fix_*`` out
      - I pair minima; ``surv_*`` out
-     - phase takes the proportional term
+     - phase takes the new frequency
    * - 6
      -
      - I class minima written; Q pair minima; ``trace_start`` out, survivors
        written (port B)
-     - trace started at position 4
+     - phase takes the proportional term; trace started at position 4
    * - 7
      -
      - I flags written; Q class minima written
@@ -428,9 +428,9 @@ shift rounds down, and while the loop has not caught the carrier, so that the
 detector averages zero, that half LSB a symbol walked the frequency negative:
 in the chip bench to about -60 phase LSB a symbol (-5 kHz) after 2,000
 symbols, which lost every channel with a positive offset. One shifter and one
-adder do this in three cycles: the frequency in cycle 3,
-the phase takes the new frequency in cycle 4 and the proportional term in
-cycle 5. The channel's next symbol is derotated about 18 cycles after
+adder do this in three cycles: the frequency in cycle 4,
+the phase takes the new frequency in cycle 5 and the proportional term in
+cycle 6. The channel's next symbol is derotated about 18 cycles after
 ``eq_valid``, so the phase is ready long before. ``phase_x`` is bits 19:4 of
 the accumulator. In blind mode (``seq_adapt_x`` = 01) only corner decisions
 steer the loop, and other symbols only advance the phase by ``f``. The
@@ -439,6 +439,44 @@ symbol, so the reset values kp = 6 and ki = 12 give about 1/16 and 1/1024, a
 damping of about 1. Static phase is left to the FFE's complex taps, and the
 loop tracks the residual frequency and phase noise. A loop clear writes zero
 through the same adder, so it waits while an update runs, at most 3 cycles.
+
+While a channel is frozen (``seq_adapt_x`` = 00) and its carrier is not
+locked, the eye may be closed: the taps are the initial ones or half loaded,
+and timing may not have settled. Decision-directed steering then runs off on
+wrong decisions. So in that state the same PI filter takes a fourth-power
+detector instead, which needs no decisions. Each sum is cut to whole levels,
+``a = v + (e >>> 12)`` (6 bits, -23 to 22, for both constellations), and::
+
+    p4 = ((a_i a_q) >>> 4) ((a_q^2 - a_i^2) >>> 4) << 8
+
+which is ``-Im(z^4) / 4`` to within the dropped bits. For a square
+constellation ``z^4`` averages a negative real number, so ``p4`` averages
+zero when the constellation stands upright at any multiple of 90 degrees and
+grows with the angle away from it, about ``17,500 d`` for a phase error of
+``d`` radians with 256-QAM. The gains are fixed shifts, 0 for the phase and 8
+for the frequency, which give a loop that corrects about a tenth of the phase
+error a symbol, with a damping of about 2.6 (64-QAM, whose decision values
+are twice its levels, gives the same ``z^4``). It pulls in the full range of
++-10 kHz from zero within a few hundred symbols. The factors take cycles 1 and
+2 on two 6 x 6 and 7 x 7 multipliers, their product cycle 3 on a 7 x 7
+multiplier, and the frequency update starts in cycle 4 for both detectors.
+The rest of the PI filter is shared. The flooring of the factors adds only a
+constant 64 to ``p4``, about 0.2 degrees of static phase. Once the
+decision-directed lock is found, or the channel adapts, the decision-directed
+detector steers again, starting from the frequency and phase that the
+fourth-power loop found. The phase is then at a multiple of 90 degrees, which
+the precoding resolves. Note that the model's training on known symbols keeps
+the decision-directed detector in its frozen stretch, because the chip has no
+such mode.
+
+We chose the fourth-power phase-locked loop over a frequency detector on block
+sums of ``z^4`` because it needs no normalization and no block memory, and it
+also brings the phase to where the loaded taps expect it. On the chip's own
+FFE sums of the frozen stretches of nine of the bench's tests (25 stretches of
+228 to 1,669 symbols, with the DFE sums of the chip added back), run through
+a copy of the loop from four random carrier phases each, the frequency ended
+within 1.4 kHz rms of the true offset (worst 4.8 kHz) and the phase within
+2.0 degrees rms of a multiple of 90 degrees (worst 7.6 degrees).
 
 The FFE lanes get the signs of the error turned back by the phase that
 derotated the symbol, ``e * exp(+j phi)``. We reduce the error to 10 bits
@@ -720,53 +758,54 @@ Open points
 * Above a noise of about 0.47 to 0.52 level units the clean sum keeps every
   window from being good, so sync is neither found nor kept there, although
   the Viterbi would still decode at a high error rate.
-* The carrier loop has no frequency acquisition that works on a closed eye.
-  It steers decision-directed on every symbol while the equalizer is frozen
-  (state TIMING), so on a closed eye, for example while the host loads a
-  channel's taps, its frequency can run far off. In the chip bench's taps test
-  channel A (256-QAM, +3 kHz) ran to -5 to -9 kHz in TIMING after it was turned
-  off and on, and its carrier lock came at cycle 123,335, 32,000 cycles after
-  decision-directed mode began. Four changes were tried in whole-chip runs of
-  the workload, qam64, carrier_echo, adjacent, blind and taps tests: no
-  integral term while frozen (fails carrier_echo and blind), the integral term
-  on corner symbols only while frozen (fails carrier_echo, blind and taps), a
-  frequency restart when adaptation begins without carrier lock (fails
-  carrier_echo, whose 256-QAM channel at +10 kHz does not pull in from zero in
-  decision-directed mode with the equalizer adapting), and wider gains until
-  lock, alone (fails taps) or with the restart (fails carrier_echo).
-* Two loops on the fourth power of the sums were then tried in all 12 runs of
-  the chip bench, each active only while a channel is frozen and unlocked.
-  Both cut each sum to whole levels (``v + e >>> 12``), raise it to the fourth
-  power, add the powers over blocks of 32 symbols and step the frequency by
-  ``Im(m * conj(m_last))`` of the block sums cut to 6-bit mantissas, which
-  corrects about half, then a quarter, then an eighth of the error a block.
-  On the chip's own FFE sums of the frozen stretches of 11 channels of these
-  tests, run through a bit-true copy of the loop from 8 random starts each,
-  the frequency ended within 2 kHz in 88 of 88 runs (584 Hz rms). In the chip
-  the frequency of channel A in the taps test was within 0.5 kHz of +3 kHz
-  when decision-directed mode began.
+* The decision-directed loop alone had no frequency acquisition that worked
+  on a closed eye. It steered on every symbol while the equalizer was frozen
+  (state TIMING, and while the host loads a channel's taps), so its frequency
+  could run far off: in the chip bench's taps test channel A (256-QAM,
+  +3 kHz) ran to -5 to -9 kHz in TIMING after it was turned off and on, and
+  its carrier lock came at cycle 123,335, 32,000 cycles after
+  decision-directed mode began. These changes were tried in whole-chip runs
+  before the fourth-power loop above:
 
-  The first loop lets the phase turn at that frequency. It passes taps but
-  fails carrier_echo and blind: channel A of carrier_echo reached 10.1 kHz
-  (+10 kHz) but, released at a random phase with its equalizer adapting, was
-  pulled to between 1 and 7.5 kHz and never locked, and in blind both
-  channels stayed in BLIND far longer (B until cycle 92,706 and A until
-  106,518, against 58,026 and 71,838 now), so that A did not lock within the
-  case. The second loop adds the fourth-power phase detector ``-Im(z^4)``,
-  shifted left by 7 into the phase and by 0 into the frequency, which held
-  the phase within 2.7 degrees rms on the same offline sums. It passes 11 runs with sustained
-  5.4438 Msym/s, and fails taps exactly as the present loop does. It also
-  costs 2,600 cells: a quick synthesis of ``carrier_loop`` gives 5,063 cells
-  (373 flip-flops) against 2,464 (203), most of it the four multipliers of
-  the fourth power (about 800 cells for the second pair) and the mantissa
-  shifter. The worst path without wires keeps 0.86 ns at 0.62 ns of
-  uncertainty. Neither loop is in the RTL.
-* The taps test does not fail on the carrier alone. With the second loop
+  .. list-table::
+     :header-rows: 1
+
+     * - Change while frozen and unlocked
+       - Runs that failed
+     * - no integral term
+       - carrier_echo, blind
+     * - the integral term on corner symbols only
+       - carrier_echo, blind, taps
+     * - a frequency restart when adaptation begins without carrier lock
+       - carrier_echo (its 256-QAM channel at +10 kHz does not pull in from
+         zero in decision-directed mode with the equalizer adapting)
+     * - wider gains until lock, alone or with the restart
+       - taps, or carrier_echo
+     * - a frequency detector on blocks of 32 fourth powers,
+         ``Im(m * conj(m_last))`` of the block sums cut to 6-bit mantissas,
+         with steps of a half, a quarter and an eighth of the error, the phase
+         turning freely
+       - carrier_echo (released at a random phase, channel A was pulled from
+         10.1 kHz to 1 to 7.5 kHz and never locked), blind
+     * - the same, and the fourth-power phase detector ``-Im(z^4)``
+       - taps (as the loop without it); 5,063 cells in a quick synthesis of
+         ``carrier_loop`` (373 flip-flops) against 2,464 (203)
+     * - the present loop: the fourth-power phase detector alone in the PI
+         filter, on factors cut to 7 bits
+       - none; 3,191 cells (248 flip-flops) against 2,492 (206) for the
+         former loop, by the team's synthesis of the module alone at 7.30 ns
+
+  With the present loop channel A of the taps test was at 2.8 kHz (+3 kHz)
+  when it was released, and every run of the chip bench passes. Taps passes
+  because channel A now locks at 842 us, so that the run ends at cycle
+  153,613, before the stretch of the record in which its timing wanders (see
+  below), and not because that wander is cured.
+* The taps test did not fail on the carrier alone. With the second loop
   channel A was at 3.40 kHz and within 1 degree (fourth-power estimate over
   its last 50 symbols) when it was released at cycle 91,078, yet its mean
   error magnitude over those symbols was 5,070 sum units (1,000 to 1,300 when
   locked), and decision-directed mode then took the frequency to 10 kHz
-  before the equalizer found the signal again. Every variant, the present
+  before the equalizer found the signal again. Every variant, the former
   loop included, reached carrier lock between cycles 115,295 and 123,335. In
   the workload test the same taps and carrier opened the eye within 2,000
   cycles of the release. After channel A is turned off and on, its timing

@@ -27,6 +27,8 @@ TIMING_WINDOW = 256
 CARRIER_LOCK_WINDOW = 128
 CARRIER_LOCK_ON = 104
 CARRIER_LOCK_OFF = 84
+CARRIER_ACQUIRE_KP = 0
+CARRIER_ACQUIRE_KI = 8
 
 BLIND, DECISION_DIRECTED, FROZEN, HOLD = "blind", "decision-directed", "frozen", "hold"
 
@@ -345,7 +347,10 @@ class Equalizer:
         self.last = (error_sign, ffe_sign, self.window.copy(), self.decisions.copy(), corner)
 
         if mode != HOLD:
-            self.carrier_step(error_i, error_q, decision, mode != BLIND or corner)
+            if mode == FROZEN and not self.carrier_locked and reference is None:
+                self.carrier_acquire_step(error_i, error_q, decision)
+            else:
+                self.carrier_step(error_i, error_q, decision, mode != BLIND or corner)
         self.carrier_lock_step(error_i, error_q)
         return total, decision, error
 
@@ -389,6 +394,22 @@ class Equalizer:
                               + rounded_shift(detector, settings.carrier_kp), CARRIER_BITS)
         else:
             self.phase = wrap(self.phase + self.frequency, CARRIER_BITS)
+
+    def carrier_acquire_step(self, error_i, error_q, decision):
+        """The chip's loop while frozen and unlocked, where the eye may be
+        closed: the detector -Im(z^4) / 4 of the sum cut to whole levels,
+        a_i a_q (a_q^2 - a_i^2) with each factor floored to 2^-4 and the
+        product scaled back by 2^8, into the same PI filter with shifts of
+        8 and 0. Training on known symbols keeps the decision-directed
+        detector, since the chip has no such mode."""
+        level_i = int(decision.real) + (int(error_i) >> 12)
+        level_q = int(decision.imag) + (int(error_q) >> 12)
+        cross = (level_i * level_q) >> 4
+        square = ((level_q + level_i) * (level_q - level_i)) >> 4
+        detector = (cross * square) << 8
+        self.frequency = wrap(self.frequency + rounded_shift(detector, CARRIER_ACQUIRE_KI), CARRIER_BITS)
+        self.phase = wrap(self.phase + self.frequency + rounded_shift(detector, CARRIER_ACQUIRE_KP),
+                          CARRIER_BITS)
 
     def frequency_hz(self, symbol_rate):
         turns = self.frequency / 2**(PHASE_BITS + CARRIER_FRACTION_BITS)

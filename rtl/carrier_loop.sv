@@ -1,9 +1,11 @@
 // Carrier loop of both channels: decision-directed phase detector, PI filter and phase accumulator.
 // The detector is Im(e * conj(v)) from the slicer's error e and decision v, without normalization,
-// formed on one multiplier over two cycles. In blind mode only corner decisions steer the loop,
-// and the phase keeps turning at the held frequency. The same error, turned back by the channel's
-// phase in nine CORDIC steps over three cycles, gives the FFE lanes their signs, and the fraction
-// of symbols whose error stays inside a quarter of a level spacing gives lock.
+// formed on one multiplier over two cycles. While a channel is frozen and its carrier unlocked, the
+// eye may be closed, so the same PI filter takes the fourth-power detector -Im(z^4) / 4 of the
+// sums cut to whole levels instead, with fixed gains. In blind mode only corner decisions steer the
+// loop, and the phase keeps turning at the held frequency. The same error, turned back by the
+// channel's phase in nine CORDIC steps over three cycles, gives the FFE lanes their signs, and the
+// fraction of symbols whose error stays inside a quarter of a level spacing gives lock.
 
 module carrier_loop (
   input  logic               clk,
@@ -40,9 +42,14 @@ module carrier_loop (
   output logic               sts_carrier_lock_b
 );
 
+  localparam logic [1:0] FROZEN   = 2'b00;
   localparam logic [1:0] BLIND    = 2'b01;
   localparam logic [8:0] LOCK_ON  = 9'd104;
   localparam logic [8:0] LOCK_OFF = 9'd84;
+
+  // Gains of the fourth-power loop as right shifts of its detector
+  localparam logic [3:0] ACQUIRE_KP = 4'd0;
+  localparam logic [3:0] ACQUIRE_KI = 4'd8;
 
   // Saturation by the bits above the kept ones
   function automatic logic signed [13:0] saturate14(input logic signed [15:0] value);
@@ -67,6 +74,7 @@ module carrier_loop (
   logic third;
   logic fourth;
   logic fifth;
+  logic sixth;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,11 +82,13 @@ module carrier_loop (
       third  <= 1'b0;
       fourth <= 1'b0;
       fifth  <= 1'b0;
+      sixth  <= 1'b0;
     end else begin
       second <= slc_valid;
       third  <= second;
       fourth <= third;
       fifth  <= fourth;
+      sixth  <= fifth;
     end
   end
 
@@ -89,31 +99,72 @@ module carrier_loop (
   logic signed [18:0] first_product;
   logic signed [19:0] detector;
   logic               steer;
+  logic               acquire;
   logic [1:0]         mode;
+  logic [1:0]         unlocked;
 
   assign factor_err   = saturate14(second ? slc_err_i : slc_err_q);
   assign factor_value = second ? slc_value_q : slc_value_i;
   assign product      = factor_err * factor_value;
   assign mode         = slc_chan ? seq_adapt_b : seq_adapt_a;
 
+  // Fourth-power detector on the sums cut to whole levels, a = v + (e >>> 12): the levels with
+  // their sum and difference in the first cycle, a_i a_q and a_q^2 - a_i^2 without their low
+  // four bits in the second, and the product of the two in the third
+  logic signed [5:0]  level_i;
+  logic signed [5:0]  level_q;
+  logic signed [6:0]  level_sum;
+  logic signed [6:0]  level_difference;
+  // The four bits below the kept factors are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [10:0] cross_term;
+  logic signed [10:0] square_term;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [6:0]  cross_kept;
+  logic signed [6:0]  square_kept;
+  logic signed [11:0] power_product;
+
+  assign cross_term    = level_i * level_q;
+  assign square_term   = level_sum * level_difference;
+  assign power_product = cross_kept * square_kept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_product <= 19'sd0;
-      detector      <= 20'sd0;
-      steer         <= 1'b0;
+      first_product    <= 19'sd0;
+      detector         <= 20'sd0;
+      steer            <= 1'b0;
+      acquire          <= 1'b0;
+      level_i          <= 6'sd0;
+      level_q          <= 6'sd0;
+      level_sum        <= 7'sd0;
+      level_difference <= 7'sd0;
+      cross_kept       <= 7'sd0;
+      square_kept      <= 7'sd0;
     end else begin
       first_product <= product;
       if (slc_valid) begin
-        steer <= (mode != BLIND) || slc_corner;
+        steer            <= (mode != BLIND) || slc_corner;
+        acquire          <= (mode == FROZEN) && unlocked[slc_chan];
+        level_i          <= 6'(slc_value_i) + 6'(slc_err_i >>> 12);
+        level_q          <= 6'(slc_value_q) + 6'(slc_err_q >>> 12);
+        level_sum        <= 7'(slc_value_q) + 7'(slc_err_q >>> 12) + 7'(slc_value_i) + 7'(slc_err_i >>> 12);
+        level_difference <= 7'(slc_value_q) + 7'(slc_err_q >>> 12) - 7'(slc_value_i) - 7'(slc_err_i >>> 12);
       end
       if (second) begin
+        cross_kept  <= cross_term[10:4];
+        square_kept <= square_term[10:4];
+      end
+      if (second && !acquire) begin
         detector <= 20'(first_product) - 20'(product);
+      end
+      if (third && acquire) begin
+        detector <= {power_product, 8'h00};
       end
     end
   end
 
-  // PI filter on one adder: the frequency takes the integral term in the third cycle, the
-  // phase the new frequency in the fourth and the proportional term in the fifth
+  // PI filter on one adder: the frequency takes the integral term in the fourth cycle, the
+  // phase the new frequency in the fifth and the proportional term in the sixth
   logic [1:0][19:0] phase_acc;
   logic [1:0][19:0] frequency;
   logic [3:0]       gain;
@@ -130,18 +181,24 @@ module carrier_loop (
   logic [1:0] clear_pending;
   logic [1:0] apply;
 
-  assign updating = third || fourth || fifth;
+  assign updating = fourth || fifth || sixth;
   assign apply    = updating ? 2'b00 : (loop_clear | clear_pending);
 
   // Both terms are rounded to nearest through the adder's carry. A plain shift rounds down, and
   // its half LSB a symbol walks the frequency negative while the loop has not caught the carrier.
   logic round_up;
 
-  assign gain     = third ? cfg_carrier_ki : cfg_carrier_kp;
+  always_comb begin
+    if (acquire) begin
+      gain = fourth ? ACQUIRE_KI : ACQUIRE_KP;
+    end else begin
+      gain = fourth ? cfg_carrier_ki : cfg_carrier_kp;
+    end
+  end
   assign term     = steer ? 20'(detector >>> gain) : 20'd0;
-  assign round_up = steer && (third || fifth) && (gain != 4'd0) && detector[5'(gain) - 5'd1];
-  assign augend   = third ? frequency[slc_chan] : (updating ? phase_acc[slc_chan] : 20'd0);
-  assign addend   = fourth ? frequency[slc_chan] : (updating ? term : 20'd0);
+  assign round_up = steer && (fourth || sixth) && (gain != 4'd0) && detector[5'(gain) - 5'd1];
+  assign augend   = fourth ? frequency[slc_chan] : (updating ? phase_acc[slc_chan] : 20'd0);
+  assign addend   = fifth ? frequency[slc_chan] : (updating ? term : 20'd0);
   assign total    = augend + addend + 20'(round_up);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -152,10 +209,10 @@ module carrier_loop (
     end else begin
       clear_pending <= (loop_clear | clear_pending) & ~apply;
       for (int chan = 0; chan < 2; chan++) begin
-        if (apply[chan] || (third && slc_chan == chan[0])) begin
+        if (apply[chan] || (fourth && slc_chan == chan[0])) begin
           frequency[chan] <= total;
         end
-        if (apply[chan] || ((fourth || fifth) && slc_chan == chan[0])) begin
+        if (apply[chan] || ((fifth || sixth) && slc_chan == chan[0])) begin
           phase_acc[chan] <= total;
         end
       end
@@ -340,12 +397,13 @@ module carrier_loop (
     end
   end
 
+  assign unlocked           = ~locked;
   assign sts_carrier_lock_a = locked[0];
   assign sts_carrier_lock_b = locked[1];
 
-  // The stages read the slicer's outputs, so symbols must be five cycles apart
+  // The stages read the slicer's outputs, so symbols must be six cycles apart
   symbol_spacing : assert property (@(posedge clk) disable iff (!rst_n)
-    !(slc_valid && (second || third || fourth || fifth)))
-    else $error("carrier_loop: symbols closer than five cycles");
+    !(slc_valid && (second || third || fourth || fifth || sixth)))
+    else $error("carrier_loop: symbols closer than six cycles");
 
 endmodule

@@ -1,4 +1,4 @@
-// Carrier loop bench: closed loop through a model of the derotation, both channels, blind and decision-directed
+// Carrier loop bench: closed loop through a model of the derotation, both channels, blind, decision-directed and frozen
 
 `timescale 1ns/1ps
 
@@ -10,6 +10,13 @@ module dec_carrier_tb;
   localparam int  DRIFT_SYMBOLS = 4000;
   // Frequency units (2^-20 turn a symbol) that a random walk at ki = 15 stays within
   localparam int  DRIFT_LIMIT = 400;
+  // Frozen channels at +-10 kHz with noise of 0.5 level units, which keeps the carrier
+  // unlocked, so that the fourth-power detector steers throughout
+  localparam int  ACQUIRE_SYMBOLS = 1500;
+  localparam real ACQUIRE_HZ = 10000.0;
+  localparam real ACQUIRE_SIGMA = 0.5;
+  // Frequency units of 1 kHz
+  localparam int  ACQUIRE_LIMIT = 196;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -93,6 +100,8 @@ module dec_carrier_tb;
   // A carrier that the loop has not caught: every symbol at a random phase
   logic scramble = 1'b0;
   int   part_symbols = SYMBOLS;
+  logic frozen = 1'b0;
+  real  sigma = 0.15;
 
   task automatic send(input int chan);
     int     top;
@@ -111,8 +120,8 @@ module dec_carrier_tb;
     scale = chan ? 2 : 1;
     level_i = real'(2 * int'($urandom_range(0, top)) - top) * scale;
     level_q = real'(2 * int'($urandom_range(0, top)) - top) * scale;
-    rx_i = 4096.0 * (level_i * $cos(theta[chan]) - level_q * $sin(theta[chan])) + noise(4096.0 * 0.15 * scale);
-    rx_q = 4096.0 * (level_i * $sin(theta[chan]) + level_q * $cos(theta[chan])) + noise(4096.0 * 0.15 * scale);
+    rx_i = 4096.0 * (level_i * $cos(theta[chan]) - level_q * $sin(theta[chan])) + noise(4096.0 * sigma * scale);
+    rx_q = 4096.0 * (level_i * $sin(theta[chan]) + level_q * $cos(theta[chan])) + noise(4096.0 * sigma * scale);
     phi  = 2.0 * PI * real'(chan ? phase_b : phase_a) / 65536.0;
     z_i  = rx_i * $cos(phi) + rx_q * $sin(phi);
     z_q  = -rx_i * $sin(phi) + rx_q * $cos(phi);
@@ -176,7 +185,8 @@ module dec_carrier_tb;
       residual_sum[chan] = 0.0;
       residual_count[chan] = 0;
     end
-    seq_adapt_b <= (blind_until > 0) ? 2'b01 : 2'b10;
+    seq_adapt_a <= frozen ? 2'b00 : 2'b10;
+    seq_adapt_b <= frozen ? 2'b00 : ((blind_until > 0) ? 2'b01 : 2'b10);
     while (sent[0] < count || sent[1] < count) begin
       @(posedge clk);
       eq_valid <= 1'b0;
@@ -257,6 +267,32 @@ module dec_carrier_tb;
         errors++;
       end
     end
+
+    // Frozen and unlocked: the fourth-power detector pulls both channels in from zero
+    clear_both();
+    cfg_carrier_ki <= 4'd12;
+    theta[0] = 0.3;
+    theta[1] = -0.6;
+    step[0] = 2.0 * PI * ACQUIRE_HZ / 5.36e6;
+    step[1] = -2.0 * PI * ACQUIRE_HZ / 5.36e6;
+    sigma = ACQUIRE_SIGMA;
+    frozen = 1'b1;
+    run(ACQUIRE_SYMBOLS, 0);
+    frozen = 1'b0;
+    $display("frozen at +-%0.0f Hz: frequency %0d and %0d (expected %0d and %0d), residual phase error %0.2f and %0.2f degrees, lock %b%b",
+             ACQUIRE_HZ, $signed(u_carrier_loop.frequency[0]), $signed(u_carrier_loop.frequency[1]),
+             $rtoi(step[0] / (2.0 * PI) * 1048576.0), $rtoi(step[1] / (2.0 * PI) * 1048576.0),
+             residual(0), residual(1), sts_carrier_lock_b, sts_carrier_lock_a);
+    for (int chan = 0; chan < 2; chan++) begin
+      int expected;
+      expected = $rtoi(step[chan] / (2.0 * PI) * 1048576.0);
+      if ($signed(u_carrier_loop.frequency[chan]) > expected + ACQUIRE_LIMIT
+          || $signed(u_carrier_loop.frequency[chan]) < expected - ACQUIRE_LIMIT) begin
+        errors++;
+      end
+      if (residual(chan) > 10.0) errors++;
+    end
+    if (sts_carrier_lock_a || sts_carrier_lock_b) errors++;
 
     if (errors == 0) begin
       $display("BENCH PASS");
