@@ -457,7 +457,14 @@ grows with the angle away from it, about ``17,500 d`` for a phase error of
 for the frequency, which give a loop that corrects about a tenth of the phase
 error a symbol, with a damping of about 2.6 (64-QAM, whose decision values
 are twice its levels, gives the same ``z^4``). It pulls in the full range of
-+-10 kHz from zero within a few hundred symbols. The factors take cycles 1 and
++-10 kHz from zero within a few hundred symbols. From the third lock window
+after the loop clear on (384 symbols), the frequency shift is 10 instead of
+8. A channel that is turned off and on again can stay frozen with its timing
+unlocked for over 1,000 symbols, and with the wide gain its frequency then
+walked on the noise of the closed eye (in the taps test to -5 kHz against
++3 kHz by the release). The blind test needs the wide gain for its first 400
+symbols, since its channels adapt blind from timing lock on, with the
+carrier pulled in or not. Two flip-flops per channel count the windows. The factors take cycles 1 and
 2 on two 6 x 6 and 7 x 7 multipliers, their product cycle 3 on a 7 x 7
 multiplier, and the frequency update starts in cycle 4 for both detectors.
 The rest of the PI filter is shared. The flooring of the factors adds only a
@@ -792,83 +799,69 @@ Open points
          ``carrier_loop`` (373 flip-flops) against 2,464 (203)
      * - the present loop: the fourth-power phase detector alone in the PI
          filter, on factors cut to 7 bits
-       - none; 3,191 cells (248 flip-flops) against 2,492 (206) for the
-         former loop, by the team's synthesis of the module alone at 7.30 ns
+       - none; 3,263 cells (253 flip-flops) with the narrower gain below,
+         against 2,492 (206) for the former loop, by the team's synthesis of
+         the module alone at 7.30 ns
 
-  With the present loop channel A of the taps test was at 2.8 kHz (+3 kHz)
-  when it was released, and every run of the chip bench passes. Taps passes
-  because channel A now locks at 842 us, so that the run ends at cycle
-  153,613, before the stretch of the record in which its timing wanders (see
-  below), and not because that wander is cured.
-* The taps test did not fail on the carrier alone. With the second loop
-  channel A was at 3.40 kHz and within 1 degree (fourth-power estimate over
-  its last 50 symbols) when it was released at cycle 91,078, yet its mean
-  error magnitude over those symbols was 5,070 sum units (1,000 to 1,300 when
-  locked), and decision-directed mode then took the frequency to 10 kHz
-  before the equalizer found the signal again. Every variant, the former
-  loop included, reached carrier lock between cycles 115,295 and 123,335. In
-  the workload test the same taps and carrier opened the eye within 2,000
-  cycles of the release. After channel A is turned off and on, its timing
-  integrator swings between -6,072 and +11,850 in TIMING (-3,099 to +1,963
-  in TIMING at the workload test's start), the timing lock comes 32,143
-  cycles after TIMING began (12,823 at that start), and the release, which
-  the host has already written, follows at once. So at the release the
-  timing and the loaded taps do not fit the signal, which a carrier loop
-  cannot repair.
-* The 34 wrong words of the present taps failure leave from cycle 154,212
-  (1,125.7 us). In every variant channel A's error magnitude rises from
-  about 1,300 to 3,000 between cycles 148,030 and 155,000 while its
-  frequency holds at 2.6 to 3.2 kHz. Its timing integrator moves from about 0
-  to -1,000 and -1,500 between cycles 145,000 and 150,000, and channel B's
-  ADC codes start over at cycle 148,022 (1,080.6 us) while channel B is
-  disabled. The first loop passed taps only because its earlier lock ended
-  the run at cycle 153,613, before those words left.
-* Channel B plays no part in the taps failure. In a copy of the bench whose
-  ADC model holds channel B at mid-scale from its wrap on, in one that keeps
-  channel B enabled, and in one that leaves out the tap traffic to channel
-  B, channel A's words, its timing integrator, carrier frequency, error
-  magnitude and taps stayed the same to the last bit, and the same 34 words
-  failed. The wrap at cycle 148,022 only happens to fall near the start of
-  the bad stretch.
-* The taps failure is a weakness of timing recovery on this case rather than
-  of the restart. The workload test, which starts both channels once from
-  their converged taps, was run for 100,000 cycles from four other points of
-  the same record (ADC codes 1,000, 2,000, 5,000 and 9,000), and every run
-  failed: channel A sent 2, 81 and 12 wrong words in three of them, and
-  channel B 128 with its lock lost in the fourth. In the three failures of
-  channel A its timing integrator first walks to between -1,380 and -2,130
-  (210 to 320 ppm, against a signal without rate offset), its error
-  magnitude then rises from about 1,300 to peaks of 3,700 to 4,100 while the
-  carrier frequency holds, and the words fail with lock still high. In the
-  run from code 2,000 the on-time samples drifted by 0.075 of a symbol over
-  12,000 cycles before the failure, and in taps by 0.055. The run from code
-  2,000 fails in the same stretch of the record as taps (codes 45,000 to
-  48,500), and the workload test's own start passes that stretch with a peak
-  of 1,923. With timing gains of 4 and 11 the taps test sent 159 wrong
-  words, and with 3 and 11 channel B failed instead. The equalizer state is
-  not the difference: at the same point of the record the FFE and DFE taps
-  of taps and of the passing workload run differed by less than 0.5% of the
-  centre tap. The model has decoded the record only from its start, without
-  error, so we do not know whether it shares the weakness. The wider
-  integrator swings and the slow timing lock after the restart in taps are
-  of the same kind: channel A of a first start from code 5,000 swung between
-  -6,639 and +12,502. Of two further starts, from codes 3,000 and 8,000,
-  the first passed (channel A locked only at 663 us) and in the second
-  channel A did not lock within the 100,000 cycles.
-* The timing wander behind the taps failure comes from a badly damped timing
-  loop (damping about 0.2, natural period about 940 symbols at 5.45 Msym/s)
-  and from the 6-bit cut of its mid sample, which sets the detector's noise
-  at low frequencies (see the front end's open points for the figures). Ten
-  changes of the loop were run through the chip bench, and each failed some
-  run. In the runs that they broke, a channel's carrier did not pull in while
-  its equalizer was frozen (channel A of carrier_echo at +10 kHz, channel B
-  of blind at -10 kHz) or ran off (channel B of plain to about -14 kHz in the
-  resets run), so the carrier's acquisition on a closed eye above decides
-  which runs pass as much as the timing does. With the 8-bit mid sample and
-  three fraction bits in the integrator, taps and the workload test passed
-  (5.4466 Msym/s) and resets failed, and from four other starts of the
-  workload record channel B sent 26 and 44 wrong words in two runs and a
-  channel locked late or never in the other two.
+  In the chip's synthesis, timed without wires at the slow corner with the
+  specified 0.22 ns of uncertainty, the loop's worst path now runs from the
+  cycle flags through the gain selection and the shared adder into the
+  frequency and phase, and keeps 1.48 ns (2.12 ns before). The fourth-power
+  factors keep 3.13 ns and the detector 1.76 ns. The table of the size
+  section predates the change.
+
+  With the fourth-power loop and the first timing loop, channel A of the taps
+  test was at 2.8 kHz (+3 kHz) when it was released, and every run of the
+  chip bench passed. Taps passed then only because channel A locked at
+  842 us, so that the run ended at cycle 153,613, before the stretch of the
+  record in which its timing wandered. The timing loop of the front end's
+  chapter cured that wander. With it the wide frequency gain let channel A of
+  taps, turned off and on and then frozen with its timing unlocked for some
+  1,100 symbols, walk to -5 kHz by its release, so the frequency gain narrows
+  after 384 symbols. These variants were run with that timing loop:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Frequency shift of the fourth-power loop
+       - Runs that failed
+     * - 8 throughout
+       - taps
+     * - 9 throughout
+       - blind, resets
+     * - 10 throughout
+       - blind (channel B reached only -1.2 kHz of its -10 kHz in TIMING)
+     * - 8, and the fourth-power detector also in blind mode while unlocked
+       - taps, blind
+     * - 10, and the same in blind mode
+       - blind
+     * - 8, the frequency held while the channel's timing is unlocked
+       - blind
+     * - 8, then 10 from the second lock window
+       - blind
+     * - 8, then 10 from the third lock window (the present loop)
+       - none
+
+  The blind test leaves the carrier only its TIMING stretch, about 400
+  symbols, to pull in before the equalizer adapts blind on the corners, so
+  its pass hangs on the wide gain lasting that long. The margin is one lock
+  window, and it has not been measured on other records of the blind case.
+* Before these changes the taps test failed with 34 wrong words of channel A
+  from cycle 154,212 (1,125.7 us) while its lock was high. Channel A's error
+  magnitude rose from about 1,300 to 3,000 between cycles 148,030 and
+  155,000 while its frequency held at 2.6 to 3.2 kHz and its timing
+  integrator moved from about 0 to -1,500. Channel B played no part: in
+  copies of the bench that held channel B's ADC codes at mid-scale from their
+  wrap on, kept channel B enabled, or left out its tap traffic, channel A's
+  words, timing integrator, carrier frequency, error magnitude and taps stayed
+  the same to the last bit. The equalizer state was not the difference
+  either: at the same point of the record the taps of taps and of the passing
+  workload run differed by less than 0.5% of the centre tap. The workload
+  test failed the same way from four other points of its record (ADC codes
+  1,000, 2,000, 5,000 and 9,000), with the on-time samples drifting by up to
+  0.075 of a symbol over 12,000 cycles. The front end's open points give the
+  cause, the timing loop's damping and its 6-bit mid sample, and the changes
+  that cured it.
 * The unit benches build with Verilator's lint and style warnings off. The
   RTL modules are lint clean with ``-Wall``, the benches are not.
 * No static timing with wires, gate-level simulation, scan, coverage or mutant

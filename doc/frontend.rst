@@ -48,7 +48,7 @@ cycles.
    * - ``timing_loop``
      - 2 samples per symbol
      - interpolator step per channel
-     - two 6 x 13
+     - two 8 x 13
 
 The symbol rate may lie between 2.15 and 5.71 Msym/s. The upper bound comes
 from the matched filter, whose multiply-add needs 12 cycles per output of a
@@ -248,13 +248,38 @@ At every on-time sample of a channel, ``timing_loop`` forms the Gardner error
 ``e = m_I (p_I - y_I) + m_Q (p_Q - y_Q)``
 
 where ``y`` is the on-time sample, ``p`` the previous on-time sample and ``m``
-the mid sample between them cut to its top six bits. Cutting the mid sample
-costs less than 0.1 dB of MER and turns the products into 6 x 13 multipliers.
-The error, scaled by 2^6 (2^7 or 2^8 with the boost below), is shifted
-right by ``cfg_timing_kp`` for the proportional path and by ``cfg_timing_ki``
-for the increment of the integrator. Both paths are clamped to +-131071, about 2% of the step. Their sum
-is the correction that the interpolator adds to ``cfg_timing_rate_x`` at its
-next outputs.
+the mid sample between them cut to its top eight bits, which turns the
+products into 8 x 13 multipliers. The error is scaled by 2^4 and shifted
+right by ``cfg_timing_kp`` for the proportional path, and scaled by 2^5 and
+shifted right by ``cfg_timing_ki`` for the increment of the integrator (each
+scale doubled or quadrupled with the boost below). The integrator keeps three
+fraction bits below the correction's LSB, so that its small increments are
+not rounded away. It holds its value until the channel's ``sts_timing_lock_x``
+is set, and again while that lock is low. Both paths are clamped to
++-131071, about 2% of the step. Their sum is the correction that the
+interpolator adds to ``cfg_timing_rate_x`` at its next outputs.
+
+At the nominal level of a 256-QAM channel the detector gives about 18,800
+error units per symbol of timing offset, so with the gains of 4 and 10 the
+proportional path corrects 0.0029 of the offset per symbol and the locked
+integrator 1.1e-5. That is a natural period of about 1,900 symbols, a damping
+of about 0.43 and a noise bandwidth of 0.0017 of the symbol rate. The first
+design cut the mid sample to six bits and ran its integrator four times as
+fast from the start: a period of 940 symbols, a damping of 0.2 and a noise
+bandwidth of 0.0046. That loop raised the detector's low-frequency noise near
+its natural period, and the sampling phase wandered by up to 0.08 of a
+symbol within 480 symbols, more than the equalizer followed (see the open
+points).
+
+Until lock the loop is of first order, so pulling in the sampling phase
+leaves nothing in the integrator. With the integrator running during
+acquisition, it took up the phase error that the proportional path was
+still removing and swung by up to 1,900 ppm on a signal without rate offset.
+A symbol-rate error is then held by the proportional path alone until lock,
+at a phase offset of the error over 0.0029, about 0.035 of a symbol at
+100 ppm. Lock needs the phase within about 0.15 of a symbol, so we expect the
+loop to lock up to about +-400 ppm. The unit bench covers +-100 ppm, and
+larger errors have not been run.
 
 The detector's gain grows with the square of the signal level. With
 equal-level neighbours the AGC holds the total power, so the wanted channel
@@ -272,10 +297,7 @@ loop, from an interpolator output to the step that it causes, about 30
 cycles, or just over one symbol.
 
 With ``cfg_timing_kp`` = 4 and ``cfg_timing_ki`` = 10 the loop locked in all
-the cases below within 0.12 to 0.36 ms, and it pulled in symbol-rate errors of
-+-2000 ppm within 0.7 ms. At +-5000 ppm a 256-QAM channel did not lock within
-1 ms, while 64-QAM did. Larger shifts give a quieter but slower loop; 3 and 11
-also passed every case.
+the unit bench's cases below.
 
 The lock detector compares, over windows of 256 symbols, the summed
 magnitude of the on-time samples with that of the mid samples. The magnitude
@@ -467,6 +489,14 @@ The multipliers (two in the mixer, three in the interpolator, two
 multiply-adds in the matched filter and two small ones in the timing loop)
 take about half of the cells, and the delay lines most of the registers.
 
+The table predates the 8-bit mid sample and the integrator's fraction bits.
+They added 384 cells and 20 flip-flops to ``timing_loop`` (3,297 cells and
+382 flip-flops against 2,913 and 362, by the team's synthesis of the module
+alone at 7.30 ns). In the chip's synthesis, timed without wires at the slow
+corner with the specified 0.22 ns of uncertainty, the worst path into the
+changed registers keeps 1.85 ns (into the integrator, 2.06 ns before), and
+the module's worst path, in the unchanged lock detector, 1.65 ns.
+
 Verification
 ------------
 
@@ -499,15 +529,15 @@ simulator with the same results, so no unknown value reaches the outputs.
    * - rates
      - 256-QAM, 5.360537, +60 ppm
      - 64-QAM, 5.056941, -80 ppm
-     - MER 28.6 and 34.4 dB, level unit 64.0 and 64.5
+     - MER 29.8 and 36.2 dB, level unit 64.0 and 64.5
    * - fast
      - 256-QAM, 5.45, -60 ppm
      - 64-QAM, 5.45, +100 ppm
-     - MER 30.2 and 32.5 dB, level unit 64.0 and 65.5
+     - MER 30.1 and 32.7 dB, level unit 64.0 and 65.5
    * - adjacent
      - 256-QAM, 5.360537, +40 ppm, equal-level channel 6 MHz above
      - 256-QAM, 5.45, -40 ppm, equal-level channel 6 MHz below
-     - MER 26.0 and 24.1 dB, both locked
+     - MER 26.3 and 24.5 dB, both locked
    * - restart
      - 256-QAM, ``loop_clear`` in mid-traffic
      - 64-QAM, running on
@@ -531,18 +561,18 @@ Open points
   The equalizer has to recover the rest, which no bench has shown yet.
 * The lock detector has not been tried with noise; a noisy signal lowers the
   ratio of on-time to mid magnitudes.
-* The timing loop wanders on the workload case (256-QAM, roll-off 0.12,
-  Es/N0 38 dB, no rate offset). Its integrator walks to 200 to 300 ppm within
-  some 5,000 cycles, the on-time samples drift by 0.05 to 0.08 of a symbol,
-  which the equalizer does not follow, and the decoder then sends wrong words
-  with lock high (the chip bench's taps run). The causes, with their figures,
-  are below. No change of the loop has yet passed all twelve chip bench runs,
-  so the loop is still as described above.
+* The first timing loop (6-bit mid sample, integrator four times as fast
+  and running from the start) wandered on the workload case (256-QAM,
+  roll-off 0.12, Es/N0 38 dB, no rate offset). Its integrator walked to 200
+  to 300 ppm within some 5,000 cycles, the on-time samples drifted by 0.05 to
+  0.08 of a symbol, which the equalizer did not follow, and the decoder then
+  sent wrong words with lock high (the chip bench's taps run). The loop
+  described above replaced it. The causes, with their figures, are below.
 
-  The loop is badly damped. At the nominal level of a 256-QAM channel the
-  detector gives about 4,700 error units per symbol of timing offset (the same
-  in the RTL, swept open loop, and in the model), so with gains of 4 and 10
-  the proportional path corrects 0.0029 of the offset per symbol and the
+  The first loop was badly damped. At the nominal level of a 256-QAM channel
+  its detector gave about 4,700 error units per symbol of timing offset (the
+  same in the RTL, swept open loop, and in the model), so with gains of 4 and
+  10 the proportional path corrected 0.0029 of the offset per symbol and the
   integrator 4.5e-5. That is a natural period of about 940 symbols (23,600
   cycles at 5.45 Msym/s) and a damping factor of about 0.2. Such a loop
   raises the detector noise near its natural period, and the drifts seen in
@@ -551,7 +581,7 @@ Open points
   offset the integrator swings to +-12,000 (1,900 ppm) in the first 16,000
   cycles, and lock is often declared with it still several hundred ppm off.
 
-  The 6-bit cut of the mid sample sets the detector's noise at low
+  The 6-bit cut of the mid sample set the detector's noise at low
   frequencies. Per symbol the error has a spread of about 7,100 units either
   way, but the Gardner self-noise falls towards zero frequency, while the
   cut's quantization noise does not. Averaged over 1,024 and 4,096 symbols the
@@ -573,9 +603,11 @@ Open points
   delay of one sample, so ``model/receiver.py``, which applies the correction
   at once, shows about half of the RTL's wander.
 
-  The changes below were run through the chip bench (the first seven rows with
-  the sign-off bench check, the others with a copy of the same bench). Most of
-  them cured the taps run, but every one failed other runs:
+  Eleven changes of the loop were run through the chip bench while the
+  carrier loop still steered decision-directed on a closed eye (the first
+  seven rows with the sign-off bench check, the others with a copy of the
+  same bench). Most of them cured the taps run, but every one failed other
+  runs:
 
   .. list-table::
      :header-rows: 1
@@ -610,18 +642,79 @@ Open points
   Where a run failed after such a change, a channel's carrier did not pull in
   while its equalizer was frozen: channel A of carrier_echo (+10 kHz) and
   channel B of blind (-10 kHz) stayed within about 5 kHz of zero, and
-  channel B of plain (0 Hz, in the resets run) ran to about -14 kHz. The carrier's pull-in on a
-  closed eye depends on the timing samples it happens to see (see the
-  decoder's open points), so a timing change moves the failure to another
-  run. The change with 3 fraction bits in the integrator was also started
-  from four other points of the workload record (ADC codes 1,000, 2,000,
-  5,000 and 9,000, 100,000 cycles each): all four failed, two of them with 26
-  and 44 wrong words on channel B and two with a channel that locked late or
-  never, where the unchanged loop sends 2, 81 and 12 wrong words on channel A
-  and loses channel B in the fourth. A damped loop for the 0.12 roll-off
-  (more proportional gain or a slower integrator after lock, and the 8-bit
-  mid sample) can only be judged once the carrier acquires reliably while the
-  equalizer is frozen.
+  channel B of plain (0 Hz, in the resets run) ran to about -14 kHz. The
+  change with 3 fraction bits in the integrator was also started from four
+  other points of the workload record (ADC codes 1,000, 2,000, 5,000 and
+  9,000, 100,000 cycles each): all four failed.
+
+  With the fourth-power carrier loop (see the decoder's carrier loop) the
+  twelve runs passed with the first timing loop, and the changes were run
+  again, now also from other points of the workload record. We judged each
+  by the runs that failed and by the wander of the sampling phase, which a
+  copy of the bench integrates from the corrections that the interpolator
+  takes: the largest spread of 40-symbol means within any 480 symbols, from
+  500 symbols after lock to the end. Every row has the 8-bit mid sample and
+  the 3 fraction bits except the first, and the starts are the eight ADC codes
+  0, 1,000, 2,000, 3,000, 5,000, 8,000, 9,000 and 14,000 (100,000 cycles
+  each):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Timing loop, with the fourth-power carrier loop
+       - Runs that failed
+       - Starts that failed
+       - Wander (symbols)
+     * - first loop
+       - none
+       - 6 of 8 (2 to 927 wrong words, or a late lock)
+       - 0.054 to 0.127
+     * - twice the proportional gain, integrator 2 times slower
+       - taps, blind
+       - 5 of 8
+       - 0.095 to 0.195
+     * - integrator 8 times slower
+       - taps, blind
+       - none
+       - 0.035 to 0.067
+     * - integrator 4 times slower
+       - qam64, adjacent
+       - none
+       - 0.031 to 0.083
+     * - integrator held until lock, 8 times slower after it
+       - blind
+       - none
+       - 0.028 to 0.071
+     * - the same with twice the proportional gain
+       - restart
+       - 7 of 8
+       - 0.108 to 0.164
+     * - integrator held until lock, 4 times slower after it (the loop
+         above)
+       - taps, with the carrier's first gains; none with its narrower
+         frequency gain after 384 symbols
+       - none
+       - 0.031 to 0.084
+
+  More proportional gain widens the loop and raised the wander in the chip
+  every time, against the model, which showed less wander with it. A slower
+  integrator lowered it. Holding the integrator until lock avoids the
+  acquisition swing above. With the integrator 8 times slower, or twice the
+  proportional gain and an integrator 2 times slower, both running from the
+  start, channel A of taps, turned off and on, took its integrator to 475 and
+  960 ppm before its timing locked. In the first case the integrator was
+  still 360 ppm off at lock, the proportional path then held the sampling
+  phase about 0.13 of a symbol off, and the carrier ran off before the eye
+  opened. Of the two held variants only the faster integrator passed blind.
+
+  The loop above passed the twelve runs with the sign-off bench check, and
+  with the bench's seeds 2 and 3 as well, and the workload test from 16
+  points of its record (the eight above and 500, 4,000, 6,000, 7,000,
+  10,000, 11,000, 12,000 and 13,000), each with the sampling phase within
+  0.031 to 0.084 of a symbol over any 480 symbols. Its damping of 0.43 is
+  still below the 0.7 we aimed at: the integrator 8 times slower gives 0.61
+  but failed blind (channel A stayed in BLIND until cycle 108,000), and more
+  proportional gain raised the wander.
 * The AGC polarity is fixed (more ones for more gain) and its loop gain is
   fixed.
 * The timing figures are synthesis estimates of each module alone, without

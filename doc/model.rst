@@ -83,9 +83,11 @@ The receiver follows the chip's chain per channel:
    of ``frontend_coeffs.py``, which gives 64 per symbol level at the nominal
    ADC level. Outputs alternate mid and on-time.
 5. The chip's timing loop: the Gardner error with the mid sample cut to its
-   top six bits, scaled by 2^6 and shifted right by ``timing_kp`` and
-   ``timing_ki``, both paths clamped to 131071, the correction added to every
-   interpolator step. Its lock detector compares the on-time and mid sums of
+   top eight bits, scaled by 2^4 and shifted right by ``timing_kp`` for the
+   proportional path, scaled by 2^5 and shifted right by ``timing_ki`` into an
+   integrator with three fraction bits that holds until the timing lock, both
+   paths clamped to 131071, the correction added to every interpolator step.
+   The boost of a weak channel's error is not modelled. Its lock detector compares the on-time and mid sums of
    the octagon magnitude ``(max + 3/8 min) >> 5`` over windows of 256 symbols
    with a margin of 1/64.
 6. FFE of 12 T/2 taps per lane, ``F = sum(c_j x[2n - j]) >> 8`` with the
@@ -109,7 +111,12 @@ arithmetic shift adds half an LSB of negative frequency per symbol while the
 loop has not caught the carrier, which in the chip ran channels with a
 positive offset away. The loop runs in every mode from the first slot, as in
 the chip. In blind mode only corner decisions steer it, and other symbols
-advance the phase by ``f``. The FFE's error signs come from the error cut
+advance the phase by ``f``. While a channel is frozen and its carrier lock is
+low, the fourth-power detector of the chip steers the same filter instead,
+``((a_i a_q) >> 4) ((a_q^2 - a_i^2) >> 4) << 8`` with ``a = v + (e >> 12)``,
+with shifts of 0 for the phase and 8 for the frequency (10 from the third
+lock window after a clear on). The training's frozen stretch on known symbols
+keeps the decision-directed detector, since the chip has no such mode. The FFE's error signs come from the error cut
 to 10 bits, turned back with the table's sine and cosine cut to 9 bits. The carrier lock detector (windows of 128 symbols, a
 dimension clean within a quarter level spacing for 256-QAM and half of one
 for 64-QAM, 104 of 256 to lock) is modelled too.
@@ -396,10 +403,12 @@ symbols, and the script prints ``0 passed, 2 failed`` and exits with 1.
 Carrier pull-in
 ---------------
 
-The chip has no frequency acquisition aid, so the model's earlier preset from
-the fourth power of the FFE output is gone, and every run acquires the carrier
-with the chip's decision-directed loop alone. Two questions were put to the
-model.
+The figures of this section were taken before the chip's fourth-power loop
+for frozen channels existed, and they have not been run again. At the time
+the chip had no frequency acquisition aid, so the model's earlier preset from
+the fourth power of the FFE output was gone, and every run acquired the
+carrier with the chip's decision-directed loop alone. Two questions were put
+to the model.
 
 First, with the timing loop settled (2,500 symbols after the start), converged
 taps loaded and frozen, and the loop cleared to zero frequency and phase, then
@@ -536,10 +545,19 @@ reports lock after two windows in either case. The cases pick a good start
 (see *Cases*), so a change of the bench's timeline before the ``CTRL`` write
 needs the cases generated again.
 
-With the initial taps (centre tap only) the carrier loop runs on an eye that
-the echoes close, and it often wanders to a false frequency before the taps
-arrive. The converged taps then have to pull it back, which is what limits
-the bench's start to about 10 kHz.
+With the initial taps (centre tap only) the decision-directed carrier loop
+ran on an eye that the echoes close, and it often wandered to a false
+frequency before the taps arrived. The converged taps then had to pull it
+back, which limited the bench's start to about 10 kHz. The chip's
+fourth-power loop for frozen channels now does that part of the acquisition.
+The cases were not generated again for it or for the new timing loop, so
+their taps and their ``model_*`` figures in ``params.txt`` come from the
+former loops. The ADC codes and words do not depend on the loops, but
+training runs the timing loop, so new cases would bring new taps. A replay of
+``carrier_echo`` with the new carrier loop (and the former timing loop) put
+channel A's frequency at 9 to 10 kHz by its release but opened its eye only
+about 180 symbols later, after the model's check window began, so its
+decoding check failed there.
 
 Without leakage the FFE's T/2 taps and the overlap of the FFE's post-cursor
 span with the DFE move slowly along directions that the signal does not

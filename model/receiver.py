@@ -23,12 +23,17 @@ CARRIER_BITS = 20
 CARRIER_FRACTION_BITS = 4
 TIMING_FRACTION_BITS = 22
 TIMING_LIMIT = 131071
+TIMING_PROPORTIONAL_SCALE = 4
+TIMING_INTEGRAL_SCALE = 5
+TIMING_INTEGRAL_FRACTION = 3
 TIMING_WINDOW = 256
 CARRIER_LOCK_WINDOW = 128
 CARRIER_LOCK_ON = 104
 CARRIER_LOCK_OFF = 84
 CARRIER_ACQUIRE_KP = 0
 CARRIER_ACQUIRE_KI = 8
+CARRIER_SETTLED_KI = 10
+CARRIER_SETTLE_WINDOWS = 3
 
 BLIND, DECISION_DIRECTED, FROZEN, HOLD = "blind", "decision-directed", "frozen", "hold"
 
@@ -200,12 +205,16 @@ class TimingRecovery:
                 continue
             label = 0
 
-            # Gardner detector with the mid sample cut to its top six bits
-            error = ((int(mid.real) >> 6) * int(previous.real - output.real)
-                     + (int(mid.imag) >> 6) * int(previous.imag - output.imag))
-            scaled = error << 6
-            self.integrator = symmetric_limit(self.integrator + (scaled >> ki), TIMING_LIMIT)
-            correction = symmetric_limit(scaled >> kp, TIMING_LIMIT) + self.integrator
+            # Gardner detector with the mid sample cut to its top eight bits;
+            # the integrator, with its fraction bits, holds until lock
+            error = ((int(mid.real) >> 4) * int(previous.real - output.real)
+                     + (int(mid.imag) >> 4) * int(previous.imag - output.imag))
+            if locked:
+                self.integrator = symmetric_limit(
+                    self.integrator + ((error << TIMING_INTEGRAL_SCALE) >> ki),
+                    TIMING_LIMIT << TIMING_INTEGRAL_FRACTION)
+            correction = (symmetric_limit((error << TIMING_PROPORTIONAL_SCALE) >> kp, TIMING_LIMIT)
+                          + (self.integrator >> TIMING_INTEGRAL_FRACTION))
             adjust = correction / 2**TIMING_FRACTION_BITS
             self.errors.append(error)
             previous = output
@@ -285,6 +294,7 @@ class Equalizer:
         self.carrier_locked = False
         self.clean = 0
         self.lock_symbols = 0
+        self.lock_windows = 0
 
     def load_tap(self, lane, index, value):
         """One tap as the host writes it: lanes 0 to ffe_lanes-1 are the FFE
@@ -361,6 +371,7 @@ class Equalizer:
         self.clean += int(-bound <= error_i < bound) + int(-bound <= error_q < bound)
         self.lock_symbols += 1
         if self.lock_symbols == CARRIER_LOCK_WINDOW:
+            self.lock_windows = min(self.lock_windows + 1, CARRIER_SETTLE_WINDOWS)
             if self.clean >= CARRIER_LOCK_ON:
                 self.carrier_locked = True
             elif self.clean < CARRIER_LOCK_OFF:
@@ -400,14 +411,16 @@ class Equalizer:
         closed: the detector -Im(z^4) / 4 of the sum cut to whole levels,
         a_i a_q (a_q^2 - a_i^2) with each factor floored to 2^-4 and the
         product scaled back by 2^8, into the same PI filter with shifts of
-        8 and 0. Training on known symbols keeps the decision-directed
-        detector, since the chip has no such mode."""
+        8 (10 from the third lock window on) and 0. Training on known symbols
+        keeps the decision-directed detector, since the chip has no such
+        mode."""
         level_i = int(decision.real) + (int(error_i) >> 12)
         level_q = int(decision.imag) + (int(error_q) >> 12)
         cross = (level_i * level_q) >> 4
         square = ((level_q + level_i) * (level_q - level_i)) >> 4
         detector = (cross * square) << 8
-        self.frequency = wrap(self.frequency + rounded_shift(detector, CARRIER_ACQUIRE_KI), CARRIER_BITS)
+        gain = CARRIER_SETTLED_KI if self.lock_windows == CARRIER_SETTLE_WINDOWS else CARRIER_ACQUIRE_KI
+        self.frequency = wrap(self.frequency + rounded_shift(detector, gain), CARRIER_BITS)
         self.phase = wrap(self.phase + self.frequency + rounded_shift(detector, CARRIER_ACQUIRE_KP),
                           CARRIER_BITS)
 

@@ -47,9 +47,13 @@ module carrier_loop (
   localparam logic [8:0] LOCK_ON  = 9'd104;
   localparam logic [8:0] LOCK_OFF = 9'd84;
 
-  // Gains of the fourth-power loop as right shifts of its detector
+  // Gains of the fourth-power loop as right shifts of its detector. The frequency gain narrows
+  // three lock windows (384 symbols) after the loop clear, by when the loop has pulled in, so that
+  // a long frozen stretch on a closed eye walks the frequency less.
   localparam logic [3:0] ACQUIRE_KP = 4'd0;
   localparam logic [3:0] ACQUIRE_KI = 4'd8;
+  localparam logic [3:0] SETTLED_KI = 4'd10;
+  localparam logic [1:0] SETTLE_WINDOWS = 2'd3;
 
   // Saturation by the bits above the kept ones
   function automatic logic signed [13:0] saturate14(input logic signed [15:0] value);
@@ -100,6 +104,8 @@ module carrier_loop (
   logic signed [19:0] detector;
   logic               steer;
   logic               acquire;
+  logic               narrow;
+  logic [1:0][1:0]    windows;
   logic [1:0]         mode;
   logic [1:0]         unlocked;
 
@@ -134,6 +140,7 @@ module carrier_loop (
       detector         <= 20'sd0;
       steer            <= 1'b0;
       acquire          <= 1'b0;
+      narrow           <= 1'b0;
       level_i          <= 6'sd0;
       level_q          <= 6'sd0;
       level_sum        <= 7'sd0;
@@ -145,6 +152,7 @@ module carrier_loop (
       if (slc_valid) begin
         steer            <= (mode != BLIND) || slc_corner;
         acquire          <= (mode == FROZEN) && unlocked[slc_chan];
+        narrow           <= windows[slc_chan] == SETTLE_WINDOWS;
         level_i          <= 6'(slc_value_i) + 6'(slc_err_i >>> 12);
         level_q          <= 6'(slc_value_q) + 6'(slc_err_q >>> 12);
         level_sum        <= 7'(slc_value_q) + 7'(slc_err_q >>> 12) + 7'(slc_value_i) + 7'(slc_err_i >>> 12);
@@ -190,7 +198,7 @@ module carrier_loop (
 
   always_comb begin
     if (acquire) begin
-      gain = fourth ? ACQUIRE_KI : ACQUIRE_KP;
+      gain = fourth ? (narrow ? SETTLED_KI : ACQUIRE_KI) : ACQUIRE_KP;
     end else begin
       gain = fourth ? cfg_carrier_ki : cfg_carrier_kp;
     end
@@ -374,16 +382,21 @@ module carrier_loop (
       symbols     <= '0;
       clean_count <= '0;
       locked      <= 2'b00;
+      windows     <= '0;
     end else begin
       for (int chan = 0; chan < 2; chan++) begin
         if (loop_clear[chan]) begin
           symbols[chan]     <= 7'd0;
           clean_count[chan] <= 9'd0;
           locked[chan]      <= 1'b0;
+          windows[chan]     <= 2'd0;
         end else if (slc_valid && slc_chan == chan[0]) begin
           symbols[chan] <= symbols[chan] + 7'd1;
           if (symbols[chan] == 7'd127) begin
             clean_count[chan] <= 9'd0;
+            if (windows[chan] != SETTLE_WINDOWS) begin
+              windows[chan] <= windows[chan] + 2'd1;
+            end
             if (clean_next >= LOCK_ON) begin
               locked[chan] <= 1'b1;
             end else if (clean_next < LOCK_OFF) begin

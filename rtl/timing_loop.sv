@@ -1,8 +1,12 @@
 // Gardner timing loop per channel on the two samples per symbol from
 // rrc_filter. At each on-time sample the detector forms
 // e = mid_i (prev_i - on_i) + mid_q (prev_q - on_q), with the mid sample
-// cut to its top six bits. A proportional-integral filter turns e into a
-// correction of the interpolator step. Lock is judged per window of 256
+// cut to its top eight bits. A proportional-integral filter turns e into a
+// correction of the interpolator step. The integrator holds until the
+// channel's timing is locked, so that pulling in the sampling phase leaves
+// no overshoot in it, and then runs slowly, which keeps the detector's
+// low-frequency noise out of the sampling phase.
+// Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
 // carrier phase is still unknown here and |I| + |Q| of a square constellation
@@ -29,13 +33,19 @@ module timing_loop (
 );
 
   localparam logic signed [17:0] LIMIT = 18'sd131071;
+  // Error scale of each path, and the integrator's fraction bits, which
+  // keep its slow increments from rounding away
+  localparam int PROPORTIONAL_SHIFT = 4;
+  localparam int INTEGRAL_SHIFT = 5;
+  localparam int FRACTION = 3;
+  localparam logic signed [17+FRACTION:0] INTEGRAL_LIMIT = (18+FRACTION)'(LIMIT) <<< FRACTION;
   // on-time window sums at 0.7 and 0.5 of the nominal level (about 6,400)
   localparam logic [14:0] BOOST_ONE = 15'd4608;
   localparam logic [14:0] BOOST_TWO = 15'd3200;
 
   // detector memory per channel
-  logic signed  [5:0] mid_i [2];
-  logic signed  [5:0] mid_q [2];
+  logic signed  [7:0] mid_i [2];
+  logic signed  [7:0] mid_q [2];
   logic signed [11:0] prev_i [2];
   logic signed [11:0] prev_q [2];
 
@@ -44,21 +54,22 @@ module timing_loop (
   logic               diff_chan;
   logic signed [12:0] diff_i;
   logic signed [12:0] diff_q;
-  logic signed  [5:0] weight_i;
-  logic signed  [5:0] weight_q;
-  logic signed [19:0] detector_sum;
+  logic signed  [7:0] weight_i;
+  logic signed  [7:0] weight_q;
+  logic signed [21:0] detector_sum;
   logic               error_valid;
   logic               error_chan;
-  logic signed [19:0] error;
+  logic signed [21:0] error;
 
   // loop filter
   logic         [1:0] boost [2];
-  logic signed [27:0] error_scaled;
-  logic signed [27:0] proportional_shifted;
-  logic signed [27:0] integral_step;
-  logic signed [27:0] integral_sum;
+  logic signed [31:0] proportional_scaled;
+  logic signed [31:0] integral_scaled;
+  logic signed [31:0] proportional_shifted;
+  logic signed [31:0] integral_step;
+  logic signed [31:0] integral_sum;
   logic signed [17:0] proportional [2];
-  logic signed [17:0] integral [2];
+  logic signed [17+FRACTION:0] integral [2];
   logic               filter_valid;
   logic               filter_chan;
   logic signed [18:0] correction [2];
@@ -109,8 +120,8 @@ module timing_loop (
             prev_i[c] <= tr_i;
             prev_q[c] <= tr_q;
           end else begin
-            mid_i[c] <= tr_i[11:6];
-            mid_q[c] <= tr_q[11:6];
+            mid_i[c] <= tr_i[11:4];
+            mid_q[c] <= tr_q[11:4];
           end
         end
       end
@@ -150,10 +161,11 @@ module timing_loop (
   end
 
   // proportional and integral paths, shifts set by cfg_timing_kp and _ki
-  assign error_scaled = 28'(error) <<< (6 + boost[error_chan]);
-  assign proportional_shifted = error_scaled >>> cfg_timing_kp;
-  assign integral_step = error_scaled >>> cfg_timing_ki;
-  assign integral_sum = 28'(integral[error_chan]) + integral_step;
+  assign proportional_scaled = 32'(error) <<< (PROPORTIONAL_SHIFT + 32'(boost[error_chan]));
+  assign integral_scaled = 32'(error) <<< (INTEGRAL_SHIFT + 32'(boost[error_chan]));
+  assign proportional_shifted = proportional_scaled >>> cfg_timing_kp;
+  assign integral_step = integral_scaled >>> cfg_timing_ki;
+  assign integral_sum = 32'(integral[error_chan]) + integral_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,7 +182,9 @@ module timing_loop (
           integral[c] <= '0;
         end else if (error_valid && (error_chan == 1'(c))) begin
           proportional[c] <= limit(proportional_shifted);
-          integral[c] <= limit(integral_sum);
+          if (lock[c]) begin
+            integral[c] <= integral_limit(integral_sum);
+          end
         end
       end
       filter_valid <= error_valid && !loop_clear[error_chan];
@@ -188,7 +202,7 @@ module timing_loop (
         if (loop_clear[c]) begin
           correction[c] <= '0;
         end else if (filter_valid && (filter_chan == 1'(c))) begin
-          correction[c] <= 19'(proportional[filter_chan]) + 19'(integral[filter_chan]);
+          correction[c] <= 19'(proportional[filter_chan]) + 19'(integral[filter_chan] >>> FRACTION);
         end
       end
     end
@@ -287,13 +301,23 @@ module timing_loop (
   assign sts_timing_lock_a = lock[0];
   assign sts_timing_lock_b = lock[1];
 
-  function automatic logic signed [17:0] limit(input logic signed [27:0] value);
-    if (value > 28'(LIMIT)) begin
+  function automatic logic signed [17:0] limit(input logic signed [31:0] value);
+    if (value > 32'(LIMIT)) begin
       limit = LIMIT;
-    end else if (value < -28'(LIMIT)) begin
+    end else if (value < -32'(LIMIT)) begin
       limit = -LIMIT;
     end else begin
       limit = value[17:0];
+    end
+  endfunction
+
+  function automatic logic signed [17+FRACTION:0] integral_limit(input logic signed [31:0] value);
+    if (value > 32'(INTEGRAL_LIMIT)) begin
+      integral_limit = INTEGRAL_LIMIT;
+    end else if (value < -32'(INTEGRAL_LIMIT)) begin
+      integral_limit = -INTEGRAL_LIMIT;
+    end else begin
+      integral_limit = value[17+FRACTION:0];
     end
   endfunction
 
