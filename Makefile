@@ -205,10 +205,10 @@ early-ffe_lane: ffe_lane-place
 early-demod_chip: demod_chip-clocks $(ANALOG_PAD_LIB)
 	signoff run signoff/demod_chip.toml --early build/demod_chip/cts.def
 
-# Mutants join a level's checks once its bench passes: the lane's does, the
-# chip's has failing runs still listed as pending
+# Mutants join a level's checks once its bench passes, as both levels' do.
+# The chip's take about 14 minutes on three threads.
 FUNCTION_CHECKS_ffe_lane := lock,design,bench,mutants
-FUNCTION_CHECKS_demod_chip := lock,design,bench
+FUNCTION_CHECKS_demod_chip := lock,design,bench,mutants
 
 function-demod_chip: $(ANALOG_PAD_LIB)
 function-ffe_lane function-demod_chip: function-%:

@@ -844,8 +844,19 @@ Open points
 
   The blind test leaves the carrier only its TIMING stretch, about 400
   symbols, to pull in before the equalizer adapts blind on the corners, so
-  its pass hangs on the wide gain lasting that long. The margin is one lock
-  window, and it has not been measured on other records of the blind case.
+  its pass hangs on the wide gain lasting that long. All twelve runs pass
+  with the wide gain for three or four lock windows. With two, blind fails,
+  and with five or six, resets fails (channel B of plain sends wrong words
+  after its lock). The margin is therefore one window either way, and it has
+  not been measured on other records of these cases.
+* While a frozen channel's timing is still unlocked, its sums carry no
+  usable fourth-power line, and the loop walks. Channel B of plain (256-QAM,
+  0 Hz) in the resets run stays in TIMING for about 1,850 symbols, and its
+  frequency settles at about +7 kHz there under the narrow gain, although the
+  line at 0 Hz stands clear in its sums once its timing has settled. The
+  decision-directed loop pulls it back after the release and the run passes,
+  but a loop that followed the timing lock would be sounder. Holding the
+  frequency until timing lock failed blind (table above).
 * Before these changes the taps test failed with 34 wrong words of channel A
   from cycle 154,212 (1,125.7 us) while its lock was high. Channel A's error
   magnitude rose from about 1,300 to 3,000 between cycles 148,030 and

@@ -277,9 +277,9 @@ acquisition, it took up the phase error that the proportional path was
 still removing and swung by up to 1,900 ppm on a signal without rate offset.
 A symbol-rate error is then held by the proportional path alone until lock,
 at a phase offset of the error over 0.0029, about 0.035 of a symbol at
-100 ppm. Lock needs the phase within about 0.15 of a symbol, so we expect the
-loop to lock up to about +-400 ppm. The unit bench covers +-100 ppm, and
-larger errors have not been run.
+100 ppm, which limits the pull-in range. In copies of the unit bench's rates
+case the chain locked at +300 and -400 ppm, and at +600 and -1,000 ppm, but
+not at +-2,000 ppm, which the first loop pulled in within 0.7 ms.
 
 The detector's gain grows with the square of the signal level. With
 equal-level neighbours the AGC holds the total power, so the wanted channel

@@ -16,10 +16,14 @@ in `tools/README.rst`.
 
 **Status: not signed off.** The lane (`ffe_lane`) signs off (SIGNOFF PASS).
 The chip routes to a GDS with seal ring and fill and meets timing in both
-modes at every corner. In its last whole sign-off run every check that has
-finished passes except the bench run `taps`, which also stops the coverage
-and mutant checks, and gate simulation, which fails from the same cause; the
-DRC density deck was still running when these figures were written.
+modes at every corner. In its last whole sign-off run every check that had
+finished passed except the bench run `taps`, which also stopped the coverage
+and mutant checks, and gate simulation, which failed from the same cause; the
+DRC density deck was still running when these figures were written. Since
+then the carrier and timing loops have changed (`doc/decoder.rst` and
+`doc/frontend.rst`), and the chip's bench passes all 12 runs, but the layout
+has not been built again from the new RTL, so the layout figures below are
+those of the former RTL.
 
 ## Targets and results
 
@@ -40,21 +44,22 @@ parasitics that sign-off extracts.
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS: setup +0.720 ns, hold +0.061 ns, DRC and LVS clean, coverage 100%, mutants 30 of 30 | `runs/ffe_lane-signoff-2.rst`, repeated at `9814913` |
 | Decoded words against fwd_clk | within ±2.5 ns at 10 pF | met (sign-off port check) | sign-off sdc and slack |
 | ADC clock pin against its capture flops | within 0.6 ns | 0.037 ns (slow), 0.024 ns (fast) | `make adc-skew` |
-| Sustained throughput, both channels | at least 5.36 Msym/s | 5.4438 Msym/s (bench run `workload`) | sign-off bench |
+| Sustained throughput, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (bench run `workload`, present RTL) | sign-off bench |
 | Utilization of the free core | 53% | chip 53.1% (52.9% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
 | Power, chip | | power check passes; the whole run prints its figure at its end (116.2 mW on an earlier layout of `5bf49fa`, 101.2 mW at `bb7b2a2`) | sign-off power |
 | Static IR drop per core rail | 3% (2% top, 1% lane) | VDD 0.60% (7.15 mV), VSS 0.60% (7.19 mV) | sign-off ir |
 | DRC | no violation | lane clean; on the chip the kit's main deck and all six extra decks gave no counted marker (only the recommended Pad.fR markers where bond pads meet their pad cells); the density deck was still running | sign-off drc |
 | LVS | every pin on its net | lane clean; chip 27 of 27 items | sign-off lvs |
-| Coverage of the chip's RTL | 90% | 99.2% of lines and branches over 11 runs, measured at `b730475` (sign-off's check stops at run taps) | `signoff/pending` |
-| Cells | about 32,000 (estimate) | 48,717 at synthesis at the top, 6,078 in the lane | sign-off size, `doc/plan.rst` |
+| Coverage of the chip's RTL | 90% | 99.3% of lines and 99.2% of branches over the 12 runs, present RTL | sign-off coverage |
+| Cells | about 32,000 (estimate) | 49,264 at synthesis at the top with the present RTL (48,717 at `9814913`), 6,078 in the lane | sign-off size, `doc/plan.rst` |
 
 ## What is closed
 
 - Specification (`doc/`), reference model (`model/`) with its bench cases,
   and the RTL of every unit (`rtl/`), with `FFE_LANES` set to 1.
-- The top-level bench (`tb/demod_tb.sv`, 12 runs, 11 pass) and the lane's own
-  bench (5 runs, all pass, 30 of 30 mutants caught).
+- The top-level bench (`tb/demod_tb.sv`, 12 runs, all pass, also with the
+  bench's seeds 2 and 3, and the workload run from 16 points of its record)
+  and the lane's own bench (5 runs, all pass, 30 of 30 mutants caught).
 - Both levels go from RTL to GDS under `make`; the chip routes with no
   overflow and no router violation, and meets setup and hold in func and
   shift at every corner, by sign-off and flat across the lane's edge.
@@ -76,19 +81,20 @@ parasitics that sign-off extracts.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure.
+Each item that a check fails stands in `signoff/pending` with its figure.
 
-- Bench run `taps` fails: channel A's timing loop wanders (its integrator
-  walks to about 210 ppm on a signal without rate offset) and 34 wrong words
-  leave while lock is high. The loop is badly damped (damping factor about
-  0.2) and its 6-bit mid sample sets its noise at low frequencies. Ten loop
-  changes cured this run but each broke another, where a carrier did not
-  pull in while the equalizer was frozen, so the carrier's acquisition on a
-  closed eye has to be fixed first (`doc/frontend.rst` and `doc/decoder.rst`,
-  Open points). While it fails, sign-off draws no mutants at the chip and
-  judges no coverage.
-- Gate simulation fails run `taps` on the final netlist, and five runs from
-  some random start states on the synthesized one, from the same wander.
+- The layout, extraction, timing and the final netlist's gate simulation
+  have not been run on the present RTL, whose carrier loop and timing loop
+  changed after the whole run of `9814913`. The synthesized netlist of the
+  present RTL passes gate simulation in every run from three random starts
+  and from all ones.
+- The chip's bench catches 22 of 30 mutants drawn over all modules, under
+  the bar of 26, and 16 of 20 in control logic. The eight survivors lie in
+  units whose behaviour the bench does not yet observe closely enough.
+- The chip's bench passes with the carrier's wide frequency gain lasting
+  three or four lock windows (384 or 512 symbols), while blind fails with two
+  and resets with five, so the margin is one window either way
+  (`doc/decoder.rst`, Open points).
 - The chip's DRC density deck (the fill's work) had not finished when these
   figures were written, so the chip's whole run has no
   verdict yet; its drc row stays in `signoff/pending`.
@@ -106,8 +112,10 @@ cells at synthesis at the top, 6,078 in the lane). The outline that gives 53%
 of the free core is a core of 1,680.00 x 1,855.98 um (491 rows) inside a die
 of 2,400.00 x 2,581.74 um, with the lane at 760.32 x 502.74 um; `doc/plan.rst`
 (Floorplan) gives the arithmetic. After freeze an RTL change needs a reason
-from a report, a review or a failing test; the timing loop of run `taps` is
-the first expected one.
+from a report, a review or a failing test. The first such change followed:
+the failing bench run `taps` led to the new carrier and timing loops, which
+bring the chip to 49,264 cells at synthesis at the top, so the outline needs
+checking against them when the layout is built again.
 
 ## Building
 
