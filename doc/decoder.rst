@@ -673,6 +673,12 @@ fails.
      - pass: frequencies 21 and 110 (71 and 50 in the four-state simulator).
        With the former rounding down they reach -2,050 and -1,765, and the
        case fails
+   * - carrier, both channels frozen at +10 and -10 kHz with noise of 0.5
+       level units, which keeps the carrier unlocked, 1,500 symbols
+     - pass: frequencies 1,939 and -1,791 against +-1,956 (1,883 and -1,718
+       in the four-state simulator), residual phase error 6.2 and 8.8
+       degrees (6.7 and 5.3), within the limits of 2 kHz and 10 degrees. The
+       former loop reaches 629 and 362 with 22 and 24 degrees, and fails
    * - carrier with the rotation off by 1.6 degrees, and chain with the error
        magnitude off by one for negative errors
      - fail, as they must
