@@ -47,8 +47,9 @@ planned 32,000 cells (about 60,000, against 66,000 with two and 72,000 with
 three), so ``FFE_LANES`` is 1. The decoder and the equalizer were then cut
 without change of function (the decoder from 19,660 to 9,428 cells, the
 equalizer outside the lane from 18,601 to 17,017), which left the lane count
-where it was: with one lane the chip is now about 53,700 cells, with two it
-would be about 59,800.
+where it was: with one lane the chip is now about 55,300 cells, with two it
+would be about 61,400. The carrier loop's closed-eye acquisition and the
+quieter timing loop added about 1,150 cells later.
 
 .. list-table::
    :header-rows: 1
@@ -58,21 +59,21 @@ would be about 59,800.
    * - ffe_lane (one, with its SRAM)
      - 6,079
    * - Front end and timing recovery
-     - 13,463
+     - 13,847
    * - Equalizer outside the lane (three DFE lanes, sum, control, FIFO)
      - 17,017
    * - Carrier loop, slicer and trellis decoder
-     - 9,428
+     - 10,199
    * - Control, SPI, output, wrappers and pads
      - about 7,700
    * - demod_chip without the lane (synthesis of the chip)
-     - 47,602
+     - 49,264
    * - Both levels together
-     - 53,681
+     - 55,342
 
-The planned size of the chip is corrected to about 54,000 cells. The unit
+The planned size of the chip is corrected to about 55,000 cells. The unit
 figures come from each unit's own synthesis and the last two rows from the
-flow's synthesis of each level (run ``make demod_chip-synth ffe_lane-synth``).
+flow's synthesis of each level (run ``make demod_chip-synth ffe_lane-synth`` at commit 2debcfc).
 
 With one lane the feed-forward equalizer spans 12 half-symbol taps: the main
 tap (tap 8) has 8 taps of precursor, about 4 symbols, and 3 of postcursor
@@ -327,7 +328,7 @@ cycle.
 Floorplan
 ---------
 
-The die is 2,400.00 x 2,581.74 um. From each die edge inwards there are 70 um
+The die is 2,400.00 x 2,596.86 um. From each die edge inwards there are 70 um
 to the seal ring's inner edge, a 70 um bond pad, a 180 um pad cell and 40 um
 for the core ring and its gap, so the pad frame takes 360 um at the sides and
 362.88 um at the top and bottom (the core starts on a whole row). The core is
@@ -344,22 +345,22 @@ halos, is 53% used once scan, the clock tree and repair are in.
    * - Figure
      - Value
    * - Standard cells after synthesis
-     - 799,452 um2
+     - 810,146 um2
    * - Scan flops over plain ones
-     - 125,107 um2
+     - 126,079 um2
    * - Growth from the tree and repair, measured at this chip
-     - 8%, so 998,524 um2
+     - 8%, so 1,011,123 um2
    * - Free core needed at 53%
-     - 1,884,006 um2
+     - 1,907,779 um2
    * - Blocked by the ADC with its keep-out, the lane and five SRAMs with
        their halos
-     - about 1,234,600 um2
-   * - Core height (491 rows of 3.78 um, with the lane at 133 rows)
-     - 1,855.98 um
+     - about 1,234,900 um2
+   * - Core height (495 rows of 3.78 um, with the lane at 133 rows)
+     - 1,871.10 um
    * - Utilization of the free core, measured
-     - 53.1% routed (999,493 um2 of cells in 1,883,176 um2, make
-       utilization), 52.9% after the clock tree (make check-chip-floorplan),
-       layout of commit 9814913
+     - 53.2% routed (1,014,658 um2 of cells in 1,908,578 um2, make
+       utilization), 52.7% after the clock tree (make check-chip-floorplan),
+       layout of commit 2debcfc
 
 The ADC sits in the core's southwest corner with its digital pins on its
 north and east edges, and the capture flops sit at the keep-out's edge. Rows
