@@ -715,6 +715,22 @@ Open points
   still below the 0.7 we aimed at: the integrator 8 times slower gives 0.61
   but failed blind (channel A stayed in BLIND until cycle 108,000), and more
   proportional gain raised the wander.
+* A second line of changes kept acquisition exactly as it was and changed
+  only the tracking of a locked channel. At lock the integrator restarted
+  from its running mean over about 1,024 symbols and then ran four times
+  slower, and four times the proportional term went into the step of the
+  next interpolator output only. With the first carrier loop it passed the
+  twelve runs (5.4438 Msym/s), and every start at +-1,000 ppm locked, where
+  the held integrator above locks only at a few hundred ppm. The synthesized
+  netlist then failed carrier_echo and blind from some random starts, and
+  with the fourth-power carrier loop adjacent, blind and carrier_echo, so it
+  is not in the RTL. Its traces showed a weakness that the present loop
+  shares: each correction holds for 3 to 5 interpolator outputs, depending on
+  a one-cycle jitter in the pipeline (14% of the updates hold for 3 and 14%
+  for 5). That turns the proportional term's noise into a random walk of the
+  sampling phase and pulls the rate by about 18 ppm. A loop that applies
+  each correction to a fixed number of outputs, and the pull-in range beyond
+  a few hundred ppm, are left open.
 * The AGC polarity is fixed (more ones for more gain) and its loop gain is
   fixed.
 * The timing figures are synthesis estimates of each module alone, without
