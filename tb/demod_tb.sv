@@ -1012,6 +1012,16 @@ module demod_tb;
     expect_reg(REG_STICKY, 16'h0, STICKY_OVERFLOW_A | STICKY_OVERFLOW_B, "no output overflow");
   endtask
 
+  // A random register value, except that TIMING_RATE_HI keeps the step
+  // within 1.5 to 3.99, since the datapath later runs on what is written.
+  function automatic logic [15:0] random_setting(logic [6:0] address);
+    logic [15:0] value;
+    value = 16'($urandom);
+    if (address == channel_reg(0, CH_TIMING_RATE_HI) || address == channel_reg(1, CH_TIMING_RATE_HI))
+      value[7:0] = 8'(8'h60 + $urandom_range(8'h9f));
+    return value;
+  endfunction
+
   // frames cut short, and spi_csn at the earliest time after each write
   task automatic test_spi_cut();
     logic [15:0] words[$];
@@ -1064,7 +1074,7 @@ module demod_tb;
       slot = step % 14;
       @(posedge clk);
       #(period_ns * (step % 10) / 10.0 + period_ns * (step / 10));
-      written[slot] = 16'($urandom);
+      written[slot] = random_setting(targets[slot]);
       words.delete();
       words.push_back(written[slot]);
       u_spi.frame(1'b0, targets[slot], 1, words, 0, 0.0);
