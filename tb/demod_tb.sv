@@ -1551,6 +1551,94 @@ module demod_tb;
     write_reg(REG_CTRL, CTRL_DP_RESET);
   endtask
 
+  // Silence at both inputs makes every sample zero, so the equalizer sum is
+  // zero whatever the FFE taps hold, and with the DFE taps at zero each
+  // symbol's error is the half level spacing in both dimensions: ERR_MEAN
+  // reads exactly 16384 for 64-QAM (channel a) and 8192 for 256-QAM
+  // (channel b). The channels then wait in TIMING, where the timeouts act.
+  localparam logic [31:0] SILENCE_TAP = 32'h1000_1000;
+  localparam int SILENCE_TIMEOUT = 2;
+
+  task automatic test_silence();
+    logic [31:0] taps [TAPS];
+    logic [15:0] expected [2];
+    expected = '{16'h4000, 16'h2000};
+    write_reg(REG_CTRL, CTRL_DP_RESET);
+    fill_codes(0, 10'h200, 10'h200, 1);
+    fill_codes(1, 10'h200, 10'h200, 1);
+    write_reg(REG_LOCK_WINDOW, 16'd4);
+    write_reg(REG_TIMEOUT_TIMING, 16'(SILENCE_TIMEOUT));
+    write_reg(channel_reg(0, CH_CTRL), CH_FREEZE);
+    write_reg(channel_reg(1, CH_CTRL), CH_FREEZE | CH_QAM256);
+    write_reg(REG_IRQ_STATUS, IRQ_ALL);
+    write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
+
+    // every FFE tap of both channels non-zero
+    foreach (taps[k])
+      taps[k] = SILENCE_TAP;
+    for (int channel = 0; channel < 2; channel++) begin
+      wait_state(channel, STATE_TIMING, 20000);
+      write_lane(channel, CENTRE_LANE, taps);
+    end
+    cycles(2000);
+    repeat (3) begin
+      for (int channel = 0; channel < 2; channel++)
+        expect_reg(channel_reg(channel, CH_ERR_MEAN), expected[channel], 16'hffff,
+                   $sformatf("ERR_MEAN of channel %s from silence", (channel != 0) ? "b" : "a"));
+      cycles(500);
+    end
+
+    // frozen in TIMING for longer than its timeout
+    for (int channel = 0; channel < 2; channel++)
+      expect_reg(channel_reg(channel, CH_STATUS), 16'(STATE_TIMING), CH_STATE_MASK | CH_TIMING_LOCK,
+                 $sformatf("channel %s frozen in TIMING on silence", (channel != 0) ? "b" : "a"));
+    expect_reg(REG_IRQ_STATUS, 16'h0, IRQ_TIMEOUT_A | IRQ_TIMEOUT_B, "timeout while frozen");
+    expect_timeouts(0, 16'h0);
+    expect_timeouts(1, CH_QAM256);
+    write_reg(REG_CTRL, CTRL_DP_RESET);
+    write_reg(REG_IRQ_MASK, 16'h0);
+    write_reg(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // core cycles until irq is high, at most limit_cycles + 1
+  task automatic cycles_to_irq(input int limit_cycles, output int count);
+    count = 0;
+    while (irq !== 1'b1 && count <= limit_cycles) begin
+      @(posedge clk);
+      count++;
+    end
+  endtask
+
+  // A channel released from FREEZE in TIMING times out SILENCE_TIMEOUT units
+  // of 1024 cycles later, and again as long after the INIT that follows.
+  task automatic expect_timeouts(input int channel, input logic [15:0] mode);
+    logic [15:0] cause;
+    int limit;
+    int first;
+    int second;
+    int interval;
+    realtime first_time;
+    string name;
+    name = (channel != 0) ? "b" : "a";
+    cause = (channel != 0) ? IRQ_TIMEOUT_B : IRQ_TIMEOUT_A;
+    limit = SILENCE_TIMEOUT * 1024;
+    write_reg(REG_IRQ_MASK, cause);
+    write_reg(channel_reg(channel, CH_CTRL), mode);
+    cycles_to_irq(limit + 200, first);
+    first_time = $realtime;
+    check(first >= limit - 24 && first <= limit + 40,
+          $sformatf("channel %s timed out %0d cycles after FREEZE fell, limit %0d", name, first, limit));
+    expect_reg(REG_IRQ_STATUS, cause, IRQ_ALL, $sformatf("interrupt causes after a timeout of channel %s", name));
+    write_reg(REG_IRQ_STATUS, cause);
+    check(irq === 1'b0, $sformatf("irq high after clearing the timeout of channel %s", name));
+    cycles_to_irq(limit + 200, second);
+    interval = int'(($realtime - first_time) / period_ns + 0.5);
+    check(interval >= limit && interval <= limit + 64,
+          $sformatf("channel %s timed out again %0d cycles after its first timeout, limit %0d", name, interval, limit));
+    write_reg(channel_reg(channel, CH_CTRL), mode | CH_FREEZE);
+    write_reg(REG_IRQ_STATUS, cause);
+  endtask
+
   // register map, access types, interrupt, tap port with the channels off,
   // and the sequencer's initial taps
   task automatic test_registers();
@@ -1680,6 +1768,7 @@ module demod_tb;
     expect_reg(channel_reg(0, CH_STATUS), 16'h0, CH_STATE_MASK, "channel a off after ENABLE_A falls");
 
     test_agc();
+    test_silence();
     read_reg(REG_ID, value);
     check(value === ID_VALUE, "ID at the end");
   endtask
