@@ -856,7 +856,8 @@ module demod_tb;
   endtask
 
   // decoding from converged taps, both channels, words checked throughout
-  task automatic test_decode(input string name, input int window, input int minimum_words, input bit signal_loss = 0);
+  task automatic test_decode(input string name, input int window, input int minimum_words, input bit signal_loss = 0,
+                             input bit hysteresis = 0);
     watchdog_ns = 2.5e6;
     load_case(name);
     power_on();
@@ -869,6 +870,57 @@ module demod_tb;
     expect_reg(REG_STATUS, STATUS_LOCK_A | STATUS_LOCK_B, 16'hffff, "both channels locked");
     if (signal_loss)
       lose_signal(minimum_words);
+    if (hysteresis)
+      expect_lock_hysteresis();
+  endtask
+
+  // With UNLOCK_LEVEL at 0 every window after the lock is bad, so each
+  // channel holds its lock for exactly four windows and then starts over.
+  // The level is a setting, so both channels restart after it is written.
+  task automatic expect_lock_hysteresis();
+    realtime rise [2];
+    realtime fall [2];
+    realtime deadline;
+    write_reg(REG_UNLOCK_LEVEL, 16'h0);
+    for (int channel = 0; channel < 2; channel++) begin
+      unwatch_channel(channel);
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_FREEZE | CH_DD_START));
+      restart_stream(channel);
+    end
+    write_reg(REG_CTRL, CTRL_RESTART_A | CTRL_RESTART_B | CTRL_ENABLE_A | CTRL_ENABLE_B);
+    for (int channel = 0; channel < 2; channel++) begin
+      wait_state(channel, STATE_TIMING, 20000);
+      load_channel_taps(channel);
+    end
+    for (int channel = 0; channel < 2; channel++)
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_DD_START));
+
+    rise = '{0.0, 0.0};
+    fall = '{0.0, 0.0};
+    deadline = $realtime + stream_cycles_left(2'b11) * period_ns;
+    while ((fall[0] == 0.0 || fall[1] == 0.0) && $realtime < deadline) begin
+      @(negedge fwd_clk);
+      if (rise[0] == 0.0 && sym_a_lock === 1'b1)
+        rise[0] = $realtime;
+      if (rise[0] != 0.0 && fall[0] == 0.0 && sym_a_lock !== 1'b1)
+        fall[0] = $realtime;
+      if (rise[1] == 0.0 && sym_b_lock === 1'b1)
+        rise[1] = $realtime;
+      if (rise[1] != 0.0 && fall[1] == 0.0 && sym_b_lock !== 1'b1)
+        fall[1] = $realtime;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      real window_ns;
+      real windows;
+      string name;
+      name = (channel != 0) ? "b" : "a";
+      window_ns = (1 << lock_window) * 1.0e9 / real'(param({"symbol_rate_", name}));
+      windows = (fall[channel] - rise[channel]) / window_ns;
+      $display("channel %s locked at %0.0f ns and held the lock for %0.2f windows", name, rise[channel], windows);
+      check(fall[channel] != 0.0 && windows > 3.5 && windows < 4.5,
+            $sformatf("channel %s held its lock for %0.2f windows with UNLOCK_LEVEL at 0, expected 4", name,
+                      (fall[channel] != 0.0) ? windows : 0.0));
+    end
   endtask
 
   // Channel a's input falls silent. Its lock survives the first bad lock
@@ -1781,7 +1833,7 @@ module demod_tb;
     case (test_name)
       "workload": test_workload();
       "qam64": test_decode("qam64", 10000, 200, 1);
-      "carrier_echo": test_decode("carrier_echo", 10000, 200);
+      "carrier_echo": test_decode("carrier_echo", 10000, 200, 0, 1);
       "adjacent": test_decode("adjacent", 10000, 200);
       "blind": test_blind();
       "taps": test_taps();
