@@ -293,6 +293,11 @@ copy of the bench whose waits always run to their limit:
      - dp_reset 60,200, resets 57,701, registers 50,024
      - 60,500
 
+After its decode the ``carrier_echo`` run restarts both channels on the codes
+at which they first started, to check that a lock with ``UNLOCK_LEVEL`` at 0
+lasts four windows, and that part ended at code 19,300. Its wait for the
+lock's end stops where the record ends.
+
 All twelve runs of the bench take 6.6 s together in Verilator (four at a
 time). Before decoding starts, every run from converged taps spends about
 25,800 cycles (188 us, ADC code 12,900) in its settings and tap load, of which
