@@ -1607,14 +1607,13 @@ module demod_tb;
   // zero whatever the FFE taps hold, and with the DFE taps at zero each
   // symbol's error is the half level spacing in both dimensions: ERR_MEAN
   // reads exactly 16384 for 64-QAM (channel a) and 8192 for 256-QAM
-  // (channel b). The channels then wait in TIMING, where the timeouts act.
+  // (channel b). A constant input gives no timing lock either, so the
+  // channels then wait in TIMING, where the timeouts act.
   localparam logic [31:0] SILENCE_TAP = 32'h1000_1000;
   localparam int SILENCE_TIMEOUT = 2;
 
   task automatic test_silence();
     logic [31:0] taps [TAPS];
-    logic [15:0] expected [2];
-    expected = '{16'h4000, 16'h2000};
     write_reg(REG_CTRL, CTRL_DP_RESET);
     fill_codes(0, 10'h200, 10'h200, 1);
     fill_codes(1, 10'h200, 10'h200, 1);
@@ -1628,28 +1627,56 @@ module demod_tb;
     // every FFE tap of both channels non-zero
     foreach (taps[k])
       taps[k] = SILENCE_TAP;
-    for (int channel = 0; channel < 2; channel++) begin
-      wait_state(channel, STATE_TIMING, 20000);
-      write_lane(channel, CENTRE_LANE, taps);
-    end
-    cycles(2000);
-    repeat (3) begin
-      for (int channel = 0; channel < 2; channel++)
-        expect_reg(channel_reg(channel, CH_ERR_MEAN), expected[channel], 16'hffff,
-                   $sformatf("ERR_MEAN of channel %s from silence", (channel != 0) ? "b" : "a"));
-      cycles(500);
-    end
+    load_both_lanes(taps);
+    expect_err_mean('{16'd16384, 16'd8192}, "silence");
+
+    // Full scale at both inputs with the mixers at 0 Hz: the matched filter
+    // clamps I at 2047, and Q carries the table's first sine step (6 of
+    // 2047), a few LSB. One FFE tap of j LSB makes the FFE sum (-1, 7), the
+    // derotator at phase 0 (cosine 2047, sine 6) gives z = (-1, 6), and the
+    // fourth-power detector sees z as zero and leaves the phase there. The
+    // errors are then 8191 and 8186 for 64-QAM, 4095 and 4090 for 256-QAM.
+    write_reg(REG_CTRL, CTRL_DP_RESET);
+    fill_codes(0, 10'h3ff, 10'h3ff, 1);
+    fill_codes(1, 10'h3ff, 10'h3ff, 1);
+    write_pair(channel_reg(0, CH_NCO_FREQ_LO), 16'h0000, 16'h0000);
+    write_pair(channel_reg(1, CH_NCO_FREQ_LO), 16'h0000, 16'h0000);
+    write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
+    foreach (taps[k])
+      taps[k] = 32'h0;
+    taps[0] = 32'h0000_0001;
+    load_both_lanes(taps);
+    expect_err_mean('{16'd16377, 16'd8185}, "full scale at 0 Hz");
 
     // frozen in TIMING for longer than its timeout
     for (int channel = 0; channel < 2; channel++)
       expect_reg(channel_reg(channel, CH_STATUS), 16'(STATE_TIMING), CH_STATE_MASK | CH_TIMING_LOCK,
-                 $sformatf("channel %s frozen in TIMING on silence", (channel != 0) ? "b" : "a"));
+                 $sformatf("channel %s frozen in TIMING on a constant input", (channel != 0) ? "b" : "a"));
     expect_reg(REG_IRQ_STATUS, 16'h0, IRQ_TIMEOUT_A | IRQ_TIMEOUT_B, "timeout while frozen");
     expect_timeouts(0, 16'h0);
     expect_timeouts(1, CH_QAM256);
     write_reg(REG_CTRL, CTRL_DP_RESET);
     write_reg(REG_IRQ_MASK, 16'h0);
     write_reg(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  task automatic load_both_lanes(input logic [31:0] taps [TAPS]);
+    for (int channel = 0; channel < 2; channel++) begin
+      wait_state(channel, STATE_TIMING, 20000);
+      write_lane(channel, CENTRE_LANE, taps);
+    end
+  endtask
+
+  // ERR_MEAN of both channels over three windows, once the filters have
+  // settled
+  task automatic expect_err_mean(input logic [15:0] expected [2], input string what);
+    cycles(2000);
+    repeat (3) begin
+      for (int channel = 0; channel < 2; channel++)
+        expect_reg(channel_reg(channel, CH_ERR_MEAN), expected[channel], 16'hffff,
+                   $sformatf("ERR_MEAN of channel %s from %s", (channel != 0) ? "b" : "a", what));
+      cycles(500);
+    end
   endtask
 
   // core cycles until irq is high, at most limit_cycles + 1
