@@ -1619,6 +1619,11 @@ module demod_tb;
     fill_codes(1, 10'h200, 10'h200, 1);
     write_reg(REG_LOCK_WINDOW, 16'd4);
     write_reg(REG_TIMEOUT_TIMING, 16'(SILENCE_TIMEOUT));
+
+    // The zeros of the map test left a step of 0, which the front end allows
+    // but no host would run, so both channels get the 5.36 Msym/s step.
+    for (int channel = 0; channel < 2; channel++)
+      write_pair(channel_reg(channel, CH_TIMING_RATE_LO), 16'h3a83, 16'h0066);
     write_reg(channel_reg(0, CH_CTRL), CH_FREEZE);
     write_reg(channel_reg(1, CH_CTRL), CH_FREEZE | CH_QAM256);
     write_reg(REG_IRQ_STATUS, IRQ_ALL);
@@ -1634,11 +1639,12 @@ module demod_tb;
     // clamps I at 2047, and Q carries the table's first sine step (6 of
     // 2047), a few LSB. One FFE tap of j LSB makes the FFE sum (-1, 7), the
     // derotator at phase 0 (cosine 2047, sine 6) gives z = (-1, 6), and the
-    // fourth-power detector sees z as zero and leaves the phase there. The
-    // errors are then 8191 and 8186 for 64-QAM, 4095 and 4090 for 256-QAM.
+    // errors are 8191 and 8186 for 64-QAM, 4095 and 4090 for 256-QAM. The
+    // input turns to full scale only once that tap is in, because the
+    // initial centre tap would give a large z that moves the carrier phase.
+    // With z within a few LSB from the loop clear on, neither phase
+    // detector moves it from 0.
     write_reg(REG_CTRL, CTRL_DP_RESET);
-    fill_codes(0, 10'h3ff, 10'h3ff, 1);
-    fill_codes(1, 10'h3ff, 10'h3ff, 1);
     write_pair(channel_reg(0, CH_NCO_FREQ_LO), 16'h0000, 16'h0000);
     write_pair(channel_reg(1, CH_NCO_FREQ_LO), 16'h0000, 16'h0000);
     write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
@@ -1646,6 +1652,8 @@ module demod_tb;
       taps[k] = 32'h0;
     taps[0] = 32'h0000_0001;
     load_both_lanes(taps);
+    fill_codes(0, 10'h3ff, 10'h3ff, 1);
+    fill_codes(1, 10'h3ff, 10'h3ff, 1);
     expect_err_mean('{16'd16377, 16'd8185}, "full scale at 0 Hz");
 
     // frozen in TIMING for longer than its timeout
