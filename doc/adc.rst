@@ -256,7 +256,7 @@ Checks
    * - Sign-off's macro check
      - 15 of 15 items, ``supply/demod_adc`` among them
    * - Sign-off's IR drop at the workload's power
-     - VDD 0.60% (7.15 mV), VSS 0.60% (7.19 mV), against 2%
+     - VDD 0.61% (7.30 mV), VSS 0.61% (7.28 mV), against 2%
    * - Sign-off's parasitics check
      - every loaded net annotated at all three corners, the ten analog nets
        included
@@ -266,7 +266,7 @@ Checks
      - 27 of 27 items, the ADC a black box
 
 The sign-off rows come from the chip's whole sign-off run on the layout of
-commit 9814913 (``runs/demod_chip-signoff-4.rst``). With the supply straps in,
+commit 2debcfc (``runs/demod_chip-signoff-5.rst``). With the supply straps in,
 the placer first put the capture cells flush with the keep-out and global
 routing stopped there; the rows now end 8 um beyond the keep-out, which cured
 it.

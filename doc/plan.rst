@@ -374,6 +374,6 @@ decision core, and the east half of that band, which a second lane would
 take, holds front-end logic. The DFE tap SRAMs and survivor SRAM A stand back
 to back above the decision core with their pins facing it, and survivor SRAM
 B sits at the north edge. The output flops and the fwd_clk flop sit together
-in the southeast corner beside the east pads. The scan chains hold 2,443,
-2,444, 2,443 and 2,444 flops, the lane's segment of 1,155 counted, and none
+in the southeast corner beside the east pads. The scan chains hold 2,460,
+2,460, 2,460 and 2,461 flops, the lane's segment of 1,155 counted, and none
 starts or ends in the SPI port's domain.

@@ -8,114 +8,116 @@ words of each channel to a host SoC on a forwarded clock. It holds one
 hardened feed-forward equalizer lane (`ffe_lane`), five more two-port SRAMs,
 the ADC macro and a 72-pad ring.
 
-![Routed chip](runs/demod_chip-final-1.png)
+![Routed chip](runs/demod_chip-final-2.png)
 
 The rest of the documents are in `doc/` (the plan, which is the
 specification, and the interface, unit and ADC chapters) and the tool notes
 in `tools/README.rst`.
 
 **Status: not signed off.** The lane (`ffe_lane`) signs off (SIGNOFF PASS).
-The chip routes to a GDS with seal ring and fill and meets timing in both
-modes at every corner. In its last whole sign-off run every check that had
-finished passed except the bench run `taps`, which also stopped the coverage
-and mutant checks, and gate simulation, which failed from the same cause; the
-DRC density deck was still running when these figures were written. Since
-then the carrier and timing loops have changed (`doc/decoder.rst` and
-`doc/frontend.rst`), and the chip's bench passes all 12 runs, but the layout
-has not been built again from the new RTL, so the layout figures below are
-those of the former RTL.
+In the chip's first whole pass of the present RTL (`make signoff` from a
+clean clone of `2debcfc`) every check passed except the mutant check, which
+the bench's new checks then passed at `e137642` on the same layout, and DRC,
+whose density deck had not reported when these figures were written. The
+drc row stays in `signoff/pending` until it does.
 
 ## Targets and results
 
-Every figure below comes from commit `9814913`: both levels were built by
-`make ffe_lane-final demod_chip-final demod_chip-gds`, judged by a whole
-`signoff run --record` at each level (`runs/demod_chip-signoff-4.rst`,
-`runs/ffe_lane-signoff-2.rst`; the chip's run was still in DRC when this was
-written, so its figures are not yet in `runs/signoff.csv`) and by the project's own checks (`make
-figures scan-shift reset-x`). The die is 2.40 x 2.58 mm. Timing is at the
-slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns setup uncertainty, on
-parasitics that sign-off extracts.
+The figures below come from commit `2debcfc` unless a row names another:
+`make signoff SIGNOFF_ARGS="--record -j 8"` built both levels from a clean
+clone and judged each with every check (`runs/demod_chip-signoff-5.rst`), and
+the project's own checks ran on the same layout. The bench, coverage, mutant
+and gate simulation figures are from `e137642`, whose RTL and layout are
+those of `2debcfc` and whose bench has more checks. The die is 2.40 x 2.60
+mm. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.22 ns
+setup uncertainty, on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns, every corner | met at every corner, +0.286 ns worst | sign-off slack (figure from `--only slack` on the same layout) |
-| Hold, func and shift | 50 ps uncertainty | met at every corner, +0.042 ns worst | sign-off slack (as above) |
-| Flat timing across the lane's edge | met | setup +0.365 ns, hold +0.052 ns, every end met in both modes at both corners | `make flat-timing` |
-| ffe_lane, whole sign-off | SIGNOFF PASS | PASS: setup +0.720 ns, hold +0.061 ns, DRC and LVS clean, coverage 100%, mutants 30 of 30 | `runs/ffe_lane-signoff-2.rst`, repeated at `9814913` |
+| clk_core setup, func and shift | 7.30 ns, every corner | met at every corner, +0.108 ns worst | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty | met at every corner, +0.034 ns worst | sign-off slack |
+| Flat timing across the lane's edge | met | setup +0.077 ns, hold +0.049 ns, every end met in both modes at both corners | `make flat-timing` |
+| ffe_lane, whole sign-off | SIGNOFF PASS | PASS: setup +0.720 ns, hold +0.061 ns, DRC and LVS clean, coverage 100%, mutants 30 of 30 | `runs/ffe_lane-signoff-2.rst`, repeated at `2debcfc` |
 | Decoded words against fwd_clk | within ±2.5 ns at 10 pF | met (sign-off port check) | sign-off sdc and slack |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.037 ns (slow), 0.024 ns (fast) | `make adc-skew` |
-| Sustained throughput, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (bench run `workload`, present RTL) | sign-off bench |
-| Utilization of the free core | 53% | chip 53.1% (52.9% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
-| Power, chip | | power check passes; the whole run prints its figure at its end (116.2 mW on an earlier layout of `5bf49fa`, 101.2 mW at `bb7b2a2`) | sign-off power |
-| Static IR drop per core rail | 3% (2% top, 1% lane) | VDD 0.60% (7.15 mV), VSS 0.60% (7.19 mV) | sign-off ir |
-| DRC | no violation | lane clean; on the chip the kit's main deck and all six extra decks gave no counted marker (only the recommended Pad.fR markers where bond pads meet their pad cells); the density deck was still running | sign-off drc |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.105 ns (slow), 0.034 ns (fast) | `make adc-skew` |
+| Sustained throughput, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (bench run `workload`) | sign-off bench, `e137642` |
+| Utilization of the free core | 53% | chip 53.2% (52.7% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
+| Power, chip | | the power check passes; its figure comes at the run's end | sign-off power |
+| Static IR drop per core rail | 3% (2% top, 1% lane) | VDD 0.61% (7.30 mV), VSS 0.61% (7.28 mV) | sign-off ir |
+| DRC | no violation | lane clean; on the chip the kit's main deck and its six extra decks finished, and the density deck had not reported | sign-off drc |
 | LVS | every pin on its net | lane clean; chip 27 of 27 items | sign-off lvs |
-| Coverage of the chip's RTL | 90% | 99.3% of lines and 99.2% of branches over the 12 runs, present RTL | sign-off coverage |
-| Cells | about 32,000 (estimate) | 49,264 at synthesis at the top with the present RTL (48,717 at `9814913`), 6,078 in the lane | sign-off size, `doc/plan.rst` |
+| Bench, mutants and gate simulation | pass | 12 of 12 runs, 27 of 30 mutants (bar 26), both netlists pass every run from every start | sign-off, `e137642` |
+| Coverage of the chip's RTL | 90% | 99.3% of lines and 99.2% of branches | sign-off coverage, `e137642` |
+| Cells | about 32,000 (estimate) | 49,233 at synthesis at the top, 6,078 in the lane | sign-off size, `doc/plan.rst` |
 
 ## What is closed
 
 - Specification (`doc/`), reference model (`model/`) with its bench cases,
   and the RTL of every unit (`rtl/`), with `FFE_LANES` set to 1.
 - The top-level bench (`tb/demod_tb.sv`, 12 runs, all pass, also with the
-  bench's seeds 2 and 3, and the workload run from 16 points of its record)
-  and the lane's own bench (5 runs, all pass, 30 of 30 mutants caught).
-- Both levels go from RTL to GDS under `make`; the chip routes with no
-  overflow and no router violation, and meets setup and hold in func and
-  shift at every corner, by sign-off and flat across the lane's edge.
+  bench's seeds 1 to 8, and the workload run from 16 points of its record;
+  27 of 30 mutants caught) and the lane's own bench (5 runs, all pass, 30 of
+  30 mutants caught).
+- The carrier loop acquires on a closed eye with a fourth-power detector
+  while a channel is frozen, and the timing loop holds its integrator until
+  timing lock and then runs it slowly, which ended the timing wander behind
+  the former taps failure (`runs/demod_chip-bench-1.rst`).
+- Both levels go from RTL to GDS under `make`, and `make signoff` does it
+  from a clean checkout; the chip routes with no overflow and no router
+  violation, and meets setup and hold in func and shift at every corner, by
+  sign-off and flat across the lane's edge.
 - The chip's GDS has the kit's seal ring and our own metal and Activ fill
   (`make demod_chip-gds`, `flow/common/sealring_fill.py`, about two minutes).
+  The strict antenna deck for the lane's boundary nets (`signoff help
+  closing`) gave no marker on it.
 - The ADC has a digital supply (`dvdd`, `dvss`) on the core grid, and its ten
   analog nets are routed nets that extraction reads (`doc/adc.rst`).
-- Every register of the RTL pairs with the netlist in sign-off's rtl check,
-  and the matched filter's per-channel registers are declared per channel.
+- Every register of the RTL pairs with the netlist in sign-off's rtl check.
 - The lane signs off (SIGNOFF PASS), DRC and LVS included.
 - The project's own checks pass on the routed chip: `make scan-shift` (four
-  chains of 2,443/2,444/2,443/2,444 flops, the lane's segment of 1,155
+  chains of 2,460/2,460/2,460/2,461 flops, the lane's segment of 1,155
   included, flushed at 25 MHz with `rst_n` and `spi_csn` high), `make
   reset-x` (no control output unknown after reset), and `make figures`
   (`scripts/figures.mk`): flat timing with the lane's parasitics joined into
   the chip's at its pins, utilization, ADC clock skew and the clock trees'
   spread and insertion at both levels and every corner.
-- CI (`.ci/run`) runs `make ci`.
+- CI (`.ci/run`) runs `make ci`, the chip's mutant check included.
 
 ## What is open
 
 Each item that a check fails stands in `signoff/pending` with its figure.
 
-- The layout, extraction, timing and the final netlist's gate simulation
-  have not been run on the present RTL, whose carrier loop and timing loop
-  changed after the whole run of `9814913`. The synthesized netlist of the
-  present RTL passes gate simulation in every run from three random starts
-  and from all ones.
-- The chip's bench catches 22 of 30 mutants drawn over all modules, under
-  the bar of 26, and 16 of 20 in control logic. The eight survivors lie in
-  units whose behaviour the bench does not yet observe closely enough.
+- The chip's DRC density deck had not reported when these figures were
+  written: it reads the filled chip flat on one thread, and its window rules
+  take 15 minutes or more per metal and bound. Until it reports, the chip's
+  whole run has no verdict.
+- The timing loop pulls in symbol-rate errors of a few hundred ppm (it
+  locked at +300/-400 and +600/-1,000 ppm, not at +-2,000 ppm, which the
+  former loop did), and its damping is 0.43, not 0.7. Each correction holds
+  for 3 to 5 interpolator outputs, which walks the sampling phase
+  (`doc/frontend.rst`, Open points).
 - The chip's bench passes with the carrier's wide frequency gain lasting
   three or four lock windows (384 or 512 symbols), while blind fails with two
   and resets with five, so the margin is one window either way
   (`doc/decoder.rst`, Open points).
-- The chip's DRC density deck (the fill's work) had not finished when these
-  figures were written, so the chip's whole run has no
-  verdict yet; its drc row stays in `signoff/pending`.
+- Three mutants survive the chip's bench: one cannot be seen at any port,
+  and two would need a bit-exact decoder reference (`runs/demod_chip-bench-2.rst`).
 - The ADC's digital supply current (1.0 mA) and its place on the macro are
   our estimates, until the mixed-signal team's views replace ours.
-- The strict antenna deck for the lane's boundary nets has not been run on
-  the chip's GDS; the flow's own antenna check and sign-off's pass.
-- The chip is 1.5 times its planned size (`doc/plan.rst`, Size).
+- The chip is 1.7 times its planned size (`doc/plan.rst`, Size).
 
 ## RTL freeze proposal
 
-We propose to freeze the RTL at commit `5dd937e`, the last change to
-`rtl/`. Its chip measures 999,493 um2 of standard cells after routing (48,717
-cells at synthesis at the top, 6,078 in the lane). The outline that gives 53%
-of the free core is a core of 1,680.00 x 1,855.98 um (491 rows) inside a die
-of 2,400.00 x 2,581.74 um, with the lane at 760.32 x 502.74 um; `doc/plan.rst`
-(Floorplan) gives the arithmetic. After freeze an RTL change needs a reason
-from a report, a review or a failing test. The first such change followed:
-the failing bench run `taps` led to the new carrier and timing loops, which
-bring the chip to 49,264 cells at synthesis at the top, so the outline needs
-checking against them when the layout is built again.
+We propose to freeze the RTL at commit `0c7b8ac`, the last change to
+`rtl/`, which the layout of `2debcfc` implements. Its chip measures 1,014,658
+um2 of standard cells after routing (49,233 cells at synthesis at the top,
+6,078 in the lane). The outline that gives 53% of the free core is a core of
+1,680.00 x 1,871.10 um (495 rows) inside a die of 2,400.00 x 2,596.86 um,
+with the lane at 760.32 x 502.74 um; `doc/plan.rst` (Floorplan) gives the
+arithmetic. The former proposal, `5dd937e`, was followed by one RTL change
+with a reason from a failing test: the bench run `taps` led to the new
+carrier and timing loops. After freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Building
 
@@ -132,10 +134,9 @@ command, which is the project's sign-off.
     signoff run signoff/demod_chip.toml
     python3 model/gen_cases.py       # regenerate the bench cases
 
-`make signoff` runs its steps one after the other; for the figures above the
-same steps ran side by side (the lane's and the chip's sign-off at once, the
-own checks beside them), from a clean worktree of `9814913`. A whole run of
-the chip takes about three hours or more, most of it in DRC.
+`make signoff` runs its steps one after the other; the figures above come
+from one such run in a clean clone of `2debcfc`. A whole run of the chip
+takes about four hours, most of it in DRC's density deck.
 
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
