@@ -88,6 +88,9 @@ The layout against the fourth run's:
    * - Free-core utilization (make utilization)
      - 53.1%
      - 53.2%
+   * - Power on the bench workload (``--only power`` on the same layout)
+     - 101.2 mW (third run)
+     - 102.4 mW
    * - Cells at synthesis, chip level
      - 48,717
      - 49,233
@@ -98,6 +101,9 @@ The layout against the fourth run's:
 The core grew by four rows because the new loops added about 10,700 um2 of
 cells at synthesis. Global routing left 14 gcell edges above their adjusted
 capacity, each with free tracks, and the router finished with no violation.
+
+CI (``make ci`` with an empty HOME, in a clean clone of e137642, six
+threads) passed all 14 steps in 8 minutes, the chip's mutant check included.
 
 The strict antenna deck that ``signoff help closing`` gives for the lane's
 boundary nets (the kit's antenna deck with diodes counted only where they

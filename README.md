@@ -42,7 +42,7 @@ setup uncertainty, on parasitics that sign-off extracts.
 | ADC clock pin against its capture flops | within 0.6 ns | 0.105 ns (slow), 0.034 ns (fast) | `make adc-skew` |
 | Sustained throughput, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (bench run `workload`) | sign-off bench, `e137642` |
 | Utilization of the free core | 53% | chip 53.2% (52.7% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
-| Power, chip | | the power check passes; its figure comes at the run's end | sign-off power |
+| Power, chip | | 102.4 mW on the bench's workload at the typical corner | sign-off power (`--only power` on the same layout) |
 | Static IR drop per core rail | 3% (2% top, 1% lane) | VDD 0.61% (7.30 mV), VSS 0.61% (7.28 mV) | sign-off ir |
 | DRC | no violation | lane clean; on the chip the kit's main deck and its six extra decks finished, and the density deck had not reported | sign-off drc |
 | LVS | every pin on its net | lane clean; chip 27 of 27 items | sign-off lvs |
