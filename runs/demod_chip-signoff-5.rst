@@ -48,7 +48,8 @@ The chip's checks, in the order they finished::
             fail all: 73.333 % (at least 85), 22 of 30 caught
     PASS  lvs          27 of 27 items passed, 3783 s
 
-The bench, coverage (99.3% of lines, 99.2% of branches) and gate simulation
+The run's verdict was SIGNOFF OPEN, with mutants and drc open. The bench,
+coverage (99.3% of lines, 99.2% of branches) and gate simulation
 of both netlists from every start pass for the first time. The mutant check
 was open at 22 of 30. The bench then got the checks of
 ``runs/demod_chip-bench-2.rst``, and at commit e137642, with the same RTL and
@@ -61,9 +62,60 @@ passed every item, mutants at 27 of 30::
     PASS  mutants      2 of 2 items passed, 468 s
     figures: bench_sustained_msym_s=5.4461 bench_cycles=76257
 
-DRC ran last. The kit's main deck and its six extra decks finished in 7 to 13
-minutes each. The density deck reads the chip flat on one thread and took 16
-minutes for Metal1's minimum window rule alone; it is the check's last step.
+DRC ran last and took 8,165 s. The kit's main deck and its six extra decks
+gave no counted marker (only the 1,100 recommended Pad.fR markers where bond
+pads meet their pad cells, which sign-off notes and does not count). The
+density deck, which reads the filled chip flat on one thread, took 94
+minutes (61 of them on Metal2's minimum window rule) and failed seven rules::
+
+    OPEN  drc          3 of 10 items passed, 8165 s
+            fail rule/AFil.g2: 2 of 'Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area: 25.00'
+            fail rule/M1Fil.h: 4 of 'Min. Metal1 and Metal1:filler coverage ratio ... 25.00'
+            fail rule/M2.j: 1 of 'Min. global Metal2 density: 35.00.'
+            fail rule/M2Fil.h: 21 of 'Min. Metal2 and Metal2:filler coverage ratio ... 25.00'
+            fail rule/M3Fil.h: 9 of ...
+            fail rule/M4Fil.h: 7 of ...
+            fail rule/M5Fil.h: 9 of ...
+    SIGNOFF OPEN demod_chip (not signed off): 28 passed; open: mutants, drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Windows failed
+     - Lowest coverage
+   * - M2.j, global Metal2
+     - whole die
+     - 28.8% (35% needed)
+   * - M2Fil.h
+     - 21
+     - 13.4% at (1200, 400) to (2000, 1200)
+   * - M3Fil.h
+     - 9
+     - 13.3%, same window
+   * - M4Fil.h
+     - 7
+     - 15.6% at (400, 400) to (1200, 1200)
+   * - M5Fil.h
+     - 9
+     - 15.0% at (400, 800) to (1200, 1600)
+   * - M1Fil.h
+     - 4
+     - 21.7% at (400, 0) to (1200, 800)
+   * - AFil.g2
+     - 2
+     - 23.0% at (0, 0) to (800, 800)
+
+The lowest windows lie over the routed core and the lane. Our fill keeps
+1.0 um (Metal1, Metal2) and 1.5 um (Metal3 to Metal5) from any drawn metal,
+where the kit asks for 0.42 um, and its smallest square is 1.6 um, so it
+hardly enters the core between the wires. It also lays nothing over the lane
+or the SRAMs, and the ADC's abstract has no metal of its own, which lowers
+the windows in the southwest corner. Before fill the deck gave 14 markers on
+an earlier layout; the fill cured the windows over the pad frame and the
+open channels but not those over the logic. The next step is fill that
+follows the routing tracks at the kit's clearance, inside the core and over
+the lane at the chip level, judged again by the whole deck.
 
 The layout against the fourth run's:
 
@@ -88,9 +140,9 @@ The layout against the fourth run's:
    * - Free-core utilization (make utilization)
      - 53.1%
      - 53.2%
-   * - Power on the bench workload (``--only power`` on the same layout)
+   * - Power on the bench workload, the lane's own run included
      - 101.2 mW (third run)
-     - 102.4 mW
+     - 118.0 mW
    * - Cells at synthesis, chip level
      - 48,717
      - 49,233

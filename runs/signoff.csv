@@ -1,15 +1,20 @@
 name,figure,value
-demod_chip,cell_area_um2,1.003e+06
-demod_chip,clock_latency_ns,2.30239
-demod_chip,clock_skew_ns,0.802449
-demod_chip,clock_slew_ps,61.192
-demod_chip,core_area_um2,3.0545e+06
-demod_chip,die_area_um2,6.1055e+06
-demod_chip,hold_slack_ns,0.039679
+demod_chip,bench_cycles,76257
+demod_chip,bench_sustained_msym_s,5.4461
+demod_chip,cell_area_um2,1.01466e+06
+demod_chip,core_area_um2,3.14345e+06
+demod_chip,die_area_um2,6.23246e+06
+demod_chip,excepted_endpoints,526
+demod_chip,exceptions,20
+demod_chip,hold_slack_ns,0.033789
+demod_chip,max_delays_ns,7.3
+demod_chip,multicycles,2
 demod_chip,period_ns,7.3
-demod_chip,port_skew_ns,0.141425
-demod_chip,setup_slack_ns,-16.9532
-demod_chip,wire_length_um,2.823e+06
+demod_chip,power_mw,117.959
+demod_chip,setup_slack_ns,0.108339
+demod_chip,synth_cells,49233
+demod_chip,timed_endpoints,43267
+demod_chip,wire_length_um,2.92687e+06
 ffe_lane,cell_area_um2,133172
 ffe_lane,core_area_um2,251636
 ffe_lane,die_area_um2,382243

@@ -15,11 +15,12 @@ specification, and the interface, unit and ADC chapters) and the tool notes
 in `tools/README.rst`.
 
 **Status: not signed off.** The lane (`ffe_lane`) signs off (SIGNOFF PASS).
-In the chip's first whole pass of the present RTL (`make signoff` from a
-clean clone of `2debcfc`) every check passed except the mutant check, which
-the bench's new checks then passed at `e137642` on the same layout, and DRC,
-whose density deck had not reported when these figures were written. The
-drc row stays in `signoff/pending` until it does.
+The chip's first whole pass of the present RTL (`make signoff` from a clean
+clone of `2debcfc`) ended SIGNOFF OPEN: every check passed except the mutant
+check, which the bench's new checks then passed at `e137642` on the same
+layout, and DRC, whose density deck failed seven minimum-density rules
+because our fill does not reach between the core's wires. Both stand in
+`signoff/pending` until they pass.
 
 ## Targets and results
 
@@ -42,9 +43,9 @@ setup uncertainty, on parasitics that sign-off extracts.
 | ADC clock pin against its capture flops | within 0.6 ns | 0.105 ns (slow), 0.034 ns (fast) | `make adc-skew` |
 | Sustained throughput, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (bench run `workload`) | sign-off bench, `e137642` |
 | Utilization of the free core | 53% | chip 53.2% (52.7% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
-| Power, chip | | 102.4 mW on the bench's workload at the typical corner | sign-off power (`--only power` on the same layout) |
+| Power, chip | | 118.0 mW on the bench's workload at the typical corner, the lane's 15.5 mW from its own run included | sign-off power |
 | Static IR drop per core rail | 3% (2% top, 1% lane) | VDD 0.61% (7.30 mV), VSS 0.61% (7.28 mV) | sign-off ir |
-| DRC | no violation | lane clean; on the chip the kit's main deck and its six extra decks finished, and the density deck had not reported | sign-off drc |
+| DRC | no violation | lane clean; chip main and six extra decks clean, density fails: global Metal2 28.8% (35% needed) and 52 windows of 800 um under 25% on Activ and Metal1 to Metal5, down to 13.3% | sign-off drc |
 | LVS | every pin on its net | lane clean; chip 27 of 27 items | sign-off lvs |
 | Bench, mutants and gate simulation | pass | 12 of 12 runs, 27 of 30 mutants (bar 26), both netlists pass every run from every start | sign-off, `e137642` |
 | Coverage of the chip's RTL | 90% | 99.3% of lines and 99.2% of branches | sign-off coverage, `e137642` |
@@ -87,10 +88,13 @@ setup uncertainty, on parasitics that sign-off extracts.
 
 Each item that a check fails stands in `signoff/pending` with its figure.
 
-- The chip's DRC density deck had not reported when these figures were
-  written: it reads the filled chip flat on one thread, and its window rules
-  take 15 minutes or more per metal and bound. Until it reports, the chip's
-  whole run has no verdict.
+- The chip fails the kit's density rules (`runs/demod_chip-signoff-5.rst`).
+  Our fill keeps 1.0 to 1.5 um from drawn metal where the kit allows 0.42 um
+  and lays nothing over the lane, so the windows over the routed core and
+  the lane read 13 to 25% against the 25% minimum, and Metal2 holds 28.8% of
+  the die against 35%. Fill that follows the routing tracks at the kit's
+  clearance is the next step. The density deck alone takes about 95
+  minutes.
 - The timing loop pulls in symbol-rate errors of a few hundred ppm (it
   locked at +300/-400 and +600/-1,000 ppm, not at +-2,000 ppm, which the
   former loop did), and its damping is 0.43, not 0.7. Each correction holds
