@@ -113,9 +113,13 @@ hardly enters the core between the wires. It also lays nothing over the lane
 or the SRAMs, and the ADC's abstract has no metal of its own, which lowers
 the windows in the southwest corner. Before fill the deck gave 14 markers on
 an earlier layout; the fill cured the windows over the pad frame and the
-open channels but not those over the logic. The next step is fill that
-follows the routing tracks at the kit's clearance, inside the core and over
-the lane at the chip level, judged again by the whole deck.
+open channels but not those over the logic. A first try, not run through the deck, kept 0.6 um from drawn metal,
+added a raster of 0.8 um squares and filled over the lane at the chip
+level: it laid 0.734 mm2 of Metal2 fill against 0.479 mm2, which would lift
+the global Metal2 density only to about 33%, still under 35%. Squares cannot
+use the narrow gaps between routed wires, so the next step is fill shapes
+that follow the free routing tracks at the kit's clearance, inside the core
+and over the lane, judged again by the whole deck.
 
 The layout against the fourth run's:
 
