@@ -16,13 +16,13 @@ interface, unit and ADC chapters, the integration notes with the pad list
 (`doc/interface_timing.rst`). The tools behind each step and their versions
 are in `tools/README.rst`.
 
-**Status: signed off at commit `e8081f8`.** One `make signoff` from a clean
-clone of that commit gave SIGNOFF PASS for both `ffe_lane` and `demod_chip`,
-with the die-area goals of the RTL freeze met and every project check
-passing (`runs/demod_chip-signoff-6.rst`). `signoff/pending` is empty. The
-release bar (`signoff run --release`) passed on the lane and has not been
-run on the chip, so release 1.0 is not declared yet; `e8081f8` is its
-candidate. The commits after it add documents and records only.
+**Status: release 1.0 is commit `e8081f8`** (tag `v1.0`). One `make
+signoff` from a clean clone of that commit gave SIGNOFF PASS for both
+`ffe_lane` and `demod_chip`, with the die-area goals of the RTL freeze met
+and every project check passing (`runs/demod_chip-signoff-6.rst`), and
+`signoff run --release` then passed on both levels in the same clone
+(`runs/demod_chip-release-1.rst`). `signoff/pending` is empty. The commits
+after `e8081f8` add documents and records only.
 
 ## Targets and results
 
@@ -88,6 +88,10 @@ rest on that distance and that measurement.
   checks: scan shift, four-state reset, flat timing, fill timing,
   utilization, ADC clock skew, pad sides, analog nets, the hand-off model and
   the decoder reference.
+- Release 1.0: `signoff run --release` passed on the lane (30 checks) and
+  on the chip (31 checks) in the clone of the whole run
+  (`runs/demod_chip-release-1.rst`, which also lists what sign-off's notes
+  leave unchecked).
 - Hand-off views (`make handoff`), the pad list and integration notes
   (`doc/integration.rst`), the interface timing tables at both corners
   (`doc/interface_timing.rst`), and the ADC chapter with every figure behind
@@ -95,8 +99,6 @@ rest on that distance and that measurement.
 
 ## What is open
 
-- The chip's `signoff run --release` has not been run (the lane's passed),
-  so release 1.0 is not declared and no tag is set.
 - The decoded words depend on the start state: from random flop values the
   first FFE partial sum of channel B after a reset need not be 0, and lock
   times and the first words differ. Every run still decodes the sent words;
