@@ -756,15 +756,68 @@ pass with the bench's seeds 1 to 8.
 
 The check also holds only from the start state of the recorded runs. From
 all zeros and from all ones the chip takes the same path, but from random
-flop values it often does not: in a run of the RTL from random values
-(qam64, Verilator's ``+verilator+rand+reset+2``) the first FFE partial sum of
-channel B after the reset was -2^24 in I instead of 0, and from there the
-lock times and the words differ. We have not found the flop behind it. In
-sign-off's gate simulation from random starts 18 of 24 items then failed on
-the reference words alone, so a run from random values (which the bench sees
-in that plusarg) keeps only the check against the sent words and says so.
-The runs from all ones, on both netlists, hold every word to the reference,
-as sign-off's mutant runs do.
+flop values it often does not. In sign-off's gate simulation from random
+starts 18 of 24 items then failed on the reference words alone, so a run from
+random values (which the bench sees in ``+verilator+rand+reset+2``) keeps only
+the check against the sent words and says so. The runs from all ones, on both
+netlists, hold every word to the reference, as sign-off's mutant runs do.
+
+The difference comes from the two-state simulation, not from a flop without
+reset. Verilator runs ``always_ff @(posedge clk or negedge rst_n)`` on events,
+so a flop whose clock is gated off during the reset is cleared only by the
+falling edge of its clear. When the random start puts ``dp_hold_n`` in
+``demod_core`` (and so ``dp_rst_n``) at 0, that edge never comes, and such
+flops keep their random values through the whole reset. The same happens to
+``spi_slave`` (see the control chapter's open points). We traced it in qam64
+with ``+verilator+seed+7`` on the RTL of ``0c7b8ac``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal, first cycles after the reset
+     - Start of all zeros
+     - Random start
+   * - ``u_core.u_farrow.g_line[0].store_i`` while ``dp_rst_n`` is low
+     - 0
+     - -1599 (all four places)
+   * - first ``fa_i``, ``fa_q`` of channel A
+     - 0, 0
+     - -1599, -936
+   * - first samples of channel A into the FFE lane
+     - 0x000, 0x000
+     - 0xC94, 0x800
+   * - first FFE partial sum of channel A (``psum_i``)
+     - 0
+     - 12,238,848
+
+The gated-clock flops with this exposure are the interpolator's input lines
+(``farrow_interp``, ``g_line[c].store_i`` and ``store_q``, lines 128 to 141),
+the sample rings of ``ffe_lane`` (``g_ring[c].head`` and ``tail``, lines 156
+to 180), the entries of ``sample_fifo`` and the other clock-gated registers
+of ``rrc_filter``, ``dfe_lane``, ``viterbi`` and ``traceback``. The first
+FFE sum reads ring places 2 to 13, which are still the reset's, in the
+channel's first slot, 18 cycles after its first slot starts. From all zeros
+the clear does not fall either, but every flop already holds its reset value,
+and from all ones it falls at the reset, so both starts hide it. The random
+values leave the lines within a few samples, but the equalizer has adapted
+on them by then, so the lock times and the words differ for the rest of the
+run. Every run still decodes the sent words.
+
+In the silicon the clear acts on its level, so these flops are cleared by
+every reset, as the interface chapter's table of resets requires, and the
+RTL meets it. A build of the same bench with Verilator's ``--x-initial-edge``,
+which gives a net that starts low a falling edge at time zero, cleared the
+lines: seeds 7 and 9 from random values then gave every sample, partial sum
+and equalizer sum of the start of all zeros, one cycle later because the
+clock's first rise is also counted. Seed 9 also no longer stops on the
+``spi_miso`` assertion of the bench's SPI host. Two starts still differ for
+other reasons. With seed 4 the ADC model's codes reach the capture flops one
+code earlier, because the divider's random start gives the ADC clock one
+more edge before the reset, and the input record is then one sample
+earlier. With seed 6 that build stopped at time zero on the
+``pairs_apart`` assertion of ``rrc_filter``, which runs on that first edge
+before any reset. Neither the gate simulation nor the reference check from
+random starts was run again with that option.
 
 .. list-table::
    :header-rows: 1
@@ -877,12 +930,11 @@ Open points
   delivery drops that group. The chip bench's runs clear there nine times
   (in qam64, carrier_echo, restart and registers), and the trellis reference,
   which drops the group too, agrees with the chip's words each time.
-* The decoded words depend on the start state. From random flop values the
-  first FFE partial sum of channel B after a reset need not be 0, and the
-  lock times and words then differ from a start of all zeros (Reference in
-  the chip bench). Every run still decodes the sent words, but the flop
-  behind it has not been found, and until it is the reference check leaves
-  random starts out.
+* The decoded words depend on the start state in the two-state simulator,
+  because flops on gated clocks keep their random values when the datapath
+  clear starts low and never falls (the reference check above). The chip
+  clears them on the level of the reset. Until the random-start runs give the
+  clear its edge, the reference check leaves random starts out.
 * The flip-flops, about 2,300, are now most of the decoder's area. Further cuts
   would have to shorten the path history, which changes the decisions.
 * A false sync from a search window holds for one long window (321 symbols,
