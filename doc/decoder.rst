@@ -818,6 +818,13 @@ earlier. With seed 6 that build stopped at time zero on the
 ``pairs_apart`` assertion of ``rrc_filter``, which runs on that first edge
 before any reset. Neither the gate simulation nor the reference check from
 random starts was run again with that option.
+A copy of the RTL whose gates in ``farrow_interp``, ``rrc_filter``,
+``sample_fifo``, ``ffe_lane`` and ``dfe_lane`` also open while their clear is
+low (``enable || !rst_n``) gave the same without the option: seed 7 from
+random values matched the start of all zeros in every probed value and cycle,
+and seed 6 differed only by the ADC alignment above. Seeds 4 and 9 still stop
+on the ``spi_miso`` assertion there, because ``spi_slave`` was left as it is.
+The RTL keeps its gates, since the chip needs no change.
 
 .. list-table::
    :header-rows: 1
