@@ -280,6 +280,13 @@ decoder-check-flipped:
 	! taskset -c $(CPUS) python3 scripts/decoder_check.py --jobs $(THREADS) --flip qam64 > build/decoder/flipped.txt
 	grep '^FAIL decoder check: qam64 channel a' build/decoder/flipped.txt
 
+# Equalizer sums of qam64 from zeros and from random values, seed 7. A known
+# miss: the gated-clock flops keep their random values through a clear that
+# starts low in the two-state simulator (doc/decoder.rst)
+.PHONY: decoder-random-start
+decoder-random-start:
+	taskset -c $(CPUS) python3 scripts/decoder_check.py --jobs $(THREADS) --random-start 7 qam64
+
 include scripts/figures.mk
 include flow/finish.mk
 include flow/handoff.mk
@@ -347,4 +354,5 @@ help:
 	@echo "make check-handoff check-handoff-broken the chip's timing model against the timer at its ports"
 	@echo "make interface-timing                   the interface timing tables of doc/interface_timing.rst"
 	@echo "make decoder-check decoder-check-flipped  decoded words against the trellis reference, and its bad input"
+	@echo "make decoder-random-start                equalizer sums of qam64 from zeros and from random values (known miss)"
 	@echo "make decoder-reference                  rewrite the chip bench's reference words (tests/cases/decoded)"

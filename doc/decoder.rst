@@ -826,6 +826,13 @@ and seed 6 differed only by the ADC alignment above. Seeds 4 and 9 still stop
 on the ``spi_miso`` assertion there, because ``spi_slave`` was left as it is.
 The RTL keeps its gates, since the chip needs no change.
 
+``make decoder-random-start`` holds this to a check. It runs qam64 with seed 7
+from all zeros and from random values and compares every equalizer sum that
+the decoder takes, in value and cycle. It fails on the present RTL, a known
+miss, at the first sum (channel A, 48,019 and 80,012 instead of 0 and 0). It
+is not among the checks that ``make signoff`` runs. On the RTL copy with the
+gates open during the reset it passes, with 4,448 sums equal.
+
 .. list-table::
    :header-rows: 1
 

@@ -101,6 +101,32 @@ def record(binary, out, run):
     sys.exit(f"FAIL decoder check: bench run {run} did not pass, see {log}")
 
 
+def start_record(binary, out, run, seed, start):
+    """The decoder's inputs in one bench run from a start of all zeros (0) or random values (2)."""
+    path = os.path.join(out, f"{run}_seed{seed}_start{start}.rec")
+    log = os.path.join(out, f"{run}_seed{seed}_start{start}.log")
+    with open(log, "w") as handle:
+        subprocess.call([binary, f"+verilator+seed+{seed}", f"+verilator+rand+reset+{start}", f"+test={run}",
+                         "+period_ns=7.3", f"+decoder_record={path}"],
+                        cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=300)
+    if "BENCH PASS" not in open(log).read().splitlines():
+        sys.exit(f"FAIL decoder check: bench run {run} from start {start} did not pass, see {log}")
+    return [(cycle, fields) for cycle, kind, fields in trellis_decoder.read_record(path) if kind == "S"]
+
+
+def compare_starts(binary, out, run, seed):
+    """Failures where the equalizer sums from a random start differ from those of a zero start."""
+    zero = start_record(binary, out, run, seed, 0)
+    random = start_record(binary, out, run, seed, 2)
+    for index, (want, got) in enumerate(zip(zero, random)):
+        if want != got:
+            return [f"{run} seed {seed}: equalizer sum {index} from a random start is {got}, from zeros {want}"]
+    if len(zero) != len(random):
+        return [f"{run} seed {seed}: {len(random)} equalizer sums from a random start, {len(zero)} from zeros"]
+    print(f"{run} seed {seed}: {len(zero)} equalizer sums equal from zeros and from random values")
+    return []
+
+
 def compare(events, rules=trellis_decoder.CHIP):
     """Mismatches of the reference against the recorded words, per channel: (count, first text)."""
     reference, recorded = trellis_decoder.replay(events, rules)
@@ -146,10 +172,21 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--write", action="store_true", help="write the sign-off bench's reference words")
     parser.add_argument("--flip", action="store_true", help="flip one recorded word, which must fail the check")
+    parser.add_argument("--random-start", type=int, metavar="SEED",
+                        help="compare the equalizer sums of each run from zeros and from random values")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
     binary = build(args.out, args.jobs)
+    if args.random_start is not None:
+        failures = []
+        for run in args.runs:
+            failures += compare_starts(binary, args.out, run, args.random_start)
+        for failure in failures:
+            print(f"FAIL start check: {failure}")
+        if not failures:
+            print("PASS start check: equal sums from both starts")
+        return 1 if failures else 0
     failures = []
     seen = {name: 0 for name in VARIANTS}
 
