@@ -290,10 +290,11 @@ project with their runs, and the last two are not covered by any run.
        every decoded word to the trellis reference. The survivors and their
        reasons are in ``runs/demod_chip-bench-3.rst``.
    * - Start state
-     - From random flop values the first FFE partial sum of channel B after
-       a reset need not be 0, so lock times and the first words differ from
-       a start of all zeros. Every run still decodes the sent words; the flop
-       behind it has not been found.
+     - In the two-state simulator, a random start that leaves the datapath
+       clear low keeps the random values of flops on gated clocks through
+       the reset, so lock times and words differ from a start of all zeros.
+       The silicon clears them on the reset's level and needs no change.
+       Every run still decodes the sent words.
    * - Size
      - The chip is 1.7 times its planned size (55,342 cells against about
        32,000), and its die of 2,400.00 x 2,596.86 um must fit the package.

@@ -75,7 +75,8 @@ rest on that distance and that measurement.
   from the decoder's own input, `make decoder-check`, except channel A of
   the taps run and runs from random flop values) and the lane's bench;
   CI runs both with coverage and mutants, and the timing-range edges
-  (`make ci`, 16 of 16 steps in 7 minutes on a clean clone of `e8081f8`).
+  (`make ci`, 16 of 16 steps in 7 minutes on clean clones of `e8081f8` and
+  `d392712`).
 - Both levels go from RTL to GDS under `make` with a fixed outline, an ECO
   stage after routing (`flow/*/eco.tcl`, no repair needed on these layouts),
   and their own fill in their own GDS (`flow/common/sealring_fill.py`).
@@ -99,10 +100,18 @@ rest on that distance and that measurement.
 
 ## What is open
 
-- The decoded words depend on the start state: from random flop values the
-  first FFE partial sum of channel B after a reset need not be 0, and lock
-  times and the first words differ. Every run still decodes the sent words;
-  the flop behind it has not been found (`doc/decoder.rst`, Open points).
+- In the two-state simulator the decoded words depend on the start state.
+  When a random start leaves the datapath clear low, it never falls, so
+  flops on gated clocks (the interpolator's input lines, the FFE lane's
+  sample rings, the sample FIFO) keep their random values through the reset,
+  and lock times and words differ (every run still decodes the sent words).
+  The silicon clears them on the level, so the chip needs no change; an RTL
+  copy with the gates open during the clear, and a build that gives the
+  clear an edge at time zero, both matched the zero start. The bench does not
+  yet run random starts that way, so the reference check leaves them out, and
+  `make decoder-random-start` fails on the present RTL as a listed miss
+  (`doc/decoder.rst`, Open points). Sign-off's gate simulation from random
+  starts was not run again.
 - Three mutants survive the chip's bench, each with its reason in
   `runs/demod_chip-bench-3.rst` (27 of 30 over all modules).
 - The timing loop's damping is 0.43, not 0.7, and each correction holds for
