@@ -25,6 +25,9 @@ foreach box $::env(BLACKBOXES) {
 foreach file $::env(LIBRARY_FILES) {
     lappend options -library_file $file
 }
+foreach define [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : {}}] {
+    lappend options -define $define
+}
 read_rtl -top $top {*}$options {*}$::env(RTL)
 link_design $top
 
