@@ -26,14 +26,26 @@ DONT_USE_demod_chip := $(DONT_USE_ffe_lane) sg13g2_IOPad*
 # The chip takes the lane as a hardened block, so its synthesis leaves it a
 # box. The analog pad has no timing view, so synthesis reads it as a box from
 # a stub of its two pins.
-LEVELS := ffe_lane demod_chip
+LEVELS := ffe_lane demod_chip demod_chip_2l
 SYNTH_LIBS_ffe_lane := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 SYNTH_LIBS_demod_chip := $(CELL_LIB_SLOW) $(IO_LIB_SLOW) $(wildcard views/adc/*slow*.lib) $(SRAM_LIB_SLOW)
 BLACKBOXES_demod_chip := ffe_lane sg13g2_IOPadAnalog
 LIBRARY_FILES_demod_chip := build/kit/sg13g2_IOPadAnalog.v
+
+# The two-lane derivative is the chip's RTL with DEMOD_CHIP_2L defined, laid
+# out by the chip's stage scripts under its own settings
+# (flow/demod_chip_2l/setup.tcl)
+DEFINES_demod_chip_2l := DEMOD_CHIP_2L=1
+SDC_DIR_demod_chip_2l := constraints/demod_chip
+FLOW_DIR_demod_chip_2l := flow/demod_chip
+DONT_USE_demod_chip_2l := $(DONT_USE_demod_chip)
+SYNTH_LIBS_demod_chip_2l := $(SYNTH_LIBS_demod_chip)
+BLACKBOXES_demod_chip_2l := $(BLACKBOXES_demod_chip)
+LIBRARY_FILES_demod_chip_2l := $(LIBRARY_FILES_demod_chip)
 CLOCK_PORTS_ffe_lane := clk
 ADC_VIEWS := views/adc/demod_adc.lef $(wildcard views/adc/demod_adc_*.lib)
 SYNTH_INPUTS_demod_chip := $(ADC_VIEWS) $(LIBRARY_FILES_demod_chip)
+SYNTH_INPUTS_demod_chip_2l := $(SYNTH_INPUTS_demod_chip)
 
 # Files that a level's stages source or read beside the flow library, and
 # those of single stages: the chip's scan and output clock procs and the
@@ -44,6 +56,10 @@ STAGE_INPUTS_demod_chip_cts := flow/demod_chip/adc_clock.tcl
 STAGE_INPUTS_demod_chip_final := build/adc/demod_adc.gds build/ffe_lane/final_filled.gds
 SCAN_OUTPUTS_ffe_lane := scan_out
 SCAN_HELD_ffe_lane := scan_en=0 test_mode=0
+
+# A level's constraints and stage scripts, its own unless it names others
+sdc_dir = $(or $(SDC_DIR_$(1)),constraints/$(1))
+flow_dir = $(or $(FLOW_DIR_$(1)),flow/$(1))
 
 rtl_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGNS)/$(1).json"))["files"]))')
 
@@ -76,13 +92,13 @@ LIBRARY := $(sort $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.
 define stage_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(1)-$(3)
-	$$(call keyed,$(1),$(2),build/$(1)/$(2).odb,build/$(1)/$(3).key $(LIBRARY) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(wildcard constraints/$(1)/*.sdc) $(LAYOUT_HOOK) $(LEVEL_INPUTS_$(1)) $(STAGE_INPUTS_$(1)_$(2)),$$(call layout_command,$(1),$(2)))
+	$$(call keyed,$(1),$(2),build/$(1)/$(2).odb,build/$(1)/$(3).key $(LIBRARY) $(sort flow/$(1)/setup.tcl $(call flow_dir,$(1))/setup.tcl) $(call flow_dir,$(1))/$(2).tcl $$(wildcard $(call sdc_dir,$(1))/*.sdc) $(LAYOUT_HOOK) $(LEVEL_INPUTS_$(1)) $(STAGE_INPUTS_$(1)_$(2)),$$(call layout_command,$(1),$(2)))
 endef
 
 define level_rules
 .PHONY: $(1)-synth $(1)-equiv
 $(1)-synth: $(LIBRARY_FILES_$(1))
-	$$(call keyed,$(1),synth,build/$(1)/synth.v,$$(call rtl_files,$(1)) $(DESIGNS)/$(1).json constraints/$(1)/func.sdc $(TOOL_FILES) $(SYNTH_INPUTS_$(1)),$$(call synth_command,$(1)))
+	$$(call keyed,$(1),synth,build/$(1)/synth.v,$$(call rtl_files,$(1)) $(DESIGNS)/$(1).json $(call sdc_dir,$(1))/func.sdc $(TOOL_FILES) $(SYNTH_INPUTS_$(1)),$$(call synth_command,$(1)))
 $(1)-equiv: $(1)-place
 	$$(call keyed,$(1),equiv,build/$(1)/equiv/job.yaml,build/$(1)/place.key $(TOOL_FILES),$$(call equiv_command,$(1),place))
 $(call stage_rule,$(1),floorplan,synth)
@@ -124,30 +140,38 @@ build/kit/sg13g2_IOPadAnalog.v:
 	@mkdir -p $(@D)
 	printf '// Written by the Makefile: the pins of the analog pad of the kit\nmodule sg13g2_IOPadAnalog (inout iovdd, inout iovss, inout vdd, inout vss, inout pad, inout padres);\nendmodule\n' > $@
 
+# Both chips: the released one-lane chip and the two-lane derivative
+CHIPS := demod_chip demod_chip_2l
+LEVEL_INPUTS_demod_chip_2l := $(LEVEL_INPUTS_demod_chip) flow/demod_chip_2l/setup.tcl
+$(foreach stage,floorplan cts final,$(eval STAGE_INPUTS_demod_chip_2l_$(stage) := $(STAGE_INPUTS_demod_chip_$(stage))))
+
+# $(1) chip
+define chip_rules
 # Picture of the placed chip, in 64 colours to keep it small. Below 900
 # pixels the standard cells vanish.
-.PHONY: demod_chip-picture
-demod_chip-picture: demod_chip-place
-	QT_QPA_PLATFORM=offscreen DEF=build/demod_chip/place.def LANE_LEF=$(LANE_VIEWS_DIR)/ffe_lane.lef \
-	    PICTURE=build/demod_chip/place.png WIDTH=900 \
-	    taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/demod_chip/logs/picture.log 2>&1
-	convert build/demod_chip/place.png -colors 64 PNG8:build/demod_chip/place_small.png
+.PHONY: $(1)-picture $(1)-final-picture $(1)-clocks
+$(1)-picture: $(1)-place
+	QT_QPA_PLATFORM=offscreen DEF=build/$(1)/place.def LANE_LEF=$$(LANE_VIEWS_DIR)/ffe_lane.lef \
+	    PICTURE=build/$(1)/place.png WIDTH=900 \
+	    taskset -c $$(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/$(1)/logs/picture.log 2>&1
+	convert build/$(1)/place.png -colors 64 PNG8:build/$(1)/place_small.png
 
 # The same picture of the routed chip, wires hidden
-.PHONY: demod_chip-final-picture
-demod_chip-final-picture: demod_chip-final
-	QT_QPA_PLATFORM=offscreen DEF=build/demod_chip/final.def LANE_LEF=$(LANE_VIEWS_DIR)/ffe_lane.lef \
-	    PICTURE=build/demod_chip/final.png WIDTH=900 \
-	    taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/demod_chip/logs/final_picture.log 2>&1
-	convert build/demod_chip/final.png -colors 64 PNG8:build/demod_chip/final_small.png
+$(1)-final-picture: $(1)-final
+	QT_QPA_PLATFORM=offscreen DEF=build/$(1)/final.def LANE_LEF=$$(LANE_VIEWS_DIR)/ffe_lane.lef \
+	    PICTURE=build/$(1)/final.png WIDTH=900 \
+	    taskset -c $$(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/$(1)/logs/final_picture.log 2>&1
+	convert build/$(1)/final.png -colors 64 PNG8:build/$(1)/final_small.png
 
 # The chip's clocks after the tree, one corner a session
-.PHONY: demod_chip-clocks
-demod_chip-clocks: demod_chip-cts
-	$(call keyed,demod_chip,clocks,build/demod_chip/reports/clocks_fast.figures,build/demod_chip/cts.key $(LIBRARY) flow/demod_chip/setup.tcl flow/demod_chip/clocks.tcl flow/demod_chip/adc_clock.tcl $(wildcard constraints/demod_chip/*.sdc) $(LAYOUT_HOOK) $(LEVEL_INPUTS_demod_chip),$(foreach corner,slow fast,env CORNER=$(corner) $(call layout_command,demod_chip,clocks) &&) true)
+$(1)-clocks: $(1)-cts
+	$$(call keyed,$(1),clocks,build/$(1)/reports/clocks_fast.figures,build/$(1)/cts.key $$(LIBRARY) $$(sort flow/$(1)/setup.tcl flow/demod_chip/setup.tcl) flow/demod_chip/clocks.tcl flow/demod_chip/adc_clock.tcl $$(wildcard constraints/demod_chip/*.sdc) $$(LAYOUT_HOOK) $$(LEVEL_INPUTS_$(1)),$$(foreach corner,slow fast,env CORNER=$$(corner) $$(call layout_command,$(1),clocks) &&) true)
 
-demod_chip-route: demod_chip-clocks
-demod_chip-final: build/adc/demod_adc.gds build/ffe_lane/final_filled.gds
+$(1)-floorplan: ffe_lane-views
+$(1)-route: $(1)-clocks
+$(1)-final: build/adc/demod_adc.gds build/ffe_lane/final_filled.gds
+endef
+$(foreach chip,$(CHIPS),$(eval $(call chip_rules,$(chip))))
 
 # Lane views for the chip
 # The chip places the lane from its abstract and times it from its Liberty,
@@ -159,8 +183,6 @@ ffe_lane-views: ffe_lane-$(LANE_VIEWS_SOURCE)
 	@mkdir -p $(LANE_VIEWS_DIR)
 	sed '/^set_driving_cell/d' constraints/ffe_lane/func.sdc > $(LANE_VIEWS_DIR)/func.sdc
 	$(call keyed,ffe_lane,views,$(LANE_VIEWS_DIR)/ffe_lane.lef,build/ffe_lane/$(LANE_VIEWS_SOURCE).key $(LANE_VIEWS_DIR)/func.sdc $(LIBRARY) flow/ffe_lane/setup.tcl flow/ffe_lane/views.tcl,$(foreach corner,slow typical fast,$(call views_command,$(corner),$(LANE_VIEWS_SOURCE)) &&) true)
-
-demod_chip-floorplan: ffe_lane-views
 
 # Short names for the lane
 .PHONY: synth floorplan pdn place equiv

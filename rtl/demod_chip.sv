@@ -1,6 +1,13 @@
 // Chip top: pad ring, ADC macro and core
+//
+// The two-lane derivative is this chip with DEMOD_CHIP_2L defined, as its
+// design file does: two feed-forward lanes, under its own top name.
 
+`ifdef DEMOD_CHIP_2L
+module demod_chip_2l (
+`else
 module demod_chip (
+`endif
   input  wire       clk,
   input  wire       rst_n,
   input  wire       spi_sclk,
@@ -370,7 +377,11 @@ module demod_chip (
     .avss   (avss)
   );
 
+`ifdef DEMOD_CHIP_2L
+  demod_core #(.FFE_LANES(2)) u_core (
+`else
   demod_core u_core (
+`endif
     .clk         (clk_core),
     .rst_n       (rst_pad_n),
     .test_mode   (test_mode_core),

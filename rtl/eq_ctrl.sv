@@ -290,11 +290,12 @@ module eq_ctrl #(
     end
   end
 
-  // Lane 0 of the FFE takes the centre tap's 1.0 (16384 in I) from its own
-  // flop. A lane takes the write data in the cycle after it matched the
-  // index, so the flag is set one step after index 8.
+  // The last FFE lane takes the centre tap's 1.0 (16384 in I) from its own
+  // flop, so that every lane before it adds precursor span. A lane takes the
+  // write data in the cycle after it matched the index, so the flag is set
+  // one step after index 8.
   for (genvar l = 0; l < FFE_LANES; l++) begin : g_ffe_port
-    if (l == 0) begin : g_centre
+    if (l == FFE_LANES - 1) begin : g_centre
       assign ffe_tap_wdata[l] = {wdata[31], wdata[30] | centre, wdata[29:0]};
     end else begin : g_plain
       assign ffe_tap_wdata[l] = wdata;

@@ -54,7 +54,12 @@ module demod_tb;
   wire  [1:0] avdd;
   wire  [1:0] avss;
 
+  // The two-lane derivative's design file defines DEMOD_CHIP_2L
+`ifdef DEMOD_CHIP_2L
+  demod_chip_2l dut (
+`else
   demod_chip dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .spi_sclk    (spi_sclk),

@@ -5,7 +5,7 @@
 
 set corners [list $::env(CORNER)]
 set ::clock_tree_built 1
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 source flow/demod_chip/adc_clock.tcl
 load_stage cts
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 # Chip clock tree, the ADC clock against its capture flops, then setup and hold repair
 
 set corners {slow fast}
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 source flow/common/cts.tcl
 source flow/demod_chip/adc_clock.tcl
 load_stage place

@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 set clock_tree_built 1
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 source flow/common/route.tcl
 source flow/common/eco.tcl
 load_stage route

@@ -1,7 +1,7 @@
 # Chip layout for sign-off: DEF, netlist and GDS
 
 set clock_tree_built 1
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage eco
 
 # Nets that the metal fill keeps clear of: every clock net, and the nets of

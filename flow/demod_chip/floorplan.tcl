@@ -1,6 +1,6 @@
 # Chip outline, pad ring, ADC with its keep-out, lanes and SRAMs by band
 
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_netlist $build/synth.v
 read_lef $bond_pad_lef
 set block [ord::get_db_block]
@@ -29,11 +29,7 @@ proc master_size {name} {
     return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# Core height
-# Fixed at RTL freeze, so that no later netlist moves the die or the rows:
-# 495 rows give 53% of the free core to the frozen netlist's cells after
-# scan, tree and repair (doc/plan.rst, Floorplan).
-set core_rows 495
+# Core height: core_rows of the level's setup
 lassign [master_size $adc_master] adc_width adc_height
 lassign [master_size $lane_master] lane_width lane_height
 lassign [master_size $sram_master] sram_width sram_height
@@ -388,8 +384,13 @@ set pin_mean [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
 set lane_orient [expr {$pin_mean < [$master getHeight] / 2.0 ? "MX" : "R0"}]
 set lane_y [expr {$adc_top + $keep_out + $halo}]
 place_at [lindex $lanes 0] $core_x $lane_y $lane_orient
+# The east lane is turned half round (R180 where the first is MX), which
+# keeps its pin edge facing band C and brings its field of sample, clock,
+# reset and scan pins to its west end, across the channel from the first
+# lane's
 if {[llength $lanes] == 2} {
-    place_at [lindex $lanes 1] [expr {$core_right - $lane_width}] $lane_y $lane_orient
+    set east_orient [dict get {R0 MY MX R180} $lane_orient]
+    place_at [lindex $lanes 1] [expr {$core_right - $lane_width}] $lane_y $east_orient
 }
 
 # SRAMs

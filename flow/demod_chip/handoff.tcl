@@ -5,7 +5,7 @@
 set corners [list $::env(HANDOFF_CORNER)]
 set corner [lindex $corners 0]
 set ::clock_tree_built 1
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 source flow/common/route.tcl
 
 # The model is written from a copy of the functional constraints without

@@ -1,7 +1,7 @@
 # Chip grid: core ring fed by the supply pads, TopMetal2 and TopMetal1 mesh,
 # Metal5 straps over the SRAMs, lanes joined from TopMetal2
 
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage floorplan
 connect_supplies
 

@@ -1,6 +1,6 @@
 # Chip placement: global, scan stitch through the lanes, timing repair, legal sites
 
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 load_stage pdn
 set block [ord::get_db_block]
 

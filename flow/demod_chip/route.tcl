@@ -3,7 +3,7 @@
 
 set corners {slow fast}
 set clock_tree_built 1
-source flow/demod_chip/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 source flow/common/cts.tcl
 source flow/common/route.tcl
 load_stage cts

@@ -9,6 +9,12 @@ source flow/demod_chip/scan.tcl
 source flow/demod_chip/fwd_clock.tcl
 
 set top demod_chip
+
+# Core height
+# Fixed at RTL freeze, so that no later netlist moves the die or the rows:
+# 495 rows give 53% of the free core to the frozen netlist's cells after
+# scan, tree and repair (doc/plan.rst, Floorplan).
+set core_rows 495
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set adc_master demod_adc
 set lane_master ffe_lane

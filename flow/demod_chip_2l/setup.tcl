@@ -1,0 +1,12 @@
+# Two-lane derivative: the chip's views, constraints and stage scripts, with
+# its own top name and outline
+
+source flow/demod_chip/setup.tcl
+
+set top demod_chip_2l
+
+# Core height
+# From the derivative's netlist by the plan's arithmetic (doc/plan.rst,
+# Two-lane derivative): 53% of the free core once scan, tree and repair are
+# in, the second lane and its halo taken out of the core
+set core_rows 565
