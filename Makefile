@@ -54,6 +54,8 @@ LEVEL_INPUTS_demod_chip := flow/demod_chip/scan.tcl flow/demod_chip/fwd_clock.tc
 STAGE_INPUTS_demod_chip_floorplan := build/ffe_lane/views.key
 STAGE_INPUTS_demod_chip_cts := flow/demod_chip/adc_clock.tcl
 STAGE_INPUTS_demod_chip_final := build/adc/demod_adc.gds build/ffe_lane/final_filled.gds
+LEVEL_INPUTS_demod_chip_2l := $(LEVEL_INPUTS_demod_chip) flow/demod_chip_2l/setup.tcl
+$(foreach stage,floorplan cts final,$(eval STAGE_INPUTS_demod_chip_2l_$(stage) := $(STAGE_INPUTS_demod_chip_$(stage))))
 SCAN_OUTPUTS_ffe_lane := scan_out
 SCAN_HELD_ffe_lane := scan_en=0 test_mode=0
 
@@ -142,8 +144,6 @@ build/kit/sg13g2_IOPadAnalog.v:
 
 # Both chips: the released one-lane chip and the two-lane derivative
 CHIPS := demod_chip demod_chip_2l
-LEVEL_INPUTS_demod_chip_2l := $(LEVEL_INPUTS_demod_chip) flow/demod_chip_2l/setup.tcl
-$(foreach stage,floorplan cts final,$(eval STAGE_INPUTS_demod_chip_2l_$(stage) := $(STAGE_INPUTS_demod_chip_$(stage))))
 
 # $(1) chip
 define chip_rules

@@ -6,12 +6,13 @@ PYTHON_EXE ?= python3
 # The kit's seal ring at the die's outline, read from the routed DEF when the
 # rule runs. Its cell takes w along y and l along x, so the die's height goes
 # in as width.
-build/demod_chip/sealring.gds: build/demod_chip/final.def
-	mkdir -p build/demod_chip/logs
+CHIP_SEALRINGS := $(foreach chip,$(CHIPS),build/$(chip)/sealring.gds)
+$(CHIP_SEALRINGS): build/%/sealring.gds: build/%/final.def
+	mkdir -p build/$*/logs
 	die=($$(awk '/^DIEAREA/ { printf "%.3f %.3f", $$7 / 1000, $$8 / 1000 }' $<)); \
 	[ $${#die[@]} -eq 2 ] || { echo "no DIEAREA in $<"; exit 1; }; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$@ > build/demod_chip/logs/sealring.log 2>&1
+	    -rd width=$${die[1]} -rd height=$${die[0]} -rd output=$@ > build/$*/logs/sealring.log 2>&1
 
 # Metal fill keeps 1.5 um from the clock nets and the near-critical nets that
 # the final stage lists, and leaves its shapes for an extraction with the fill in
@@ -30,14 +31,15 @@ build/ffe_lane/final_filled.gds: ffe_lane-final flow/common/sealring_fill.py
 # cells, straps and routing; fill, which the windows around the ADC need,
 # keeps 5 um from it. Metal1 and Activ are filled densely only in the
 # windows around the ADC, whose abstract holds neither.
-.PHONY: demod_chip-gds
-demod_chip-gds: build/demod_chip/final_filled.gds
-build/demod_chip/final_filled.gds: build/demod_chip/final.gds build/demod_chip/sealring.gds flow/common/sealring_fill.py
-	$(PYTHON_EXE) flow/common/sealring_fill.py build/demod_chip/final.gds $@ --jobs 3 \
-	    --sealring build/demod_chip/sealring.gds --keep-out demod_adc=5 --dense-fill 0,0,1200,1200 \
-	    $(call quiet_fill,demod_chip) \
-	    > build/demod_chip/logs/fill.log 2>&1 \
-	    || { tail -20 build/demod_chip/logs/fill.log; exit 1; }
+CHIP_GDS := $(foreach chip,$(CHIPS),build/$(chip)/final_filled.gds)
+.PHONY: $(foreach chip,$(CHIPS),$(chip)-gds)
+$(foreach chip,$(CHIPS),$(eval $(chip)-gds: build/$(chip)/final_filled.gds))
+$(CHIP_GDS): build/%/final_filled.gds: build/%/final.gds build/%/sealring.gds flow/common/sealring_fill.py
+	$(PYTHON_EXE) flow/common/sealring_fill.py build/$*/final.gds $@ --jobs 3 \
+	    --sealring build/$*/sealring.gds --keep-out demod_adc=5 --dense-fill 0,0,1200,1200 \
+	    $(call quiet_fill,$*) \
+	    > build/$*/logs/fill.log 2>&1 \
+	    || { tail -20 build/$*/logs/fill.log; exit 1; }
 
 # Flat timing with the metal fill in, extracted at both levels, against the
 # same limits as flat-timing. Sign-off's extraction leaves fill out.

@@ -364,7 +364,8 @@ proc by_name {insts} {
 # its abstract, and the lane is mirrored when that edge is its south one.
 # The first lane takes the west column; a second takes the east column, which
 # otherwise holds logic of the front end.
-set lanes [by_name [insts_of_master $lane_master]]
+set lanes [lsort -command {apply {{a b} {
+    expr {[regsub {.*u_ffe} [$a getName] {}] - [regsub {.*u_ffe} [$b getName] {}]}}}} [insts_of_master $lane_master]]
 if {[llength $lanes] < 1 || [llength $lanes] > 2} {
     fail "band 1 has room for one or two lanes, found [llength $lanes]"
 }

@@ -93,6 +93,77 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Lanes at chain boundaries
+# A lane that falls where one chain should end is too long to go whole to
+# either side, and with two lanes the chains then differ by hundreds of flops.
+# Each chain then takes its share of flops in location order and the lanes
+# that lie among them, and a lane moves to the end of its chain's flops where
+# its share runs out first. Returns the order, weights and chain ends.
+proc balance_lanes {ordered weights count} {
+    set flops {}
+    set lanes {}
+    foreach inst $ordered weight $weights {
+        if {$weight == 1} {
+            lappend flops $inst
+        } else {
+            lappend lanes [list $inst $weight [llength $flops]]
+        }
+    }
+    set total [tcl::mathop::+ {*}$weights]
+    set new_order {}
+    set new_weights {}
+    set ends {}
+    set cursor 0
+    set done 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set goal [expr {($chain + 1) * $total / $count - $done}]
+        set taken {}
+        set share $goal
+        if {$chain == $count - 1} {
+            set taken $lanes
+            set lanes {}
+            set share [expr {[llength $flops] - $cursor}]
+        } else {
+            while 1 {
+                set more 0
+                foreach lane $lanes {
+                    lassign $lane inst weight anchor
+                    if {$anchor < $cursor + $share} {
+                        lappend taken $lane
+                        set lanes [lsearch -all -inline -not -exact $lanes $lane]
+                        set share [expr {$share - $weight}]
+                        set more 1
+                        break
+                    }
+                }
+                if {!$more} {
+                    break
+                }
+            }
+        }
+        set share [expr {max(0, $share)}]
+        for {set i $cursor} {$i < $cursor + $share} {incr i} {
+            foreach lane $taken {
+                if {[lindex $lane 2] == $i} {
+                    lappend new_order [lindex $lane 0]
+                    lappend new_weights [lindex $lane 1]
+                    set taken [lsearch -all -inline -not -exact $taken $lane]
+                }
+            }
+            lappend new_order [lindex $flops $i]
+            lappend new_weights 1
+        }
+        foreach lane $taken {
+            lappend new_order [lindex $lane 0]
+            lappend new_weights [lindex $lane 1]
+        }
+        set cursor [expr {$cursor + $share}]
+        set done [tcl::mathop::+ 0 {*}$new_weights]
+        lappend ends [llength $new_order]
+    }
+    return [list $new_order $new_weights $ends]
+}
+
 # Stitch the chip's scan flops and the lanes' segments, in location order,
 # into one chain for each pair of scan pads. A lane counts as many flops as
 # its own chain holds, and a chain ends before an element that would carry it
@@ -123,6 +194,15 @@ proc scan_stitch_chip {chains band lane_master lane_length} {
             incr index
         }
         lappend ends $index
+    }
+    set lengths {}
+    set start 0
+    foreach end $ends {
+        lappend lengths [tcl::mathop::+ 0 {*}[lrange $weights $start [expr {$end - 1}]]]
+        set start $end
+    }
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * $total / $count} {
+        lassign [balance_lanes $ordered $weights $count] ordered weights ends
     }
 
     # Chain ends

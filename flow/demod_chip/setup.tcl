@@ -110,6 +110,6 @@ lappend exempt_ports [list fwd_clk [lrange $port_headings 1 2] "the forwarded cl
 
 # The RTL ties each lane's scan input until placement stitches the chains
 if {$stage in {floorplan pdn}} {
-    lappend expected_warnings {STA-3793 {tied pins may make gates within a model switch as one, unseen here: u_core.u_ffe*/scan_in.}
+    lappend expected_warnings {STA-3793 {tied pins may make gates within a model switch as one, unseen here: u_core.*u_ffe*/scan_in.}
         "the lane's scan input is tied until the chains are stitched"}
 }
