@@ -26,15 +26,26 @@ Levels
      - ``demod_chip``
      - Pad ring, ADC macro ``demod_adc``, ``demod_core`` with every unit,
        three DFE tap SRAMs and two survivor SRAMs
+   * - demod_chip_2l
+     - ``demod_chip_2l``
+     - The two-lane derivative: the same chip with ``FFE_LANES`` = 2, seven
+       SRAMs in all
    * - ffe_lane
      - ``ffe_lane``
-     - One feed-forward equalizer lane with its own tap SRAM, hardened and
-       placed ``FFE_LANES`` times (``u_ffe0``, ``u_ffe1``)
+     - One feed-forward equalizer lane with its own tap SRAM, hardened once
+       and placed ``FFE_LANES`` times (``u_ffe0``, ``g_lane1.u_ffe1``)
 
 ``FFE_LANES`` is a parameter of ``demod_core`` with the value 1, set from the
 first cell count (see Size below). The chip instantiates ``demod_core`` with
 no parameter override. Lanes are chained, so a second or third lane adds one
 instance (``u_ffe1``, ``u_ffe2``) and one SRAM each.
+
+The derivative is built from the same RTL files with the define
+``DEMOD_CHIP_2L``, which its design file sets. The define names the top
+``demod_chip_2l`` and gives ``demod_core`` two lanes, so every view of the
+derivative carries its own top-cell name and can't be mixed up with the
+one-lane chip's. Everything else that differs between the two chips follows
+from ``FFE_LANES`` and leaves the one-lane netlist as it was.
 
 Size
 ----
@@ -380,3 +391,54 @@ B sits at the north edge. The output flops and the fwd_clk flop sit together
 in the southeast corner beside the east pads. The scan chains hold 2,460,
 2,460, 2,460 and 2,461 flops, the lane's segment of 1,155 counted, and none
 starts or ends in the SPI port's domain.
+
+Two-lane derivative
+-------------------
+
+The derivative keeps the one-lane chip's core width, pad frame, bands and
+macro rules, and grows the core by the rows that the second lane and its
+extra top-level cells need. Its height comes from its own netlist by the
+arithmetic above, with the same 8% for the tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells after synthesis
+     - 818,445 um2 (50,460 cells with the macros and pads, 1,196 more than
+       the one-lane chip)
+   * - Scan flops over plain ones
+     - 126,094 um2 (8,687 flops)
+   * - Growth from the tree and repair, 8%
+     - 1,020,102 um2
+   * - Free core needed at 53%
+     - 1,924,721 um2
+   * - Blocked by the ADC with its keep-out, two lanes and five SRAMs with
+       their halos
+     - 1,658,381 um2
+   * - Core height (565 rows of 3.78 um)
+     - 2,135.70 um
+   * - Die
+     - 2,400.00 x 2,861.46 um, 6,867,504 um2
+   * - Utilization of the free core, measured
+     - 52.8% after the clock tree, 53.1% routed (1,023,871 um2 of cells in
+       1,929,595 um2), layout of commit 1495e39
+
+The second lane takes the east half of the lane band, flush with the core's
+east edge. Each lane has its sample, clock, reset and scan pins in one field
+at the east end of its pin edge, in its own frame. Lane 0 is mirrored (MX) as
+in the one-lane chip, so its field lies beside the channel between the
+columns. Lane 1 is turned half round (R180), which keeps its pin edge facing
+band C and brings its field to its west end, across the 160 um channel from
+lane 0's, so that lane 0's outgoing samples reach lane 1 over the shortest
+run. The SRAM inside lane 1 is then turned R180 as well, with its pins still
+facing the lane's logic. In the one-lane chip the east half of the band held
+the timing loop and the sample FIFO. In the derivative the timing loop moves
+into the channel between the lanes and the sample FIFO into band C, while
+the halfband, interpolator and matched filter stay beside the ADC.
+
+The pads keep their sides and order, spread over the taller east and west
+sides. The scan chains are balanced through both lanes' segments, at
+2,749, 2,749, 2,749 and 2,750 flops with each lane's 1,155 counted.
+
