@@ -10,8 +10,8 @@ SoC, which does the Reed-Solomon decoding. One pipeline at clk_core (137 MHz,
 This document is the specification. The unit chapters hold the detail:
 :doc:`frontend` (capture to the sample FIFO), :doc:`equalizer`,
 :doc:`decoder` (carrier loop, slicer and trellis decoder) and :doc:`control`.
-Ports and registers are in :doc:`interface`, and the ADC macro's views in
-:doc:`adc`.
+Ports and registers are in :doc:`interface`, the ADC macro's views in
+:doc:`adc`, and the timing constraints of both modes in :doc:`constraints`.
 
 Levels
 ------

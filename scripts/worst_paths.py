@@ -35,6 +35,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+", help="setup.rpt or hold.rpt files of sign-off's timing folder")
     parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--functional", action="store_true",
+                        help="leave out paths from the scan inputs, which only reach scan data pins in function")
     args = parser.parse_args()
 
     found = []
@@ -42,6 +44,8 @@ def main():
         if not Path(report).is_file():
             sys.exit(f"no report {report}")
         found += [dict(item, report=report) for item in paths(report)]
+    if args.functional:
+        found = [item for item in found if not item["start"].startswith("scan_in")]
     if not found:
         sys.exit("no path in the reports")
     for item in sorted(found, key=lambda item: item["slack"])[:args.count]:
