@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state reset of the routed chip in poppy: no control output unknown after rst_n
-# usage: tools/reset_xcheck.sh [CHIP_NETLIST [LANE_NETLIST]]
+# usage: [DEFINES="NAME=VALUE ..."] tools/reset_xcheck.sh [CHIP_NETLIST [LANE_NETLIST]]
 set -u -o pipefail
 
 chip=${1:-build/demod_chip/final.v}
@@ -38,6 +38,9 @@ mkdir -p "$out" || fail "cannot make $out"
         echo "-v $file"
     done
     echo "+define+FUNCTIONAL"
+    for define in ${DEFINES:-}; do
+        echo "+define+$define"
+    done
     echo scripts/bondpad_70x70.v
     echo tb/adc_stimulus_pkg.sv
     echo tb/demod_adc_model.sv

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Scan shift of the routed chip in poppy: chains traced, then flushed
-# usage: tools/scan_shift.sh [CHIP_NETLIST [LANE_NETLIST]]
+# usage: [DEFINES="NAME=VALUE ..."] tools/scan_shift.sh [CHIP_NETLIST [LANE_NETLIST]]
 set -u -o pipefail
 
 chip=${1:-build/demod_chip/final.v}
@@ -55,6 +55,9 @@ sed 's/^/  /' "$out/trace.log"
         echo "-v $file"
     done
     echo "+define+FUNCTIONAL"
+    for define in ${DEFINES:-}; do
+        echo "+define+$define"
+    done
     echo scripts/bondpad_70x70.v
     echo tb/adc_stimulus_pkg.sv
     echo tb/demod_adc_model.sv
