@@ -1,4 +1,5 @@
-// Four-state reset of the chip from an all-unknown start
+// Four-state reset of the chip from an all-unknown start; the two-lane
+// derivative with DEMOD_CHIP_2L defined
 module reset_xcheck_tb;
 
   timeunit 1ns;
@@ -31,7 +32,11 @@ module reset_xcheck_tb;
   wire [1:0] avdd;
   wire [1:0] avss;
 
+`ifdef DEMOD_CHIP_2L
+  demod_chip_2l u_chip (
+`else
   demod_chip u_chip (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .spi_sclk    (1'b0),

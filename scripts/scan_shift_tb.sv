@@ -1,10 +1,18 @@
-// Shift-mode flush of the chip's four scan chains on its routed netlist
+// Shift-mode flush of the chip's four scan chains on its routed netlist; the
+// two-lane derivative with DEMOD_CHIP_2L defined
 module scan_shift_tb;
 
   timeunit 1ns;
   timeprecision 10ps;
 
   localparam int CHAINS = 4;
+`ifdef DEMOD_CHIP_2L
+  localparam int LANES = 2;
+  localparam string LANE_NAMES [LANES] = '{"u_core.u_ffe0", "u_core.g_lane1.u_ffe1"};
+`else
+  localparam int LANES = 1;
+  localparam string LANE_NAMES [LANES] = '{"u_core.u_ffe0"};
+`endif
   localparam realtime PERIOD = 40.0;
 
   logic       clk = 1'b0;
@@ -34,7 +42,11 @@ module scan_shift_tb;
   wire  [1:0] avdd;
   wire  [1:0] avss;
 
+`ifdef DEMOD_CHIP_2L
+  demod_chip_2l u_chip (
+`else
   demod_chip u_chip (
+`endif
     .clk         (clk),
     .rst_n       (1'b1),
     .spi_sclk    (spi_sclk),
@@ -71,14 +83,14 @@ module scan_shift_tb;
   int slack_cycles = 64;
   int cycles;
 
-  // Stimulus and response, one bit a cycle and chain, and the hardened
+  // Stimulus and response, one bit a cycle and chain, and each hardened
   // lane's own segment at its pins
   logic stimulus [CHAINS][$];
   logic response [CHAINS][$];
-  logic lane_in [$];
-  logic lane_out [$];
+  logic lane_in [LANES][$];
+  logic lane_out [LANES][$];
   int lane_expected;
-  int lane_measured = -1;
+  int lane_measured [LANES];
 
   function automatic logic next_bit(ref logic [15:0] lfsr);
     logic feedback;
@@ -115,8 +127,12 @@ module scan_shift_tb;
     // so that the bit read in cycle N + length is the one applied in cycle N
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #(PERIOD / 4);
-      lane_in.push_back(u_chip.\u_core.u_ffe0 .scan_in);
-      lane_out.push_back(u_chip.\u_core.u_ffe0 .scan_out);
+      lane_in[0].push_back(u_chip.\u_core.u_ffe0 .scan_in);
+      lane_out[0].push_back(u_chip.\u_core.u_ffe0 .scan_out);
+`ifdef DEMOD_CHIP_2L
+      lane_in[1].push_back(u_chip.\u_core.g_lane1.u_ffe1 .scan_in);
+      lane_out[1].push_back(u_chip.\u_core.g_lane1.u_ffe1 .scan_out);
+`endif
       for (int chain = 0; chain < CHAINS; chain++) begin
         response[chain].push_back(scan_out[chain]);
         stimulus[chain].push_back(next_bit(lfsr[chain]));
@@ -136,17 +152,28 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++)
       judge(chain);
-    judge_lane();
+    for (int lane = 0; lane < LANES; lane++)
+      judge_lane(lane);
 
     if (failures == 0)
-      $display("PASS scan shift: chains %0d/%0d/%0d/%0d flops long (lane segment %0d), %0d bits each out intact and in order",
-               measured[0], measured[1], measured[2], measured[3], lane_measured, pattern_bits);
+      $display("PASS scan shift: chains %0d/%0d/%0d/%0d flops long (%s), %0d bits each out intact and in order",
+               measured[0], measured[1], measured[2], measured[3], lane_segments(), pattern_bits);
     else
       $display("FAIL scan shift: %0d segment(s) failed, measured %s/%s/%s/%s flops, expected %0d/%0d/%0d/%0d",
                failures, shown(measured[0]), shown(measured[1]), shown(measured[2]), shown(measured[3]),
                expected[0], expected[1], expected[2], expected[3]);
     $finish;
   end
+
+  function automatic string lane_segments();
+    string text;
+    if (LANES == 1)
+      return $sformatf("lane segment %0d", lane_measured[0]);
+    text = "lane segments";
+    for (int lane = 0; lane < LANES; lane++)
+      text = {text, lane == 0 ? " " : " and ", $sformatf("%0d", lane_measured[lane])};
+    return text;
+  endfunction
 
   function automatic string shown(int length);
     return length < 0 ? "none" : $sformatf("%0d", length);
@@ -194,33 +221,34 @@ module scan_shift_tb;
       failures++;
   endfunction
 
-  // The lane's segment: the same measure between its scan pins
-  function automatic void judge_lane();
+  // A lane's segment: the same measure between its scan pins
+  function automatic void judge_lane(int lane);
     int start;
     int wrong;
 
     start = -1;
+    lane_measured[lane] = -1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      if (start < 0 && !$isunknown(lane_in[cycle]))
+      if (start < 0 && !$isunknown(lane_in[lane][cycle]))
         start = cycle;
-      if (start >= 0 && !$isunknown(lane_out[cycle])) begin
-        lane_measured = cycle - start;
+      if (start >= 0 && !$isunknown(lane_out[lane][cycle])) begin
+        lane_measured[lane] = cycle - start;
         break;
       end
     end
-    if (start < 0 || lane_measured < 0) begin
-      $display("lane u_core.u_ffe0: no known bit through its segment within %0d cycles", cycles);
+    if (start < 0 || lane_measured[lane] < 0) begin
+      $display("lane %s: no known bit through its segment within %0d cycles", LANE_NAMES[lane], cycles);
       failures++;
       return;
     end
 
     wrong = 0;
-    for (int cycle = start + lane_measured; cycle < cycles; cycle++)
-      if (lane_out[cycle] !== lane_in[cycle - lane_measured])
+    for (int cycle = start + lane_measured[lane]; cycle < cycles; cycle++)
+      if (lane_out[lane][cycle] !== lane_in[lane][cycle - lane_measured[lane]])
         wrong++;
-    $display("lane u_core.u_ffe0: segment of %0d flops (expected %0d), %0d bits checked, %0d wrong",
-             lane_measured, lane_expected, cycles - start - lane_measured, wrong);
-    if (lane_measured != lane_expected || wrong != 0)
+    $display("lane %s: segment of %0d flops (expected %0d), %0d bits checked, %0d wrong",
+             LANE_NAMES[lane], lane_measured[lane], lane_expected, cycles - start - lane_measured[lane], wrong);
+    if (lane_measured[lane] != lane_expected || wrong != 0)
       failures++;
   endfunction
 
