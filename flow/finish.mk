@@ -41,14 +41,15 @@ $(CHIP_GDS): build/%/final_filled.gds: build/%/final.gds build/%/sealring.gds fl
 	    > build/$*/logs/fill.log 2>&1 \
 	    || { tail -20 build/$*/logs/fill.log; exit 1; }
 
-# Flat timing with the metal fill in, extracted at both levels, against the
-# same limits as flat-timing. Sign-off's extraction leaves fill out.
+# Flat timing of the chip (CHIP) with the metal fill in, extracted at both
+# levels, against the same limits as flat-timing. Sign-off's extraction
+# leaves fill out.
 .PHONY: fill-timing
-fill-timing: build/ffe_lane/final_filled.gds build/demod_chip/final_filled.gds $(ANALOG_PAD_LIB)
-	$(foreach level,ffe_lane demod_chip,env FILL_RECTS=build/$(level)/fill.rects \
+fill-timing: build/ffe_lane/final_filled.gds build/$(CHIP)/final_filled.gds $(ANALOG_PAD_LIB)
+	$(foreach level,ffe_lane $(CHIP),env FILL_RECTS=build/$(level)/fill.rects \
 	    $(call layout_command,$(level),fill_parasitics) > build/$(level)/logs/fill_parasitics.log 2>&1 \
 	    || { tail -20 build/$(level)/logs/fill_parasitics.log; exit 1; };)
-	$(MAKE) --no-print-directory flat-timing FIGURES_SPEF=fill FIGURES_OUT=build/figures/fill
+	$(MAKE) --no-print-directory flat-timing FIGURES_SPEF=fill FIGURES_OUT=build/figures/$(CHIP)/fill
 
 # Picture of the chip's GDS with its metal and fill, for the run records
 .PHONY: demod_chip-gds-picture

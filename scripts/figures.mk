@@ -1,11 +1,11 @@
 # Layout figures of both levels against the specification's targets, from
-# the routed chip and lane. Each target prints its figures and a PASS or FAIL
-# line, and fails on a miss.
+# the routed chip (CHIP) and lane. Each target prints its figures and a PASS
+# or FAIL line, and fails on a miss.
 
-FIGURES_CHIP ?= build/demod_chip
+FIGURES_CHIP ?= build/$(CHIP)
 FIGURES_LANE ?= build/ffe_lane
 FIGURES_LANE_VIEWS ?= build/demod_chip/lane
-FIGURES_OUT ?= build/figures/sessions
+FIGURES_OUT ?= build/figures/$(CHIP)/sessions
 FIGURES_THREADS ?= 3
 FIGURES_SIGNOFF ?= runs/signoff.csv
 FIGURES_SPEF ?= eco
@@ -14,11 +14,12 @@ FIGURES_ARGS = --chip-netlist $(FIGURES_CHIP)/final.v --chip-spef $(FIGURES_CHIP
 	--chip-def $(FIGURES_CHIP)/final.def --lane-netlist $(FIGURES_LANE)/final.v \
 	--lane-spef $(FIGURES_LANE)/$(FIGURES_SPEF).spef --lane-def $(FIGURES_LANE)/final.def \
 	--lane-lef $(FIGURES_LANE_VIEWS)/ffe_lane.lef --analog-pad-lib $(ANALOG_PAD_LIB) \
+	--chip-top $(CHIP) --lane-instance $(LANE_INSTANCES_$(CHIP)) \
 	--signoff-figures $(FIGURES_SIGNOFF) --out $(FIGURES_OUT) --threads $(FIGURES_THREADS)
 
 .PHONY: flat-timing utilization adc-skew clock-skew figures
 
-# Setup and hold flat across the lane's boundary, func and shift, slow and fast
+# Setup and hold flat across each lane's boundary, func and shift, slow and fast
 flat-timing: $(ANALOG_PAD_LIB)
 	python3 scripts/figures.py flat-timing $(FIGURES_ARGS)
 

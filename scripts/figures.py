@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts" / "figures_session.tcl"
 
 # Record kinds that the session writes, with their field counts
-RECORDS = {"annotation": 2, "worst": 3, "failing": 4, "boundary": 5, "sink": 6,
+RECORDS = {"annotation": 2, "worst": 3, "failing": 4, "boundary": 6, "sink": 6,
            "port": 4, "adc_pin": 2, "adc_offset": 2, "end": 0}
 
 
@@ -28,7 +28,8 @@ class Failure(Exception):
 def session_env(args, level, mode, corner, reports):
     env = dict(os.environ)
     env.update(FIGURES_LEVEL=level, FIGURES_MODE=mode, FIGURES_CORNER=corner,
-               FIGURES_REPORTS=" ".join(reports), LANE_INSTANCE=args.lane_instance,
+               FIGURES_REPORTS=" ".join(reports), LANE_INSTANCES=" ".join(args.lane_instance),
+               LANE_BOUNDARIES=" ".join(args.boundaries), CHIP_TOP=args.chip_top,
                ANALOG_PAD_LIB=str(Path(args.analog_pad_lib).resolve()),
                CHIP_NETLIST=str(Path(args.chip_netlist).resolve()),
                LANE_NETLIST=str(Path(args.lane_netlist).resolve()),
@@ -66,16 +67,22 @@ def run_session(args, level, mode, corner, reports):
 
 
 def merge_parasitics(args):
-    """The chip's parasitics with the lane's joined at its pins, so that the
-    nets that cross the lane's edge are timed with their whole wire."""
+    """The chip's parasitics with each lane's joined at its pins, so that the
+    nets that cross a lane's edge are timed with their whole wire. Lanes are
+    joined one at a time, each into the file that the one before it wrote."""
     merged = Path(args.out) / "chip_with_lane.spef"
-    try:
-        joined, _ = merge_spef.merge(args.chip_spef, args.lane_spef, args.lane_instance, merged,
-                                     args.chip_netlist)
-    except merge_spef.SpefError as error:
-        raise Failure(f"parasitics not joined: {error}")
-    if joined == 0:
-        raise Failure("parasitics: no net joined across the lane's pins")
+    source = args.chip_spef
+    args.boundaries = []
+    for lane, instance in enumerate(args.lane_instance, 1):
+        target = merged if lane == len(args.lane_instance) else Path(args.out) / f"chip_with_lane_{lane}.spef"
+        try:
+            joined, _ = merge_spef.merge(source, args.lane_spef, instance, target, args.chip_netlist)
+        except merge_spef.SpefError as error:
+            raise Failure(f"parasitics not joined: {error}")
+        if joined == 0:
+            raise Failure(f"parasitics: no net joined across the pins of {instance}")
+        args.boundaries.append(f"{target.resolve()}.boundary")
+        source = target
     args.merged_spef = str(merged)
 
 
@@ -113,25 +120,30 @@ def annotation_line(key, records):
 
 # Flat timing
 
-def signoff_figures(path):
+def signoff_figures(path, chip):
+    """Sign-off's worst slacks of the chip, or None when no run of it is recorded."""
     figures = {}
     with open(path, newline="") as table:
         for row in csv.DictReader(table):
-            if row.get("name") == "demod_chip":
+            if row.get("name") == chip:
                 figures[row["figure"]] = row["value"]
+    if not figures:
+        return None
     for name in ("setup_slack_ns", "hold_slack_ns"):
         if name not in figures:
-            raise Failure(f"{path}: no demod_chip {name}")
+            raise Failure(f"{path}: no {chip} {name}")
     return {name: number(figures[name], path) for name in ("setup_slack_ns", "hold_slack_ns")}
 
 
 def flat_timing(args):
     jobs = [("chip", mode, corner, ["timing"]) for mode in ("func", "shift") for corner in ("slow", "fast")]
     sessions = run_sessions(args, jobs)
-    reference = signoff_figures(args.signoff_figures)
+    reference = signoff_figures(args.signoff_figures, args.chip_top)
     failing = []
     worst = {"setup": 1e9, "hold": 1e9}
-    print("Flat timing, chip with the lane's netlist and parasitics in place of its box")
+    lanes = "the lane's netlist and parasitics in place of its box" if len(args.lane_instance) == 1 else \
+        "both lanes' netlists and parasitics in place of their boxes"
+    print(f"Flat timing, chip with {lanes}")
     print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9}"
           f" {'failing':>8}")
     for key in sorted(sessions):
@@ -149,35 +161,45 @@ def flat_timing(args):
     for key in sorted(sessions):
         print(annotation_line(key, sessions[key]))
 
-    print("\nPaths across the lane's boundary (worst three of each kind)")
-    for key in sorted(sessions):
-        crossing = [record for record in sessions[key] if record[0] == "boundary"]
-        if not crossing:
-            raise Failure(f"{' '.join(key)}: no path crosses the lane's boundary")
-        for check in ("setup", "hold"):
-            for route in ("in", "out", "through"):
-                paths = sorted((number(record[3], key), record[4], record[5]) for record in crossing
-                               if record[1] == check and record[2] == route)
-                if not paths:
-                    continue
-                print(f"  {key[1]} {key[2]} {check} {route:7} {len(paths):5d} ends, worst"
-                      f" {paths[0][0]:.3f} ns: {paths[0][1]} -> {paths[0][2]}")
-                for slack, start, end in paths[1:3]:
-                    print(f"  {'':28}{slack:.3f} ns: {start} -> {end}")
+    for lane, instance in enumerate(args.lane_instance, 1):
+        if len(args.lane_instance) == 1:
+            print("\nPaths across the lane's boundary (worst three of each kind)")
+        else:
+            print(f"\nPaths across the boundary of lane {lane - 1}, {instance} (worst three of each kind)")
+        for key in sorted(sessions):
+            crossing = [record[1:] for record in sessions[key] if record[0] == "boundary" and record[1] == str(lane)]
+            if not crossing:
+                raise Failure(f"{' '.join(key)}: no path crosses the boundary of {instance}")
+            for check in ("setup", "hold"):
+                for route in ("in", "out", "through"):
+                    paths = sorted((number(record[3], key), record[4], record[5]) for record in crossing
+                                   if record[1] == check and record[2] == route)
+                    if not paths:
+                        continue
+                    print(f"  {key[1]} {key[2]} {check} {route:7} {len(paths):5d} ends, worst"
+                          f" {paths[0][0]:.3f} ns: {paths[0][1]} -> {paths[0][2]}")
+                    for slack, start, end in paths[1:3]:
+                        print(f"  {'':28}{slack:.3f} ns: {start} -> {end}")
 
     print("\nFailing ends")
     for key, record in failing:
         print(f"  {key[1]} {key[2]} {record[1]} {record[2]} ns: {record[3]} -> {record[4]}")
     if not failing:
         print("  none")
-    print(f"\nSign-off on the chip with the lane's timing view ({args.signoff_figures}): setup"
-          f" {reference['setup_slack_ns']:.3f} ns, hold {reference['hold_slack_ns']:.3f} ns;"
-          f" flat: setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns")
+    if reference is None:
+        print(f"\nSign-off of {args.chip_top} is not recorded in {args.signoff_figures}, so the flat figures"
+              f" stand alone: setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns")
+    else:
+        print(f"\nSign-off on the chip with the lane's timing view ({args.signoff_figures}): setup"
+              f" {reference['setup_slack_ns']:.3f} ns, hold {reference['hold_slack_ns']:.3f} ns;"
+              f" flat: setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns")
     if failing:
+        prefixes = tuple(instance + "/" for instance in args.lane_instance)
         inside = sum(1 for key, record in failing
-                     if record[3].startswith(args.lane_instance + "/") or record[4].startswith(args.lane_instance + "/"))
+                     if record[3].startswith(prefixes) or record[4].startswith(prefixes))
+        where = "the lane" if len(args.lane_instance) == 1 else "a lane"
         return (f"FAIL: {len(failing)} ends miss (worst setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns),"
-                f" {inside} of them at the lane")
+                f" {inside} of them at {where}")
     return f"PASS: every end meets setup and hold flat (setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns)"
 
 
@@ -205,8 +227,9 @@ def clock_skew(args):
             for record in records:
                 if record[0] != "sink":
                     continue
-                clock, macro, in_lane = record[1], record[2] == "1", record[3] == "1"
-                part = "lane" if level == "lane" or in_lane else "chip"
+                clock, macro, lane = record[1], record[2] == "1", int(number(record[3], level))
+                part = "lane" if level == "lane" or (lane and len(args.lane_instance) == 1) else \
+                    f"lane {lane - 1}" if lane else "chip"
                 kind = "macros" if macro else "registers"
                 groups.setdefault((clock, part, kind), []).append(
                     (number(record[4], level), number(record[5], level), record[6]))
@@ -218,8 +241,12 @@ def clock_skew(args):
                 if record[0] == "port":
                     print(f"  {record[1] + ' at port ' + record[4]:34} {'':6} {number(record[3], level):7.3f}"
                           f" (early {number(record[2], level):.3f})")
-            if level == "chip" and ("clk_core", "lane", "registers") not in groups:
+            if level == "chip" and len(args.lane_instance) == 1 and ("clk_core", "lane", "registers") not in groups:
                 missing.append(f"chip {corner}: no lane register on clk_core")
+            elif level == "chip" and len(args.lane_instance) > 1:
+                for lane, instance in enumerate(args.lane_instance):
+                    if ("clk_core", f"lane {lane}", "registers") not in groups:
+                        missing.append(f"chip {corner}: no register of {instance} on clk_core")
             print(annotation_line((level, "func", corner), records))
     if missing:
         return "FAIL: " + "; ".join(missing)
@@ -403,7 +430,9 @@ def main():
     parser.add_argument("--lane-spef", default="build/ffe_lane/eco.spef")
     parser.add_argument("--lane-def", default="build/ffe_lane/final.def")
     parser.add_argument("--lane-lef", default="build/demod_chip/lane/ffe_lane.lef")
-    parser.add_argument("--lane-instance", default="u_core.u_ffe0")
+    parser.add_argument("--lane-instance", nargs="+", default=["u_core.u_ffe0"],
+                        help="every lane of the chip, in the order of their numbers")
+    parser.add_argument("--chip-top", default="demod_chip")
     parser.add_argument("--analog-pad-lib", default="build/kit/sg13g2_io_analog.lib")
     parser.add_argument("--signoff-figures", default="runs/signoff.csv")
     parser.add_argument("--out", default="build/figures/sessions")
@@ -416,6 +445,7 @@ def main():
     parser.add_argument("--adc-keep-out", type=float, default=40.0)
     args = parser.parse_args()
     args.merged_spef = args.chip_spef
+    args.boundaries = []
     os.chdir(ROOT)
     judge = {"flat-timing": flat_timing, "clock-skew": clock_skew, "adc-skew": adc_skew,
              "utilization": utilization}[args.figure]

@@ -11,8 +11,16 @@ proc ns {seconds} {
     format %.4f [expr {$seconds * 1e9}]
 }
 
-proc inside_lane {name} {
-    string match $::lane_instance/* $name
+# Number of the lane that holds a pin, counted from 1, or 0 outside every lane
+proc lane_of {name} {
+    set number 0
+    foreach lane $::lane_instances {
+        incr number
+        if {[string match $lane/* $name]} {
+            return $number
+        }
+    }
+    return 0
 }
 
 # Annotation
@@ -50,7 +58,7 @@ set reports [input FIGURES_REPORTS]
 sta::worst_slack_cmd max
 
 # Slack
-# Every end's worst path, and the worst paths across the lane's boundary,
+# Every end's worst path, and the worst paths across each lane's boundary,
 # each labelled by where it starts and ends
 if {"timing" in $reports} {
     foreach {side check} {max setup min hold} {
@@ -62,27 +70,36 @@ if {"timing" in $reports} {
         if {$level ne "chip"} {
             continue
         }
-        set boundary {}
-        set names [open [input_file CHIP_SPEF].boundary]
-        foreach name [split [read -nonewline $names] \n] {
-            set net [get_nets -quiet $name]
-            if {![llength $net]} {
-                error "no net $name across the lane's edge"
-            }
-            lappend boundary $net
+        set files [input LANE_BOUNDARIES]
+        if {[llength $files] != [llength $lane_instances]} {
+            error "[llength $files] lists of boundary nets for [llength $lane_instances] lanes"
         }
-        close $names
-        if {![llength $boundary]} {
-            error "no net crosses the edge of $lane_instance"
-        }
-        foreach end [find_timing_paths -path_delay $side -through $boundary -group_path_count 1000000 -endpoint_path_count 1] {
-            set start [get_full_name [get_property $end startpoint]]
-            set finish [get_full_name [get_property $end endpoint]]
-            set route [expr {[inside_lane $start] ? "out" : "in"}]
-            if {[inside_lane $start] == [inside_lane $finish]} {
-                set route [expr {[inside_lane $start] ? "around" : "through"}]
+        foreach lane $lane_instances file $files {
+            set number [lane_of $lane/]
+            set boundary {}
+            set names [open $file]
+            foreach name [split [read -nonewline $names] \n] {
+                set net [get_nets -quiet $name]
+                if {![llength $net]} {
+                    error "no net $name across the edge of $lane"
+                }
+                lappend boundary $net
             }
-            emit boundary $check $route [format %.4f [get_property $end slack]] $start $finish
+            close $names
+            if {![llength $boundary]} {
+                error "no net crosses the edge of $lane"
+            }
+            foreach end [find_timing_paths -path_delay $side -through $boundary -group_path_count 1000000 -endpoint_path_count 1] {
+                set start [get_full_name [get_property $end startpoint]]
+                set finish [get_full_name [get_property $end endpoint]]
+                set from [expr {[lane_of $start] == $number}]
+                set to [expr {[lane_of $finish] == $number}]
+                set route [expr {$from ? "out" : "in"}]
+                if {$from == $to} {
+                    set route [expr {$from ? "around" : "through"}]
+                }
+                emit boundary $number $check $route [format %.4f [get_property $end slack]] $start $finish
+            }
         }
     }
 }
@@ -106,7 +123,7 @@ if {"clocks" in $reports} {
             if {![dict exists $early $key]} {
                 continue
             }
-            emit sink $clock $macro [inside_lane [get_full_name $pin]] [ns [dict get $early $key]] [ns $time] [get_full_name $pin]
+            emit sink $clock $macro [lane_of [get_full_name $pin]] [ns [dict get $early $key]] [ns $time] [get_full_name $pin]
         }
     }
     foreach clock [all_clocks] {

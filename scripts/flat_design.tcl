@@ -21,7 +21,7 @@ set root [file normalize [file dirname [info script]]/..]
 set corner [input FIGURES_CORNER]
 set mode [input FIGURES_MODE]
 set level [input FIGURES_LEVEL]
-set lane_instance [input LANE_INSTANCE]
+set lane_instances [input LANE_INSTANCES]
 
 # Views of one corner
 set platform [input FLOW_HOME]/platforms/ihp-sg13g2/lib
@@ -64,9 +64,11 @@ foreach file $liberty_files {
 if {$level eq "chip"} {
     read_verilog [input_file CHIP_NETLIST]
     read_verilog [input_file LANE_NETLIST]
-    link_design demod_chip
-    if {[llength [get_cells -quiet $lane_instance/*]] == 0} {
-        error "$lane_instance holds no cells: the lane's netlist did not fill it"
+    link_design [input CHIP_TOP]
+    foreach lane $lane_instances {
+        if {[llength [get_cells -quiet $lane/*]] == 0} {
+            error "$lane holds no cells: the lane's netlist did not fill it"
+        }
     }
 } elseif {$level eq "lane"} {
     read_verilog [input_file LANE_NETLIST]
@@ -76,8 +78,8 @@ if {$level eq "chip"} {
 }
 
 # Parasitics
-# For the chip, one file with the lane's nets below its instance and each net
-# that crosses the lane's edge joined into one, since the timer leaves a net
+# For the chip, one file with each lane's nets below its instance and each net
+# that crosses a lane's edge joined into one, since the timer leaves a net
 # whose wire comes in two files with pin loads alone
 proc read_parasitics {} {
     if {$::level eq "chip"} {
