@@ -43,6 +43,12 @@ SYNTH_LIBS_demod_chip_2l := $(SYNTH_LIBS_demod_chip)
 BLACKBOXES_demod_chip_2l := $(BLACKBOXES_demod_chip)
 LIBRARY_FILES_demod_chip_2l := $(LIBRARY_FILES_demod_chip)
 CLOCK_PORTS_ffe_lane := clk
+
+# The chip that the project's own checks judge (make pad-list
+# CHIP=demod_chip_2l), and the lanes of each chip
+CHIP ?= demod_chip
+LANE_INSTANCES_demod_chip := u_core.u_ffe0
+LANE_INSTANCES_demod_chip_2l := u_core.u_ffe0 u_core.g_lane1.u_ffe1
 ADC_VIEWS := views/adc/demod_adc.lef $(wildcard views/adc/demod_adc_*.lib)
 SYNTH_INPUTS_demod_chip := $(ADC_VIEWS) $(LIBRARY_FILES_demod_chip)
 SYNTH_INPUTS_demod_chip_2l := $(SYNTH_INPUTS_demod_chip)
@@ -144,6 +150,7 @@ build/kit/sg13g2_IOPadAnalog.v:
 
 # Both chips: the released one-lane chip and the two-lane derivative
 CHIPS := demod_chip demod_chip_2l
+$(if $(filter $(CHIP),$(CHIPS)),,$(error CHIP=$(CHIP) is none of $(CHIPS)))
 
 # $(1) chip
 define chip_rules
@@ -170,6 +177,11 @@ $(1)-clocks: $(1)-cts
 $(1)-floorplan: ffe_lane-views
 $(1)-route: $(1)-clocks
 $(1)-final: build/adc/demod_adc.gds build/ffe_lane/final_filled.gds
+
+# The chip's constraints on its layout after the clock tree
+.PHONY: early-$(1)
+early-$(1): $(1)-clocks $$(ANALOG_PAD_LIB)
+	signoff run signoff/$(1).toml --early build/$(1)/cts.def
 endef
 $(foreach chip,$(CHIPS),$(eval $(call chip_rules,$(chip))))
 
@@ -197,7 +209,7 @@ ffe_lane-picture: ffe_lane-place
 
 # Checks
 .PHONY: check-floorplan check-floorplan-flipped check-chip-floorplan check-chip-floorplan-flipped
-.PHONY: early-ffe_lane early-demod_chip function-ffe_lane function-demod_chip
+.PHONY: check-chip-floorplan-turned early-ffe_lane function-ffe_lane function-demod_chip
 .PHONY: check-designs
 check-floorplan: ffe_lane-place
 	python3 scripts/check_floorplan.py build/ffe_lane/place.def
@@ -210,34 +222,59 @@ check-floorplan-flipped: ffe_lane-place
 	grep '^FAIL .*sram_orientation' build/ci/flipped.txt
 
 # The chip after its clock tree: floorplan, pads, macros, layers and chains
-check-chip-floorplan: demod_chip-clocks
-	python3 scripts/check_chip_floorplan.py build/demod_chip/cts.def
+CHIP_FLOORPLAN = python3 scripts/check_chip_floorplan.py --lanes $(words $(LANE_INSTANCES_$(CHIP)))
+check-chip-floorplan: $(CHIP)-clocks
+	$(CHIP_FLOORPLAN) build/$(CHIP)/cts.def
 
 # The check must see an SRAM turned upside down
-check-chip-floorplan-flipped: demod_chip-clocks
+check-chip-floorplan-flipped: $(CHIP)-clocks
 	@mkdir -p build/ci
 	sed -E '0,/(RM_IHPSG13_2P_256x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/s//\1 S ;/' \
-	    build/demod_chip/cts.def > build/ci/demod_chip_flipped.def
-	! python3 scripts/check_chip_floorplan.py build/ci/demod_chip_flipped.def > build/ci/chip_flipped.txt
-	grep '^FAIL .*floorplan.macros' build/ci/chip_flipped.txt
+	    build/$(CHIP)/cts.def > build/ci/$(CHIP)_flipped.def
+	! $(CHIP_FLOORPLAN) build/ci/$(CHIP)_flipped.def > build/ci/$(CHIP)_flipped.txt
+	grep '^FAIL .*floorplan.macros' build/ci/$(CHIP)_flipped.txt
+
+# The check must see the last lane turned the wrong way: the lane alone of
+# the one-lane chip upside down, the derivative's east lane as the west one
+check-chip-floorplan-turned: $(CHIP)-clocks
+	@mkdir -p build/ci
+	sed -E 's/^(    - $(subst .,\.,$(lastword $(LANE_INSTANCES_$(CHIP)))) ffe_lane \+ FIXED \( [0-9]+ [0-9]+ \)) (N|FS|S|FN) ;/\1 $(if $(filter 1,$(words $(LANE_INSTANCES_$(CHIP)))),S,FS) ;/' \
+	    build/$(CHIP)/cts.def > build/ci/$(CHIP)_turned.def
+	! cmp -s build/$(CHIP)/cts.def build/ci/$(CHIP)_turned.def
+	! $(CHIP_FLOORPLAN) build/ci/$(CHIP)_turned.def > build/ci/$(CHIP)_turned.txt
+	grep '^FAIL .*floorplan.macros.*$(lastword $(LANE_INSTANCES_$(CHIP))) turned' build/ci/$(CHIP)_turned.txt
 
 # Pads and analog nets of the routed chip
 # The pad list is checked against the specification's pad sides and counts,
-# and its table against the committed doc/pads.rst, which doc-pads rewrites.
-CHIP_DEF ?= build/demod_chip/final.def
+# and its table against the chip's committed list, which doc-pads rewrites.
+# The derivative keeps the released chip's pads, sides and order, at its own
+# positions.
+CHIP_DEF ?= build/$(CHIP)/final.def
+PADS_DOC_demod_chip := doc/pads.rst
+PADS_DOC_demod_chip_2l := doc/pads_2l.rst
 .PHONY: pad-list pad-list-swapped doc-pads analog-nets analog-nets-joined analog-nets-stray
 pad-list:
-	python3 scripts/pad_list.py $(CHIP_DEF) --out build/demod_chip/reports/pads.rst --committed doc/pads.rst
+	python3 scripts/pad_list.py $(CHIP_DEF) --out build/$(CHIP)/reports/pads.rst --committed $(PADS_DOC_$(CHIP)) \
+	    $(if $(filter-out demod_chip,$(CHIP)),--order-of $(PADS_DOC_demod_chip))
 
 doc-pads:
-	python3 scripts/pad_list.py $(CHIP_DEF) --out doc/pads.rst
+	python3 scripts/pad_list.py $(CHIP_DEF) --out $(PADS_DOC_$(CHIP))
 
 # The check must see a scan pad and the reset pad in each other's places
 pad-list-swapped:
-	@mkdir -p build/checks
-	python3 tests/cases/swap_pads.py $(CHIP_DEF) build/checks/pads_swapped.def u_pad_scan_in_0 u_pad_rst_n
-	! python3 scripts/pad_list.py build/checks/pads_swapped.def > build/checks/pads_swapped.txt
-	grep '^FAIL .*scan_in\[0\] is pad .* of the north side, not west' build/checks/pads_swapped.txt
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/swap_pads.py $(CHIP_DEF) $(CHECKS_DIR)/pads_swapped.def u_pad_scan_in_0 u_pad_rst_n
+	! python3 scripts/pad_list.py $(CHECKS_DIR)/pads_swapped.def > $(CHECKS_DIR)/pads_swapped.txt
+	grep '^FAIL .*scan_in\[0\] is pad .* of the north side, not west' $(CHECKS_DIR)/pads_swapped.txt
+
+# The check must see two scan pads of one side in each other's places
+.PHONY: pad-list-reordered
+pad-list-reordered:
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/swap_pads.py $(CHIP_DEF) $(CHECKS_DIR)/pads_reordered.def u_pad_scan_in_0 u_pad_scan_in_1
+	! python3 scripts/pad_list.py $(CHECKS_DIR)/pads_reordered.def --order-of $(PADS_DOC_demod_chip) \
+	    > $(CHECKS_DIR)/pads_reordered.txt
+	grep '^FAIL .*of the west side is u_pad_scan_in_1 (scan_in\[1\]), where' $(CHECKS_DIR)/pads_reordered.txt
 
 analog-nets:
 	python3 scripts/check_analog_nets.py $(CHIP_DEF)
@@ -245,17 +282,13 @@ analog-nets:
 # The check must see a digital pin on AVDD, and an AVSS wire that runs on
 # past the ADC
 analog-nets-joined analog-nets-stray: analog-nets-%:
-	@mkdir -p build/checks
-	python3 tests/cases/tamper_analog_net.py $(CHIP_DEF) build/checks/analog_$*.def $(if $(filter joined,$*),'avdd[0]' join,'avss[1]' stray)
-	! python3 scripts/check_analog_nets.py build/checks/analog_$*.def > build/checks/analog_$*.txt
-	grep '^FAIL .*$(if $(filter joined,$*),avdd\[0\]: also joins,avss\[1\]: wire .* leaves the run)' build/checks/analog_$*.txt
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/tamper_analog_net.py $(CHIP_DEF) $(CHECKS_DIR)/analog_$*.def $(if $(filter joined,$*),'avdd[0]' join,'avss[1]' stray)
+	! python3 scripts/check_analog_nets.py $(CHECKS_DIR)/analog_$*.def > $(CHECKS_DIR)/analog_$*.txt
+	grep '^FAIL .*$(if $(filter joined,$*),avdd\[0\]: also joins,avss\[1\]: wire .* leaves the run)' $(CHECKS_DIR)/analog_$*.txt
 
 early-ffe_lane: ffe_lane-place
 	signoff run signoff/ffe_lane.toml --early build/ffe_lane/place.def
-
-# The chip's constraints on its layout after the clock tree
-early-demod_chip: demod_chip-clocks $(ANALOG_PAD_LIB)
-	signoff run signoff/demod_chip.toml --early build/demod_chip/cts.def
 
 # Front-end unit bench: every case, the pull-in range's two edges included
 .PHONY: unit-frontend unit-timing-range unit-timing-range-beyond
@@ -316,14 +349,18 @@ include scripts/interface.mk
 
 # Sign-off
 # Every level from its sources to GDS, then the sign-off command on each
-# level, the lane first, and the project's own checks on the routed chip.
-# Every step runs whatever the ones before it gave, and the target fails if
-# any of them failed. A whole run of the chip takes hours, most of it in DRC.
+# level, the lane first and the chips one after the other, and the project's
+# own checks on each routed chip. Every step runs whatever the ones before it
+# gave, and the target fails if any of them failed. A whole run of a chip
+# takes hours, most of it in DRC, and peaks near 38 GB, so no two run at once.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_ARGS ?=
 # The seal ring and fill read the routed layout, so a second make builds them
-SIGNOFF_LAYOUTS := ffe_lane-final demod_chip-final
-SIGNOFF_VIEWS := demod_chip-gds $(ANALOG_PAD_LIB)
+SIGNOFF_LAYOUTS := ffe_lane-final $(foreach chip,$(CHIPS),$(chip)-final)
+SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
+# Each step runs with CHIP set to every chip in turn. decoder-check takes
+# the chip once the derivative's decoder check lands; until then it judges
+# the one-lane chip's bench at both turns.
 SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped
 .PHONY: signoff
 signoff:
@@ -332,22 +369,29 @@ signoff:
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
 	done; \
-	for step in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || failed=1; \
+	for chip in $(CHIPS); do \
+	    for step in $(SIGNOFF_CHECKS); do \
+	        echo "== $$step CHIP=$$chip"; \
+	        $(MAKE) --no-print-directory $$step CHIP=$$chip || { failed=1; echo "== $$step CHIP=$$chip FAILED"; }; \
+	    done; \
 	done; \
 	[ $$failed -eq 0 ]
 
 # CI
-# Every step runs, each in its own make, and the run fails if any of them does.
+# Every step runs, each in its own make, and the run fails if any of them
+# does. A step given as TARGET,CHIP=NAME runs TARGET on that chip.
 CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-demod_chip ffe_lane-place ffe_lane-equiv \
 	early-ffe_lane check-floorplan check-floorplan-flipped demod_chip-clocks early-demod_chip \
-	check-chip-floorplan check-chip-floorplan-flipped unit-timing-range unit-timing-range-beyond
+	check-chip-floorplan check-chip-floorplan-flipped check-chip-floorplan-turned \
+	demod_chip_2l-clocks early-demod_chip_2l check-chip-floorplan,CHIP=demod_chip_2l \
+	check-chip-floorplan-flipped,CHIP=demod_chip_2l check-chip-floorplan-turned,CHIP=demod_chip_2l \
+	unit-timing-range unit-timing-range-beyond
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	    if $(MAKE) --no-print-directory $${step//,/ }; then passed=$$((passed + 1)); echo "== $$step passed"; \
 	    else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -355,24 +399,26 @@ ci:
 
 .PHONY: help
 help:
-	@echo "make ffe_lane-STAGE | demod_chip-STAGE   STAGE: synth floorplan pdn place cts route final"
+	@echo "make ffe_lane-STAGE | CHIP-STAGE         STAGE: synth floorplan pdn place cts route final"
+	@echo "                                        CHIP: demod_chip, or the two-lane demod_chip_2l"
 	@echo "make ffe_lane-views                     the lane's abstract and timing views for the chip"
-	@echo "make demod_chip-clocks                  the chip's words, ADC clock and clock spread after the tree, by corner"
+	@echo "make CHIP-clocks                        the chip's words, ADC clock and clock spread after the tree, by corner"
 	@echo "make ffe_lane-equiv                     placed netlist against the RTL"
-	@echo "make check-floorplan check-chip-floorplan early-ffe_lane early-demod_chip function-ffe_lane function-demod_chip"
+	@echo "make check-floorplan check-chip-floorplan early-ffe_lane early-CHIP function-ffe_lane function-demod_chip"
+	@echo "make CHECK CHIP=demod_chip_2l           any of the chip's own checks below on the derivative (default demod_chip)"
 	@echo "make check-adc-views                    committed ADC views against their generator"
 	@echo "make unit-frontend                      the front end's unit bench, every case"
 	@echo "make unit-timing-range                  timing lock at both edges of the symbol-rate range"
 	@echo "make ffe_lane-picture demod_chip-picture  layout pictures"
 	@echo "make adc-gds                            the ADC macro's GDS abstract"
-	@echo "make demod_chip-gds                     the chip's GDS with seal ring and fill, for sign-off"
+	@echo "make CHIP-gds                           the chip's GDS with seal ring and fill, for sign-off"
 	@echo "make ci                                 the CI steps, as .ci/run calls them"
-	@echo "make signoff                            every level to GDS, sign-off on each, and the project's own checks"
+	@echo "make signoff                            every level to GDS, sign-off on each, and the own checks on both chips"
 	@echo "make signoff SIGNOFF_ARGS=--record      the same, writing sign-off's figures to runs/signoff.csv"
 	@echo "make scan-shift reset-x                 scan shift and four-state reset simulations of the routed chip"
 	@echo "make pad-list analog-nets               the routed chip's pads by side and its ADC analog nets"
-	@echo "make doc-pads                           rewrite doc/pads.rst from the routed chip"
-	@echo "make handoff                            every hand-off view of both levels in build/handoff, with a manifest"
+	@echo "make doc-pads                           rewrite the chip's pad list (doc/pads.rst, doc/pads_2l.rst)"
+	@echo "make handoff                            every hand-off view of the lane and both chips in build/handoff, with a manifest"
 	@echo "make check-handoff check-handoff-broken the chip's timing model against the timer at its ports"
 	@echo "make interface-timing                   the interface timing tables of doc/interface_timing.rst"
 	@echo "make decoder-check decoder-check-flipped  decoded words against the trellis reference, and its bad input"

@@ -28,6 +28,10 @@ ADC_KEEP_OUT_UM = 40.0
 HALO_UM = 20.0
 SRAM_COUNT = 5
 MACRO_ORIENTS = {'N', 'FS'}
+# An east lane beside a west one is turned half round from the lane's own
+# view, so its SRAM comes out R180 with its pins still facing the lane's logic
+EAST_LANE_SRAM_ORIENTS = MACRO_ORIENTS | {'S'}
+MIRRORED_EAST_WEST = {'N': 'FN', 'FS': 'S'}
 GRID_UM = 0.005
 SUPPLY_LAYERS = {'Metal1', 'Metal5', 'TopMetal1', 'TopMetal2'}
 SIGNAL_LAYERS = {'Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5'}
@@ -70,6 +74,20 @@ def lef_macros(paths):
         if name.startswith('sg13g2_IOPadOut'):
             macro['outputs'].add('pad')
     return macros
+
+
+# DEF orientations as matrices on (x, y)
+ORIENT_MATRICES = {
+    'N': ((1, 0), (0, 1)), 'S': ((-1, 0), (0, -1)), 'W': ((0, -1), (1, 0)), 'E': ((0, 1), (-1, 0)),
+    'FN': ((-1, 0), (0, 1)), 'FS': ((1, 0), (0, -1)), 'FW': ((0, -1), (-1, 0)), 'FE': ((0, 1), (1, 0)),
+}
+
+
+def combined_orient(outer, inner):
+    """Orientation at the chip of a macro turned inner inside a block turned outer."""
+    a, b = ORIENT_MATRICES[outer], ORIENT_MATRICES[inner]
+    product = tuple(tuple(sum(a[row][k] * b[k][column] for k in range(2)) for column in range(2)) for row in range(2))
+    return next(name for name, matrix in ORIENT_MATRICES.items() if matrix == product)
 
 
 def box(component, size, margin=0.0):
@@ -132,6 +150,9 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--lane-lef', default='build/demod_chip/lane/ffe_lane.lef')
     parser.add_argument('--lane-figures', default='build/ffe_lane/reports/place.figures')
+    parser.add_argument('--lane-def', default='build/ffe_lane/eco.def',
+                        help='the lane\'s layout, for the orientation of its SRAMs at the chip')
+    parser.add_argument('--lanes', type=int, help='the number of lanes that the chip must hold')
     parser.add_argument('--pending', default='signoff/pending')
     args = parser.parse_args()
 
@@ -150,7 +171,8 @@ def main():
             layout.nets[name] = re.findall(r'\( (\S+) (\S+) \)', text.split('+')[0])
             layout.wire_layers.update(re.findall(r'(?:ROUTED|NEW) (\S+)', text))
     macros = lef_macros(LEFS + [args.lane_lef])
-    report = Report('demod_chip', read_pending(args.pending))
+    design = re.search(r'^DESIGN (\S+) ;', open(args.def_file).read(), re.M)
+    report = Report(design.group(1) if design else 'demod_chip', read_pending(args.pending))
     die = layout.die
     rows = [(float(words[3]) / layout.units, float(words[4]) / layout.units) for words in layout.rows]
     core = (min(x for x, _ in rows), min(y for _, y in rows))
@@ -212,12 +234,36 @@ def main():
     srams = placed(SRAM)
     lanes = placed(LANE)
     report.item('sram_count', len(srams) == SRAM_COUNT, f'{len(srams)} SRAMs at the chip, {SRAM_COUNT} planned')
-    report.item('lane_count', 1 <= len(lanes) <= 2, f'{len(lanes)} FFE lanes')
+    report.item('lane_count', 1 <= len(lanes) <= 2 and args.lanes in (None, len(lanes)), f'{len(lanes)} FFE lanes'
+                + (f', {args.lanes} planned' if args.lanes not in (None, len(lanes)) else ''))
+
+    # Orientation: SRAMs face their logic, R0 or MX at the chip and inside a
+    # lane, and R180 inside an east lane, which is the west lane mirrored east
+    # to west
+    lane_srams = []
+    if lanes:
+        if os.path.exists(args.lane_def):
+            lane_srams = [(name, component['orient']) for name, component in Layout(args.lane_def).components.items()
+                          if component['master'] == SRAM]
+        else:
+            report.item('lane_layout', False, f'no lane layout {args.lane_def} for the orientation of its SRAMs')
+    west = [component for name, component in lanes if abs(component['at'][0] - core[0]) < 0.01]
     faults = []
     for name, component in blocks:
         x1, y1, x2, y2 = box(component, size(component['master']))
-        if component['orient'] not in MACRO_ORIENTS:
+        east = (component['master'] == LANE and len(lanes) == 2 and len(west) == 1
+                and abs(x2 - core_right) <= 0.5 and component is not west[0])
+        if east:
+            if component['orient'] != MIRRORED_EAST_WEST.get(west[0]['orient']):
+                faults.append(f'{name} turned {component["orient"]}, not the west lane mirrored east to west')
+        elif component['orient'] not in MACRO_ORIENTS:
             faults.append(f'{name} turned {component["orient"]}')
+        if component['master'] == LANE:
+            allowed = EAST_LANE_SRAM_ORIENTS if east else MACRO_ORIENTS
+            for sram_name, sram_orient in lane_srams:
+                turned = combined_orient(component['orient'], sram_orient)
+                if turned not in allowed:
+                    faults.append(f'{name}/{sram_name} turned {turned} at the chip')
         if x1 < core[0] - 1e-6 or y1 < core[1] - 1e-6 or x2 > core_right + 1e-6 or y2 > core_top + 1e-6:
             faults.append(f'{name} outside the core')
         if abs(x1 - core[0]) > 0.01 and abs(x2 - core_right) > 0.5:

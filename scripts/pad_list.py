@@ -365,11 +365,23 @@ def table_body(text):
     return [line for line in text.splitlines() if line.startswith(('=', *SIDES, 'Side'))]
 
 
+def pad_order(text):
+    """(side, order, pad, cell, port, direction) of every row of a pad table,
+    without the positions, which follow the die's size."""
+    rows = []
+    for line in table_body(text):
+        cells = re.split(r'\s{2,}', line.strip())
+        if cells[0] in SIDES:
+            rows.append((cells[0], cells[1], *cells[3:7]))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('def_file')
     parser.add_argument('--out', help='write the pad list here as reStructuredText')
     parser.add_argument('--committed', help='the committed pad list, whose table must equal this layout\'s')
+    parser.add_argument('--order-of', help='a pad list whose pads, sides and order this layout must keep')
     args = parser.parse_args()
 
     if not os.path.exists(args.def_file):
@@ -397,6 +409,23 @@ def main():
             faults.append(f'no committed pad list {args.committed}')
         elif table_body(open(args.committed).read()) != table_body(text):
             faults.append(f'{args.committed} differs from this layout\'s pad list (make doc-pads rewrites it)')
+    if args.order_of:
+        if not os.path.exists(args.order_of):
+            faults.append(f'no pad list {args.order_of} to hold the order to')
+        else:
+            reference = pad_order(open(args.order_of).read())
+            found = pad_order(text)
+            if not reference:
+                faults.append(f'{args.order_of} holds no pad table')
+            for wanted, row in zip(reference, found):
+                if wanted != row:
+                    faults.append(f'pad {row[1]} of the {row[0]} side is {row[2]} ({row[4]}), where {args.order_of} '
+                                  f'has {wanted[2]} ({wanted[4]}) as pad {wanted[1]} of the {wanted[0]} side')
+                    break
+            if len(reference) != len(found):
+                faults.append(f'{len(found)} pads, {len(reference)} in {args.order_of}')
+            elif reference == found:
+                print(f'pads, sides and order as in {args.order_of}')
     for fault in faults:
         print(f'FAIL     pads: {fault}')
     sides = ', '.join(f'{side} {sum(1 for row in rows if row["side"] == side)}' for side in SIDES)
