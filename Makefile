@@ -258,7 +258,8 @@ pad-list:
 	    $(if $(filter-out demod_chip,$(CHIP)),--order-of $(PADS_DOC_demod_chip))
 
 doc-pads:
-	python3 scripts/pad_list.py $(CHIP_DEF) --out $(PADS_DOC_$(CHIP))
+	python3 scripts/pad_list.py $(CHIP_DEF) --out $(PADS_DOC_$(CHIP)) \
+	    $(if $(filter-out demod_chip,$(CHIP)),--command "make doc-pads CHIP=$(CHIP)")
 
 # The check must see a scan pad and the reset pad in each other's places
 pad-list-swapped:
