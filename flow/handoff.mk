@@ -1,10 +1,10 @@
-# Hand-off views of both levels under build/handoff, with a manifest
+# Hand-off views of the lane and both chips under build/handoff, with a manifest
 
 HANDOFF := build/handoff
-HANDOFF_CHIP := $(HANDOFF)/demod_chip
+HANDOFF_CHIP := $(HANDOFF)/$(CHIP)
 HANDOFF_LANE := $(HANDOFF)/ffe_lane
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODEL_SDC := build/demod_chip/handoff_func.sdc
+HANDOFF_MODEL_SDC := build/$(CHIP)/handoff_func.sdc
 
 # RC corners
 # The kit's rules give one nominal extraction. The slow and fast files take
@@ -13,36 +13,45 @@ HANDOFF_MODEL_SDC := build/demod_chip/handoff_func.sdc
 HANDOFF_CAPACITANCE_slow := 1.12
 HANDOFF_CAPACITANCE_fast := 0.88
 
-handoff_command = env HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_CHIP) HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
-	$(call layout_command,demod_chip,handoff)
-handoff_spef = python3 scripts/spef_corner.py $(HANDOFF_CHIP)/demod_chip_typical.spef \
-	$(HANDOFF_CHIP)/demod_chip_$(1).spef --capacitance $(HANDOFF_CAPACITANCE_$(1))
+# $(1) chip, $(2) corner
+handoff_command = env HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_SDC=build/$(1)/handoff_func.sdc \
+	$(call layout_command,$(1),handoff)
+handoff_spef = python3 scripts/spef_corner.py $(HANDOFF)/$(1)/$(1)_typical.spef \
+	$(HANDOFF)/$(1)/$(1)_$(2).spef --capacitance $(HANDOFF_CAPACITANCE_$(2))
 
-# The chip's parasitics, timing models and abstract. The typical session
-# extracts, so it runs first.
-.PHONY: demod_chip-handoff
-demod_chip-handoff: demod_chip-final
-	@mkdir -p $(HANDOFF_CHIP)
-	sed '/^set_driving_cell/d' constraints/demod_chip/func.sdc > $(HANDOFF_MODEL_SDC)
-	$(call keyed,demod_chip,handoff,$(HANDOFF_CHIP)/demod_chip_fast.lib,build/demod_chip/final.key $(HANDOFF_MODEL_SDC) \
-	    $(LIBRARY) flow/demod_chip/setup.tcl flow/demod_chip/handoff.tcl scripts/spef_corner.py $(LAYOUT_HOOK) \
-	    $(LEVEL_INPUTS_demod_chip),$(call handoff_command,typical) && $(call handoff_spef,slow) && $(call handoff_spef,fast) \
-	    && $(call handoff_command,slow) && $(call handoff_command,fast))
+# The chip's parasitics, timing models and abstract, under its own name, one
+# corner a session. The typical session extracts, so it runs first.
+define handoff_rules
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)-final
+	@mkdir -p $(HANDOFF)/$(1)
+	sed '/^set_driving_cell/d' constraints/demod_chip/func.sdc > build/$(1)/handoff_func.sdc
+	$$(call keyed,$(1),handoff,$(HANDOFF)/$(1)/$(1)_fast.lib,build/$(1)/final.key build/$(1)/handoff_func.sdc \
+	    $$(LIBRARY) $(sort flow/$(1)/setup.tcl flow/demod_chip/setup.tcl) flow/demod_chip/handoff.tcl scripts/spef_corner.py $$(LAYOUT_HOOK) \
+	    $$(LEVEL_INPUTS_$(1)),$$(call handoff_command,$(1),typical) && $$(call handoff_spef,$(1),slow) && $$(call handoff_spef,$(1),fast) \
+	    && $$(call handoff_command,$(1),slow) && $$(call handoff_command,$(1),fast))
+endef
+$(foreach chip,$(CHIPS),$(eval $(call handoff_rules,$(chip))))
 
-# Every view in one folder. The seal ring and fill read the routed layout, so
-# a second make builds them. Each mode's constraints are copied as sign-off
-# reads them, with every file that they source.
+# Every view in one folder a level. The seal ring and fill read the routed
+# layout, so a second make builds them. Each mode's constraints are copied as
+# sign-off reads them, with every file that they source. Each chip's folder
+# also takes its pad list and its interface tables, from the checks that
+# make them.
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory ffe_lane-final demod_chip-final
-	$(MAKE) --no-print-directory demod_chip-gds demod_chip-handoff
-	@mkdir -p $(HANDOFF_CHIP)/sdc $(HANDOFF_LANE)
-	cp build/demod_chip/final_filled.gds $(HANDOFF_CHIP)/demod_chip.gds
-	cp build/demod_chip/final.v $(HANDOFF_CHIP)/demod_chip.v
-	cp constraints/demod_chip/func.sdc constraints/demod_chip/shift.sdc $(HANDOFF_CHIP)/sdc/
-	for file in $$(sed -n 's/^[[:space:]]*source[[:space:]]\+\([^[:space:];]\+\).*/\1/p' \
-	        constraints/demod_chip/func.sdc constraints/demod_chip/shift.sdc | sort -u); do \
-	    cp $$file $(HANDOFF_CHIP)/sdc/ || exit 1; \
+	$(MAKE) --no-print-directory ffe_lane-final $(foreach chip,$(CHIPS),$(chip)-final)
+	$(MAKE) --no-print-directory $(foreach chip,$(CHIPS),$(chip)-gds $(chip)-handoff)
+	@mkdir -p $(HANDOFF_LANE)
+	for chip in $(CHIPS); do \
+	    mkdir -p $(HANDOFF)/$$chip/sdc \
+	    && cp build/$$chip/final_filled.gds $(HANDOFF)/$$chip/$$chip.gds \
+	    && cp build/$$chip/final.v $(HANDOFF)/$$chip/$$chip.v \
+	    && cp constraints/demod_chip/func.sdc constraints/demod_chip/shift.sdc $(HANDOFF)/$$chip/sdc/ || exit 1; \
+	    for file in $$(sed -n 's/^[[:space:]]*source[[:space:]]\+\([^[:space:];]\+\).*/\1/p' \
+	            constraints/demod_chip/func.sdc constraints/demod_chip/shift.sdc | sort -u); do \
+	        cp $$file $(HANDOFF)/$$chip/sdc/ || exit 1; \
+	    done; \
 	done
 	cp build/ffe_lane/final_filled.gds $(HANDOFF_LANE)/ffe_lane.gds
 	cp build/ffe_lane/final.v $(HANDOFF_LANE)/ffe_lane.v
@@ -51,4 +60,20 @@ handoff:
 	    cp $(LANE_VIEWS_DIR)/ffe_lane_$$corner.lib $(HANDOFF_LANE)/ffe_lane_$$corner.lib \
 	    && cp build/ffe_lane/views_$$corner.spef $(HANDOFF_LANE)/ffe_lane_$$corner.spef || exit 1; \
 	done
+	for chip in $(CHIPS); do \
+	    $(MAKE) --no-print-directory pad-list port-timing CHIP=$$chip \
+	    && cp build/$$chip/reports/pads.rst $(HANDOFF)/$$chip/pads.rst \
+	    && $(MAKE) --no-print-directory interface-tables CHIP=$$chip || exit 1; \
+	done
+	python3 scripts/handoff_names.py $(HANDOFF) ffe_lane $(CHIPS)
 	python3 scripts/handoff_manifest.py $(HANDOFF)
+
+# The name check must see a chip's abstract under the other chip's name
+.PHONY: handoff-names-mixed
+handoff-names-mixed:
+	@mkdir -p build/checks/handoff_mixed
+	rm -rf build/checks/handoff_mixed/demod_chip_2l
+	cp -r $(HANDOFF)/demod_chip_2l build/checks/handoff_mixed/
+	cp $(HANDOFF)/demod_chip/demod_chip.lef build/checks/handoff_mixed/demod_chip_2l/demod_chip_2l.lef
+	! python3 scripts/handoff_names.py build/checks/handoff_mixed demod_chip_2l > build/checks/handoff_mixed/names.txt
+	grep '^FAIL .*demod_chip_2l.lef: LEF macros demod_chip, not demod_chip_2l alone' build/checks/handoff_mixed/names.txt

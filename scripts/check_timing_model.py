@@ -11,8 +11,6 @@ import port_records
 # A model arc passes within this of the timer's figure
 TOLERANCE_NS = 0.05
 
-CELL = "demod_chip"
-
 
 def one(groups, what):
     if len(groups) != 1:
@@ -47,10 +45,10 @@ def input_arcs(cell, record, slew, related_slew):
     return figures
 
 
-def check_corner(name, model_path, records_path):
+def check_corner(name, model_path, records_path, cell_name):
     """Prints every compared arc; the number that failed."""
     records = port_records.read(records_path)
-    cell = liberty.Cell(liberty.parse(Path(model_path).read_text()), CELL)
+    cell = liberty.Cell(liberty.parse(Path(model_path).read_text()), cell_name)
     slews = {record["port"]: record["value"] for record in records["transition"]}
     loads = {record["port"]: record["pins"] for record in records["load"]}
     derate = {record["side"]: record["value"] for record in records["derate"] if record["kind"] == "cell_delay"}
@@ -88,6 +86,7 @@ def main():
     parser.add_argument("--corner", nargs=3, action="append", required=True,
                         metavar=("NAME", "MODEL", "RECORDS"),
                         help="a corner's name, its Liberty model and the timer's records")
+    parser.add_argument("--cell", default="demod_chip", help="the chip's cell in the models")
     args = parser.parse_args()
 
     print(f"Each arc passes within {TOLERANCE_NS * 1000:.0f} ps of the timer's figure. "
@@ -95,7 +94,7 @@ def main():
     compared = failed = 0
     for name, model, records in args.corner:
         try:
-            count, misses = check_corner(name, model, records)
+            count, misses = check_corner(name, model, records, args.cell)
         except (OSError, liberty.LibertyError, port_records.RecordError, KeyError) as error:
             print(f"FAIL timing model, {name}: cannot compare: {error}")
             sys.exit(1)

@@ -27,7 +27,7 @@ proc ns {value} {
 set root [file normalize [file dirname [info script]]/..]
 set corner [input PORT_CORNER]
 
-# Views of one corner, the lane by its timing model as sign-off takes it
+# Views of one corner, the lanes by their timing model as sign-off takes them
 set platform [input FLOW_HOME]/platforms/ihp-sg13g2
 set kit [input PDK_ROOT]/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -58,7 +58,7 @@ foreach file [list $platform/lib/sg13g2_stdcell_$cells.lib $platform/lib/sg13g2_
 }
 
 read_verilog [input_file CHIP_NETLIST]
-link_design demod_chip
+link_design [input CHIP_TOP]
 set spef [input_file CHIP_SPEF]
 read_spef $spef
 
