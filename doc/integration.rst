@@ -259,6 +259,88 @@ the routed netlist with ``spi_csn`` high and random data on ``spi_sclk`` and
 Capture (``scan_en`` low with ``test_mode`` high) has no constraints and no
 patterns yet, so only the shift path is verified.
 
+Two-lane derivative
+-------------------
+
+The derivative is the same chip with a second FFE lane, which adds
+precursor span to each channel's equalizer. Both lanes are the one hardened
+``ffe_lane``: ``u_core.u_ffe0`` sits in the west column mirrored (MX), and
+``u_core.g_lane1.u_ffe1`` in the east column turned R180, so that both pin
+edges face the logic between them. The derivative has the same 72 pins, pad
+cells, pad sides and pad order as the one-lane chip. Its die is 264.60 um
+taller, so the pads of the north side and most of the east and west side's
+pads sit at other positions, which its own pad list gives (below). Everything
+else in these notes holds for both chips.
+
+Each chip has its own top-cell name, and every view of a chip carries that
+name alone: the GDS top cell, the LEF macro, the Liberty cell (in libraries
+named after the cell and corner), the Verilog module and the SPEF design.
+``make handoff`` checks each of these names, so the two chips' views cannot
+be mixed without a failure. Both GDS files take the lane in as the one cell
+``ffe_lane``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Top cell
+     - Chip
+     - FFE lanes
+     - Die
+   * - ``demod_chip``
+     - release 1.0
+     - 1
+     - 2,400.00 x 2,596.86 um
+   * - ``demod_chip_2l``
+     - the two-lane derivative
+     - 2
+     - 2,400.00 x 2,861.46 um
+
+The derivative's scan chains hold 2,749, 2,749, 2,749 and 2,750 flops. Chain 0
+holds the segment of the east lane and chain 1 that of the west lane, 1,155
+flops each, and the tester shifts them as above. ``make scan-shift
+CHIP=demod_chip_2l`` flushed every chain and measured both segments on the
+routed netlist of commit 2b8f73d.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of both chips and of the lane under
+``build/handoff``, one folder a level, and a manifest with each file's size
+and sha256 sum and the commit. A chip's folder holds the files below, each
+named after its top cell (``demod_chip`` shown). The two chips share their
+constraints, so the files under ``sdc`` are the same in both folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - View
+   * - ``demod_chip.gds``
+     - layout with seal ring and fill, the lane and the ADC's abstract in it
+   * - ``demod_chip.lef``
+     - abstract, every port's pin on its bond pad
+   * - ``demod_chip.v``
+     - routed netlist, the lane and the ADC as boxes
+   * - ``demod_chip_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of each corner
+   * - ``demod_chip_slow.lib``, ``_typical``, ``_fast``
+     - timing model of each corner, each written in a timer session of its own
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - constraints of each mode, with the files that they source
+   * - ``pads.rst``
+     - pad list
+   * - ``interface_timing.rst``
+     - interface timing at the slow and fast corners
+
+The derivative's views lie in ``build/handoff/demod_chip_2l``, the one-lane
+chip's in ``build/handoff/demod_chip``, and the lane's GDS, LEF, netlist,
+Liberty and parasitics, which both chips take, in ``build/handoff/ffe_lane``.
+``make check-handoff CHIP=demod_chip_2l`` holds the derivative's slow and fast
+models to the timer at its ports, as ``make check-handoff`` does for the
+one-lane chip.
+
 Open items
 ----------
 
@@ -307,3 +389,8 @@ Pad list
 --------
 
 .. include:: pads.rst
+
+Pad list of the two-lane derivative
+-----------------------------------
+
+.. include:: pads_2l.rst
