@@ -35,8 +35,21 @@ words again. From both it writes the testbench's cases into ``tests/cases/``.
 
 The number of FFE lanes is one setting, ``receiver.FFE_LANES`` (1, as in the
 chip), which ``gen_cases.py --ffe-lanes N`` overrides for a chip built with
-two or three lanes. Lane 0 holds the centre tap (tap 8), so with one lane the
-FFE spans 8 half-symbol taps of precursor (4 symbols) and 3 of postcursor.
+two or three lanes. The last lane holds the centre tap (its tap 8), as the
+chip's ``eq_ctrl`` sets it, so with one lane the FFE spans 8 half-symbol taps
+of precursor (4 symbols) and 3 of postcursor, and with two lanes 20 (10
+symbols) and 3. ``gen_cases.py --ffe-lanes 2`` writes the two-lane
+derivative's cases into ``tests/cases_2l``: the chip's cases, except that
+channel B of ``qam64`` has a pre-echo 6 symbols early at -20 dB and the
+blind case is 100,000 samples long (see :doc:`equalizer`). Such a channel's
+``params.txt`` names its pre-echo (``pre_echo_symbols_b``,
+``pre_echo_db_b``), and the blind case the testbench's wait for lock
+(``blind_cycles``). At two lanes the model's own check fails on channel B of
+``workload`` (30 bit errors) and channel A of ``carrier_echo`` (decisions
+not lined up), because it starts at the release of ``FREEZE``, and there the
+carrier pulls in 250 to 400 symbols after the release. The testbench checks
+words from the lock, and the derivative's RTL decodes every word of both
+runs from there.
 
 Transmitter
 -----------
@@ -342,7 +355,9 @@ and FFE_LANES to FFE_LANES+2 the DFE lanes 0 to 2. Line ``24 L + 12 c + k``
 after the comment line is therefore the word that the host writes with
 ``LANE`` = L, ``CHAN`` = c and ``INDEX`` = k. With one FFE lane the file has
 96 lines: lane 0 is the FFE (index k is FFE tap k), and lanes 1 to 3 are DFE
-lanes 0 to 2, whose index k is tap ``b(12 (L - 1) + k + 1)``.
+lanes 0 to 2, whose index k is tap ``b(12 (L - 1) + k + 1)``. With two lanes
+it has 120: lanes 0 and 1 are the FFE (index k of lane L is FFE tap
+12 L + k), and lanes 2 to 4 the DFE lanes.
 
 Every file's first line is a comment that names ``gen_cases.py`` and the
 case: ``//`` in the hex files, which ``$readmemh`` skips, and ``#`` in

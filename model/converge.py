@@ -197,7 +197,7 @@ def train(spec, sent, registers, ffe_lanes):
     equalizer = receiver.Equalizer(settings)
     phases = TRAINING
     known = max(phase.until for phase in phases if phase.known)
-    references = receiver.training_references(pairs, sent.symbols, qam, known)
+    references = receiver.training_references(pairs, sent.symbols, qam, known, ffe_lanes)
 
     sums = np.zeros(len(pairs), dtype=complex)
     errors = np.zeros(len(pairs), dtype=complex)

@@ -46,6 +46,7 @@ class Case:
     taps: bool
     purpose: str
     registers: dict = field(default_factory=dict)
+    bench: dict = field(default_factory=dict)
 
     @property
     def settings(self):
@@ -124,6 +125,37 @@ CASES = {
 }
 
 
+# The two-lane derivative runs the chip's cases with two changes. Channel B
+# of qam64 gets a pre-echo 6 symbols early at -20 dB: one lane reaches 4
+# symbols of precursor and two lanes about 10, so only the derivative can
+# cancel it. The blind record is 100,000 samples long instead of 60,500,
+# and the bench waits up to 190,000 cycles for both locks instead of 110,000,
+# because channel A of the derivative took about 3,700 symbols to lock.
+PRE_ECHO = (-6, 0.1)
+DERIVATIVE_BLIND_SAMPLES = 100000
+DERIVATIVE_BLIND_CYCLES = 190000
+
+
+def derivative_cases():
+    qam64 = CASES["qam64"]
+    blind = CASES["blind"]
+    echoes = qam64.channel_b.echoes + [PRE_ECHO]
+    return {**CASES,
+            "qam64": replace(qam64, channel_b=replace(qam64.channel_b, echoes=echoes),
+                             purpose=qam64.purpose + ", channel B with a pre-echo 6 symbols "
+                                                     "early at -20 dB"),
+            "blind": replace(blind, samples=DERIVATIVE_BLIND_SAMPLES,
+                             bench={"blind_cycles": DERIVATIVE_BLIND_CYCLES})}
+
+
+def cases_for(ffe_lanes):
+    return CASES if ffe_lanes == 1 else derivative_cases()
+
+
+def cases_dir(ffe_lanes):
+    return CASES_DIR if ffe_lanes == 1 else ROOT / "tests" / f"cases_{ffe_lanes}l"
+
+
 # transmitter
 
 @dataclass
@@ -184,8 +216,14 @@ def write_params(path, case_name, case, transmissions, extra):
             f"words_{suffix} {len(sent.words)}",
             f"clipped_{suffix} {sent.clipped}",
         ]
+        for delay, gain in spec.echoes:
+            if delay < -receiver.CENTRE_TAP // 2:
+                lines += [f"pre_echo_symbols_{suffix} {delay}",
+                          f"pre_echo_db_{suffix} {20 * np.log10(abs(gain)):.0f}"]
     for name, value in case.settings.items():
         lines.append(f"{name} 0x{value:04x}" if name in converge.BENCH_FIELDS else f"{name} {value}")
+    for name, value in case.bench.items():
+        lines.append(f"{name} {value}")
     for name, value in extra.items():
         lines.append(f"{name} {value}")
     path.write_text("\n".join(lines) + "\n")
@@ -220,13 +258,13 @@ def model_results(case, transmissions, ffe_lanes):
     return outcomes, extra
 
 
-def generate(case_name, with_taps=True, output=CASES_DIR, es_n0_db=None,
-             ffe_lanes=receiver.FFE_LANES):
-    case = CASES[case_name]
+def generate(case_name, with_taps=True, output=None, es_n0_db=None,
+             ffe_lanes=receiver.FFE_LANES, table=None):
+    case = (table or cases_for(ffe_lanes))[case_name]
+    output = output or cases_dir(ffe_lanes)
     if es_n0_db is not None:
-        case = Case(case.samples, replace(case.channel_a, es_n0_db=es_n0_db),
-                    replace(case.channel_b, es_n0_db=es_n0_db), case.taps, case.purpose,
-                    case.registers)
+        case = replace(case, channel_a=replace(case.channel_a, es_n0_db=es_n0_db),
+                       channel_b=replace(case.channel_b, es_n0_db=es_n0_db))
     started = time.time()
     directory = Path(output) / case_name
     directory.mkdir(parents=True, exist_ok=True)
@@ -273,7 +311,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--no-taps", action="store_true",
                         help="skip the receiver model, the converged taps and the check")
-    parser.add_argument("--output", default=CASES_DIR, help="folder of the case folders")
+    parser.add_argument("--output", help="folder of the case folders (default tests/cases for "
+                                         "one lane, tests/cases_2l for two)")
     parser.add_argument("--es-n0", type=float, help="Es/N0 in dB for every channel instead")
     parser.add_argument("--ffe-lanes", type=int, default=receiver.FFE_LANES, choices=(1, 2, 3),
                         help="FFE lanes of the chip (default %(default)s)")

@@ -261,6 +261,12 @@ class EqualizerSettings:
     carrier_ki: int = 12
 
 
+def centre_tap(ffe_lanes):
+    """Index of the FFE's reference tap: tap 8 of the last lane, so that every
+    lane before it adds precursor span."""
+    return (ffe_lanes - 1) * LANE_TAPS + CENTRE_TAP
+
+
 def lms_step(gradient, shift):
     """Gradient shifted right and rounded half away from zero, per part.
 
@@ -284,7 +290,7 @@ class Equalizer:
         self.settings = settings
         self.ffe_taps = settings.ffe_lanes * LANE_TAPS
         self.ffe = np.zeros(self.ffe_taps, dtype=np.complex128)
-        self.ffe[CENTRE_TAP] = TAP_ONE
+        self.ffe[centre_tap(settings.ffe_lanes)] = TAP_ONE
         self.dfe = np.zeros(DFE_TAPS + 1, dtype=np.complex128)
         self.window = np.zeros(self.ffe_taps, dtype=np.complex128)
         self.decisions = np.zeros(DFE_TAPS + 1, dtype=np.complex128)
@@ -467,10 +473,10 @@ def symbol_delay(pairs, symbols, qam, search=80, block=32):
     return best[0]
 
 
-def training_references(pairs, symbols, qam, count):
+def training_references(pairs, symbols, qam, count, ffe_lanes=FFE_LANES):
     """Known symbols as decisions for the first count slots, lined up with the
     FFE's centre tap."""
-    delay = symbol_delay(pairs, symbols, qam) + CENTRE_TAP // 2
+    delay = symbol_delay(pairs, symbols, qam) + centre_tap(ffe_lanes) // 2
     sent = symbols * (2 if qam == 64 else 1)
     references = [None] * len(pairs)
     for n in range(min(count, len(pairs))):
