@@ -62,7 +62,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases_2l"
     ],
     "plusargs": [
       "+test=workload",

@@ -92,14 +92,19 @@ package demod_regs_pkg;
   localparam int STATE_DD = 4;
   localparam int STATE_LOCKED = 5;
 
+  // the two-lane derivative's design file defines DEMOD_CHIP_2L
+`ifdef DEMOD_CHIP_2L
+  localparam int FFE_LANES = 2;
+`else
   localparam int FFE_LANES = 1;
+`endif
   localparam logic [15:0] ID_VALUE = {8'h4d, 4'(FFE_LANES), 4'h1};
   localparam int LANES = FFE_LANES + 3;
   localparam int TAPS = 12;
 
   // tap words: I in bits 31:16, Q in bits 15:0
   localparam logic [31:0] TAP_ONE = 32'h4000_0000;
-  localparam int CENTRE_LANE = 0;
+  localparam int CENTRE_LANE = FFE_LANES - 1;
   localparam int CENTRE_INDEX = 8;
 
   function automatic logic [6:0] channel_reg(int channel, logic [6:0] offset);

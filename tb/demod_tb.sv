@@ -250,7 +250,7 @@ module demod_tb;
   // case data
   string case_name = "";
   string case_dir = "";
-  string cases_root = "tests/cases";
+  string cases_root = (FFE_LANES == 1) ? "tests/cases" : $sformatf("tests/cases_%0dl", FFE_LANES);
   string params [string];
   logic [31:0] case_taps [2][LANES][TAPS];
   int case_words [2];
@@ -893,10 +893,35 @@ module demod_tb;
     expect_decoding(1, minimum_words);
     expect_reg(REG_STICKY, 16'h0, 16'hffff, "no tap refusal or output overflow");
     expect_reg(REG_STATUS, STATUS_LOCK_A | STATUS_LOCK_B, 16'hffff, "both channels locked");
+    for (int channel = 0; channel < 2; channel++)
+      if (has_param({"pre_echo_symbols_", (channel != 0) ? "b" : "a"}))
+        expect_pre_echo_equalized(channel);
     if (signal_loss)
       lose_signal(minimum_words);
     if (hysteresis)
       expect_lock_hysteresis();
+  endtask
+
+  // A channel with a pre-echo beyond one lane's precursor span must be
+  // equalized as well as the lock asks: ERR_MEAN under LOCK_LEVEL. For a
+  // Gaussian error the mean of |e_I| + |e_Q| is sqrt(8 / pi) sigma, which
+  // gives the MER printed beside it.
+  task automatic expect_pre_echo_equalized(input int channel);
+    logic [15:0] mean;
+    logic [15:0] level;
+    real symbol_power;
+    real mer_db;
+    string name;
+    name = (channel != 0) ? "b" : "a";
+    read_reg(channel_reg(channel, CH_ERR_MEAN), mean);
+    read_reg(REG_LOCK_LEVEL, level);
+    symbol_power = case_qam256(channel) ? 170.0 : 168.0;
+    mer_db = 10.0 * $log10(symbol_power * 4096.0 * 4096.0 / (3.14159265 / 4.0 * real'(mean) * real'(mean) + 1.0));
+    $display("channel %s: pre-echo of %0d symbols at %0d dB, ERR_MEAN %0d (MER about %0.1f dB), LOCK_LEVEL %0d",
+             name, param({"pre_echo_symbols_", name}), param({"pre_echo_db_", name}), mean, mer_db, level);
+    $display("FIGURE pre_echo_mer_db %0.1f", mer_db);
+    check(mean < level, $sformatf("channel %s with its pre-echo: ERR_MEAN %0d is not under LOCK_LEVEL %0d",
+                                  name, mean, level));
   endtask
 
   // With UNLOCK_LEVEL at 0 every window after the lock is bad, so each
@@ -983,8 +1008,8 @@ module demod_tb;
     realtime deadline;
     logic [15:0] value;
     int state;
-    watchdog_ns = 1.0e6;
     load_case("blind", 0);
+    watchdog_ns = has_param("blind_cycles") ? (param("blind_cycles") + 30000) * period_ns : 1.0e6;
     power_on();
     lock_window = 8;
     write_reg(REG_IRQ_MASK, IRQ_LOCK_GAINED_A | IRQ_LOCK_GAINED_B);
@@ -994,7 +1019,7 @@ module demod_tb;
     write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
     locked = 2'b00;
     seen_blind = 2'b00;
-    deadline = $realtime + 110000 * period_ns;
+    deadline = $realtime + (has_param("blind_cycles") ? param("blind_cycles") : 110000) * period_ns;
     while (locked != 2'b11 && $realtime < deadline) begin
       cycles(1500);
       report_status();
@@ -1361,12 +1386,14 @@ module demod_tb;
     write_reg(channel_reg(0, CH_CTRL), channel_mode(0, CH_FREEZE | CH_DD_START));
     write_reg(REG_CTRL, CTRL_ENABLE_A);
     wait_state(0, STATE_TIMING, 20000);
-    write_lane(0, CENTRE_LANE, case_taps[0][CENTRE_LANE]);
+    for (int lane = 0; lane < FFE_LANES; lane++)
+      write_lane(0, lane, case_taps[0][lane]);
     write_lane(0, FFE_LANES + 1, case_taps[0][FFE_LANES + 1]);
     write_frame(REG_CTRL, CTRL_RESTART_A | CTRL_ENABLE_A, 0, 0.0);
     expect_reg(REG_CTRL, CTRL_ENABLE_A, 16'hffff, "first access after a restart");
     wait_state(0, STATE_TIMING, 20000);
-    expect_initial_taps(0, CENTRE_LANE);
+    for (int lane = 0; lane < FFE_LANES; lane++)
+      expect_initial_taps(0, lane);
     expect_initial_taps(0, FFE_LANES + 1);
     expect_reg(channel_reg(1, CH_STATUS), 16'h0, CH_STATE_MASK, "channel b stays off through a's restart");
 
@@ -1387,7 +1414,8 @@ module demod_tb;
                "interrupt causes after the restart of channel a");
     write_reg(REG_IRQ_STATUS, IRQ_ALL);
     wait_state(0, STATE_TIMING, 20000);
-    expect_initial_taps(0, CENTRE_LANE);
+    for (int lane = 0; lane < FFE_LANES; lane++)
+      expect_initial_taps(0, lane);
     expect_initial_taps(0, FFE_LANES + 1);
 
     // A channel that waited frozen on its initial taps starts again before
@@ -1657,7 +1685,7 @@ module demod_tb;
     // every FFE tap of both channels non-zero
     foreach (taps[k])
       taps[k] = SILENCE_TAP;
-    load_both_lanes(taps);
+    load_both_channels(taps, 1);
     expect_err_mean('{16'd16384, 16'd8192}, "silence");
 
     // Full scale at both inputs with the mixers at 0 Hz: the matched filter
@@ -1676,7 +1704,7 @@ module demod_tb;
     foreach (taps[k])
       taps[k] = 32'h0;
     taps[0] = 32'h0000_0001;
-    load_both_lanes(taps);
+    load_both_channels(taps, 0);
     fill_codes(0, 10'h3ff, 10'h3ff, 1);
     fill_codes(1, 10'h3ff, 10'h3ff, 1);
     expect_err_mean('{16'd16377, 16'd8185}, "full scale at 0 Hz");
@@ -1693,10 +1721,13 @@ module demod_tb;
     write_reg(REG_IRQ_STATUS, IRQ_ALL);
   endtask
 
-  task automatic load_both_lanes(input logic [31:0] taps [TAPS]);
+  // The centre lane alone, or every FFE lane. The other lanes keep their
+  // initial taps of zero.
+  task automatic load_both_channels(input logic [31:0] taps [TAPS], input bit every_lane);
     for (int channel = 0; channel < 2; channel++) begin
       wait_state(channel, STATE_TIMING, 20000);
-      write_lane(channel, CENTRE_LANE, taps);
+      for (int lane = every_lane ? 0 : CENTRE_LANE; lane < FFE_LANES; lane++)
+        write_lane(channel, lane, taps);
     end
   endtask
 
