@@ -197,7 +197,7 @@ ffe_lane-picture: ffe_lane-place
 
 # Checks
 .PHONY: check-floorplan check-floorplan-flipped check-chip-floorplan check-chip-floorplan-flipped
-.PHONY: early-ffe_lane early-demod_chip function-ffe_lane function-demod_chip
+.PHONY: early-ffe_lane early-demod_chip function-ffe_lane function-demod_chip function-demod_chip_2l
 .PHONY: check-designs
 check-floorplan: ffe_lane-place
 	python3 scripts/check_floorplan.py build/ffe_lane/place.def
@@ -271,13 +271,14 @@ unit-timing-range-beyond:
 	! taskset -c $(CPUS) python3 tb/unit/fe_chain.py run range_beyond build/fe/beyond > build/fe/beyond/result.txt 2>&1
 	test $$(grep -c '^  channel . timing lock: .*FAIL' build/fe/beyond/result.txt) -eq 2
 
-# Coverage and mutants join a level's checks once its bench passes, as both
-# levels' do. The chip's mutants take about 14 minutes on three threads.
+# Coverage and mutants join a level's checks once its bench passes, as every
+# level's do. The chip's mutants take about 14 minutes on three threads.
 FUNCTION_CHECKS_ffe_lane := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_demod_chip := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_demod_chip_2l := lock,design,bench,coverage,mutants
 
-function-demod_chip: $(ANALOG_PAD_LIB)
-function-ffe_lane function-demod_chip: function-%:
+function-demod_chip function-demod_chip_2l: $(ANALOG_PAD_LIB)
+function-ffe_lane function-demod_chip function-demod_chip_2l: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS_$*) --out build/signoff/$*.function
 
 check-designs:
@@ -291,10 +292,15 @@ designs:
 
 # The chip's decoded words against the trellis reference, run on the decoder's
 # own input in every bench run; it also fails on stale reference words of the
-# bench, which decoder-reference rewrites
-.PHONY: decoder-check decoder-check-flipped decoder-reference
+# bench, which decoder-reference rewrites. CHIP=demod_chip_2l, or the -2l
+# targets, take the derivative and its own words (tests/cases_2l/decoded).
+CHIP ?= demod_chip
+.PHONY: decoder-check decoder-check-flipped decoder-reference decoder-check-2l decoder-reference-2l
 decoder-check decoder-reference: decoder-%:
-	taskset -c $(CPUS) python3 scripts/decoder_check.py --jobs $(THREADS) $(if $(filter reference,$*),--write)
+	taskset -c $(CPUS) python3 scripts/decoder_check.py --chip $(CHIP) --jobs $(THREADS) $(if $(filter reference,$*),--write)
+
+decoder-check-2l decoder-reference-2l: decoder-%-2l:
+	$(MAKE) --no-print-directory decoder-$* CHIP=demod_chip_2l
 
 # The check must fail on a record with one word flipped
 decoder-check-flipped:
@@ -339,7 +345,8 @@ signoff:
 
 # CI
 # Every step runs, each in its own make, and the run fails if any of them does.
-CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-demod_chip ffe_lane-place ffe_lane-equiv \
+CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-demod_chip function-demod_chip_2l \
+	decoder-check-2l ffe_lane-place ffe_lane-equiv \
 	early-ffe_lane check-floorplan check-floorplan-flipped demod_chip-clocks early-demod_chip \
 	check-chip-floorplan check-chip-floorplan-flipped unit-timing-range unit-timing-range-beyond
 .PHONY: ci
@@ -360,6 +367,7 @@ help:
 	@echo "make demod_chip-clocks                  the chip's words, ADC clock and clock spread after the tree, by corner"
 	@echo "make ffe_lane-equiv                     placed netlist against the RTL"
 	@echo "make check-floorplan check-chip-floorplan early-ffe_lane early-demod_chip function-ffe_lane function-demod_chip"
+	@echo "make function-demod_chip_2l             the two-lane derivative's bench, coverage and mutants"
 	@echo "make check-adc-views                    committed ADC views against their generator"
 	@echo "make unit-frontend                      the front end's unit bench, every case"
 	@echo "make unit-timing-range                  timing lock at both edges of the symbol-rate range"
@@ -378,3 +386,4 @@ help:
 	@echo "make decoder-check decoder-check-flipped  decoded words against the trellis reference, and its bad input"
 	@echo "make decoder-random-start                equalizer sums of qam64 from zeros and from random values (known miss)"
 	@echo "make decoder-reference                  rewrite the chip bench's reference words (tests/cases/decoded)"
+	@echo "make decoder-check-2l decoder-reference-2l  the same for the two-lane derivative (tests/cases_2l/decoded)"

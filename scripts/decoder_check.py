@@ -20,7 +20,7 @@ import trellis_decoder  # noqa: E402
 
 RUNS = ["workload", "qam64", "carrier_echo", "adjacent", "blind", "taps", "spi_cut", "resets", "dp_reset",
         "restart", "reset_transfer", "registers"]
-REFERENCE_DIR = os.path.join(ROOT, "tests", "cases", "decoded")
+CHIPS = ["demod_chip", "demod_chip_2l"]
 NAMES = "ab"
 
 # A word that leaves the packer this many cycles or fewer before a datapath reset or the end of
@@ -49,18 +49,36 @@ VERILATOR_OPTIONS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fat
                      "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique"]
 
 
-def bench_files():
-    design = json.load(open(os.path.join(ROOT, "designs", "demod_chip.json")))
+def chip_design(chip):
+    return json.load(open(os.path.join(ROOT, "designs", f"{chip}.json")))
+
+
+def chip_defines(chip):
+    """The bench's defines from the chip's design file; the two-lane derivative has DEMOD_CHIP_2L."""
+    defines = chip_design(chip)["bench"].get("defines", {})
+    return [f"-D{name}={value}" for name, value in defines.items()]
+
+
+def reference_dir(chip):
+    """The derivative's bench reads its cases, and the reference words with them, from its own
+    folder (tests/cases_2l), which the bench takes from its lane count."""
+    folder = "cases" if chip == "demod_chip" else "cases_" + chip.rsplit("_", 1)[1]
+    return os.path.join(ROOT, "tests", folder, "decoded")
+
+
+def bench_files(chip="demod_chip"):
+    design = chip_design(chip)
     return STAND_INS + design["files"] + design["bench"]["files"] + ["tb/decoder_probe.sv"]
 
 
-def build(out, jobs):
+def build(out, jobs, chip="demod_chip"):
     """The bench with the probe, rebuilt when its sources or options change."""
-    files = bench_files()
+    files = bench_files(chip)
+    options = VERILATOR_OPTIONS + chip_defines(chip)
     digest = hashlib.sha256()
     for path in files:
         digest.update(open(os.path.join(ROOT, path), "rb").read())
-    digest.update(" ".join(VERILATOR_OPTIONS + KIT_MODELS).encode())
+    digest.update(" ".join(options + KIT_MODELS).encode())
     key = digest.hexdigest()
     binary = os.path.join(out, "obj", "bench")
     key_file = os.path.join(out, "bench.key")
@@ -70,7 +88,7 @@ def build(out, jobs):
         for path in KIT_MODELS:
             handle.write(f"-v {path}\n")
         handle.write("\n".join(files) + "\n")
-    command = (["verilator"] + VERILATOR_OPTIONS + ["-j", str(jobs), "--top-module", "demod_tb",
+    command = (["verilator"] + options + ["-j", str(jobs), "--top-module", "demod_tb",
                "-Mdir", os.path.join(out, "obj"), "-o", "bench", "-f", os.path.join(out, "files.f")])
     with open(os.path.join(out, "build.log"), "w") as log:
         status = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -168,7 +186,8 @@ def reference_text(run, chan, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="*", default=RUNS)
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "decoder"))
+    parser.add_argument("--chip", choices=CHIPS, default="demod_chip")
+    parser.add_argument("--out", help="work folder (default build/decoder, build/decoder_2l for the derivative)")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--write", action="store_true", help="write the sign-off bench's reference words")
     parser.add_argument("--flip", action="store_true", help="flip one recorded word, which must fail the check")
@@ -176,8 +195,12 @@ def main():
                         help="compare the equalizer sums of each run from zeros and from random values")
     args = parser.parse_args()
 
+    args.out = args.out or os.path.join(ROOT, "build", "decoder" + args.chip[len("demod_chip"):])
     os.makedirs(args.out, exist_ok=True)
-    binary = build(args.out, args.jobs)
+    binary = build(args.out, args.jobs, args.chip)
+    references = reference_dir(args.chip)
+    if args.write:
+        os.makedirs(references, exist_ok=True)
     if args.random_start is not None:
         failures = []
         for run in args.runs:
@@ -196,7 +219,7 @@ def main():
             # the bench failed on its old words: write new ones from this record, then run it again
             _, reference = compare(events)
             for chan in range(2):
-                path = os.path.join(REFERENCE_DIR, f"{run}_{NAMES[chan]}.hex")
+                path = os.path.join(references, f"{run}_{NAMES[chan]}.hex")
                 if (run, chan) not in UNCHECKED:
                     open(path, "w").write(reference_text(run, chan, pin_words(events, reference, chan)))
             events, passed = record(binary, args.out, run)
@@ -215,13 +238,13 @@ def main():
             if misses:
                 failures.append(f"{run} channel {NAMES[chan]}")
 
-            path = os.path.join(REFERENCE_DIR, f"{run}_{NAMES[chan]}.hex")
+            path = os.path.join(references, f"{run}_{NAMES[chan]}.hex")
             text = reference_text(run, chan, pin_words(events, reference, chan))
             if (run, chan) in UNCHECKED:
                 if os.path.exists(path):
                     failures.append(f"{os.path.relpath(path, ROOT)} should not exist")
             elif args.write and not misses:
-                os.makedirs(REFERENCE_DIR, exist_ok=True)
+                os.makedirs(references, exist_ok=True)
                 open(path, "w").write(text)
             elif not args.flip and (not os.path.exists(path) or open(path).read() != text):
                 failures.append(f"{os.path.relpath(path, ROOT)} is stale")
