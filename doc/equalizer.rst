@@ -335,7 +335,8 @@ On ``seq_init_req`` of a channel, ``eq_ctrl`` waits for the channel's frame
 position and then presents tap index 0 to 11 to all FFE lanes at once, one per
 cycle in step with their write-back cycles, and to the DFE lanes the indices
 of their positions (9 down to 0, then 11 and 10) two cycles later. Every tap
-is written 0, except tap 8 of FFE lane 0, which is written 1.0 (16384 in I).
+is written 0, except tap 8 of the last FFE lane, which is written 1.0 (16384
+in I). In the chip that is lane 0.
 ``seq_init_done`` follows 17 cycles after the start, so the initial writes
 end at most 42 cycles after the request. The SRAM and the copy of tap 1 are
 not cleared by a reset, so slots must not run before the initial writes,
@@ -624,6 +625,118 @@ read data registers have no reset and sit directly on the macro's outputs.
 It asserts that both ports never address one word in one cycle, and
 ``lane_taps`` asserts that every word read for adaptation is written back
 three cycles later and is not read again before that.
+
+Two-lane derivative
+-------------------
+
+The derivative ``demod_chip_2l`` is the chip's RTL with ``DEMOD_CHIP_2L``
+defined, which gives ``demod_core`` two FFE lanes. The second lane
+(``u_core.g_lane1.u_ffe1``) is a second placement of the same hardened
+``ffe_lane`` with its own tap SRAM, so the derivative has seven SRAMs. Lane 0
+still takes the new samples from the FIFO. After the ring of its channel has
+turned, lane 0 sends its 11th and 12th samples to lane 1 in slot cycles 13
+and 14, and lane 1 writes them into its ring positions 0 and 1 before the
+channel's next slot. Lane 1 therefore holds samples 12 to 25 of the channel,
+and its tap k multiplies sample ``x[2n - 12 - k]``.
+Together the lanes form one FFE of 24 T/2 taps, tap ``j = 12 L + k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - FFE tap j
+     - Lane (``LANE`` of ``TAP_SEL``)
+     - Index k
+     - SRAM word of the lane
+   * - 0 to 11
+     - FFE lane 0 (0)
+     - j
+     - ``16c + k``
+   * - 12 to 23
+     - FFE lane 1 (1)
+     - j - 12
+     - ``16c + k``
+   * - DFE taps 1 to 36
+     - DFE lanes 0 to 2 (2 to 4)
+     - as in the chip
+     - ``16c + k``
+
+The host numbers the lanes as ``TAP_SEL`` does, so the DFE lanes move from
+1 to 3 in the chip to 2 to 4 in the derivative, and a channel has 60 taps to
+load instead of 48.
+
+The reference tap that the initial writes set to 1.0 is tap 8 of the last
+lane, tap 20 of the derivative's FFE. A precursor (a pre-echo, or the
+leading half of a dispersive channel) can only be cancelled by FFE taps ahead
+of the reference, while the DFE's 36 taps already cover every postcursor, so
+we put the whole second lane in front. The FFE then spans 20 T/2 taps of
+precursor (10 symbols) and 3 of postcursor, against 8 (4 symbols) and 3 in
+the chip. ``eq_ctrl`` sets the 1.0 on the write data of lane
+``FFE_LANES - 1`` alone, so the chip's netlist is unchanged. The reference
+tap also moves the equalized symbol 6 symbols later, which the decoder and
+the host do not see beyond that latency.
+
+Nothing in the slot schedule depends on the lane count. Every lane reads,
+updates and multiplies one tap a cycle in the same slot cycles, so a symbol
+still takes 12 cycles of its channel's slot, and the lanes' partial sums
+arrive together in slot cycle 17. ``eq_sum`` adds them modulo 2^28, the
+width of a lane's sum, and takes bits 27:8 as the 20-bit FFE sum, as with one
+lane. The wrap of F beyond 128 levels therefore needs a tap set whose
+magnitudes add up to more than 4.0 over all 24 taps. The decision-feedback
+path does not pass through the FFE lanes, so the tap-1 product is still
+registered 8 cycles after ``eq_valid``, within the limit of 10, and the
+``loop_delay`` assertion of ``eq_sum`` held in every run of the derivative's
+testbench. ``ID`` reads 0x4D21 (0x4D11 in the chip).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Chip
+     - Derivative
+   * - FFE lanes, T/2 taps
+     - 1, 12
+     - 2, 24
+   * - Reference tap (lane, index)
+     - 0, 8
+     - 1, 8
+   * - Precursor span
+     - 4 symbols
+     - 10 symbols
+   * - Cycles per symbol and channel
+     - 12
+     - 12
+   * - Tap-1 product after ``eq_valid``
+     - 8 cycles
+     - 8 cycles
+   * - FFE partial sums and their total
+     - 28 bits, modulo 2^28
+     - 28 bits, modulo 2^28
+   * - ``ID``
+     - 0x4D11
+     - 0x4D21
+
+The derivative's testbench runs the chip's twelve runs on its own cases
+(``tests/cases_2l``), whose converged taps the model gives at two lanes.
+Channel B of ``qam64`` there has a pre-echo 6 symbols early at -20 dB,
+beyond one lane's span. The run requires the channel's ``ERR_MEAN`` to be
+under ``LOCK_LEVEL`` (2,560) after the decoding window, besides the lock and
+the words of every run. The derivative read 1,790, which is an MER of about
+30.5 dB for a Gaussian error (commit of this chapter, run ``test=qam64`` of
+the derivative's bench). On the same signal the model with one lane reaches
+an MSE of only -19.9 dB, and the chip's RTL never locks channel B.
+
+The derivative's blind case is longer than the chip's (100,000 samples
+against 60,500), and its run waits up to 190,000 cycles for both locks. Its
+channel A took about 3,700 symbols to lock, where the case's signal runs out
+at about 4,400. Blind acquisition has 31 ms in the specification, so this is
+a limit of the testbench's record and not of the design. The derivative
+acquires differently from the chip because the longer FFE delay shifts every
+loop by 6 symbols against the same signal, and blind acquisition on corners
+is sensitive to such shifts. The model shows the same spread with one lane, in
+which channel A of the chip's blind case stays in blind mode until symbol
+3,840.
 
 Size
 ----

@@ -326,9 +326,10 @@ Global registers
    * - 0x00
      - ``ID``
      - 15:0
-     - 0x4D21
+     - 0x4D11
      - RO
-     - bits 15:8 0x4D, bits 7:4 the number of FFE lanes, bits 3:0 revision 1
+     - bits 15:8 0x4D, bits 7:4 the number of FFE lanes, bits 3:0 revision 1:
+       0x4D11 in the chip, 0x4D21 in the two-lane derivative
    * - 0x01
      - ``CTRL``
      - 0
@@ -864,7 +865,8 @@ runs from converged taps:
 3. Write ``CH_CTRL`` with ``FREEZE`` and ``DD_START`` set for each channel.
 4. Write ``CTRL`` = 0x0030: datapath running, both channels enabled.
 5. Poll ``CH_STATUS`` until ``STATE`` is 2 (TIMING) or more.
-6. Load each lane's taps (60 taps a channel) as above.
+6. Load each lane's taps (48 taps a channel, 60 in the two-lane derivative)
+   as above.
 7. Write ``CH_CTRL`` with ``DD_START`` alone. The channel goes
    decision-directed at timing lock and locks on trellis sync.
 

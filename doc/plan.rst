@@ -208,7 +208,8 @@ even sample indices are the on-time samples of the timing loop. Each slot
 shifts in two samples of its channel (the mid sample, then the on-time
 sample). Each FFE lane holds 14 samples per channel and passes its 12th sample
 on to the next lane. After reset and after a channel restart the centre tap
-(lane 0, tap 8) is 1.0 and every other tap is 0.
+(tap 8 of the last lane, lane 0 with one lane) is 1.0 and every other tap
+is 0.
 
 The equalizer sum of symbol n is ``z = rot(F, -phi) + D``, where ``F`` is the
 sum of the FFE lanes, ``phi`` the carrier phase of the channel and ``D`` the
