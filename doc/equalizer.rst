@@ -723,8 +723,8 @@ Channel B of ``qam64`` there has a pre-echo 6 symbols early at -20 dB,
 beyond one lane's span. The run requires the channel's ``ERR_MEAN`` to be
 under ``LOCK_LEVEL`` (2,560) after the decoding window, besides the lock and
 the words of every run. The derivative read 1,790, which is an MER of about
-30.5 dB for a Gaussian error (commit of this chapter, run ``test=qam64`` of
-the derivative's bench). On the same signal the model with one lane reaches
+30.5 dB for a Gaussian error (run ``test=qam64`` of the derivative's
+testbench at commit 87fe73b, where the workload run decoded 5.4441 Msym/s). On the same signal the model with one lane reaches
 an MSE of only -19.9 dB, and the chip's RTL never locks channel B.
 
 The derivative's blind case is longer than the chip's (100,000 samples
@@ -875,7 +875,9 @@ settings between clock edges, so that runs repeat across simulators.
 ``+mu`` and ``+mu_dfe`` set the steps (3 and 7 by default, so
 that DFE terms fall on halves). Six seeds with steps from 0 to 15 pass in
 both simulators, and seeds with two and three FFE lanes pass in the
-simulator. With ``+t1_delay=2`` (gap 10) it
+simulator. Its reference starts from 1.0 at tap 8 of the last lane, as
+``eq_ctrl`` does. With the reference still at lane 0, seed 1 at two lanes
+failed 455 of 880 sums in Verilator. With ``+t1_delay=2`` (gap 10) it
 passes; with ``+t1_delay=3`` (gap 11) the loop-delay assertion fails, as it
 must, and with ``+dec_delay=6`` the tap-1 assertion fails.
 

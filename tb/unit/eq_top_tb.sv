@@ -376,7 +376,7 @@ module eq_top_tb #(
 
   task automatic reset_reference(int c);
     for (int j = 0; j < FFE_TAPS; j++) begin
-      ffe_re[c][j] = j == 8 ? 16384 : 0;
+      ffe_re[c][j] = j == 12 * (FFE_LANES - 1) + 8 ? 16384 : 0;
       ffe_im[c][j] = 0;
     end
     for (int j = 0; j < DFE_TAPS; j++) begin
