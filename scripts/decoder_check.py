@@ -31,6 +31,9 @@ LOSS_CYCLES = 12
 # the bench's seed, and the bench does not hold them to the reference
 UNCHECKED = {("taps", 0)}
 
+# Runs with a warm start, whose ERR_MEAN afterwards the bench holds to the recorded values
+WARM_RUNS = {"dp_reset"}
+
 # Changes that the comparison must see, each on at least one run
 VARIANTS = {
     "metric width 7": trellis_decoder.Rules(metric_bits=7),
@@ -159,6 +162,25 @@ def pin_words(events, reference, chan):
     return lines
 
 
+def err_mean_check(run, out, write):
+    """The ERR_MEAN values that the bench prints after a warm start, against those it holds them to,
+    which --write records. Returns the failures."""
+    lines = [line.split() for line in open(os.path.join(out, f"{run}.log")).read().splitlines()
+             if line.startswith("channel ") and "ERR_MEAN" in line and "after the warm start" in line]
+    if not lines:
+        return [f"bench run {run} printed no ERR_MEAN after its warm start"]
+    text = "\n".join([f"// scripts/decoder_check.py made this file: ERR_MEAN of each channel after the warm start",
+                      f"// of bench run {run}, as the RTL gave it from a start of all zeros"]
+                     + [f"{fields[1].rstrip(':')} {fields[3]}" for fields in lines]) + "\n"
+    path = os.path.join(REFERENCE_DIR, f"{run}_err_mean.txt")
+    print(f"{run}: " + ", ".join(f"ERR_MEAN {fields[1].rstrip(':')} {fields[3]}" for fields in lines))
+    if write:
+        open(path, "w").write(text)
+    elif not os.path.exists(path) or open(path).read() != text:
+        return [f"{os.path.relpath(path, ROOT)} is stale"]
+    return []
+
+
 def reference_text(run, chan, lines):
     head = [f"// scripts/decoder_check.py made this file: the words of model/trellis_decoder.py on the decoder's",
             f"// input in bench run {run}, channel {NAMES[chan]}; ? marks a word that a reset or the end may cut"]
@@ -199,7 +221,11 @@ def main():
                 path = os.path.join(REFERENCE_DIR, f"{run}_{NAMES[chan]}.hex")
                 if (run, chan) not in UNCHECKED:
                     open(path, "w").write(reference_text(run, chan, pin_words(events, reference, chan)))
+            if run in WARM_RUNS:
+                err_mean_check(run, args.out, True)
             events, passed = record(binary, args.out, run)
+        if run in WARM_RUNS and not args.flip:
+            failures += err_mean_check(run, args.out, args.write)
         if not passed:
             failures.append(f"bench run {run} fails on its reference words")
         if args.flip:

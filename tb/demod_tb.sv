@@ -1318,8 +1318,11 @@ module demod_tb;
     read_tap(0, FFE_LANES, 7, tap);
     check(tap === kept, $sformatf("tap written 0x%08h reads 0x%08h after a refused write in datapath reset", kept, tap));
 
-    // traffic, a datapath reset in the middle of it, and traffic again
+    // Traffic on the echo case, a datapath reset in the middle of it, and a
+    // warm start. Channel b of that case has a strong DFE tap at entry 29.
     write_reg(REG_CTRL, CTRL_DP_RESET);
+    load_case("carrier_echo");
+    start_code = -1;
     start_converged(2'b11);
     wait_lock(2'b11, DECODE_CYCLES);
     cycles(5000);
@@ -1336,12 +1339,97 @@ module demod_tb;
     u_mon_b.check_timing = 1;
     cycles(40);
     expect_outputs_idle("datapath reset in mid-traffic, later");
-    start_converged(2'b11);
+    warm_start();
     wait_lock(2'b11, DECODE_CYCLES);
     cycles(5000);
     expect_decoding(0, 200);
     expect_decoding(1, 200);
     fwd_check_running("the datapath reset in mid-traffic");
+    expect_recorded_err_mean();
+  endtask
+
+  // ERR_MEAN of both channels after the warm start, against the values that
+  // scripts/decoder_check.py recorded from this run of the RTL. The mean
+  // error follows every equalizer sum, and a DFE decision that the decoder
+  // keeps over the datapath reset changes the sums long after the warm start
+  // but no decoded word. Like the words, it holds only from a start of all
+  // zeros or all ones.
+  task automatic expect_recorded_err_mean();
+    logic [15:0] words[$];
+    int file;
+    string line;
+    string name;
+    int value;
+    int recorded [string];
+    file = $fopen({cases_root, "/decoded/", test_name, "_err_mean.txt"}, "r");
+    while (file != 0 && $fgets(line, file) > 0)
+      if (line.substr(0, 1) != "//" && $sscanf(line, "%s %d", name, value) == 2)
+        recorded[name] = value;
+    if (file != 0)
+      $fclose(file);
+    for (int channel = 0; channel < 2; channel++) begin
+      name = (channel != 0) ? "b" : "a";
+      u_spi.read_words(channel_reg(channel, CH_STATUS), 2, words);
+      $display("channel %s: ERR_MEAN %0d after the warm start", name, words[1]);
+      if ($test$plusargs("verilator+rand+reset+2"))
+        continue;
+      checks++;
+      if (!recorded.exists(name) || recorded[name] != int'(words[1])) begin
+        failures++;
+        $display("FAIL: channel %s: ERR_MEAN after the warm start is %0d, the reference's %0d", name,
+                 words[1], recorded.exists(name) ? recorded[name] : -1);
+      end
+    end
+  endtask
+
+  function automatic int strongest_tap(logic [31:0] taps [TAPS]);
+    int best;
+    int best_size;
+    best = 0;
+    best_size = -1;
+    foreach (taps[k]) begin
+      int size;
+      size = abs16(taps[k][31:16]) + abs16(taps[k][15:0]);
+      if (size > best_size) begin
+        best = k;
+        best_size = size;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic int abs16(logic [15:0] value);
+    return ($signed(value) < 0) ? -int'($signed(value)) : int'($signed(value));
+  endfunction
+
+  // Warm start from a datapath reset: the host loads the taps that it kept
+  // from the last session as soon as each channel reaches TIMING. It writes
+  // channel b first, the last DFE lane first, and every lane from its
+  // strongest tap on, as INDEX wraps from 11 to 0. The saved echo taps then
+  // meet the tentative decisions that entered the DFE line in the first
+  // symbols after the reset, which a start with zero DFE taps never shows.
+  task automatic warm_start();
+    for (int channel = 0; channel < 2; channel++) begin
+      restart_stream(channel);
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_FREEZE | CH_DD_START));
+    end
+    write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
+    for (int channel = 1; channel >= 0; channel--)
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        logic [15:0] words[$];
+        int first;
+        first = strongest_tap(case_taps[channel][lane]);
+        write_reg(REG_TAP_SEL, tap_sel(lane, channel, first));
+        if (lane == LANES - 1)
+          wait_state(channel, STATE_TIMING, 20000);
+        for (int n = 0; n < TAPS; n++) begin
+          words.push_back(case_taps[channel][lane][(first + n) % TAPS][31:16]);
+          words.push_back(case_taps[channel][lane][(first + n) % TAPS][15:0]);
+        end
+        u_spi.write_words(REG_TAP_WDATA_I, words);
+      end
+    for (int channel = 0; channel < 2; channel++)
+      release_channel(channel);
   endtask
 
   function automatic void fwd_check_running(string what);
