@@ -309,6 +309,19 @@ decoder-check-flipped:
 decoder-random-start:
 	taskset -c $(CPUS) python3 scripts/decoder_check.py --jobs $(THREADS) --random-start 7 qam64
 
+# Every run from random values, seeds 1 to 3, in a build that gives the
+# datapath clear its falling edge at time zero, as the silicon clears on the
+# level: each word is held to the trellis reference on the run's own record
+.PHONY: decoder-random-start-edge decoder-random-start-edge-flipped
+decoder-random-start-edge:
+	taskset -c $(CPUS) python3 scripts/decoder_check.py --jobs $(THREADS) --random-edge 1,2,3
+
+# The same check must fail on a record with one word flipped
+decoder-random-start-edge-flipped:
+	@mkdir -p build/decoder
+	! taskset -c $(CPUS) python3 scripts/decoder_check.py --jobs $(THREADS) --random-edge 1 --flip qam64 > build/decoder/edge_flipped.txt
+	grep '^FAIL edge check: qam64 seed 1 channel a' build/decoder/edge_flipped.txt
+
 include scripts/figures.mk
 include flow/finish.mk
 include flow/handoff.mk
@@ -324,7 +337,7 @@ SIGNOFF_ARGS ?=
 # The seal ring and fill read the routed layout, so a second make builds them
 SIGNOFF_LAYOUTS := ffe_lane-final demod_chip-final
 SIGNOFF_VIEWS := demod_chip-gds $(ANALOG_PAD_LIB)
-SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped
+SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped decoder-random-start-edge decoder-random-start-edge-flipped
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -377,4 +390,6 @@ help:
 	@echo "make interface-timing                   the interface timing tables of doc/interface_timing.rst"
 	@echo "make decoder-check decoder-check-flipped  decoded words against the trellis reference, and its bad input"
 	@echo "make decoder-random-start                equalizer sums of qam64 from zeros and from random values (known miss)"
+	@echo "make decoder-random-start-edge          words of every run from three random starts, the clear given its edge"
+	@echo "make decoder-random-start-edge-flipped  the same with one word flipped, which must fail"
 	@echo "make decoder-reference                  rewrite the chip bench's reference words (tests/cases/decoded)"

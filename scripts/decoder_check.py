@@ -8,6 +8,7 @@ expects at the pins (tests/cases/decoded/), and the check fails when those files
 """
 
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -34,6 +35,10 @@ UNCHECKED = {("taps", 0)}
 # Runs with a warm start, whose ERR_MEAN afterwards the bench holds to the recorded values
 WARM_RUNS = {"dp_reset"}
 
+# A build with --x-initial-edge clocks the random state once at time zero, before the bench's first
+# reset falls in the first cycle, so the edge check judges nothing recorded in these cycles
+START_CYCLES = 2
+
 # Changes that the comparison must see, each on at least one run
 VARIANTS = {
     "metric width 7": trellis_decoder.Rules(metric_bits=7),
@@ -57,13 +62,14 @@ def bench_files():
     return STAND_INS + design["files"] + design["bench"]["files"] + ["tb/decoder_probe.sv"]
 
 
-def build(out, jobs):
+def build(out, jobs, extra=()):
     """The bench with the probe, rebuilt when its sources or options change."""
     files = bench_files()
+    options = VERILATOR_OPTIONS + list(extra)
     digest = hashlib.sha256()
     for path in files:
         digest.update(open(os.path.join(ROOT, path), "rb").read())
-    digest.update(" ".join(VERILATOR_OPTIONS + KIT_MODELS).encode())
+    digest.update(" ".join(options + KIT_MODELS).encode())
     key = digest.hexdigest()
     binary = os.path.join(out, "obj", "bench")
     key_file = os.path.join(out, "bench.key")
@@ -73,7 +79,7 @@ def build(out, jobs):
         for path in KIT_MODELS:
             handle.write(f"-v {path}\n")
         handle.write("\n".join(files) + "\n")
-    command = (["verilator"] + VERILATOR_OPTIONS + ["-j", str(jobs), "--top-module", "demod_tb",
+    command = (["verilator"] + options + ["-j", str(jobs), "--top-module", "demod_tb",
                "-Mdir", os.path.join(out, "obj"), "-o", "bench", "-f", os.path.join(out, "files.f")])
     with open(os.path.join(out, "build.log"), "w") as log:
         status = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -128,6 +134,55 @@ def compare_starts(binary, out, run, seed):
         return [f"{run} seed {seed}: {len(random)} equalizer sums from a random start, {len(zero)} from zeros"]
     print(f"{run} seed {seed}: {len(zero)} equalizer sums equal from zeros and from random values")
     return []
+
+
+def edge_run(binary, out, run, seed, flip):
+    """One bench run from random flop values, held to the reference on its own record. Returns
+    the words compared and the failures."""
+    name = f"{run} seed {seed}"
+    path = os.path.join(out, f"{run}_seed{seed}.rec")
+    log = os.path.join(out, f"{run}_seed{seed}.log")
+    with open(log, "w") as handle:
+        subprocess.call([binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+2", "+asserts_after_reset",
+                         f"+test={run}", "+period_ns=7.3", f"+decoder_record={path}"],
+                        cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=300)
+    if "BENCH PASS" not in open(log).read().splitlines():
+        return 0, [f"{name}: the bench run did not pass, see {log}"]
+    events = [event for event in trellis_decoder.read_record(path) if event[0] > START_CYCLES]
+    if flip:
+        words = [n for n, event in enumerate(events) if event[1] == "W" and event[2][0] == 0]
+        if words:
+            cycle, kind, fields = events[words[len(words) // 2]]
+            events[words[len(words) // 2]] = (cycle, kind, [fields[0], fields[1] ^ 1])
+    result, _ = compare(events)
+    failures = []
+    total = 0
+    for chan in range(2):
+        words, misses, first = result[chan]
+        total += words
+        print(f"{name} channel {NAMES[chan]}: {words} words, {misses} differ from the reference"
+              + (f", first at {first}" if first else ""))
+        if misses:
+            failures.append(f"{name} channel {NAMES[chan]}")
+    return total, failures
+
+
+def random_edge_check(runs, seeds, out, jobs, flip):
+    """Runs from random flop values in a build that gives every net that starts low a falling edge at
+    time zero, so that the datapath clear acts on the flops of gated clocks as the silicon's level
+    does. Every word is held to the trellis reference, as decoder-check holds the runs from zeros."""
+    os.makedirs(out, exist_ok=True)
+    binary = build(out, jobs, ["--x-initial-edge"])
+    jobs_list = [(run, seed) for run in runs for seed in seeds]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda job: edge_run(binary, out, job[0], job[1], flip), jobs_list))
+    failures = [failure for _, found in results for failure in found]
+    words = sum(total for total, _ in results)
+    for failure in failures:
+        print(f"FAIL edge check: {failure}")
+    if not failures:
+        print(f"PASS edge check: {words} words of {len(jobs_list)} runs from random starts equal the reference")
+    return 1 if failures else 0
 
 
 def compare(events, rules=trellis_decoder.CHIP):
@@ -196,8 +251,13 @@ def main():
     parser.add_argument("--flip", action="store_true", help="flip one recorded word, which must fail the check")
     parser.add_argument("--random-start", type=int, metavar="SEED",
                         help="compare the equalizer sums of each run from zeros and from random values")
+    parser.add_argument("--random-edge", metavar="SEEDS",
+                        help="hold runs from random values, with the clear's edge at time zero, to the reference")
     args = parser.parse_args()
 
+    if args.random_edge:
+        seeds = [int(seed) for seed in args.random_edge.split(",")]
+        return random_edge_check(args.runs, seeds, os.path.join(args.out, "edge"), args.jobs, args.flip)
     os.makedirs(args.out, exist_ok=True)
     binary = build(args.out, args.jobs)
     if args.random_start is not None:

@@ -37,6 +37,16 @@ module decoder_probe (
     end
   end
 
+  // From random values the RTL's assertions judge nothing before the first reset acts, since
+  // the time-zero edge of a build with --x-initial-edge clocks them on random state
+  initial
+    if ($test$plusargs("asserts_after_reset")) begin
+      $assertoff;
+      #1;
+      wait (dp_rst_n === 1'b0);
+      $asserton;
+    end
+
   // One line per event, in the cycle in which the decoder takes it
   always @(posedge clk) begin
     cycle++;
