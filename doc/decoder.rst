@@ -833,6 +833,30 @@ miss, at the first sum (channel A, 48,019 and 80,012 instead of 0 and 0). It
 is not among the checks that ``make signoff`` runs. On the RTL copy with the
 gates open during the reset it passes, with 4,448 sums equal.
 
+``make decoder-random-start-edge`` gives the clear its edge instead. It
+builds the bench with the probe and ``--x-initial-edge``, so that the clear
+falls at time zero and clears the gated-clock flops as the silicon's level
+does, runs all twelve runs from random values with seeds 1 to 3, and holds
+every word of each run to the trellis reference on that run's own record,
+which is the comparison of ``make decoder-check``. The RTL's assertions are
+held off until the first reset acts, and nothing recorded in the first two
+cycles is judged, because the time-zero edge clocks random state. Without
+that, seeds 1, 2, 5 and 6 of qam64 stopped at time zero on assertions of
+``farrow_interp``, ``rrc_filter`` and ``traceback``, and three seeds let a
+word leave in the first cycle. At ``7598af2`` the check passes with 81,896
+words of 36 runs, and with one word of qam64 flipped it fails
+(``make decoder-random-start-edge-flipped``). Both are among the checks of
+``make signoff``. They take under a minute after a build of about four
+minutes, which keeps them out of CI.
+
+The check holds each run to the reference on its own input, not to the words
+of the start of all zeros, and these can differ. In qam64, seeds 1 and 3 gave
+540 words of channel A and 860 of channel B against 1,068 and 744 from
+zeros, and we did not trace why. The chip bench still keeps random starts to
+the check against the sent words, and sign-off's gate simulation from random
+starts has no edge. Its 18 failing items of 24 on the reference words were
+not run again, with or without the edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -843,6 +867,11 @@ gates open during the reset it passes, with 4,448 sums equal.
        and dp_reset deliver words in two stretches between datapath resets)
    * - ``make decoder-check-flipped``: one recorded word of qam64 flipped
      - fails, as it must (channel A, word 534)
+   * - ``make decoder-random-start-edge`` (``7598af2``): twelve runs from
+       random values, seeds 1 to 3, the clear given its edge at time zero
+     - pass: 81,896 words of 36 runs equal the reference on their own records
+   * - ``make decoder-random-start-edge-flipped``: one word of qam64 flipped
+     - fails, as it must (seed 1, channel A, word 270)
    * - the reference with 7-bit metrics, with ties to the odd predecessor,
        and with a traceback of 44 or 52 steps, on the same records
      - 2, 113, 29,318 and 29,312 words differ (qam64 after channel A's
@@ -947,8 +976,10 @@ Open points
 * The decoded words depend on the start state in the two-state simulator,
   because flops on gated clocks keep their random values when the datapath
   clear starts low and never falls (the reference check above). The chip
-  clears them on the level of the reset. Until the random-start runs give the
-  clear its edge, the reference check leaves random starts out.
+  clears them on the level of the reset. ``make decoder-random-start-edge``
+  gives the clear its edge and holds random starts to the reference, but
+  the chip bench and sign-off's gate simulation still leave random starts
+  out of it, and ``make decoder-random-start`` stays a listed miss.
 * The flip-flops, about 2,300, are now most of the decoder's area. Further cuts
   would have to shorten the path history, which changes the decisions.
 * A false sync from a search window holds for one long window (321 symbols,

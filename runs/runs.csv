@@ -35,3 +35,4 @@ demod_chip-signoff-6,demod_chip,route,0.000,0.000,0.034,0,0,6232464,49233,53.2
 ffe_lane-signoff-6,ffe_lane,route,0.000,0.000,0.061,0,0,382243,6078,52.9
 demod_chip-release-1,demod_chip,release,0.000,0.000,0.034,0,0,6232464,49233,53.2
 ffe_lane-release-1,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
+demod_chip-bench-4,demod_chip,bench,,,,,,,,

@@ -22,7 +22,11 @@ signoff` from a clean clone of that commit gave SIGNOFF PASS for both
 and every project check passing (`runs/demod_chip-signoff-6.rst`), and
 `signoff run --release` then passed on both levels in the same clone
 (`runs/demod_chip-release-1.rst`). `signoff/pending` is empty. The commits
-after `e8081f8` add documents and records only.
+after `e8081f8` add more than documents and records: `make
+decoder-random-start` with its option of `scripts/decoder_check.py`, the
+two-lane derivative `demod_chip_2l` (RTL under `DEMOD_CHIP_2L`, which leaves
+the one-lane chip's synthesized netlist unchanged), the warm start of the
+bench's datapath reset run and `make decoder-random-start-edge`.
 
 ## Targets and results
 
@@ -88,7 +92,8 @@ rest on that distance and that measurement.
 - Both levels sign off from one `make signoff`, with the project's own
   checks: scan shift, four-state reset, flat timing, fill timing,
   utilization, ADC clock skew, pad sides, analog nets, the hand-off model and
-  the decoder reference.
+  the decoder reference, from zeros and from random starts with the
+  datapath clear's edge at time zero.
 - Release 1.0: `signoff run --release` passed on the lane (30 checks) and
   on the chip (31 checks) in the clone of the whole run
   (`runs/demod_chip-release-1.rst`, which also lists what sign-off's notes
@@ -107,13 +112,18 @@ rest on that distance and that measurement.
   and lock times and words differ (every run still decodes the sent words).
   The silicon clears them on the level, so the chip needs no change; an RTL
   copy with the gates open during the clear, and a build that gives the
-  clear an edge at time zero, both matched the zero start. The bench does not
-  yet run random starts that way, so the reference check leaves them out, and
-  `make decoder-random-start` fails on the present RTL as a listed miss
-  (`doc/decoder.rst`, Open points). Sign-off's gate simulation from random
-  starts was not run again.
-- Three mutants survive the chip's bench, each with its reason in
-  `runs/demod_chip-bench-3.rst` (27 of 30 over all modules).
+  clear an edge at time zero, both matched the zero start. `make
+  decoder-random-start-edge` builds the bench with that edge and holds every
+  word of the twelve runs from three random starts to the trellis reference
+  on each run's own record (81,896 words). It does not hold them to the words
+  of the zero start, which some seeds do not reproduce. The chip bench keeps
+  random starts to the sent words, sign-off's gate simulation runs them
+  without the edge, and its 18 of 24 misses on the reference words were not
+  run again. `make decoder-random-start` fails on the present RTL as a listed
+  miss (`doc/decoder.rst`, Open points).
+- Two of 30 mutants over all modules and two of 20 in control logic survive
+  the chip's bench, each with its reason in `runs/demod_chip-bench-4.rst`
+  (28 and 18 caught, after the warm start of the datapath reset run).
 - The timing loop's damping is 0.43, not 0.7, and each correction holds for
   3 to 5 interpolator outputs (`doc/frontend.rst`, Open points). The carrier's
   wide frequency gain has a margin of one lock window either way
