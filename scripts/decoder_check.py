@@ -8,6 +8,7 @@ expects at the pins (tests/cases/decoded/), and the check fails when those files
 """
 
 import argparse
+import concurrent.futures
 import hashlib
 import json
 import os
@@ -30,6 +31,13 @@ LOSS_CYCLES = 12
 # Channel a of taps decodes after its loops ran on the bench's random taps, so its words move with
 # the bench's seed, and the bench does not hold them to the reference
 UNCHECKED = {("taps", 0)}
+
+# Runs with a warm start, whose ERR_MEAN afterwards the bench holds to the recorded values
+WARM_RUNS = {"dp_reset"}
+
+# A build with --x-initial-edge clocks the random state once at time zero, before the bench's first
+# reset falls in the first cycle, so the edge check judges nothing recorded in these cycles
+START_CYCLES = 2
 
 # Changes that the comparison must see, each on at least one run
 VARIANTS = {
@@ -71,10 +79,10 @@ def bench_files(chip="demod_chip"):
     return STAND_INS + design["files"] + design["bench"]["files"] + ["tb/decoder_probe.sv"]
 
 
-def build(out, jobs, chip="demod_chip"):
+def build(out, jobs, chip="demod_chip", extra=()):
     """The bench with the probe, rebuilt when its sources or options change."""
     files = bench_files(chip)
-    options = VERILATOR_OPTIONS + chip_defines(chip)
+    options = VERILATOR_OPTIONS + chip_defines(chip) + list(extra)
     digest = hashlib.sha256()
     for path in files:
         digest.update(open(os.path.join(ROOT, path), "rb").read())
@@ -145,6 +153,55 @@ def compare_starts(binary, out, run, seed):
     return []
 
 
+def edge_run(binary, out, run, seed, flip):
+    """One bench run from random flop values, held to the reference on its own record. Returns
+    the words compared and the failures."""
+    name = f"{run} seed {seed}"
+    path = os.path.join(out, f"{run}_seed{seed}.rec")
+    log = os.path.join(out, f"{run}_seed{seed}.log")
+    with open(log, "w") as handle:
+        subprocess.call([binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+2", "+asserts_after_reset",
+                         f"+test={run}", "+period_ns=7.3", f"+decoder_record={path}"],
+                        cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=300)
+    if "BENCH PASS" not in open(log).read().splitlines():
+        return 0, [f"{name}: the bench run did not pass, see {log}"]
+    events = [event for event in trellis_decoder.read_record(path) if event[0] > START_CYCLES]
+    if flip:
+        words = [n for n, event in enumerate(events) if event[1] == "W" and event[2][0] == 0]
+        if words:
+            cycle, kind, fields = events[words[len(words) // 2]]
+            events[words[len(words) // 2]] = (cycle, kind, [fields[0], fields[1] ^ 1])
+    result, _ = compare(events)
+    failures = []
+    total = 0
+    for chan in range(2):
+        words, misses, first = result[chan]
+        total += words
+        print(f"{name} channel {NAMES[chan]}: {words} words, {misses} differ from the reference"
+              + (f", first at {first}" if first else ""))
+        if misses:
+            failures.append(f"{name} channel {NAMES[chan]}")
+    return total, failures
+
+
+def random_edge_check(runs, seeds, out, jobs, flip, chip):
+    """Runs from random flop values in a build that gives every net that starts low a falling edge at
+    time zero, so that the datapath clear acts on the flops of gated clocks as the silicon's level
+    does. Every word is held to the trellis reference, as decoder-check holds the runs from zeros."""
+    os.makedirs(out, exist_ok=True)
+    binary = build(out, jobs, chip, ["--x-initial-edge"])
+    jobs_list = [(run, seed) for run in runs for seed in seeds]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda job: edge_run(binary, out, job[0], job[1], flip), jobs_list))
+    failures = [failure for _, found in results for failure in found]
+    words = sum(total for total, _ in results)
+    for failure in failures:
+        print(f"FAIL edge check: {failure}")
+    if not failures:
+        print(f"PASS edge check: {words} words of {len(jobs_list)} runs from random starts equal the reference")
+    return 1 if failures else 0
+
+
 def compare(events, rules=trellis_decoder.CHIP):
     """Mismatches of the reference against the recorded words, per channel: (count, first text)."""
     reference, recorded = trellis_decoder.replay(events, rules)
@@ -177,6 +234,25 @@ def pin_words(events, reference, chan):
     return lines
 
 
+def err_mean_check(run, out, write):
+    """The ERR_MEAN values that the bench prints after a warm start, against those it holds them to,
+    which --write records. Returns the failures."""
+    lines = [line.split() for line in open(os.path.join(out, f"{run}.log")).read().splitlines()
+             if line.startswith("channel ") and "ERR_MEAN" in line and "after the warm start" in line]
+    if not lines:
+        return [f"bench run {run} printed no ERR_MEAN after its warm start"]
+    text = "\n".join([f"// scripts/decoder_check.py made this file: ERR_MEAN of each channel after the warm start",
+                      f"// of bench run {run}, as the RTL gave it from a start of all zeros"]
+                     + [f"{fields[1].rstrip(':')} {fields[3]}" for fields in lines]) + "\n"
+    path = os.path.join(REFERENCE_DIR, f"{run}_err_mean.txt")
+    print(f"{run}: " + ", ".join(f"ERR_MEAN {fields[1].rstrip(':')} {fields[3]}" for fields in lines))
+    if write:
+        open(path, "w").write(text)
+    elif not os.path.exists(path) or open(path).read() != text:
+        return [f"{os.path.relpath(path, ROOT)} is stale"]
+    return []
+
+
 def reference_text(run, chan, lines):
     head = [f"// scripts/decoder_check.py made this file: the words of model/trellis_decoder.py on the decoder's",
             f"// input in bench run {run}, channel {NAMES[chan]}; ? marks a word that a reset or the end may cut"]
@@ -193,9 +269,14 @@ def main():
     parser.add_argument("--flip", action="store_true", help="flip one recorded word, which must fail the check")
     parser.add_argument("--random-start", type=int, metavar="SEED",
                         help="compare the equalizer sums of each run from zeros and from random values")
+    parser.add_argument("--random-edge", metavar="SEEDS",
+                        help="hold runs from random values, with the clear's edge at time zero, to the reference")
     args = parser.parse_args()
 
     args.out = args.out or os.path.join(ROOT, "build", "decoder" + args.chip[len("demod_chip"):])
+    if args.random_edge:
+        seeds = [int(seed) for seed in args.random_edge.split(",")]
+        return random_edge_check(args.runs, seeds, os.path.join(args.out, "edge"), args.jobs, args.flip, args.chip)
     os.makedirs(args.out, exist_ok=True)
     binary = build(args.out, args.jobs, args.chip)
     references = reference_dir(args.chip)
@@ -222,7 +303,11 @@ def main():
                 path = os.path.join(references, f"{run}_{NAMES[chan]}.hex")
                 if (run, chan) not in UNCHECKED:
                     open(path, "w").write(reference_text(run, chan, pin_words(events, reference, chan)))
+            if run in WARM_RUNS:
+                err_mean_check(run, args.out, True)
             events, passed = record(binary, args.out, run)
+        if run in WARM_RUNS and not args.flip:
+            failures += err_mean_check(run, args.out, args.write)
         if not passed:
             failures.append(f"bench run {run} fails on its reference words")
         if args.flip:
