@@ -73,10 +73,20 @@ Sign-off then caught the mutant in the same run:
    * - The 12 runs in the four-state simulator
      - not run
      - pass
+   * - Gate simulation, both netlists, from all ones and three random starts
+     - 24 of 24 items pass
+     - 24 of 24 items pass, 309 s; dp_reset reads ERR_MEAN 1132 and 1533 in
+       all eight of its runs
+   * - Bench seeds 1 to 8, dp_reset
+     - pass
+     - pass, the same ERR_MEAN with every seed
 
 The figures after come from ``signoff run signoff/demod_chip.toml --only
 lock,design,bench,coverage,mutants`` on ``958fb5d``, and the four-state runs
-from the simulator on the same commit.
+from the simulator on the same commit. Gate simulation (``--only gatesim``)
+ran the bench of ``7598af2`` on the netlists of the release run of
+``e8081f8``, since the one-lane chip's synthesized netlist has not changed
+since then, and no layout was rebuilt.
 
 Survivors
 ---------
@@ -92,5 +102,5 @@ Survivors
   sequencer's initial tap writes. The warm start's first tap write comes
   well after TIMING is reached, so it does not meet that cycle either.
 
-Not run: gate simulation of the new dp_reset run, and the ERR_MEAN check on
-the netlists. The draw of the other mutants did not change.
+The draw of the other mutants did not change. Not run: a whole ``make
+signoff``, and the ERR_MEAN check on netlists built from this commit.
