@@ -234,7 +234,7 @@ def pin_words(events, reference, chan):
     return lines
 
 
-def err_mean_check(run, out, write):
+def err_mean_check(run, out, write, chip):
     """The ERR_MEAN values that the bench prints after a warm start, against those it holds them to,
     which --write records. Returns the failures."""
     lines = [line.split() for line in open(os.path.join(out, f"{run}.log")).read().splitlines()
@@ -244,7 +244,7 @@ def err_mean_check(run, out, write):
     text = "\n".join([f"// scripts/decoder_check.py made this file: ERR_MEAN of each channel after the warm start",
                       f"// of bench run {run}, as the RTL gave it from a start of all zeros"]
                      + [f"{fields[1].rstrip(':')} {fields[3]}" for fields in lines]) + "\n"
-    path = os.path.join(REFERENCE_DIR, f"{run}_err_mean.txt")
+    path = os.path.join(reference_dir(chip), f"{run}_err_mean.txt")
     print(f"{run}: " + ", ".join(f"ERR_MEAN {fields[1].rstrip(':')} {fields[3]}" for fields in lines))
     if write:
         open(path, "w").write(text)
@@ -304,10 +304,10 @@ def main():
                 if (run, chan) not in UNCHECKED:
                     open(path, "w").write(reference_text(run, chan, pin_words(events, reference, chan)))
             if run in WARM_RUNS:
-                err_mean_check(run, args.out, True)
+                err_mean_check(run, args.out, True, args.chip)
             events, passed = record(binary, args.out, run)
         if run in WARM_RUNS and not args.flip:
-            failures += err_mean_check(run, args.out, args.write)
+            failures += err_mean_check(run, args.out, args.write, args.chip)
         if not passed:
             failures.append(f"bench run {run} fails on its reference words")
         if args.flip:
