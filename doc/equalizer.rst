@@ -738,6 +738,17 @@ is sensitive to such shifts. The model shows the same spread with one lane, in
 which channel A of the chip's blind case stays in blind mode until symbol
 3,840.
 
+The derivative's echo case is longer as well (45,000 samples against
+30,000). The host streams five lanes a channel before it clears ``FREEZE``,
+so the release comes at about sample 15,800 instead of 12,900. Channel A of
+that case (256-QAM, +10 kHz) then took 450 to more than 930 symbols to pull
+its carrier in and lock, depending on the noise and on the start. With
+30,000 samples the bench's decoding margin begins about 910 symbols after
+the release, and the warm start of the datapath reset run did not lock
+channel A before it. On the 45,000-sample record both starts of that run
+lock channel A within 500 symbols of the release, more than 20,000 samples
+before the record ends.
+
 Size
 ----
 

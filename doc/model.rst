@@ -40,13 +40,14 @@ chip's ``eq_ctrl`` sets it, so with one lane the FFE spans 8 half-symbol taps
 of precursor (4 symbols) and 3 of postcursor, and with two lanes 20 (10
 symbols) and 3. ``gen_cases.py --ffe-lanes 2`` writes the two-lane
 derivative's cases into ``tests/cases_2l``: the chip's cases, except that
-channel B of ``qam64`` has a pre-echo 6 symbols early at -20 dB and the
-blind case is 100,000 samples long (see :doc:`equalizer`). Such a channel's
+channel B of ``qam64`` has a pre-echo 6 symbols early at -20 dB, the
+blind case is 100,000 samples long and the echo case 45,000 (see
+:doc:`equalizer`). Such a channel's
 ``params.txt`` names its pre-echo (``pre_echo_symbols_b``,
 ``pre_echo_db_b``), and the blind case the testbench's wait for lock
 (``blind_cycles``). At two lanes the model's own check fails on channel B of
-``workload`` (30 bit errors) and channel A of ``carrier_echo`` (decisions
-not lined up), because it starts at the release of ``FREEZE``, and there the
+``workload`` (30 bit errors) and channel A of ``carrier_echo`` (230 bit
+errors in 17,252), because it starts at the release of ``FREEZE``, and there the
 carrier pulls in 250 to 400 symbols after the release. The testbench checks
 words from the lock, and the derivative's RTL decodes every word of both
 runs from there.

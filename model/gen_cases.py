@@ -125,15 +125,22 @@ CASES = {
 }
 
 
-# The two-lane derivative runs the chip's cases with two changes. Channel B
+# The two-lane derivative runs the chip's cases with three changes. Channel B
 # of qam64 gets a pre-echo 6 symbols early at -20 dB: one lane reaches 4
 # symbols of precursor and two lanes about 10, so only the derivative can
 # cancel it. The blind record is 100,000 samples long instead of 60,500,
 # and the bench waits up to 190,000 cycles for both locks instead of 110,000,
 # because channel A of the derivative took about 3,700 symbols to lock.
+#
+# The echo record is 45,000 samples long instead of 30,000. Loading five
+# lanes a channel takes about 14,600 samples before FREEZE is cleared, and
+# channel A's carrier then needed 500 to over 1,000 symbols to pull in at two
+# lanes, which the 30,000 samples did not leave after the datapath reset run's
+# warm start.
 PRE_ECHO = (-6, 0.1)
 DERIVATIVE_BLIND_SAMPLES = 100000
 DERIVATIVE_BLIND_CYCLES = 190000
+DERIVATIVE_ECHO_SAMPLES = 45000
 
 
 def derivative_cases():
@@ -145,7 +152,8 @@ def derivative_cases():
                              purpose=qam64.purpose + ", channel B with a pre-echo 6 symbols "
                                                      "early at -20 dB"),
             "blind": replace(blind, samples=DERIVATIVE_BLIND_SAMPLES,
-                             bench={"blind_cycles": DERIVATIVE_BLIND_CYCLES})}
+                             bench={"blind_cycles": DERIVATIVE_BLIND_CYCLES}),
+            "carrier_echo": replace(CASES["carrier_echo"], samples=DERIVATIVE_ECHO_SAMPLES)}
 
 
 def cases_for(ffe_lanes):
