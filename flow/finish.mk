@@ -51,8 +51,9 @@ fill-timing: build/ffe_lane/final_filled.gds build/$(CHIP)/final_filled.gds $(AN
 	    || { tail -20 build/$(level)/logs/fill_parasitics.log; exit 1; };)
 	$(MAKE) --no-print-directory flat-timing FIGURES_SPEF=fill FIGURES_OUT=build/figures/$(CHIP)/fill
 
-# Picture of the chip's GDS with its metal and fill, for the run records
-.PHONY: demod_chip-gds-picture
-demod_chip-gds-picture: build/demod_chip/final_filled.gds
-	$(PYTHON_EXE) scripts/gds_picture.py $< build/demod_chip/final_filled.png \
+# Picture of a chip's GDS with its metal and fill, for the run records
+.PHONY: $(foreach chip,$(CHIPS),$(chip)-gds-picture)
+$(foreach chip,$(CHIPS),$(eval $(chip)-gds-picture: build/$(chip)/final_filled.png))
+$(foreach chip,$(CHIPS),build/$(chip)/final_filled.png): build/%/final_filled.png: build/%/final_filled.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ \
 	    --layer-properties $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --width 1000
