@@ -318,6 +318,9 @@ function-ffe_lane function-demod_chip function-demod_chip_2l: function-%:
 check-designs:
 	python3 scripts/check_design_files.py $(DESIGNS)/ffe_lane.json
 	python3 scripts/check_design_files.py $(DESIGNS)/demod_chip.json --all-rtl
+	python3 scripts/check_design_files.py $(DESIGNS)/demod_chip_2l.json --all-rtl
+	cmp <(python3 -c 'import json; print(json.load(open("$(DESIGNS)/demod_chip.json"))["files"])') \
+	    <(python3 -c 'import json; print(json.load(open("$(DESIGNS)/demod_chip_2l.json"))["files"])')
 
 # Puts every RTL file into the chip's design file, in dependency order
 .PHONY: designs
