@@ -980,6 +980,14 @@ Open points
   gives the clear its edge and holds random starts to the reference, but
   the chip bench and sign-off's gate simulation still leave random starts
   out of it, and ``make decoder-random-start`` stays a listed miss.
+* The lock detector takes a false trellis sync. It asks only for sync and a
+  mean error under ``LOCK_LEVEL``, and both hold on a settled equalizer at a
+  wrong group phase. Channel B of the derivative's qam64 run (its pre-echo
+  channel) locked so from 2 of 20 random starts on the routed netlist and
+  then sent about 80 wrong words before the sync was lost and found again
+  (the equalizer chapter, two-lane derivative). Granting lock only after the
+  first long window in sync has confirmed the phase would close this, at the
+  cost of 320 symbols before every lock. It is not changed.
 * The flip-flops, about 2,300, are now most of the decoder's area. Further cuts
   would have to shorten the path history, which changes the decisions.
 * A false sync from a search window holds for one long window (321 symbols,

@@ -749,6 +749,86 @@ channel A before it. On the 45,000-sample record both starts of that run
 lock channel A within 500 symbols of the release, more than 20,000 samples
 before the record ends.
 
+Random starts
+~~~~~~~~~~~~~
+
+Sign-off runs the derivative's twelve runs on both netlists from all ones
+and from three random starts. Three of the 24 items fail, in two ways.
+
+Channel A of the taps run is turned off and on, loaded with the workload
+case's taps and released at cycle 82,900. From then on it takes one of two
+paths, depending on the start state. On the early path its carrier locks at
+cycle 93,000 and the channel locks at 699,950 ns. On the late path the
+carrier locks only at about cycle 99,300, the equalizer has adapted for
+16,000 cycles against a turning carrier, and the channel locks at
+770,672 ns, after 64-symbol windows that read 2,177 to 2,590. In both paths
+the timing integrator, which is held until timing lock, swings to about
++10,300 and back to -1,600 or -2,300 within 40,000 cycles of the release,
+although the case has no rate offset. On the late path ``ERR_MEAN`` then
+rises to 3,000, above ``LOCK_LEVEL``, and 8 of 12 words between 906,686 and
+908,438 ns are wrong while ``sym_a_lock`` is high. The early path peaks at
+2,290 and sends no wrong word. These figures come from the RTL of commit
+589ba07, built with the clear's edge (below), with seeds 1 and 2, and
+``ERR_MEAN`` was sampled every 1,024 cycles.
+
+The late path is not an effect of the two-state simulation. A build with
+the clear given its edge at time zero (as ``make
+decoder-random-start-edge`` builds it), which clears the gated-clock flops as
+the silicon does, took it from 10 of 14 random starts, and every one of them
+failed. A longer lock window does not help either. With ``LOCK_WINDOW`` at 8
+or 10 instead of the testbench's 6, channel A locked at 794,499 or
+888,056 ns and sent the same 8 wrong words. The one-lane chip also takes two
+paths in this run (locks at 547,876 and 747,750 ns), and its late path
+swings the timing integrator to about +8,700, but its ``ERR_MEAN`` peaked
+at about 1,900 and all 12 random starts passed.
+
+Channel B of qam64, the pre-echo channel, failed from 2 of 20 random starts
+on the routed netlist (seeds 2 and 15) and from none of 20 on the
+synthesized netlist, 24 in the RTL with the edge and 19 in the RTL without
+it. In the failing runs it locked at 231,523 ns instead of 230,647 ns and
+sent about 80 words that match the sent stream nowhere, then realigned.
+While the words were wrong its status showed lock with no trellis sync
+(0x07 at 270,928 ns, ``ERR_MEAN`` 1,760). The words are consistent with a
+false trellis sync on a channel whose equalizer had already settled, which
+the lock detector takes, because it asks only for sync and a low mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, from random starts (RTL at 589ba07, the sign-off netlists)
+     - Failed
+   * - taps, RTL with the clear's edge, seeds 1 to 6, 9, 12, 18, 21, 22, 24,
+       28, 30
+     - 10 of 14, all on the late path
+   * - taps, RTL without the edge, seeds 1 to 30
+     - 4 of 20 (10 stopped early on assertions of the random start)
+   * - taps, synthesized and routed netlists, seeds 1 to 20
+     - 9 and 5 of 20
+   * - taps, one-lane chip, RTL with the clear's edge, seeds 1 to 12
+     - none
+   * - qam64, synthesized and routed netlists, seeds 1 to 20
+     - none and 2 of 20
+   * - taps, RTL with the edge, ``LOCK_WINDOW`` 8 and 10, 10 seeds
+     - 6 of 10 each, the same 8 wrong words
+   * - taps, the derivative's workload case with ``mu_ffe`` 11 instead of
+       10, RTL with the edge (10 seeds, and workload with 4) and both
+       netlists (seeds 1, 3, 7, 8)
+     - none; the late path locks at 841,248 ns
+   * - taps, the same with ``mu_ffe`` 9, RTL with the edge, 7 seeds
+     - 3 of 7, the early path never locks
+
+The testbench's check stays as it is: a burst of wrong words while the lock
+is high is a fault of the chip. The taps run's failures point at the FFE
+step. The derivative adapts 24 FFE taps with the step of the one-lane
+chip's cases, which adapt 12, and half that step carried every start
+through the timing swing in the runs above. We propose a step half as large
+at two lanes (the reset
+value of ``cfg_mu_ffe`` raised by ``FFE_LANES - 1``, with the derivative's
+cases written at that step), to be judged on all twelve runs and on the
+model before it is adopted. Only the taps and workload runs were tried with
+it. The timing integrator's swing after its release is common to both chips
+and has its own entry under known weaknesses.
+
 Size
 ----
 
@@ -917,3 +997,11 @@ Known weaknesses
   at that edge but not the latches of its entries, and one write was lost.
   The bench therefore drives ``seq_run`` from a clocked process, as the
   sequencer's flop does.
+- At two lanes, channel A of the taps run sends 8 wrong words with its lock
+  high from about half of the random starts, while its timing integrator
+  swings back after its release (Random starts, above). Both netlists of
+  the derivative fail this run in sign-off's gate simulation. A smaller FFE
+  step at two lanes cured it in the runs tried, but it is not adopted.
+- The timing integrator of either chip swings to about 1,600 ppm after its
+  release on a signal without rate offset, and the equalizer has to follow
+  the sampling phase that moves with it.
