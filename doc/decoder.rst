@@ -983,7 +983,7 @@ Open points
 * The lock detector takes a false trellis sync. It asks only for sync and a
   mean error under ``LOCK_LEVEL``, and both hold on a settled equalizer at a
   wrong group phase. Channel B of the derivative's qam64 run (its pre-echo
-  channel) locked so from 2 of 20 random starts on the routed netlist and
+  channel) locked so from 2 of 140 random starts on the routed netlist and
   then sent about 80 wrong words before the sync was lost and found again
   (the equalizer chapter, two-lane derivative). Granting lock only after the
   first long window in sync has confirmed the phase would close this, at the

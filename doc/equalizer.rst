@@ -759,38 +759,47 @@ Channel A of the taps run is turned off and on, loaded with the workload
 case's taps and released at cycle 82,900. From then on it takes one of two
 paths, depending on the start state. On the early path its carrier locks at
 cycle 93,000 and the channel locks at 699,950 ns. On the late path the
-carrier locks only at about cycle 99,300, the equalizer has adapted for
-16,000 cycles against a turning carrier, and the channel locks at
-770,672 ns, after 64-symbol windows that read 2,177 to 2,590. In both paths
-the timing integrator, which is held until timing lock, swings to about
-+10,300 and back to -1,600 or -2,300 within 40,000 cycles of the release,
-although the case has no rate offset. On the late path ``ERR_MEAN`` then
-rises to 3,000, above ``LOCK_LEVEL``, and 8 of 12 words between 906,686 and
-908,438 ns are wrong while ``sym_a_lock`` is high. The early path peaks at
-2,290 and sends no wrong word. These figures come from the RTL of commit
-589ba07, built with the clear's edge (below), with seeds 1 and 2, and
-``ERR_MEAN`` was sampled every 1,024 cycles.
+carrier locks only at about cycle 99,300, after the equalizer has adapted
+for 16,000 cycles against a turning carrier, and the channel locks at
+770,672 ns after 64-symbol windows that read 2,177 to 2,590. On both paths
+the timing loop's integrator, which is held until timing lock, then swings
+to about +10,300 (raw, with its three fraction bits) and back to about
+-2,300 within 40,000 cycles, although the case has no rate offset. The
+swing moves the sampling phase, and ``ERR_MEAN`` rises with it. On the late
+path it reaches 3,000, above ``LOCK_LEVEL``, and 8 of 12 words between
+906,686 and 908,438 ns are wrong while ``sym_a_lock`` is high. The early
+path peaks at 2,290 and sends no wrong word. These figures come from the
+RTL of commit 589ba07 built with the clear's edge (below), seeds 1 and 2,
+with ``ERR_MEAN`` sampled every 1,024 cycles.
 
-The late path is not an effect of the two-state simulation. A build with
-the clear given its edge at time zero (as ``make
-decoder-random-start-edge`` builds it), which clears the gated-clock flops as
-the silicon does, took it from 10 of 14 random starts, and every one of them
-failed. A longer lock window does not help either. With ``LOCK_WINDOW`` at 8
+The late path is not an effect of the two-state simulation. A build that
+gives the clear its edge at time zero (as ``make
+decoder-random-start-edge`` builds it), and so clears the gated-clock flops
+as the silicon does, took it from 10 of 14 random starts, and every one of
+them failed. A longer lock window does not help. With ``LOCK_WINDOW`` at 8
 or 10 instead of the testbench's 6, channel A locked at 794,499 or
-888,056 ns and sent the same 8 wrong words. The one-lane chip also takes two
-paths in this run (locks at 547,876 and 747,750 ns), and its late path
-swings the timing integrator to about +8,700, but its ``ERR_MEAN`` peaked
-at about 1,900 and all 12 random starts passed.
+888,056 ns and sent the same 8 wrong words.
 
-Channel B of qam64, the pre-echo channel, failed from 2 of 20 random starts
-on the routed netlist (seeds 2 and 15) and from none of 20 on the
-synthesized netlist, 24 in the RTL with the edge and 19 in the RTL without
-it. In the failing runs it locked at 231,523 ns instead of 230,647 ns and
-sent about 80 words that match the sent stream nowhere, then realigned.
-While the words were wrong its status showed lock with no trellis sync
-(0x07 at 270,928 ns, ``ERR_MEAN`` 1,760). The words are consistent with a
+The swing is not particular to two lanes. The timing loop sits ahead of the
+equalizer, and a copy of the one-lane chip's testbench that released
+channel A at the same cycle gave exactly the same integrator and correction
+values. Its two paths peaked at ``ERR_MEAN`` 2,311 and 2,799, and all 14
+random starts passed, so the one-lane chip comes through with little to
+spare. Its own taps run releases channel A 11,156 cycles earlier, because
+the host writes one lane fewer before it.
+
+Channel B of qam64, the pre-echo channel, failed from 2 of 140 random
+starts on the routed netlist (seeds 2 and 15), and from none of the other
+starts in the table below. In the failing runs the decoder delivered words
+earlier than from the other starts, the channel locked at 231,523 ns instead
+of 230,647 ns, and it sent about 80 words that match the sent stream
+nowhere, then realigned. While the words were wrong its status showed lock
+without trellis sync (0x07 at 270,928 ns, ``ERR_MEAN`` 1,760). This fits a
 false trellis sync on a channel whose equalizer had already settled, which
-the lock detector takes, because it asks only for sync and a low mean.
+the lock detector takes, because it asks only for sync and a low mean (the
+decoder chapter's open points). Whether the two-state start is needed to
+reach it is open: the routed netlist built with the clear's edge passed 127
+starts, which at a rate of 2 in 140 does not rule it out.
 
 .. list-table::
    :header-rows: 1
@@ -804,30 +813,52 @@ the lock detector takes, because it asks only for sync and a low mean.
      - 4 of 20 (10 stopped early on assertions of the random start)
    * - taps, synthesized and routed netlists, seeds 1 to 20
      - 9 and 5 of 20
-   * - taps, one-lane chip, RTL with the clear's edge, seeds 1 to 12
+   * - taps, routed netlist with the clear's edge, seeds 1 to 20
+     - 5 of 16 (4 stopped at time zero on lane assertions)
+   * - taps, one-lane chip, RTL with the clear's edge, seeds 1 to 12, and
+       with channel A released at the derivative's cycle, seeds 1 to 14
      - none
-   * - qam64, synthesized and routed netlists, seeds 1 to 20
-     - none and 2 of 20
    * - taps, RTL with the edge, ``LOCK_WINDOW`` 8 and 10, 10 seeds
      - 6 of 10 each, the same 8 wrong words
-   * - taps, the derivative's workload case with ``mu_ffe`` 11 instead of
-       10, RTL with the edge (10 seeds, and workload with 4) and both
-       netlists (seeds 1, 3, 7, 8)
-     - none; the late path locks at 841,248 ns
-   * - taps, the same with ``mu_ffe`` 9, RTL with the edge, 7 seeds
-     - 3 of 7, the early path never locks
+   * - qam64, synthesized netlist, seeds 1 to 20, and routed netlist,
+       seeds 1 to 140
+     - none, and 2 of 140
+   * - qam64, routed netlist with the clear's edge, seeds 1 to 160
+     - none of 127 (33 stopped at time zero on lane assertions)
+   * - qam64, RTL with the clear's edge (seeds 1 to 160) and without it
+       (seeds 1 to 200)
+     - none of 160 and of 91 (the others stopped early on assertions)
 
-The testbench's check stays as it is: a burst of wrong words while the lock
-is high is a fault of the chip. The taps run's failures point at the FFE
-step. The derivative adapts 24 FFE taps with the step of the one-lane
-chip's cases, which adapt 12, and half that step carried every start
-through the timing swing in the runs above. We propose a step half as large
-at two lanes (the reset
-value of ``cfg_mu_ffe`` raised by ``FFE_LANES - 1``, with the derivative's
-cases written at that step), to be judged on all twelve runs and on the
-model before it is adopted. Only the taps and workload runs were tried with
-it. The timing integrator's swing after its release is common to both chips
-and has its own entry under known weaknesses.
+Settings that the host can change move the failure but do not remove it.
+We ran the twelve runs from random starts 1 to 4 (RTL with the clear's
+edge) with the derivative's cases at other settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases of the derivative
+     - Runs that failed
+   * - as committed (``mu_ffe`` 10, ``timing_ki`` 10)
+     - taps (seeds 1, 3, 4)
+   * - ``mu_ffe`` 11, half the FFE step
+     - restart (seeds 1, 3, 4: channel A locked at 833,394 ns and sent
+       words that match nowhere); taps passed 10 seeds
+   * - ``mu_ffe`` 9
+     - taps (the early path never locks)
+   * - ``timing_ki`` 11, half the integral gain
+     - carrier_echo (seed 2: 22 wrong words of channel B); taps passed 10
+       seeds
+
+The testbench's check stays as it is, because a burst of wrong words while
+the lock is high is a fault of the chip. No RTL is changed. The fix belongs
+in the timing loop: its integrator should not swing on a signal without
+rate offset after its release, for instance by releasing it only after the
+channel's carrier lock, or with a gain that steps down over the first lock
+windows, as the carrier loop's frequency gain does. Such a change touches both chips, so it needs the one-lane chip's runs, the
+derivative's runs and the front end's unit cases again. The derivative's
+margin is smaller only because its FFE_LANES of 2 moves channel A's release
+and its convergence path, not because two lanes track the sampling phase
+worse.
 
 Size
 ----
@@ -997,11 +1028,9 @@ Known weaknesses
   at that edge but not the latches of its entries, and one write was lost.
   The bench therefore drives ``seq_run`` from a clocked process, as the
   sequencer's flop does.
-- At two lanes, channel A of the taps run sends 8 wrong words with its lock
-  high from about half of the random starts, while its timing integrator
-  swings back after its release (Random starts, above). Both netlists of
-  the derivative fail this run in sign-off's gate simulation. A smaller FFE
-  step at two lanes cured it in the runs tried, but it is not adopted.
-- The timing integrator of either chip swings to about 1,600 ppm after its
-  release on a signal without rate offset, and the equalizer has to follow
-  the sampling phase that moves with it.
+- The timing integrator swings after its release on a signal without rate
+  offset, and the equalizer lags the sampling phase that moves with it. In
+  the derivative's taps run channel A then sends 8 wrong words with its
+  lock high from about half of the random starts, on both netlists in
+  sign-off's gate simulation (Random starts, above). The one-lane chip
+  passes the same swing with ``ERR_MEAN`` up to 2,799.
