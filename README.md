@@ -4,31 +4,61 @@ Malayaite-DEMOD is a dual-channel ITU-T J.83 Annex B 64/256-QAM cable
 demodulator with trellis decoder, built as a full chip in IHP SG13G2 at
 137 MHz. Two tuners drive an on-die ADC pair, one pipeline at clk_core serves
 both channels interleaved by sample, and the chip hands the decoded 7-bit
-words of each channel to a host SoC on a forwarded clock. It holds one
-hardened feed-forward equalizer lane (`ffe_lane`), five more two-port SRAMs,
-the ADC macro and a 72-pad ring on a die of 2.40 x 2.60 mm.
+words of each channel to a host SoC on a forwarded clock. There are two
+chips from one RTL:
+
+| Top cell | Feed-forward lanes | SRAMs | Die |
+| --- | --- | --- | --- |
+| `demod_chip` (release 1.0) | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm |
+| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.86 mm |
+
+Both hold the ADC macro and the same 72-pad ring. The derivative is the
+chip's RTL with `DEMOD_CHIP_2L` defined in its design file, which gives
+`demod_core` two lanes and the top its own name; every view of it carries
+that name (`doc/integration.rst`).
 
 ![The chip's GDS with its metal and fill, from the run of e8081f8](runs/demod_chip-final-3.png)
 
 The documents are in `doc/`: the plan, which is the specification, the
-interface, unit and ADC chapters, the integration notes with the pad list
+interface, unit and ADC chapters, the timing constraints
+(`doc/constraints.rst`), the integration notes with the pad lists
 (`doc/integration.rst`), and the interface timing tables
 (`doc/interface_timing.rst`). The tools behind each step and their versions
 are in `tools/README.rst`.
 
-**Status: release 1.0 is commit `e8081f8`** (tag `v1.0`). One `make
+**Status: release 1.0 is commit `e8081f8`**, the one-lane chip. One `make
 signoff` from a clean clone of that commit gave SIGNOFF PASS for both
 `ffe_lane` and `demod_chip`, with the die-area goals of the RTL freeze met
 and every project check passing (`runs/demod_chip-signoff-6.rst`), and
 `signoff run --release` then passed on both levels in the same clone
-(`runs/demod_chip-release-1.rst`). `signoff/pending` is empty. The commits
-after `e8081f8` add more than documents and records: `make
-decoder-random-start` with its option of `scripts/decoder_check.py`, the
-two-lane derivative `demod_chip_2l` (RTL under `DEMOD_CHIP_2L`, which leaves
-the one-lane chip's synthesized netlist unchanged), the warm start of the
-bench's datapath reset run and `make decoder-random-start-edge`.
+(`runs/demod_chip-release-1.rst`). The tag `v1.0` was made in an earlier
+checkout and is not kept in this one, so the commit is the reference.
+`signoff/pending` is empty.
 
-## Targets and results
+The commits after `e8081f8` add the two-lane derivative `demod_chip_2l`, the
+warm start of the bench's datapath reset run, `make decoder-random-start`
+and `make decoder-random-start-edge`, and the own checks and hand-off for
+both chips. The one-lane chip's synthesized netlist, routed DEF and filled
+GDS are release 1.0's to the byte after these changes
+(`runs/demod_chip_2l-layout-1.rst`).
+
+**The derivative is not signed off.** Its whole sign-off run at commit
+`e55c979` passed 29 checks, DRC, LVS, timing, IR and the outline goal
+among them, and failed gate simulation on 3 of 24 items from random starts
+(`runs/demod_chip_2l-signoff-1.rst`): channel A of the taps run sends 8
+wrong words after lock from about half the starts, and the pre-echo channel
+of qam64 locks on a false trellis sync from 2 of 140 starts on the routed
+netlist. Neither is an effect of the simulation: the first follows a swing
+of the timing loop's integrator after its release, which the one-lane chip
+meets too with less error, and the second is a false sync that the lock
+detector accepts (`doc/equalizer.rst`, Two-lane derivative, and
+`doc/decoder.rst`, Open points). Host settings moved the failure to other
+runs rather than curing it, and the proposed cure is in the timing loop,
+which both chips share. Release 1.1 is therefore not made: it needs
+the derivative signed off, then one `make signoff` of all three levels from
+a clean checkout, `make handoff`, and `signoff run --release` on each level.
+
+## Targets and results: demod_chip
 
 Every figure below comes from one `make signoff SIGNOFF_ARGS="--record -j 8"`
 in a clean clone of commit `e8081f8` with an empty build folder
@@ -71,6 +101,38 @@ rest on that distance and that measurement.
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
 | Cells | about 32,000 (estimate) | 49,233 at synthesis at the top, 6,078 in the lane | sign-off size |
 
+## Targets and results: demod_chip_2l
+
+Every figure below comes from the derivative's whole sign-off run at commit
+`e55c979` in the working build (`runs/demod_chip_2l-signoff-1.rst`) and from
+the project's own checks on the same layout with `CHIP=demod_chip_2l`, at
+eight threads, unless its row names another run. Its locked limits are the
+one-lane chip's with its own outline goal.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.470 ns worst (func, slow), a DFE tap SRAM's read into its own register | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.050 ns worst (fast) | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.396 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.428 ns, hold +0.068 ns | `make fill-timing CHIP=demod_chip_2l` |
+| Die area | at most 7,050,000 um2 | 6,867,504 um2 (2,400.00 x 2,861.46 um) | sign-off goals |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.325 / +0.535 ns (slow), -0.823 / +0.373 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.027 ns | `make adc-skew CHIP=demod_chip_2l` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,749/2,749/2,749/2,750 flops, each lane's segment of 1,155 measured at its pins | `make scan-shift CHIP=demod_chip_2l` |
+| AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order, each of the 10 analog nets on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4441 Msym/s (run `workload`) | sign-off bench |
+| Pre-echo beyond one lane's reach | equalized to the MER bar | channel B of `qam64`, -6 symbols at -20 dB: ERR_MEAN 1,790 under the lock level of 2,560, about 30.5 dB MER | sign-off bench |
+| Utilization of the free core | 53% | chip 53.1%, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| DRC, density included | no violation | clean; Metal1 59.5%, Metal2 44.4%, Activ 52.8% of the die | sign-off drc |
+| LVS | clean | 28 of 28 items | sign-off lvs |
+| Power | | 133.28 mW on the bench's workload, typical corner, each lane's 15.54 mW included | sign-off power |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.29 mV) at the top | sign-off ir |
+| Bench, mutants | pass | 12 of 12 runs with the words held to the trellis reference, 27 of 30 mutants, 18 of 20 in control logic | sign-off |
+| Gate simulation | every run from three random starts and all ones, both netlists | **21 of 24: fails**, taps on both netlists and qam64 on the routed one, from random starts | sign-off gatesim |
+| Coverage of the RTL | 90% | 99.32% of lines, 99.09% of branches | sign-off coverage |
+| Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
+| Cells | | 50,428 at synthesis at the top, 6,078 in each lane, 60,147 in all | sign-off size |
+
 ## What is closed
 
 - Specification (`doc/`), reference model (`model/`) with its trellis
@@ -78,9 +140,10 @@ rest on that distance and that measurement.
 - The chip bench (12 runs, the decoded words held to the trellis reference
   from the decoder's own input, `make decoder-check`, except channel A of
   the taps run and runs from random flop values) and the lane's bench;
-  CI runs both with coverage and mutants, and the timing-range edges
-  (`make ci`, 16 of 16 steps in 7 minutes on clean clones of `e8081f8` and
-  `d392712`).
+  CI runs the function checks of the lane and both chips with coverage and
+  mutants, the derivative's decoder check, both chips' floorplan checks and
+  the timing-range edges (`make ci`, 24 of 24 steps in 18 minutes on a clean
+  clone of `4c89f99`, with a sign-off running beside it).
 - Both levels go from RTL to GDS under `make` with a fixed outline, an ECO
   stage after routing (`flow/*/eco.tcl`, no repair needed on these layouts),
   and their own fill in their own GDS (`flow/common/sealring_fill.py`).
@@ -98,12 +161,39 @@ rest on that distance and that measurement.
   on the chip (31 checks) in the clone of the whole run
   (`runs/demod_chip-release-1.rst`, which also lists what sign-off's notes
   leave unchecked).
+- The two-lane derivative `demod_chip_2l`: its RTL under `DEMOD_CHIP_2L`
+  with the reference tap in the last lane, its model, bench (twelve runs,
+  with a pre-echo of -6 symbols at -20 dB on channel B of qam64, equalized
+  to 30.5 dB MER) and reference words (`tests/cases_2l`), its outline from
+  its own netlist, its layout to GDS with seal ring and fill, and every own
+  check on it (`CHIP=demod_chip_2l`). The one-lane chip's netlist and layout
+  stayed release 1.0's (`runs/demod_chip_2l-layout-1.rst`).
+- The warm start of the datapath reset run, which catches the `viterbi`
+  mutant at one lane (`runs/demod_chip-bench-4.rst`, at two lanes
+  `runs/demod_chip_2l-bench-1.rst`).
 - Hand-off views (`make handoff`), the pad list and integration notes
   (`doc/integration.rst`), the interface timing tables at both corners
   (`doc/interface_timing.rst`), and the ADC chapter with every figure behind
   its views (`doc/adc.rst`).
 
 ## What is open
+
+- The derivative fails sign-off's gate simulation on 3 of 24 items from
+  random starts, as the status above says, so it is not signed off and
+  release 1.1 is not made. `make decoder-random-start-edge CHIP=demod_chip_2l`
+  fails in the taps run for the same reason. The lock detector's acceptance
+  of a false trellis sync applies to both chips (`doc/decoder.rst`, Open
+  points).
+- At two lanes sign-off's `viterbi` mutant that leaves only the oldest entry
+  of `bank_low_n` unreset survives, since channel B is still frozen when it
+  would show (`runs/demod_chip_2l-bench-1.rst`). The model's own check of
+  the derivative's cases fails on channel A of workload and carrier_echo,
+  because it counts from the release of `FREEZE` rather than from lock
+  (`doc/model.rst`).
+- In function the scan inputs are timed at the first flops' scan data pins,
+  so the one-lane chip's worst setup path (+0.108 ns) starts at
+  `scan_in[0]` and hides its worst functional path (+0.134 ns). Setting them
+  false in function waits for a later release (`doc/constraints.rst`).
 
 - In the two-state simulator the decoded words depend on the start state.
   When a random start leaves the datapath clear low, it never falls, so
@@ -142,11 +232,15 @@ rest on that distance and that measurement.
 `make handoff` builds every view under `build/handoff/` from a clean
 checkout and writes a manifest with each file's size, sha256 sum and the
 commit. `make signoff` runs it and holds the chip's timing model to the
-timer at its ports (`make check-handoff`).
+timer at its ports (`make check-handoff`, on each chip with `CHIP=`).
+`make handoff` also checks that every view of a chip carries its own top-cell
+name, and `make handoff-names-mixed` shows that check failing on a mixed-up
+abstract.
 
 | Level | Views |
 | --- | --- |
-| demod_chip | GDS with seal ring and fill, LEF abstract with the pad pins, final netlist, parasitics at the slow, typical and fast corners, the SDC of each mode as sign-off reads it, Liberty timing model at each corner |
+| demod_chip | GDS with seal ring and fill, LEF abstract with the pad pins, final netlist, parasitics at the slow, typical and fast corners, the SDC of each mode as sign-off reads it, Liberty timing model at each corner, pad list and interface timing tables |
+| demod_chip_2l | the same views under its own top-cell name, in `build/handoff/demod_chip_2l/` |
 | ffe_lane | GDS with its fill, LEF, Liberty at each corner, netlist and parasitics as the chip used them |
 
 The ADC's views are ours until the mixed-signal team's replace them;
@@ -159,8 +253,9 @@ The RTL is frozen at commit `0c7b8ac`. Its chip measures 1,014,658 um2 of
 standard cells after routing (49,233 cells at synthesis at the top, 6,078 in
 the lane). The floorplan scripts hold the outline as fixed numbers: a core
 of 1,680.00 x 1,871.10 um (495 rows) inside a die of 2,400.00 x 2,596.86 um,
-and the lane at 760.32 x 502.74 um. `doc/plan.rst` (Floorplan) keeps the
-arithmetic. An RTL change now needs a reason from a report, a review or a
+and the lane at 760.32 x 502.74 um. The derivative's core has 565 rows
+(2,135.70 um) in a die of 2,400.00 x 2,861.46 um, from its own netlist.
+`doc/plan.rst` (Floorplan, Two-lane derivative) keeps the arithmetic. An RTL change now needs a reason from a report, a review or a
 failing test.
 
 ## Building
@@ -171,15 +266,23 @@ Verilator, KLayout), the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off.
 
     make ci                          # what CI runs: the test command
-    make signoff                     # both levels to GDS, sign-off and the own checks
+    make signoff                     # every level to GDS, sign-off on each and the own checks on both chips
     make signoff SIGNOFF_ARGS=--record
-    make handoff                     # every hand-off view, with a manifest
+    make handoff                     # every hand-off view of both chips and the lane, with a manifest
     make ffe_lane-final demod_chip-final demod_chip-gds
+    make demod_chip_2l-final demod_chip_2l-gds
+    make scan-shift CHIP=demod_chip_2l   # any own check on the derivative
     signoff run signoff/ffe_lane.toml
     signoff run signoff/demod_chip.toml
-    python3 model/gen_cases.py       # regenerate the bench cases
+    signoff run signoff/demod_chip_2l.toml
+    python3 model/gen_cases.py       # regenerate the bench cases (--ffe-lanes 2 for the derivative's)
 
-A whole `make signoff` takes about 90 minutes on nine cores, most of it in the chip's DRC, and its
-sign-off process alone takes up to 35 GB of memory: run nothing large beside
-it on a machine of 48 GB. `build/` holds every result and is never committed.
-The run records and the runs table are in `runs/`.
+The layout repeats exactly only at a fixed thread count, and each stage's key
+holds the thread count and the CPUs of its command, so keep `THREADS=8
+CPUS=0-7` (the defaults) for every make that may run a layout stage; another
+count rebuilds the layouts, differently. A chip's sign-off process alone
+takes up to 38 GB of memory, so the chips are signed off one after the
+other, and nothing large runs beside them on a machine of 48 GB. The
+derivative's whole sign-off took about 105 minutes, most of it in DRC.
+`build/` holds every result and is never committed. The run records and the
+runs table are in `runs/`.
