@@ -33,8 +33,7 @@ bench (15 of 15), coverage (99.32% of lines, 99.09% of branches), mutants
 too (133.28 mW on the workload at the typical corner, each lane's 15.54 mW
 included, and 0.77% static drop at the top against 2%), and the outline
 goal (6,867,504 um2 against at most 7,050,000) and the sustained rate
-(5.4441 Msym/s against at least 5.36) were met. DRC took 101 minutes of the
-run's 105.
+(5.4441 Msym/s against at least 5.36) were met. DRC took most of the run's 101 minutes.
 
 Gate simulation from random starts
 ----------------------------------

@@ -283,6 +283,6 @@ CPUS=0-7` (the defaults) for every make that may run a layout stage; another
 count rebuilds the layouts, differently. A chip's sign-off process alone
 takes up to 38 GB of memory, so the chips are signed off one after the
 other, and nothing large runs beside them on a machine of 48 GB. The
-derivative's whole sign-off took about 105 minutes, most of it in DRC.
+derivative's whole sign-off took about 101 minutes, most of it in DRC.
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
