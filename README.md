@@ -48,11 +48,13 @@ among them, and failed gate simulation on 3 of 24 items from random starts
 (`runs/demod_chip_2l-signoff-1.rst`): channel A of the taps run sends 8
 wrong words after lock from about half the starts, and the pre-echo channel
 of qam64 locks on a false trellis sync from 2 of 140 starts on the routed
-netlist. Neither is an effect of the simulation: the first follows a swing
-of the timing loop's integrator after its release, which the one-lane chip
-meets too with less error, and the second is a false sync that the lock
-detector accepts (`doc/equalizer.rst`, Two-lane derivative, and
-`doc/decoder.rst`, Open points). Host settings moved the failure to other
+netlist. The first is not an effect of the simulation, since RTL runs with
+the datapath clear's edge show it too: it follows a swing of the timing
+loop's integrator after its release, which the one-lane chip meets too with
+less error. The second looks like a false sync that the lock detector
+accepts, and whether it needs the netlist's random start is not settled
+(`doc/equalizer.rst`, Two-lane derivative, and `doc/decoder.rst`, Open
+points). Host settings moved the failure to other
 runs rather than curing it, and the proposed cure is in the timing loop,
 which both chips share. Release 1.1 is therefore not made: it needs
 the derivative signed off, then one `make signoff` of all three levels from
