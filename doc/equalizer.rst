@@ -850,15 +850,73 @@ edge) with the derivative's cases at other settings:
        seeds
 
 The testbench's check stays as it is, because a burst of wrong words while
-the lock is high is a fault of the chip. No RTL is changed. The fix belongs
-in the timing loop: its integrator should not swing on a signal without
-rate offset after its release, for instance by releasing it only after the
-channel's carrier lock, or with a gain that steps down over the first lock
-windows, as the carrier loop's frequency gain does. Such a change touches both chips, so it needs the one-lane chip's runs, the
-derivative's runs and the front end's unit cases again. The derivative's
-margin is smaller only because its FFE_LANES of 2 moves channel A's release
-and its convergence path, not because two lanes track the sampling phase
-worse.
+the lock is high is a fault of the chip. No RTL is changed.
+
+The swing comes from the release, not from the signal. Nothing behind the
+timing loop feeds back into it, which is why the one-lane chip gave the same
+values. A bench build that printed channel A's loop every 1,024 cycles
+(seed 1, clear's edge) shows the cause. Timing lock rose between cycles
+81,920 and 82,944, with the channel's release at 82,900, while the
+first-order loop was still pulling the phase in. Over the five blocks of 41
+symbols that followed, the Gardner error averaged +794 to +2,326 units, where
+it averages zero once the phase has settled. The integrator, released at
+full gain by that lock, takes this remainder for a rate offset. It reached
++10,223 by cycle 93,184 (peak 10,803), fell back to about zero by cycle
+113,664 and to -2,342 by 119,808. The proportional path must hold the
+phase against the integrator's excess all that time, which moves the
+sampling phase after the channel has locked.
+
+We tried a cure in the timing loop. The integrator's increment was shifted
+right by two more bits for the first four lock windows and by one more for
+the next four, tied to ``FFE_LANES`` by a parameter of ``timing_loop`` that
+``demod_core`` set to 8 windows at two lanes and to 0 at one. Synthesis of
+the one-lane chip gave a byte-identical netlist (sha256 77406238...). The
+taps run passed from every random start, but the resets run from zeros did
+not, so the change was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Integrator gain after timing lock (RTL of commit 15a947b and changes to it)
+     - taps, clear's edge, seeds 1 to 14
+     - Runs from zeros
+   * - full, as committed
+     - 10 of 14 seeds in the first table fail; integrator peaks 10,803
+       and 10,288, ``ERR_MEAN`` peaks while locked 3,000 and 2,664 (seeds 1
+       and 2)
+     - all pass
+   * - a quarter for 4 windows, then half for 4
+     - none fail (79,940 words equal to the reference); peaks 3,413 and
+       5,163, ``ERR_MEAN`` 1,758 and 1,681
+     - resets fails: channel B never locks
+   * - the same, but the window count not restarted when the lock falls
+     - none fail
+     - resets fails in the same way
+   * - half for 8 windows
+     - none fail (78,356 words)
+     - carrier_echo fails: 22 wrong words of channel B, as with
+       ``timing_ki`` 11
+
+The peaks were sampled every 1,024 cycles. The runs from zeros stop at the
+first failing run. With the quarter gain, workload, qam64, carrier_echo,
+adjacent, blind, taps and spi_cut matched the trellis reference (five of the
+derivative's reference files would have changed), and dp_reset, restart,
+reset_transfer and registers were not reached. Sign-off was not run on any
+of the stepped gains.
+
+In the resets run channel B starts from converged taps and is close to its
+limit even at full gain. Its timing locks near cycle 57,000 and the channel
+locks at 688,532 ns, before the bench gives up at 847,848 ns. With the
+quarter gain its timing locked at the same cycle, but ``ERR_MEAN`` stayed
+between 3,900 and 5,800 in every sample to the end, and the carrier never
+locked. Channel B of carrier_echo is as sensitive to a smaller integral
+gain. We did not trace why a smaller integrator slows these channels'
+convergence, and that is the next step, for instance by comparing their
+sampling phase at both gains. A release after carrier lock was not tried.
+
+The derivative's margin is smaller only because its ``FFE_LANES`` of 2 moves
+channel A's release and its convergence path, not because two lanes track
+the sampling phase worse.
 
 Size
 ----
@@ -1029,7 +1087,8 @@ Known weaknesses
   The bench therefore drives ``seq_run`` from a clocked process, as the
   sequencer's flop does.
 - The timing integrator swings after its release on a signal without rate
-  offset, and the equalizer lags the sampling phase that moves with it. In
+  offset, because timing lock comes while the phase is still being pulled
+  in, and the equalizer lags the sampling phase that moves with it. In
   the derivative's taps run channel A then sends 8 wrong words with its
   lock high from about half of the random starts, on both netlists in
   sign-off's gate simulation (Random starts, above). The one-lane chip
