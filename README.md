@@ -51,12 +51,15 @@ of qam64 locks on a false trellis sync from 2 of 140 starts on the routed
 netlist. The first is not an effect of the simulation, since RTL runs with
 the datapath clear's edge show it too: it follows a swing of the timing
 loop's integrator after its release, which the one-lane chip meets too with
-less error. The second looks like a false sync that the lock detector
+less error. Timing lock comes while the loop's phase error still averages
++800 to +2,300, and the integrator, released at full gain, takes that for a
+rate offset. The second looks like a false sync that the lock detector
 accepts, and whether it needs the netlist's random start is not settled
 (`doc/equalizer.rst`, Two-lane derivative, and `doc/decoder.rst`, Open
-points). Host settings moved the failure to other
-runs rather than curing it, and the proposed cure is in the timing loop,
-which both chips share. Release 1.1 is therefore not made: it needs
+points). Host settings, and a stepped integral gain tied to
+the lane count, moved the failure to other runs rather than curing it, so no
+RTL is changed, and the cure is still to be found in the timing loop's
+release. Release 1.1 is therefore not made: it needs
 the derivative signed off, then one `make signoff` of all three levels from
 a clean checkout, `make handoff`, and `signoff run --release` on each level.
 
