@@ -147,8 +147,8 @@ one-lane chip's with its own outline goal.
   the taps run and runs from random flop values) and the lane's bench;
   CI runs the function checks of the lane and both chips with coverage and
   mutants, the derivative's decoder check, both chips' floorplan checks and
-  the timing-range edges (`make ci`, 24 of 24 steps in 18 minutes on a clean
-  clone of `4c89f99`, with a sign-off running beside it).
+  the timing-range edges (`make ci`, 24 of 24 steps in 18 to 19 minutes on clean
+  clones of `4c89f99` and `38037fa`, with other runs beside them).
 - Both levels go from RTL to GDS under `make` with a fixed outline, an ECO
   stage after routing (`flow/*/eco.tcl`, no repair needed on these layouts),
   and their own fill in their own GDS (`flow/common/sealring_fill.py`).
