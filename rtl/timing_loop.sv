@@ -5,7 +5,9 @@
 // correction of the interpolator step. The integrator holds until the
 // channel's timing is locked, so that pulling in the sampling phase leaves
 // no overshoot in it, and then runs slowly, which keeps the detector's
-// low-frequency noise out of the sampling phase.
+// low-frequency noise out of the sampling phase. With CARRIER_RELEASE set
+// the integrator also waits for the channel's carrier lock, because timing
+// lock can come while the phase is still being pulled in.
 // Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
@@ -15,7 +17,10 @@
 // below 0.7 of the nominal level and quadruples it below 0.5. One datapath
 // serves both channels; only the state is per channel.
 
-module timing_loop (
+module timing_loop #(
+  // hold the integrator until carrier lock as well
+  parameter bit CARRIER_RELEASE = 0
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               tr_valid,
@@ -26,6 +31,7 @@ module timing_loop (
   input  logic         [3:0] cfg_timing_kp,
   input  logic         [3:0] cfg_timing_ki,
   input  logic         [1:0] loop_clear,
+  input  logic         [1:0] carrier_lock,
   output logic signed [18:0] timing_correction_a,
   output logic signed [18:0] timing_correction_b,
   output logic               sts_timing_lock_a,
@@ -182,7 +188,7 @@ module timing_loop (
           integral[c] <= '0;
         end else if (error_valid && (error_chan == 1'(c))) begin
           proportional[c] <= limit(proportional_shifted);
-          if (lock[c]) begin
+          if (lock[c] && (carrier_lock[c] || !CARRIER_RELEASE)) begin
             integral[c] <= integral_limit(integral_sum);
           end
         end
