@@ -850,7 +850,7 @@ edge) with the derivative's cases at other settings:
        seeds
 
 The testbench's check stays as it is, because a burst of wrong words while
-the lock is high is a fault of the chip. No RTL is changed.
+the lock is high is a fault of the chip.
 
 The swing comes from the release, not from the signal. Nothing behind the
 timing loop feeds back into it, which is why the one-lane chip gave the same
@@ -866,13 +866,13 @@ full gain by that lock, takes this remainder for a rate offset. It reached
 phase against the integrator's excess all that time, which moves the
 sampling phase after the channel has locked.
 
-We tried a cure in the timing loop. The integrator's increment was shifted
-right by two more bits for the first four lock windows and by one more for
-the next four, tied to ``FFE_LANES`` by a parameter of ``timing_loop`` that
-``demod_core`` set to 8 windows at two lanes and to 0 at one. Synthesis of
-the one-lane chip gave a byte-identical netlist (sha256 77406238...). The
-taps run passed from every random start, but the resets run from zeros did
-not, so the change was not kept.
+The derivative's integrator is therefore released only when the channel's
+carrier is locked as well as its timing (``CARRIER_RELEASE`` of
+``timing_loop``, set by ``demod_core`` when ``FFE_LANES`` is above 1). The
+one-lane chip keeps the release at timing lock, and its synthesized netlist
+is byte-identical to the released one (sha256 77406238...). Before that we
+tried gains that step up over the first lock windows, tied to ``FFE_LANES``
+in the same way. They cured taps but failed other runs from zeros.
 
 .. list-table::
    :header-rows: 1
@@ -892,10 +892,17 @@ not, so the change was not kept.
    * - the same, but the window count not restarted when the lock falls
      - none fail
      - resets fails in the same way
+   * - a quarter for 2 windows, then half for 2
+     - not run
+     - carrier_echo fails: 22 wrong words of channel B
    * - half for 8 windows
      - none fail (78,356 words)
      - carrier_echo fails: 22 wrong words of channel B, as with
        ``timing_ki`` 11
+   * - full, released at carrier lock (committed)
+     - none fail (84,177 words); peaks 8,399 and 4,992, ``ERR_MEAN``
+       3,113 and 2,279
+     - all pass, with new reference words
 
 The peaks were sampled every 1,024 cycles. The runs from zeros stop at the
 first failing run. With the quarter gain, workload, qam64, carrier_echo,
@@ -904,6 +911,18 @@ derivative's reference files would have changed), and dp_reset, restart,
 reset_transfer and registers were not reached. Sign-off was not run on any
 of the stepped gains.
 
+The release at carrier lock passes, but with little to spare. From seed 1
+the integrator still rose to 8,399 after the carrier locked at cycle
+96,256, and ``ERR_MEAN`` touched 3,113 in one sample at cycle 117,760 with
+the channel locked, although no word was wrong. Part of the pull-in is
+therefore still in progress at carrier lock on the late path. The
+derivative's reference words of adjacent, blind, dp_reset, qam64, resets
+and taps (channel B) changed with the release and were written again.
+Sign-off's lock, design, bench, coverage and mutants checks of the
+derivative passed on this RTL (bench 15 of 15 items, mutants 2 of 2). The
+gate simulation from random starts was not run again, because it needs the
+netlists, and no layout was made.
+
 In the resets run channel B starts from converged taps and is close to its
 limit even at full gain. Its timing locks near cycle 57,000 and the channel
 locks at 688,532 ns, before the bench gives up at 847,848 ns. With the
@@ -911,8 +930,9 @@ quarter gain its timing locked at the same cycle, but ``ERR_MEAN`` stayed
 between 3,900 and 5,800 in every sample to the end, and the carrier never
 locked. Channel B of carrier_echo is as sensitive to a smaller integral
 gain. We did not trace why a smaller integrator slows these channels'
-convergence, and that is the next step, for instance by comparing their
-sampling phase at both gains. A release after carrier lock was not tried.
+convergence. The release at carrier lock avoids the question, because it
+keeps the full gain and only moves the moment at which the integrator
+starts.
 
 The derivative's margin is smaller only because its ``FFE_LANES`` of 2 moves
 channel A's release and its convergence path, not because two lanes track
@@ -1086,10 +1106,9 @@ Known weaknesses
   at that edge but not the latches of its entries, and one write was lost.
   The bench therefore drives ``seq_run`` from a clocked process, as the
   sequencer's flop does.
-- The timing integrator swings after its release on a signal without rate
-  offset, because timing lock comes while the phase is still being pulled
-  in, and the equalizer lags the sampling phase that moves with it. In
-  the derivative's taps run channel A then sends 8 wrong words with its
-  lock high from about half of the random starts, on both netlists in
-  sign-off's gate simulation (Random starts, above). The one-lane chip
-  passes the same swing with ``ERR_MEAN`` up to 2,799.
+- The one-lane chip's timing integrator still swings after its release on
+  a signal without rate offset, because timing lock comes while the phase
+  is still being pulled in, and the equalizer lags the sampling phase that
+  moves with it. It passes with ``ERR_MEAN`` up to 2,799, and its netlist
+  is frozen, so only the derivative waits for carrier lock (Random starts,
+  above).

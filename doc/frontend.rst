@@ -259,6 +259,13 @@ is set, and again while that lock is low. Both paths are clamped to
 +-131071, about 2% of the step. Their sum is the correction that the
 interpolator adds to ``cfg_timing_rate_x`` at its next outputs.
 
+In the two-lane derivative the integrator also waits for the channel's
+carrier lock (``CARRIER_RELEASE`` of ``timing_loop``, which ``demod_core``
+sets when ``FFE_LANES`` is above 1 and clears in the one-lane chip). The
+timing lock detector accepts a phase that is still being pulled in, and in
+the derivative's taps run an integrator released at timing lock took that
+remainder for a rate offset (see Random starts in the equalizer chapter).
+
 At the nominal level of a 256-QAM channel the detector gives about 18,800
 error units per symbol of timing offset, so with the gains of 4 and 10 the
 proportional path corrects 0.0029 of the offset per symbol and the locked
