@@ -39,3 +39,4 @@ demod_chip_2l-layout-1,demod_chip_2l,route,0.000,0.000,0.061,0,0,6867504,50460,5
 demod_chip-bench-4,demod_chip,bench,,,,,,,,
 demod_chip_2l-bench-1,demod_chip_2l,bench,,,,,,,,
 demod_chip_2l-signoff-1,demod_chip_2l,route,0.000,0.000,0.050,0,0,6867504,50428,53.1
+demod_chip_2l-gatesim-1,demod_chip_2l,route,0.000,0.000,0.054,0,,6867504,,52.9

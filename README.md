@@ -57,9 +57,13 @@ rate offset. The second looks like a false sync that the lock detector
 accepts, and whether it needs the netlist's random start is not settled
 (`doc/equalizer.rst`, Two-lane derivative, and `doc/decoder.rst`, Open
 points). Host settings, and a stepped integral gain tied to
-the lane count, moved the failure to other runs rather than curing it, so no
-RTL is changed, and the cure is still to be found in the timing loop's
-release. Release 1.1 is therefore not made: it needs
+the lane count, moved the failure to other runs. Commit `697a293` then holds
+the derivative's timing integrator until carrier lock as well (tied to the
+lane count, the one-lane netlist unchanged). On that RTL, laid out again,
+sign-off's gate simulation passed 24 of 24 items and the function checks
+passed (`runs/demod_chip_2l-gatesim-1.rst`), but the whole sign-off, the own
+checks and the hand-off have not been run on the new layout, so the
+derivative is still not signed off. Release 1.1 is therefore not made: it needs
 the derivative signed off, then one `make signoff` of all three levels from
 a clean checkout, `make handoff`, and `signoff run --release` on each level.
 
@@ -183,10 +187,13 @@ one-lane chip's with its own outline goal.
 
 ## What is open
 
-- The derivative fails sign-off's gate simulation on 3 of 24 items from
-  random starts, as the status above says, so it is not signed off and
-  release 1.1 is not made. `make decoder-random-start-edge CHIP=demod_chip_2l`
-  fails in the taps run for the same reason. The lock detector's acceptance
+- The derivative failed sign-off's gate simulation on 3 of 24 items from
+  random starts at `e55c979`. With the timing integrator held to carrier
+  lock (`697a293`) the group passes 24 of 24, but the derivative needs its
+  whole sign-off and own checks again on that layout, so it is not signed
+  off and release 1.1 is not made. The margin is thin (a mean error of
+  3,113 while locked from one start), and the qam64 false sync was seen
+  from 2 of 140 starts before the change. The lock detector's acceptance
   of a false trellis sync applies to both chips (`doc/decoder.rst`, Open
   points).
 - At two lanes sign-off's `viterbi` mutant that leaves only the oldest entry
