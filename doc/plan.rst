@@ -426,6 +426,13 @@ arithmetic above, with the same 8% for the tree and repair.
      - 52.8% after the clock tree, 53.1% routed (1,023,871 um2 of cells in
        1,929,595 um2), layout of commit 1495e39
 
+The timing integrator's release at carrier lock (Equalizer chapter,
+Two-lane derivative) then took cells out of the derivative's netlist, and
+565 rows gave 52.4% after the clock tree. The core was cut to 562 rows
+(2,124.36 um) by the same arithmetic, which makes the die 2,400.00 x
+2,850.12 um (6,840,288 um2) and gives 52.9% after the tree and 53.1% routed
+(1,910,544 um2 of free core).
+
 The second lane takes the east half of the lane band, flush with the core's
 east edge. Each lane has its sample, clock, reset and scan pins in one field
 at the east end of its pin edge, in its own frame. Lane 0 is mirrored (MX) as

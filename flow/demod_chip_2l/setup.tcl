@@ -9,4 +9,4 @@ set top demod_chip_2l
 # From the derivative's netlist by the plan's arithmetic (doc/plan.rst,
 # Two-lane derivative): 53% of the free core once scan, tree and repair are
 # in, the second lane and its halo taken out of the core
-set core_rows 565
+set core_rows 562

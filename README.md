@@ -10,7 +10,7 @@ chips from one RTL:
 | Top cell | Feed-forward lanes | SRAMs | Die |
 | --- | --- | --- | --- |
 | `demod_chip` (release 1.0) | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm |
-| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.86 mm |
+| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.85 mm |
 
 Both hold the ADC macro and the same 72-pad ring. The derivative is the
 chip's RTL with `DEMOD_CHIP_2L` defined in its design file, which gives
@@ -61,7 +61,9 @@ the lane count, moved the failure to other runs. Commit `697a293` then holds
 the derivative's timing integrator until carrier lock as well (tied to the
 lane count, the one-lane netlist unchanged). On that RTL, laid out again,
 sign-off's gate simulation passed 24 of 24 items and the function checks
-passed (`runs/demod_chip_2l-gatesim-1.rst`), but the whole sign-off, the own
+passed (`runs/demod_chip_2l-gatesim-1.rst`). Its core was then cut from 565
+to 562 rows to keep 53% of the free core (die 2,400.00 x 2,850.12 um), and
+the whole sign-off, the own
 checks and the hand-off have not been run on the new layout, so the
 derivative is still not signed off. Release 1.1 is therefore not made: it needs
 the derivative signed off, then one `make signoff` of all three levels from
