@@ -76,3 +76,24 @@ Setting the scan inputs false in functional mode would hide this path, and
 it needs a proof that scan enable never rises in function. That change
 waits for a later release, so that the one-lane chip keeps release 1.0's
 constraints and layout.
+
+Shift mode in the layout flow
+-----------------------------
+
+The layout flow times one set of constraints: the functional one, with scan
+enable left free so that shift paths inside ``clk_core`` get hold repair, and
+test mode held at 0. In shift mode test mode is 1, and the SPI's flops are
+clocked from the ``clk`` pad through the core's tree and the SPI's test clock
+mux, while the tester drives ``spi_mosi`` and ``spi_csn`` at 0.1 ns after
+that edge. Those hold paths are therefore outside the flow's view and are
+judged first by sign-off.
+
+In the one-lane chip of release 1.0 they pass with margin (the worst hold of
+the shift mode at the slow corner is +0.191 ns, on another path). In the
+derivative's 562-row layout sign-off read -0.102 ns at the slow corner and
+-0.025 ns at the typical one from ``spi_mosi`` to the SPI's first shift flop,
+whose clock arrives 2.51 ns after the pad's edge; the 565-row layout had
++0.079 ns on the same path. The derivative's ECO stage puts a delay cell in
+front of that flop's data pin (``flow/demod_chip_2l/eco_hold.tcl``). A flow
+that times the shift mode itself waits for a later release, so that the
+one-lane chip keeps release 1.0's layout.
