@@ -18,20 +18,20 @@ demod_chip,wire_length_um,2.92687e+06
 demod_chip_2l,bench_cycles,81997
 demod_chip_2l,bench_pre_echo_mer_db,30.5
 demod_chip_2l,bench_sustained_msym_s,5.4441
-demod_chip_2l,cell_area_um2,1.02387e+06
-demod_chip_2l,core_area_um2,3.58798e+06
-demod_chip_2l,die_area_um2,6.8675e+06
-demod_chip_2l,excepted_endpoints,592
+demod_chip_2l,cell_area_um2,1.01488e+06
+demod_chip_2l,core_area_um2,3.56892e+06
+demod_chip_2l,die_area_um2,6.84029e+06
+demod_chip_2l,excepted_endpoints,566
 demod_chip_2l,exceptions,20
-demod_chip_2l,hold_slack_ns,0.04965
+demod_chip_2l,hold_slack_ns,0.046133
 demod_chip_2l,max_delays_ns,7.3
 demod_chip_2l,multicycles,2
 demod_chip_2l,period_ns,7.3
-demod_chip_2l,power_mw,133.281
-demod_chip_2l,setup_slack_ns,0.470464
-demod_chip_2l,synth_cells,50428
+demod_chip_2l,power_mw,131.716
+demod_chip_2l,setup_slack_ns,0.462584
+demod_chip_2l,synth_cells,49381
 demod_chip_2l,timed_endpoints,43432
-demod_chip_2l,wire_length_um,3.16923e+06
+demod_chip_2l,wire_length_um,3.15625e+06
 ffe_lane,cell_area_um2,133172
 ffe_lane,core_area_um2,251636
 ffe_lane,die_area_um2,382243
