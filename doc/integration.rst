@@ -267,7 +267,7 @@ precursor span to each channel's equalizer. Both lanes are the one hardened
 ``ffe_lane``: ``u_core.u_ffe0`` sits in the west column mirrored (MX), and
 ``u_core.g_lane1.u_ffe1`` in the east column turned R180, so that both pin
 edges face the logic between them. The derivative has the same 72 pins, pad
-cells, pad sides and pad order as the one-lane chip. Its die is 264.60 um
+cells, pad sides and pad order as the one-lane chip. Its die is 253.26 um
 taller, so the pads of the north side and most of the east and west side's
 pads sit at other positions, which its own pad list gives (below). Everything
 else in these notes holds for both chips.
@@ -294,7 +294,7 @@ be mixed without a failure. Both GDS files take the lane in as the one cell
    * - ``demod_chip_2l``
      - the two-lane derivative
      - 2
-     - 2,400.00 x 2,861.46 um
+     - 2,400.00 x 2,850.12 um
 
 The derivative's scan chains hold 2,749, 2,749, 2,749 and 2,750 flops. Chain 0
 holds the segment of the east lane and chain 1 that of the west lane, 1,155
