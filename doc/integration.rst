@@ -300,7 +300,7 @@ The derivative's scan chains hold 2,749, 2,749, 2,749 and 2,750 flops. Chain 0
 holds the segment of the east lane and chain 1 that of the west lane, 1,155
 flops each, and the tester shifts them as above. ``make scan-shift
 CHIP=demod_chip_2l`` flushed every chain and measured both segments on the
-routed netlist of commit 2b8f73d.
+routed netlist of release 1.1 (commit f397f2a).
 
 Hand-off views
 --------------

@@ -40,3 +40,7 @@ demod_chip-bench-4,demod_chip,bench,,,,,,,,
 demod_chip_2l-bench-1,demod_chip_2l,bench,,,,,,,,
 demod_chip_2l-signoff-1,demod_chip_2l,route,0.000,0.000,0.050,0,0,6867504,50428,53.1
 demod_chip_2l-gatesim-1,demod_chip_2l,route,0.000,0.000,0.054,0,,6867504,,52.9
+demod_chip_2l-signoff-2,demod_chip_2l,release,0.000,0.000,0.046,0,0,6840288,49381,53.0
+release-1.1,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
+release-1.1,demod_chip,release,0.000,0.000,0.034,0,0,6232464,49233,53.2
+release-1.1,demod_chip_2l,release,0.000,0.000,0.046,0,0,6840288,49381,53.0

@@ -9,8 +9,8 @@ chips from one RTL:
 
 | Top cell | Feed-forward lanes | SRAMs | Die |
 | --- | --- | --- | --- |
-| `demod_chip` (release 1.0) | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm |
-| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.85 mm |
+| `demod_chip` (release 1.0, unchanged in 1.1) | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm |
+| `demod_chip_2l` (two-lane derivative, release 1.1) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.85 mm |
 
 Both hold the ADC macro and the same 72-pad ring. The derivative is the
 chip's RTL with `DEMOD_CHIP_2L` defined in its design file, which gives
@@ -19,6 +19,8 @@ that name (`doc/integration.rst`).
 
 ![The chip's GDS with its metal and fill, from the run of e8081f8](runs/demod_chip-final-3.png)
 
+![The derivative's GDS with its metal and fill, from the layout of f397f2a](runs/demod_chip_2l-final-2.png)
+
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
 (`doc/constraints.rst`), the integration notes with the pad lists
@@ -26,48 +28,28 @@ interface, unit and ADC chapters, the timing constraints
 (`doc/interface_timing.rst`). The tools behind each step and their versions
 are in `tools/README.rst`.
 
-**Status: release 1.0 is commit `e8081f8`**, the one-lane chip. One `make
-signoff` from a clean clone of that commit gave SIGNOFF PASS for both
-`ffe_lane` and `demod_chip`, with the die-area goals of the RTL freeze met
-and every project check passing (`runs/demod_chip-signoff-6.rst`), and
-`signoff run --release` then passed on both levels in the same clone
-(`runs/demod_chip-release-1.rst`). The tag `v1.0` was made in an earlier
-checkout and is not kept in this one, so the commit is the reference.
+**Status: release 1.1 is commit `f397f2a`**, both chips. One `make signoff
+SIGNOFF_ARGS="--release -j 8"` from a clean clone of that commit, with an
+empty build folder, built the lane and both chips from their sources to GDS
+with seal ring and fill, gave SIGNOFF PASS at the release bar on
+`ffe_lane`, `demod_chip` and `demod_chip_2l` with every die-area goal met,
+and passed every project check on both chips; `make handoff` then wrote
+every view of the three levels in the same clone, and CI passed 24 of 24
+steps on another clean clone (`runs/release-1.1.rst`,
+`runs/demod_chip_2l-signoff-2.rst`). Both chips are signed off.
+
+Release 1.0 is commit `e8081f8`, the one-lane chip alone
+(`runs/demod_chip-release-1.rst`). The commits between the two releases add
+the two-lane derivative `demod_chip_2l` (its RTL under a define, model,
+bench and cases, floorplan, layout flow and ECO list), the warm start of
+the bench's datapath reset run, the `decoder-random-start` and
+`decoder-random-start-edge` targets and scripts, the own checks and hand-off
+for both chips, and documents and records. None of them moves the one-lane
+chip: its synthesized netlist, routed DEF and filled GDS in the release 1.1
+run are release 1.0's to the byte (`runs/release-1.1.rst`). An annotated
+tag `v1.1` marks the release commit where tags are kept; the tag `v1.0` of
+an earlier checkout was not kept, so the commits are the reference.
 `signoff/pending` is empty.
-
-The commits after `e8081f8` add the two-lane derivative `demod_chip_2l`, the
-warm start of the bench's datapath reset run, `make decoder-random-start`
-and `make decoder-random-start-edge`, and the own checks and hand-off for
-both chips. The one-lane chip's synthesized netlist, routed DEF and filled
-GDS are release 1.0's to the byte after these changes
-(`runs/demod_chip_2l-layout-1.rst`).
-
-**The derivative is not signed off.** Its whole sign-off run at commit
-`e55c979` passed 29 checks, DRC, LVS, timing, IR and the outline goal
-among them, and failed gate simulation on 3 of 24 items from random starts
-(`runs/demod_chip_2l-signoff-1.rst`): channel A of the taps run sends 8
-wrong words after lock from about half the starts, and the pre-echo channel
-of qam64 locks on a false trellis sync from 2 of 140 starts on the routed
-netlist. The first is not an effect of the simulation, since RTL runs with
-the datapath clear's edge show it too: it follows a swing of the timing
-loop's integrator after its release, which the one-lane chip meets too with
-less error. Timing lock comes while the loop's phase error still averages
-+800 to +2,300, and the integrator, released at full gain, takes that for a
-rate offset. The second looks like a false sync that the lock detector
-accepts, and whether it needs the netlist's random start is not settled
-(`doc/equalizer.rst`, Two-lane derivative, and `doc/decoder.rst`, Open
-points). Host settings, and a stepped integral gain tied to
-the lane count, moved the failure to other runs. Commit `697a293` then holds
-the derivative's timing integrator until carrier lock as well (tied to the
-lane count, the one-lane netlist unchanged). On that RTL, laid out again,
-sign-off's gate simulation passed 24 of 24 items and the function checks
-passed (`runs/demod_chip_2l-gatesim-1.rst`). Its core was then cut from 565
-to 562 rows to keep 53% of the free core (die 2,400.00 x 2,850.12 um), and
-the whole sign-off, the own
-checks and the hand-off have not been run on the new layout, so the
-derivative is still not signed off. Release 1.1 is therefore not made: it needs
-the derivative signed off, then one `make signoff` of all three levels from
-a clean checkout, `make handoff`, and `signoff run --release` on each level.
 
 ## Targets and results: demod_chip
 
@@ -78,8 +60,13 @@ command built both levels from their sources to GDS with seal ring and fill,
 judged each level with every sign-off check, and ran the project's own checks
 on the same layouts. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts
-from the routed database, which holds no fill. The fill's cost is measured
-apart by `make fill-timing`: it keeps 1.5 um from every clock net and from the
+from the routed database, which holds no fill. The release 1.1 run, in a
+clean clone of `f397f2a`, built the same netlist and layout to the byte,
+passed `signoff run --release` (31 checks) and every own check, and gave the
+same recorded figures (slack, power, area, workload) to the last digit; its
+bench, grown since by the warm start, catches 28 of 30 mutants there
+(`runs/release-1.1.rst`). The fill's cost is
+measured apart by `make fill-timing`: it keeps 1.5 um from every clock net and from the
 nets of setup paths within 0.5 ns of their limit, and the signed-off figures
 rest on that distance and that measurement.
 
@@ -107,127 +94,151 @@ rest on that distance and that measurement.
 | Static IR drop per core rail | 3% (2% top, 1% lane) | 0.61% (7.30 mV) | sign-off ir |
 | DRC, density included | no violation | clean at both levels; Metal2 44.1%, Metal1 58.0%, Activ 51.6% of the die, no window under 25% | sign-off drc, `runs/demod_chip-fill-1.rst` |
 | LVS | clean | chip 27 of 27 items, lane clean | sign-off lvs |
-| Bench, mutants, gate simulation | pass | 12 of 12 runs with the words held to the trellis reference, 27 of 30 mutants (bar 26), 24 of 24 gate-level items | sign-off |
+| Bench, mutants, gate simulation | pass | 12 of 12 runs with the words held to the trellis reference, 27 of 30 mutants (bar 26) at `e8081f8` and 28 of 30 with 18 of 20 in control logic in the release 1.1 run, 24 of 24 gate-level items | sign-off |
 | Coverage of the chip's RTL | 90% | 99.4% of lines, 99.3% of branches | sign-off coverage |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
 | Cells | about 32,000 (estimate) | 49,233 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
-Every figure below comes from the derivative's whole sign-off run at commit
-`e55c979` in the working build (`runs/demod_chip_2l-signoff-1.rst`) and from
-the project's own checks on the same layout with `CHIP=demod_chip_2l`, at
-eight threads, unless its row names another run. Its locked limits are the
-one-lane chip's with its own outline goal.
+Every figure below comes from the release 1.1 run: one `make signoff
+SIGNOFF_ARGS="--release -j 8"` in a clean clone of commit `f397f2a` with an
+empty build folder (`runs/demod_chip_2l-signoff-2.rst`), which judged the
+derivative with every sign-off check at the release bar and ran the
+project's own checks on it with `CHIP=demod_chip_2l`, at eight threads,
+unless its row names another run. The interface figures come from the
+derivative's interface tables that `make handoff` built in the same clone
+(`make interface-timing CHIP=demod_chip_2l` writes the same tables). Its
+locked limits are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.470 ns worst (func, slow), a DFE tap SRAM's read into its own register | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.050 ns worst (fast) | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.396 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.428 ns, hold +0.068 ns | `make fill-timing CHIP=demod_chip_2l` |
-| Die area | at most 7,050,000 um2 | 6,867,504 um2 (2,400.00 x 2,861.46 um) | sign-off goals |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.325 / +0.535 ns (slow), -0.823 / +0.373 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.027 ns | `make adc-skew CHIP=demod_chip_2l` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.463 ns worst (func, slow), a DFE lane's product into its accumulator, 28 stages | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.046 ns worst (fast), a DFE tap SRAM's write enable | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.413 ns, hold +0.056 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.399 ns, hold +0.062 ns | `make fill-timing CHIP=demod_chip_2l` |
+| Die area | at most 7,050,000 um2 | 6,840,288 um2 (2,400.00 x 2,850.12 um) | sign-off goals |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.440 / +0.537 ns (slow), -0.878 / +0.381 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.426 ns, hold slack +25.502 ns (worst corner) | `make interface-timing CHIP=demod_chip_2l` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.390 ns latest (slow), slack +21.390 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.826 ns, hold slack +6.793 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.030 ns | `make adc-skew CHIP=demod_chip_2l` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,749/2,749/2,749/2,750 flops, each lane's segment of 1,155 measured at its pins | `make scan-shift CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order, each of the 10 analog nets on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4441 Msym/s (run `workload`) | sign-off bench |
 | Pre-echo beyond one lane's reach | equalized to the MER bar | channel B of `qam64`, -6 symbols at -20 dB: ERR_MEAN 1,790 under the lock level of 2,560, about 30.5 dB MER | sign-off bench |
-| Utilization of the free core | 53% | chip 53.1%, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
-| DRC, density included | no violation | clean; Metal1 59.5%, Metal2 44.4%, Activ 52.8% of the die | sign-off drc |
+| Utilization of the free core | 53% | chip 53.0%, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| DRC, density included | no violation | clean, 591 rules with density; Activ 52.89%, Metal1 59.64% (0.36 point under its upper bar), Metal2 44.49% of the die | sign-off drc |
 | LVS | clean | 28 of 28 items | sign-off lvs |
-| Power | | 133.28 mW on the bench's workload, typical corner, each lane's 15.54 mW included | sign-off power |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.29 mV) at the top | sign-off ir |
-| Bench, mutants | pass | 12 of 12 runs with the words held to the trellis reference, 27 of 30 mutants, 18 of 20 in control logic | sign-off |
-| Gate simulation | every run from three random starts and all ones, both netlists | **21 of 24: fails**, taps on both netlists and qam64 on the routed one, from random starts | sign-off gatesim |
+| Power | | 131.72 mW on the bench's workload, typical corner, each lane's 15.54 mW included | sign-off power |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.20 mV) at the top | sign-off ir |
+| Bench, mutants | pass | 12 of 12 runs with the words held to the trellis reference, 27 of 30 mutants over all modules (bar 85%), 18 of 20 in control logic (bar 70%) | sign-off |
+| Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items, both netlists, from seeds 1 to 3 and all ones | sign-off gatesim |
 | Coverage of the RTL | 90% | 99.32% of lines, 99.09% of branches | sign-off coverage |
+| Decoded words from random starts, the clear given its edge | every word equals the reference | 88,091 words of 36 runs | `make decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Cells | | 50,428 at synthesis at the top, 6,078 in each lane, 60,147 in all | sign-off size |
+| Cells | | 49,381 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## What is closed
 
 - Specification (`doc/`), reference model (`model/`) with its trellis
-  reference, the RTL of every unit (`rtl/`), frozen at `0c7b8ac`.
+  reference, the RTL of every unit (`rtl/`), frozen at `0c7b8ac` for the
+  one-lane chip; the derivative's changes are tied to its lane count.
 - The chip bench (12 runs, the decoded words held to the trellis reference
-  from the decoder's own input, `make decoder-check`, except channel A of
-  the taps run and runs from random flop values) and the lane's bench;
-  CI runs the function checks of the lane and both chips with coverage and
-  mutants, the derivative's decoder check, both chips' floorplan checks and
-  the timing-range edges (`make ci`, 24 of 24 steps in 18 to 19 minutes on clean
-  clones of `4c89f99` and `38037fa`, with other runs beside them).
-- Both levels go from RTL to GDS under `make` with a fixed outline, an ECO
-  stage after routing (`flow/*/eco.tcl`, no repair needed on these layouts),
-  and their own fill in their own GDS (`flow/common/sealring_fill.py`).
+  from the decoder's own input, `make decoder-check`) and the lane's bench,
+  both at one and at two lanes; CI runs the function checks of the lane and
+  both chips with coverage and mutants, the derivative's decoder check, both
+  chips' floorplan checks and the timing-range edges (`make ci`, 24 of 24
+  steps in 18 minutes on a clean clone of the release commit `f397f2a` with
+  an empty HOME, beside the release run).
+- All three levels go from RTL to GDS under `make` with a fixed outline, an
+  ECO stage after routing (`flow/*/eco.tcl`; the derivative's adds one
+  delay cell behind `spi_mosi`, the others repair nothing), and their own
+  fill in their own GDS (`flow/common/sealring_fill.py`).
 - Fill and timing: sign-off extracts without fill. The fill keeps 1.5 um from
   every clock net and from the nets of setup paths within 0.5 ns, and `make
-  fill-timing` extracts both levels with the fill in as grounded metal and
-  times them flat (setup +0.087 ns, hold +0.055 ns). The signed-off figures
-  rest on that distance and that measurement.
-- Both levels sign off from one `make signoff`, with the project's own
-  checks: scan shift, four-state reset, flat timing, fill timing,
-  utilization, ADC clock skew, pad sides, analog nets, the hand-off model and
-  the decoder reference, from zeros and from random starts with the
-  datapath clear's edge at time zero.
-- Release 1.0: `signoff run --release` passed on the lane (30 checks) and
-  on the chip (31 checks) in the clone of the whole run
-  (`runs/demod_chip-release-1.rst`, which also lists what sign-off's notes
-  leave unchecked).
+  fill-timing` extracts each chip with the fill in as grounded metal and
+  times it flat (setup +0.087 / +0.399 ns, hold +0.055 / +0.062 ns, one
+  lane / two lanes). The signed-off figures rest on that distance and that
+  measurement.
+- Release 1.1: one `make signoff SIGNOFF_ARGS="--release -j 8"` from a
+  clean clone of `f397f2a` gave SIGNOFF PASS at the release bar on
+  `ffe_lane` (30 checks), `demod_chip` (31) and `demod_chip_2l` (31) with
+  every own check passing on both chips, in 177 minutes, and `make handoff`
+  in the same clone wrote 37 views with a manifest of `f397f2a`, tree clean
+  (`runs/release-1.1.rst`).
+- Release 1.0: the one-lane chip, `e8081f8` (`runs/demod_chip-release-1.rst`),
+  whose netlist and layout release 1.1 keeps to the byte.
 - The two-lane derivative `demod_chip_2l`: its RTL under `DEMOD_CHIP_2L`
   with the reference tap in the last lane, its model, bench (twelve runs,
   with a pre-echo of -6 symbols at -20 dB on channel B of qam64, equalized
   to 30.5 dB MER) and reference words (`tests/cases_2l`), its outline from
-  its own netlist, its layout to GDS with seal ring and fill, and every own
-  check on it (`CHIP=demod_chip_2l`). The one-lane chip's netlist and layout
-  stayed release 1.0's (`runs/demod_chip_2l-layout-1.rst`).
+  its own netlist (562 rows), its layout to GDS with seal ring and fill,
+  its whole sign-off and every own check on it (`CHIP=demod_chip_2l`).
 - The warm start of the datapath reset run, which catches the `viterbi`
   mutant at one lane (`runs/demod_chip-bench-4.rst`, at two lanes
   `runs/demod_chip_2l-bench-1.rst`).
-- Hand-off views (`make handoff`), the pad list and integration notes
-  (`doc/integration.rst`), the interface timing tables at both corners
-  (`doc/interface_timing.rst`), and the ADC chapter with every figure behind
-  its views (`doc/adc.rst`).
+- Decoded words from random flop values with the datapath clear given its
+  edge at time zero: `make decoder-random-start-edge` holds every word of
+  the twelve runs from three random starts to the trellis reference on both
+  chips (81,896 words at one lane, 88,091 at two), and its flipped variant
+  fails as it must.
+- Hand-off views (`make handoff`) of the lane and both chips, the pad lists
+  and integration notes (`doc/integration.rst`), the interface timing tables
+  at both corners (`doc/interface_timing.rst` for the one-lane chip, built
+  into the hand-off for the derivative), and the ADC chapter with every
+  figure behind its views (`doc/adc.rst`).
 
 ## What is open
 
-- The derivative failed sign-off's gate simulation on 3 of 24 items from
-  random starts at `e55c979`. With the timing integrator held to carrier
-  lock (`697a293`) the group passes 24 of 24, but the derivative needs its
-  whole sign-off and own checks again on that layout, so it is not signed
-  off and release 1.1 is not made. The margin is thin (a mean error of
-  3,113 while locked from one start), and the qam64 false sync was seen
-  from 2 of 140 starts before the change. The lock detector's acceptance
-  of a false trellis sync applies to both chips (`doc/decoder.rst`, Open
-  points).
+- The lock detector can accept a false trellis sync: the qam64 pre-echo
+  channel of the derivative locked on one from 2 of 140 random starts of
+  the routed netlist before the timing integrator was held to carrier lock,
+  and the detector is the same in both chips (`doc/decoder.rst`, Open
+  points). The derivative's margin in gate simulation from random starts is
+  thin: from one start the mean error touched 3,113 in one sample while
+  channel A was locked, above the lock level of 2,560, although no word was
+  wrong (`runs/demod_chip_2l-gatesim-1.rst`).
 - At two lanes sign-off's `viterbi` mutant that leaves only the oldest entry
   of `bank_low_n` unreset survives, since channel B is still frozen when it
   would show (`runs/demod_chip_2l-bench-1.rst`). The model's own check of
   the derivative's cases fails on channel A of workload and carrier_echo,
   because it counts from the release of `FREEZE` rather than from lock
-  (`doc/model.rst`).
+  (`doc/model.rst`). The present model no longer reproduces the one-lane
+  echo case's taps (`gen_cases.py carrier_echo` gives other taps and 7 bit
+  errors on channel A); the committed one-lane cases stay as released
+  (`runs/demod_chip_2l-bench-1.rst`).
 - In function the scan inputs are timed at the first flops' scan data pins,
   so the one-lane chip's worst setup path (+0.108 ns) starts at
   `scan_in[0]` and hides its worst functional path (+0.134 ns). Setting them
-  false in function waits for a later release (`doc/constraints.rst`).
-
+  false in function waits for a later release (`doc/constraints.rst`). In
+  the derivative the worst path is a functional one (+0.463 ns) and the
+  worst from a scan input is +0.505 ns.
+- The layout flow times the functional constraints alone, so the shift
+  mode's tester inputs through the SPI's test clock mux are judged first by
+  sign-off. The derivative's `spi_mosi` read -0.102 ns of hold there before
+  its ECO delay cell; the one-lane chip passes with margin. A flow that times
+  the shift mode waits for a later release (`doc/constraints.rst`, Shift
+  mode in the layout flow).
 - In the two-state simulator the decoded words depend on the start state.
   When a random start leaves the datapath clear low, it never falls, so
   flops on gated clocks (the interpolator's input lines, the FFE lane's
   sample rings, the sample FIFO) keep their random values through the reset,
   and lock times and words differ (every run still decodes the sent words).
-  The silicon clears them on the level, so the chip needs no change; an RTL
-  copy with the gates open during the clear, and a build that gives the
-  clear an edge at time zero, both matched the zero start. `make
-  decoder-random-start-edge` builds the bench with that edge and holds every
-  word of the twelve runs from three random starts to the trellis reference
-  on each run's own record (81,896 words). It does not hold them to the words
-  of the zero start, which some seeds do not reproduce. The chip bench keeps
-  random starts to the sent words, sign-off's gate simulation runs them
-  without the edge, and its 18 of 24 misses on the reference words were not
-  run again. `make decoder-random-start` fails on the present RTL as a listed
-  miss (`doc/decoder.rst`, Open points).
+  The silicon clears them on the level, so the chip needs no change. `make
+  decoder-random-start-edge` gives the clear its edge and passes on both
+  chips, but it holds the words to each run's own reference record, not to
+  the words of the zero start, which some seeds do not reproduce. Sign-off's
+  gate simulation runs random starts without the edge and holds them to the
+  sent words, not to the reference words, and its misses on the reference
+  words (18 of 24 at one lane) were not run again. `make
+  decoder-random-start` fails on the present RTL as a listed miss
+  (`doc/decoder.rst`, Open points).
 - Two of 30 mutants over all modules and two of 20 in control logic survive
-  the chip's bench, each with its reason in `runs/demod_chip-bench-4.rst`
-  (28 and 18 caught, after the warm start of the datapath reset run).
+  the one-lane chip's bench, each with its reason in
+  `runs/demod_chip-bench-4.rst` (28 and 18 caught, after the warm start of
+  the datapath reset run); at two lanes three and two survive, the
+  `bank_low_n` one above among them (`runs/demod_chip_2l-signoff-2.rst`).
 - The timing loop's damping is 0.43, not 0.7, and each correction holds for
   3 to 5 interpolator outputs (`doc/frontend.rst`, Open points). The carrier's
   wide frequency gain has a margin of one lock window either way
@@ -237,7 +248,9 @@ one-lane chip's with its own outline goal.
   replace them.
 - `make fill-timing` counts fill as grounded metal in the router's own
   extraction, which overstates it; no extraction of floating fill was made.
-- The chip is 1.7 times its planned size (`doc/plan.rst`, Size).
+- The one-lane chip is 1.7 times its planned size of about 32,000 cells
+  (`doc/plan.rst`, Size), and the derivative, 61,537 cells with both lanes,
+  1.9 times.
 - Supply sequencing and the power split between supplies are not simulated,
   and scan capture has no constraints or patterns.
 
@@ -267,9 +280,10 @@ The RTL is frozen at commit `0c7b8ac`. Its chip measures 1,014,658 um2 of
 standard cells after routing (49,233 cells at synthesis at the top, 6,078 in
 the lane). The floorplan scripts hold the outline as fixed numbers: a core
 of 1,680.00 x 1,871.10 um (495 rows) inside a die of 2,400.00 x 2,596.86 um,
-and the lane at 760.32 x 502.74 um. The derivative's core has 565 rows
-(2,135.70 um) in a die of 2,400.00 x 2,861.46 um, from its own netlist.
-`doc/plan.rst` (Floorplan, Two-lane derivative) keeps the arithmetic. An RTL change now needs a reason from a report, a review or a
+and the lane at 760.32 x 502.74 um. The derivative's core has 562 rows
+(2,124.36 um) in a die of 2,400.00 x 2,850.12 um (6,840,288 um2), from its
+own netlist. `doc/plan.rst` (Floorplan, Two-lane derivative) keeps the
+arithmetic. An RTL change now needs a reason from a report, a review or a
 failing test.
 
 ## Building
@@ -282,6 +296,7 @@ command, which is the project's sign-off.
     make ci                          # what CI runs: the test command
     make signoff                     # every level to GDS, sign-off on each and the own checks on both chips
     make signoff SIGNOFF_ARGS=--record
+    make signoff SIGNOFF_ARGS="--release -j 8"   # the release bar on every level, as release 1.1 ran it
     make handoff                     # every hand-off view of both chips and the lane, with a manifest
     make ffe_lane-final demod_chip-final demod_chip-gds
     make demod_chip_2l-final demod_chip_2l-gds
@@ -296,7 +311,9 @@ holds the thread count and the CPUs of its command, so keep `THREADS=8
 CPUS=0-7` (the defaults) for every make that may run a layout stage; another
 count rebuilds the layouts, differently. A chip's sign-off process alone
 takes up to 38 GB of memory, so the chips are signed off one after the
-other, and nothing large runs beside them on a machine of 48 GB. The
-derivative's whole sign-off took about 101 minutes, most of it in DRC.
+other, and nothing large runs beside them on a machine of 48 GB. In the
+release 1.1 run the one-lane chip's sign-off took 66 minutes and the
+derivative's 72, most of it in DRC and LVS; the whole `make signoff` took
+177 minutes.
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
