@@ -431,7 +431,10 @@ Two-lane derivative) then took cells out of the derivative's netlist, and
 565 rows gave 52.4% after the clock tree. The core was cut to 562 rows
 (2,124.36 um) by the same arithmetic, which makes the die 2,400.00 x
 2,850.12 um (6,840,288 um2) and gives 52.9% after the tree and 53.1% routed
-(1,910,544 um2 of free core).
+(1,910,544 um2 of free core). On the layout of release 1.1, with the ECO stage's
+delay cell in, ``make utilization CHIP=demod_chip_2l`` measures 53.0%: 1,014,876
+um2 of standard cells in 1,915,012 um2 of free core, where its keep-outs'
+overlap of 4,468 um2 counts once.
 
 The second lane takes the east half of the lane band, flush with the core's
 east edge. Each lane has its sample, clock, reset and scan pins in one field
