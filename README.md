@@ -150,7 +150,8 @@ locked limits are the one-lane chip's with its own outline goal.
   both chips with coverage and mutants, the derivative's decoder check, both
   chips' floorplan checks and the timing-range edges (`make ci`, 24 of 24
   steps in 18 minutes on a clean clone of the release commit `f397f2a` with
-  an empty HOME, beside the release run).
+  an empty HOME, beside the release run, and again in 16 minutes on a clean
+  clone of `f6e36f7`, which adds the release records).
 - All three levels go from RTL to GDS under `make` with a fixed outline, an
   ECO stage after routing (`flow/*/eco.tcl`; the derivative's adds one
   delay cell behind `spi_mosi`, the others repair nothing), and their own
