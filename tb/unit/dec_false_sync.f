@@ -1,0 +1,3 @@
+rtl/tcm_sync.sv
+rtl/lock_detect.sv
+tb/unit/dec_false_sync_tb.sv
