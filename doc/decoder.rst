@@ -980,14 +980,30 @@ Open points
   gives the clear its edge and holds random starts to the reference, but
   the chip bench and sign-off's gate simulation still leave random starts
   out of it, and ``make decoder-random-start`` stays a listed miss.
-* The lock detector takes a false trellis sync. It asks only for sync and a
-  mean error under ``LOCK_LEVEL``, and both hold on a settled equalizer at a
-  wrong group phase. Channel B of the derivative's qam64 run (its pre-echo
-  channel) locked so from 2 of 140 random starts on the routed netlist and
-  then sent about 80 wrong words before the sync was lost and found again
-  (the equalizer chapter, two-lane derivative). Granting lock only after the
-  first long window in sync has confirmed the phase would close this, at the
-  cost of 320 symbols before every lock. It is not changed.
+* In releases 1.0 and 1.1 the lock detector takes a false trellis sync. It
+  asks only for sync and a mean error under ``LOCK_LEVEL``, and both hold on a
+  settled equalizer at a wrong group phase. Channel B of the derivative's
+  qam64 run (its pre-echo channel) locked so from 2 of 140 random starts on
+  the routed netlist and then sent about 80 wrong words before the sync was
+  lost and found again (the equalizer chapter, two-lane derivative).
+  Revision B closes it with a confirmed flag per channel
+  (``sts_tcm_confirmed_x`` of ``tcm_sync``), set when a long window passes
+  with sync held at the same group phase and cleared by every slip, loss of
+  sync and loop clear: ``lock_detect`` grants lock only at the end of a window
+  that ends with the flag high. This costs at most one long window and one
+  lock window before each lock (the interface chapter, decoded words). The
+  directed test ``tb/unit/dec_false_sync_tb.sv`` drives ``tcm_sync`` and both
+  lock detectors so that, on a settled signal, a search window passes at a
+  wrong phase and the first long window drops the sync. At commit 45e221e
+  ``make unit-false-sync-released`` saw the released RTL fail it as it must:
+  with lock windows of 64 symbols lock rose at the wrong phase on both
+  channels, 48 and 31 symbols after the false sync, and stayed high for 272
+  and 289 symbols until the long window dropped the sync.
+  ``make unit-false-sync`` passed on revision B: no lock at a wrong phase,
+  the flag high only at the true phase and cleared by a loop clear and by a
+  loss of sync, and every lock 326 to 381 symbols after the sync at windows
+  of 64 symbols (bound 385) and 462 and 1,324 symbols after it at 1,024
+  (bound 1,345).
 * The flip-flops, about 2,300, are now most of the decoder's area. Further cuts
   would have to shorten the path history, which changes the decisions.
 * A false sync from a search window holds for one long window (321 symbols,

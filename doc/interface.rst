@@ -239,6 +239,19 @@ stream in transmission order, first bit in bit 6.
 :doc:`control`). ``fwd_clk`` runs from the release of ``rst_n`` on, through a
 datapath reset and channel restarts, and stays low in test mode.
 
+In revision B a channel locks only on a confirmed group phase: the lock
+detector grants lock at the end of a lock window that ends after the first
+long window in sync has passed at the same phase. On a signal under
+``LOCK_LEVEL`` lock therefore comes at most one long window (320 or 321
+symbols) and one lock window (2^N symbols for ``LOCK_WINDOW`` = N, 1,024 at
+reset) after ``tcm_sync`` gains sync, 1,345 symbols at the reset values: 251
+us at 5.36 Msym/s (256-QAM), 266 us at 5.06 Msym/s (64-QAM) and 626 us at 2.15
+Msym/s, the lowest rate that the front end takes. Releases 1.0 and 1.1 lock at
+the end of the first lock window in sync. The sequencer waits in DD meanwhile,
+and ``TIMEOUT_DD`` at reset covers it: 0x0400 units of 1,024 cycles of 7.30 ns
+are 1,048,576 cycles or 7.65 ms, which hold 16,456 symbols at 2.15 Msym/s,
+twelve times 1,345.
+
 SPI
 ---
 
