@@ -370,6 +370,9 @@ include scripts/figures.mk
 include flow/finish.mk
 include flow/handoff.mk
 include scripts/interface.mk
+include tools/rev_b.mk
+include eco/rev_b.mk
+include eco/false_sync.mk
 
 # Sign-off
 # Every level from its sources to GDS, then the sign-off command on each
