@@ -105,7 +105,8 @@ $(foreach chip,$(REV_B_CHIPS),build/$(chip)/final_filled.gds): build/%/final_fil
 	    --sealring build/$*/sealring.gds --keep-out demod_adc=5 --dense-fill 0,0,1200,1200 \
 	    $(call quiet_fill,$*) > build/$*/logs/fill.log 2>&1 \
 	    || { tail -20 build/$*/logs/fill.log; exit 1; }
-$(foreach chip,$(REV_B_CHIPS),build/$(chip)/final.gds build/$(chip)/final.def): build/%/final.gds: %-final
+$(foreach chip,$(REV_B_CHIPS),build/$(chip)/final.gds): build/%/final.gds: %-final
+$(foreach chip,$(REV_B_CHIPS),build/$(chip)/final.def): build/%/final.def: %-final
 .PHONY: $(foreach level,$(REV_B_CHIPS),$(level)-gds) ffe_lane_eco1-gds
 ffe_lane_eco1-gds: build/ffe_lane_eco1/final_filled.gds
 $(foreach chip,$(REV_B_CHIPS),$(eval $(chip)-gds: build/$(chip)/final_filled.gds))
