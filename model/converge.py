@@ -6,6 +6,7 @@ import numpy as np
 
 import j83b_signal as signal
 import receiver
+import trellis_decoder
 
 TRAINING_SAMPLES = 200000
 TIMING_SETTLE = 1000
@@ -19,6 +20,22 @@ CARRIER_CHIP = (6, 12)
 # the blind case's LOCK_WINDOW and the reset value of DD_LEVEL
 BLIND_WINDOW = 2**8
 DD_LEVEL = 0x0c00
+
+# The chip's lock detector (rtl/lock_detect.sv) as the bench sets it: windows
+# of 2^LOCK_WINDOW symbols (the bench writes 6, and 8 in its blind run), the
+# reset LOCK_LEVEL and UNLOCK_LEVEL unless the case names its own, and four
+# windows in a row over UNLOCK_LEVEL or out of trellis sync to lose a lock.
+BENCH_LOCK_WINDOW = 6
+BLIND_LOCK_WINDOW = 8
+LOCK_LEVEL = 0x0a00
+UNLOCK_LEVEL = 0x0d00
+LOCK_MISSES = 4
+# A word that leaves the pins carries symbols at least this many slots older:
+# the traceback hands out a group 60 to 64 symbols after its sums (TRACE_DEPTH
+# of 48 steps, four a group), and the packer and the output FIFO add a few
+# cycles. The first word that leaves with the lock high therefore starts this
+# far before the window that granted the lock.
+WORD_LEAD = 5 * (trellis_decoder.TRACE_DEPTH // 4)
 
 
 @dataclass
@@ -154,6 +171,15 @@ class Run:
     carrier_lock: int = -1
     error_mean: int = 0
     frequency_hz: list = field(default_factory=list)
+    # the check as the bench makes it: the first slot at or after the release
+    # with the modelled lock high (-1 for no lock), the slot of the first
+    # symbol of the words checked from there, the bits and bit errors from
+    # there, and the slot at which the lock fell (-1 if it held to the end)
+    lock_at: int = -1
+    lock_from: int = -1
+    lock_bits: int = 0
+    lock_bit_errors: int = -1
+    lock_lost: int = -1
 
 
 @dataclass
@@ -185,6 +211,81 @@ def check(result, sums, sent, qam, first):
     checked = result.errors[first:]
     magnitude = (np.minimum(np.abs(checked.real), 32767) + np.minimum(np.abs(checked.imag), 32767))
     result.error_mean = int(np.mean(magnitude))
+    return result
+
+
+def trellis_sync(sums, qam):
+    """The chip's trellis sync flag after each sum, from the bit-exact
+    trellis reference fed with the model's sums from the datapath's first
+    slot on (the model's sums are not the chip's, so neither are the flags)."""
+    decoder = trellis_decoder.Decoder(qam, qam)
+    synced = np.zeros(len(sums), dtype=bool)
+    for n, total in enumerate(sums):
+        synced[n] = decoder.feed(0, int(total.real), int(total.imag))["synced"]
+    return synced
+
+
+def error_magnitudes(errors):
+    """|e_i| + |e_q| of each slot as the slicer gives it to the lock detector:
+    the errors saturated to 16 bits and their magnitudes added in 16 bits."""
+    def part(values):
+        return np.abs(np.clip(values, -32768, 32767)).astype(np.int64)
+    return (part(errors.real) + part(errors.imag)) & 0xFFFF
+
+
+def lock_track(errors, synced, enable_from, registers, window_bits):
+    """The lock flag in each slot, as lock_detect gives it to the pins: at the
+    end of each window from slot 0 the mean error magnitude is compared with
+    the levels, lock granted under LOCK_LEVEL in trellis sync from slot
+    enable_from on (the sequencer's DD state), lost after LOCK_MISSES windows
+    in a row over UNLOCK_LEVEL or out of sync. A window's verdict holds from
+    the next slot."""
+    lock_level = registers.get("lock_level", LOCK_LEVEL)
+    unlock_level = registers.get("unlock_level", UNLOCK_LEVEL)
+    magnitudes = error_magnitudes(errors)
+    size = 1 << window_bits
+    locked = np.zeros(len(errors), dtype=bool)
+    lock = False
+    misses = 0
+    for end in range(size - 1, len(errors), size):
+        mean = int(magnitudes[end - size + 1:end + 1].sum()) >> window_bits
+        if end < enable_from:
+            lock, misses = False, 0
+        elif not lock:
+            lock = mean < lock_level and bool(synced[end])
+        elif mean <= unlock_level and synced[end]:
+            misses = 0
+        elif misses == LOCK_MISSES - 1:
+            lock, misses = False, 0
+        else:
+            misses += 1
+        locked[end + 1:end + 1 + size] = lock
+    return locked
+
+
+def check_from_lock(result, sent, qam, release, enable_from, registers, window_bits):
+    """The bench's check: the words that leave the pins from the first slot at
+    or after release with the lock high, whose symbols start WORD_LEAD slots
+    earlier, and the lock to stay high from there. The lock detector runs from
+    slot enable_from, where the sequencer enters DD."""
+    synced = trellis_sync(result.sums, qam)
+    locked = lock_track(result.errors, synced, min(enable_from, len(result.sums)), registers,
+                        window_bits)
+    after = np.nonzero(locked[release:])[0]
+    if len(after) == 0:
+        return result
+    lock = release + int(after[0])
+    result.lock_at = lock
+    fell = np.nonzero(~locked[lock:])[0]
+    result.lock_lost = lock + int(fell[0]) if len(fell) else -1
+    first = lock - WORD_LEAD
+    result.lock_from = first
+    if first == result.check_from:
+        result.lock_bits, result.lock_bit_errors = result.bits, result.bit_errors
+        return result
+    outcome = receiver.decode_check(result.sums, sent.symbols, sent.words, qam, first)
+    if outcome is not None:
+        result.lock_bits, result.lock_bit_errors = outcome[0], outcome[1]
     return result
 
 
@@ -250,12 +351,18 @@ def replay(spec, sent, channel, start, registers, ffe_lanes, ffe, dfe):
         sums[n], _, errors[n] = equalizer.step(mid, ontime, mode)
         frequency.append(equalizer.frequency_hz(spec.symbol_rate))
 
-    # the bench watches the words from the write that clears FREEZE
+    # The bench watches the words from the write that clears FREEZE, and
+    # checks them from the first that leaves with the lock high. The record
+    # in params.txt (model_check_from_* and after) counts from the release,
+    # as the committed cases have it; the verdict counts from the lock. The
+    # sequencer is in DD from timing lock on (DD_START), so the lock detector
+    # may grant lock while the channel is still frozen.
     result = Run(sums, errors, equalizer, release, timing_lock=timing_lock,
                  decision_directed=directed, carrier_lock=carrier_lock, frequency_hz=frequency)
     if release >= len(pairs):
         return result
-    return check(result, sums, sent, qam, release)
+    check(result, sums, sent, qam, release)
+    return check_from_lock(result, sent, qam, release, timing_lock, registers, BENCH_LOCK_WINDOW)
 
 
 def blind(spec, sent, registers, ffe_lanes):
@@ -293,7 +400,10 @@ def blind(spec, sent, registers, ffe_lanes):
                  decision_directed=directed, frequency_hz=frequency)
     if directed >= len(pairs):
         return result
-    return check(result, sums, sent, qam, directed)
+    # the bench's blind run watches a channel from its lock on, in windows of
+    # 2^8 symbols; the sequencer enables the lock detector in DD
+    check(result, sums, sent, qam, directed)
+    return check_from_lock(result, sent, qam, directed, directed, registers, BLIND_LOCK_WINDOW)
 
 
 def converge_channel(spec, sent, training, channel, registers, ffe_lanes):

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Write the testbench's cases into tests/cases/<case>/ from the reference model."""
+"""Write the testbench's cases into tests/cases/<case>/ (tests/cases_2l/<case>/ for
+the two-lane derivative) from the reference model, and check the model's own
+decoding of each case from its modelled lock."""
 
 import argparse
 import multiprocessing
@@ -22,6 +24,13 @@ WORKLOAD_RATE = 5.45e6
 IF_A = 16.0e6
 IF_B = 15.75e6
 WORKERS = 4
+
+# The loops of the model (receiver.LOOPS) that each lane count's committed
+# cases were made with, so that a run without --loops writes them again to
+# the byte: tests/cases at 1a2c32c, before the chip's quieter timing loop and
+# its fourth-power carrier acquisition came into the model, and tests/cases_2l
+# with the chip's loops.
+CASE_LOOPS = {1: receiver.LOOPS_1A2C32C, 2: receiver.LOOPS_CHIP, 3: receiver.LOOPS_CHIP}
 
 # Register fields for the chip: the equalizer steps and the timing and
 # carrier gains, all as right shifts. The carrier gains differ from the
@@ -238,9 +247,13 @@ def write_params(path, case_name, case, transmissions, extra):
 
 
 def model_results(case, transmissions, ffe_lanes):
-    """Converged taps and the model's own decoding of the case."""
+    """Converged taps and the model's own decoding of the case: the record
+    for params.txt, counted from the release of FREEZE (or the switch to
+    decision-directed mode), and the runs themselves for the verdict, which
+    counts from the modelled lock."""
     outcomes = []
     extra = {}
+    runs = {}
     for channel, (suffix, spec, sent) in enumerate((("a", case.channel_a, transmissions[0]),
                                                     ("b", case.channel_b, transmissions[1]))):
         if case.taps:
@@ -263,11 +276,34 @@ def model_results(case, transmissions, ffe_lanes):
         extra[f"model_mse_db_{suffix}"] = f"{checked.mse_db:.1f}"
         extra[f"model_error_mean_{suffix}"] = checked.error_mean
         extra[f"model_carrier_hz_{suffix}"] = f"{checked.frequency_hz[-1]:.0f}"
-    return outcomes, extra
+        runs[suffix] = checked
+    return outcomes, extra, runs
+
+
+def verdict(runs):
+    """The model's own check as the chip bench makes it: each channel's words
+    from the first slot after the release with the lock high, none wrong, and
+    the lock held from there to the end of the record."""
+    failures = []
+    for suffix, run in runs.items():
+        channel = f"channel {suffix.upper()}"
+        if run.lock_at < 0:
+            failures.append(f"{channel}: no lock after slot {run.check_from}")
+        elif run.lock_bit_errors < 0:
+            failures.append(f"{channel}: decisions from slot {run.lock_from} (lock at "
+                            f"{run.lock_at}) do not line up with the transmitted symbols")
+        elif run.lock_bit_errors != 0:
+            failures.append(f"{channel}: {run.lock_bit_errors} bit errors in {run.lock_bits} "
+                            f"from slot {run.lock_from} (lock at {run.lock_at})")
+        if run.lock_at >= 0 and run.lock_lost >= 0:
+            failures.append(f"{channel}: lock gained at slot {run.lock_at} fell at slot "
+                            f"{run.lock_lost}")
+    return failures
 
 
 def generate(case_name, with_taps=True, output=None, es_n0_db=None,
-             ffe_lanes=receiver.FFE_LANES, table=None):
+             ffe_lanes=receiver.FFE_LANES, table=None, loops=None):
+    receiver.use_loops(loops or CASE_LOOPS[ffe_lanes])
     case = (table or cases_for(ffe_lanes))[case_name]
     output = output or cases_dir(ffe_lanes)
     if es_n0_db is not None:
@@ -288,26 +324,21 @@ def generate(case_name, with_taps=True, output=None, es_n0_db=None,
                                     f"in order, first bit in bit 6"))
 
     extra = {}
+    runs = {}
     if with_taps:
-        outcomes, extra = model_results(case, transmissions, ffe_lanes)
+        outcomes, extra, runs = model_results(case, transmissions, ffe_lanes)
         if outcomes:
             write_hex(directory / "taps.hex", converge.tap_lines(outcomes, ffe_lanes), 8,
                       header(case_name, "converged taps, I in bits 31:16 and Q in 15:0, "
                                         "by lane, channel and index"))
 
     write_params(directory / "params.txt", case_name, case, transmissions, extra)
-    failures = []
-    for suffix in "ab" if with_taps else "":
-        bits = extra[f"model_bits_{suffix}"]
-        errors = extra[f"model_bit_errors_{suffix}"]
-        if bits == 0:
-            failures.append(f"channel {suffix.upper()}: decisions do not line up with the "
-                            f"transmitted symbols")
-        elif errors != 0:
-            failures.append(f"channel {suffix.upper()}: {errors} bit errors in {bits}")
+    failures = verdict(runs)
     summary = ", ".join(
-        f"{suffix.upper()} {extra[f'model_bits_{suffix}']} bits {extra[f'model_bit_errors_{suffix}']} "
-        f"errors MSE {extra[f'model_mse_db_{suffix}']} dB" for suffix in "ab" if with_taps)
+        f"{suffix.upper()} lock at {run.lock_at}, from slot {run.lock_from} {run.lock_bits} "
+        f"bits {run.lock_bit_errors} errors (from the release at {run.check_from} "
+        f"{run.bits} bits {run.bit_errors} errors), MSE {run.mse_db:.1f} dB"
+        for suffix, run in runs.items())
     line = (f"{case_name}: {case.samples} samples, clipped "
             f"{transmissions[0].clipped}/{transmissions[1].clipped}"
             f"{', ' + summary if summary else ''}, {time.time() - started:.1f} s")
@@ -324,14 +355,24 @@ def main():
     parser.add_argument("--es-n0", type=float, help="Es/N0 in dB for every channel instead")
     parser.add_argument("--ffe-lanes", type=int, default=receiver.FFE_LANES, choices=(1, 2, 3),
                         help="FFE lanes of the chip (default %(default)s)")
+    parser.add_argument("--loops", choices=receiver.LOOP_CHOICES,
+                        help="the model's timing and carrier loops: chip, or those of 1a2c32c "
+                             "(default: those of the committed cases, 1a2c32c for one lane and "
+                             "chip for two)")
+    parser.add_argument("--jobs", type=int, default=WORKERS,
+                        help="cases generated at once (default %(default)s)")
     args = parser.parse_args()
     names = args.cases or list(CASES)
     unknown = [name for name in names if name not in CASES]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
 
-    jobs = [(name, not args.no_taps, args.output, args.es_n0, args.ffe_lanes) for name in names]
-    with multiprocessing.Pool(min(WORKERS, len(names))) as pool:
+    loops = args.loops or CASE_LOOPS[args.ffe_lanes]
+    print(f"{args.ffe_lanes} FFE lane{'s' if args.ffe_lanes > 1 else ''}, loops {loops}, into "
+          f"{args.output or cases_dir(args.ffe_lanes)}")
+    jobs = [(name, not args.no_taps, args.output, args.es_n0, args.ffe_lanes, None, loops)
+            for name in names]
+    with multiprocessing.Pool(max(1, min(args.jobs, len(names)))) as pool:
         results = pool.starmap(generate, jobs)
     passed = failed = 0
     for name, (line, failures) in zip(names, results):

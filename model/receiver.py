@@ -37,6 +37,28 @@ CARRIER_SETTLE_WINDOWS = 3
 
 BLIND, DECISION_DIRECTED, FROZEN, HOLD = "blind", "decision-directed", "frozen", "hold"
 
+# The loops that the model runs. "chip" is the chip's: the timing loop of
+# 0c7b8ac (mid sample cut to 8 bits, integrator with 3 fraction bits held
+# until timing lock) and the fourth-power carrier acquisition of frozen,
+# unlocked channels (301fd8c, narrowed in 0c7b8ac). "1a2c32c" is the model of
+# that commit, with which the one-lane cases in tests/cases were made: the
+# Gardner error from the mid sample cut to 6 bits and scaled by 2^6 for both
+# paths, an integrator without fraction bits that runs from the first symbol,
+# and the decision-directed carrier detector in every mode. Only those
+# writes of the committed cases need it; it is not the chip.
+LOOPS_CHIP = "chip"
+LOOPS_1A2C32C = "1a2c32c"
+LOOP_CHOICES = (LOOPS_CHIP, LOOPS_1A2C32C)
+LOOPS = LOOPS_CHIP
+
+
+def use_loops(loops):
+    """Select the model's loops for this process (see LOOPS)."""
+    global LOOPS
+    if loops not in LOOP_CHOICES:
+        raise ValueError(f"unknown loops {loops!r}, choose from {', '.join(LOOP_CHOICES)}")
+    LOOPS = loops
+
 
 # helpers
 
@@ -180,6 +202,7 @@ class TimingRecovery:
         sum_ontime = sum_mid = 0
         window_count = 0
         last_pass = locked = False
+        former = LOOPS == LOOPS_1A2C32C
         while position < last:
             base = int(position)
             value = farrow_cubic(halfband, base, position - base)
@@ -205,16 +228,25 @@ class TimingRecovery:
                 continue
             label = 0
 
-            # Gardner detector with the mid sample cut to its top eight bits;
-            # the integrator, with its fraction bits, holds until lock
-            error = ((int(mid.real) >> 4) * int(previous.real - output.real)
-                     + (int(mid.imag) >> 4) * int(previous.imag - output.imag))
-            if locked:
-                self.integrator = symmetric_limit(
-                    self.integrator + ((error << TIMING_INTEGRAL_SCALE) >> ki),
-                    TIMING_LIMIT << TIMING_INTEGRAL_FRACTION)
-            correction = (symmetric_limit((error << TIMING_PROPORTIONAL_SCALE) >> kp, TIMING_LIMIT)
-                          + (self.integrator >> TIMING_INTEGRAL_FRACTION))
+            if former:
+                # the loop of 1a2c32c: mid sample cut to its top six bits, both
+                # paths scaled by 2^6, the integrator running from the start
+                error = ((int(mid.real) >> 6) * int(previous.real - output.real)
+                         + (int(mid.imag) >> 6) * int(previous.imag - output.imag))
+                scaled = error << 6
+                self.integrator = symmetric_limit(self.integrator + (scaled >> ki), TIMING_LIMIT)
+                correction = symmetric_limit(scaled >> kp, TIMING_LIMIT) + self.integrator
+            else:
+                # Gardner detector with the mid sample cut to its top eight bits;
+                # the integrator, with its fraction bits, holds until lock
+                error = ((int(mid.real) >> 4) * int(previous.real - output.real)
+                         + (int(mid.imag) >> 4) * int(previous.imag - output.imag))
+                if locked:
+                    self.integrator = symmetric_limit(
+                        self.integrator + ((error << TIMING_INTEGRAL_SCALE) >> ki),
+                        TIMING_LIMIT << TIMING_INTEGRAL_FRACTION)
+                correction = (symmetric_limit((error << TIMING_PROPORTIONAL_SCALE) >> kp, TIMING_LIMIT)
+                              + (self.integrator >> TIMING_INTEGRAL_FRACTION))
             adjust = correction / 2**TIMING_FRACTION_BITS
             self.errors.append(error)
             previous = output
@@ -363,7 +395,8 @@ class Equalizer:
         self.last = (error_sign, ffe_sign, self.window.copy(), self.decisions.copy(), corner)
 
         if mode != HOLD:
-            if mode == FROZEN and not self.carrier_locked and reference is None:
+            if (mode == FROZEN and not self.carrier_locked and reference is None
+                    and LOOPS != LOOPS_1A2C32C):
                 self.carrier_acquire_step(error_i, error_q, decision)
             else:
                 self.carrier_step(error_i, error_q, decision, mode != BLIND or corner)
