@@ -45,12 +45,14 @@ blind case is 100,000 samples long and the echo case 45,000 (see
 :doc:`equalizer`). Such a channel's
 ``params.txt`` names its pre-echo (``pre_echo_symbols_b``,
 ``pre_echo_db_b``), and the blind case the testbench's wait for lock
-(``blind_cycles``). At two lanes the model's own check fails on channel B of
-``workload`` (30 bit errors) and channel A of ``carrier_echo`` (230 bit
-errors in 17,252), because it starts at the release of ``FREEZE``, and there the
-carrier pulls in 250 to 400 symbols after the release. The testbench checks
-words from the lock, and the derivative's RTL decodes every word of both
-runs from there.
+(``blind_cycles``). The derivative's cases are made with the chip's loops,
+the one-lane cases with those of commit ``1a2c32c`` (see *Cases*).
+Counted from the release of ``FREEZE``, as ``params.txt`` records it, the
+model had 30 bit errors on channel B of the derivative's ``workload`` and
+230 in 17,252 on channel A of its ``carrier_echo``, whose carrier pulls in
+250 to 400 symbols after the release. The model's own check now counts from
+the modelled lock, as the testbench does (see *Runs*), and every channel of
+both lists passes it.
 
 Transmitter
 -----------
@@ -178,10 +180,25 @@ SPI write lands: channel A's taps from 21 us to 102 us after the release of
 ``rst_n``, channel B's from 107 us to 187 us. FREEZE is cleared at 188.5 us on
 A and 189.8 us on B (slot 924 of a 5.36 Msym/s channel), and the channel goes
 decision-directed in the first slot at which FREEZE is clear and the timing
-loop is locked. The words are checked from the slot in which FREEZE is
-cleared to the end of the record. The bench starts to watch there, but takes
-the first word only when the channel's lock flag is high, so its check is the
-later and the milder one.
+loop is locked. ``params.txt`` records the words checked from the slot in
+which FREEZE is cleared to the end of the record (``model_check_from_*`` to
+``model_error_mean_*``), as the committed cases have it. The model's own
+check, which decides ``PASS`` or ``FAIL``, counts as the bench does: the bench
+starts to watch at the release, takes the first word only when the channel's
+lock flag is high (``from_lock`` of ``tb/sym_monitor.sv``), and fails the run
+if the flag falls after that. The model therefore runs the chip's lock
+detector (``lock_detect.sv``) on its own errors: windows of 64 symbols
+(``LOCK_WINDOW`` 6, as the bench writes it) counted from the first slot,
+``|e_i| + |e_q|`` of the error saturated to 16 bits, lock at a window's end
+with the mean under ``LOCK_LEVEL`` (0x0a00, or the case's own) and the
+trellis in sync, from the timing lock on (the sequencer's DD state, entered
+with ``DD_START`` while the channel is still frozen), and lost after four
+windows in a row over ``UNLOCK_LEVEL`` or out of sync. The sync flag comes
+from the trellis reference (``trellis_decoder.py``) fed with the model's sums.
+The words are then checked from the first slot at or after the release with
+the lock high, less 60 slots, since the word that leaves the pins with the
+lock carries symbols 60 to 64 slots older (the traceback's depth of 48
+steps), and the check fails when the lock is never gained or falls later.
 
 A Verilator run of the chip with a private copy of the bench (one probe added)
 followed this timeline to within one ADC code: the datapath left reset at code
@@ -193,19 +210,40 @@ equalizer sums reached an MSE of -29 to -31 dB (``qam64``) and -33 to -35 dB
 The blind case starts as ``test_blind`` does: datapath released at code 1204,
 initial taps, frozen until timing lock, then blind on corner decisions until a
 window of 256 symbols ends with a mean error magnitude ``|e_i| + |e_q|``
-under ``DD_LEVEL`` (3072, its reset value), then decision-directed. It is
-checked from the switch to decision-directed mode.
+under ``DD_LEVEL`` (3072, its reset value), then decision-directed.
+``params.txt`` records the words from the switch to decision-directed mode,
+and the model's own check counts from the lock as above, with windows of 256
+symbols (``test_blind`` writes ``LOCK_WINDOW`` 8) and the lock detector
+enabled from the switch.
 
 Cases
 -----
 
-``python3 model/gen_cases.py`` writes every case in about 70 s with four
+``python3 model/gen_cases.py`` writes every case in about 50 s with three
 processes and prints one line per case, ``PASS`` or ``FAIL`` lines and
-``N passed, N failed``. It exits with 1 when a channel of a case does not
-decode without error. Cases can be named on the command line, ``--no-taps``
-writes only the signals, ``--output DIR`` writes elsewhere, ``--es-n0 DB``
-overrides the noise of every channel and ``--ffe-lanes N`` sets the lane
-count. Generation is deterministic: two runs give byte-identical files.
+``N passed, N failed``. It exits with 1 when a channel of a case fails the
+model's own check (see *Runs*). Cases can be named on the command line,
+``--no-taps`` writes only the signals, ``--output DIR`` writes elsewhere,
+``--es-n0 DB`` overrides the noise of every channel, ``--ffe-lanes N`` sets
+the lane count, ``--jobs N`` the processes and ``--loops`` the model's
+timing and carrier loops. Generation is deterministic: two runs give
+byte-identical files.
+
+``--loops chip`` runs the chip's loops as *Receiver* describes them.
+``--loops 1a2c32c`` runs those of the model at commit ``1a2c32c``, with which
+the one-lane cases were made: the Gardner error from the mid sample cut to
+6 bits and scaled by 2^6 on both paths, an integrator without fraction bits
+that runs from the first symbol, and the decision-directed carrier detector
+in every mode, with no fourth-power acquisition. The chip's loops came into
+the model at ``301fd8c`` and ``0c7b8ac`` and the cases were not made again,
+so the present loops give other taps and other ``model_*`` figures for every
+one-lane case with taps (the signals and words do not depend on the loops).
+Without ``--loops`` each list takes the loops it was made with, ``1a2c32c``
+for one lane and ``chip`` for two, so that a plain run writes the committed
+cases again to the byte (see *Regenerated cases*). With ``--loops chip`` the
+one-lane cases pass the model's own check too, but channel A of ``workload``
+locks only at slot 1,920 and ``carrier_echo`` channel A has 7 bit errors
+between its release and its lock at slot 1,216.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +415,11 @@ reference, and any quarter turn of the carrier lock is absorbed the same way.
 Checks
 ------
 
-The model decodes the record of every case without a bit error, as below
-(bits compared from the slot in which FREEZE is cleared, or from the switch
-to decision-directed mode in the blind case, to the end of the record, with
-slots counted from the datapath's release). MSE is the mean squared error of
+In the one-lane cases the model decodes the record of every case without a
+bit error even from the release, as their ``params.txt`` records it and as
+below (bits compared from the slot in which FREEZE is cleared, or from the
+switch to decision-directed mode in the blind case, to the end of the record,
+with slots counted from the datapath's release). MSE is the mean squared error of
 the equalizer sum against the decisions, relative to the mean symbol power,
 and the error mean is the mean of ``|e_i| + |e_q|`` that the lock detector
 compares with its levels.
@@ -423,6 +462,94 @@ the modelled carrier lock detector reported lock between slots 128 and 896
 was seen to fail on a bad input: with ``--es-n0 22`` three of the four
 channels of ``plain`` and ``workload`` no longer line up with the transmitted
 symbols, and the script prints ``0 passed, 2 failed`` and exits with 1.
+
+The model's own check counts from the modelled lock (see *Runs*). It passes
+every case of both lists, one lane with the loops of ``1a2c32c`` and two lanes
+with the chip's, as below (lock slot; first checked slot, bits and bit errors;
+no lock fell in any channel). Where a channel is locked at its release the
+words are checked from 60 slots before the release, so over more bits than
+from the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - One lane, A
+     - One lane, B
+     - Two lanes, A
+     - Two lanes, B
+   * - ``workload``
+     - 939; 879, 37,237, 0
+     - 946; 886, 37,202, 0
+     - 1,600; 1,540, 32,218, 0
+     - 1,600; 1,540, 32,218, 0
+   * - ``qam64``
+     - 871; 811, 7,308, 0
+     - 878; 818, 7,280, 0
+     - 1,083; 1,023, 6,104, 0
+     - 1,344; 1,284, 4,648, 0
+   * - ``blind``
+     - 2,816; 2,756, 8,988, 0
+     - 2,560; 2,500, 10,416, 0
+     - 2,560; 2,500, 26,740, 0
+     - 3,072; 3,012, 23,884, 0
+   * - ``carrier_echo``
+     - 924; 864, 10,483, 0
+     - 1,216; 1,156, 5,376, 0
+     - 1,344; 1,284, 16,223, 0
+     - 1,344; 1,284, 10,864, 0
+   * - ``adjacent``
+     - 1,024; 964, 6,580, 0
+     - 1,024; 964, 6,580, 0
+     - 1,083; 1,023, 6,244, 0
+     - 1,090; 1,030, 6,216, 0
+   * - ``plain``
+     - 871; 811, 19,908, 0
+     - 931; 871, 28,571, 0
+     - 1,083; 1,023, 18,732, 0
+     - 1,344; 1,284, 25,421, 0
+
+The derivative's two former misses lie before the lock: channel B of
+``workload`` had its 30 bit errors between the release at slot 1,174 and the
+lock at 1,600, and channel A of ``carrier_echo`` its 230 between the release
+at 1,148 and the lock at 1,344. On channel B of ``workload`` the window mean
+fell under ``LOCK_LEVEL`` in the window that ended at slot 1,279 (1,291), but
+the trellis found its sync only in the one that ended at slot 1,599; on
+channel A of ``carrier_echo`` both came in the window that ended at slot 1,343
+(mean 1,104). The check was seen to fail on bad inputs: with ``--es-n0 29`` on
+``workload``, ``carrier_echo`` and ``plain`` it reports 1,210 and 90 bit
+errors after the lock on ``workload``, whose channel A then loses its lock at
+slot 3,072, no lock on channel A of ``carrier_echo`` and 28 bit errors after
+the lock on channel B of ``plain``, and exits with 1; with ``--es-n0 22`` none
+of the six channels of these cases locks.
+
+Regenerated cases
+~~~~~~~~~~~~~~~~~
+
+``make check-cases`` (``model/cases.mk``, ``scripts/check_cases.py``) writes
+every case of both lists again into ``build/model_cases/cases`` and
+``build/model_cases/cases_2l``, each list with the loops it was made with,
+compares every file of each case folder byte for byte with the committed one
+(a file on one side only counts as a difference), requires the model's own
+check of every case to pass, and prints ``FAIL <list>/<case>/<file>: line N
+differs`` for each difference and ``CHECK-CASES PASS`` or ``CHECK-CASES FAIL``
+at the end. It only reads ``tests/``. The reference words in ``decoded/``
+come from an RTL run (``scripts/decoder_check.py``) and the scripts beside the
+case folders are no cases, so neither is compared. ``make
+check-cases-altered`` copies the one-lane echo case, raises channel A's
+centre FFE tap by one LSB in the copy and requires the check to fail with
+``FAIL cases/carrier_echo/taps.hex: line 10 differs``.
+
+In a clean clone of ``d7dbee5``, on three threads (``CPUS=12-14
+THREADS=3``), ``make check-cases`` gave ``CHECK-CASES PASS``: 70 of 70 files
+of the 12 cases equal the committed ones, and the model's own check passes 12
+of 12 cases, in 71 s. ``make check-cases-altered`` failed the copy as
+designed, in 17 s. The
+one-lane cases need ``1a2c32c``'s loops: with the chip's loops every
+one-lane ``taps.hex`` and every one-lane ``params.txt`` differ (the blind
+case's too, through its ``model_*`` figures), while the ADC codes and words
+of every case and all 35 files of the two-lane list are written again as
+they stand.
 
 Carrier pull-in
 ---------------
@@ -600,14 +727,17 @@ ran on an eye that the echoes close, and it often wandered to a false
 frequency before the taps arrived. The converged taps then had to pull it
 back, which limited the bench's start to about 10 kHz. The chip's
 fourth-power loop for frozen channels now does that part of the acquisition.
-The cases were not generated again for it or for the new timing loop, so
-their taps and their ``model_*`` figures in ``params.txt`` come from the
-former loops. The ADC codes and words do not depend on the loops, but
+The one-lane cases were not generated again for it or for the new timing
+loop, so their taps and their ``model_*`` figures in ``params.txt`` come from
+the former loops, which ``gen_cases.py --loops 1a2c32c`` (the default for one
+lane) still runs. The ADC codes and words do not depend on the loops, but
 training runs the timing loop, so new cases would bring new taps. A replay of
 ``carrier_echo`` with the new carrier loop (and the former timing loop) put
 channel A's frequency at 9 to 10 kHz by its release but opened its eye only
-about 180 symbols later, after the model's check window began, so its
-decoding check failed there.
+about 180 symbols later, after the former check window began, so its
+decoding check failed there. With both of the chip's loops its taps differ
+and channel A has 7 bit errors between its release and its modelled lock,
+none after it.
 
 Without leakage the FFE's T/2 taps and the overlap of the FFE's post-cursor
 span with the DFE move slowly along directions that the signal does not
