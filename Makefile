@@ -373,6 +373,7 @@ include scripts/interface.mk
 include tools/rev_b.mk
 include eco/rev_b.mk
 include eco/false_sync.mk
+include model/cases.mk
 
 # Sign-off
 # Every level from its sources to GDS, then the sign-off command on each

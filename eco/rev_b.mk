@@ -110,3 +110,19 @@ $(foreach chip,$(REV_B_CHIPS),build/$(chip)/final.def): build/%/final.def: %-fin
 .PHONY: $(foreach level,$(REV_B_CHIPS),$(level)-gds) ffe_lane_eco1-gds
 ffe_lane_eco1-gds: build/ffe_lane_eco1/final_filled.gds
 $(foreach chip,$(REV_B_CHIPS),$(eval $(chip)-gds: build/$(chip)/final_filled.gds))
+
+# Each revision-B chip's [frozen] table, from its patch: the released layout
+# as the start, and the cells that the patch removes or adds as exceptions
+rev_b_frozen = python3 scripts/eco_frozen.py build/$(1)/reports/eco_patch.txt --start build/$(call rev_b_base,$(1))/final.def \
+	--command "make $(1)-frozen" -o $(2)
+.PHONY: $(foreach chip,$(REV_B_CHIPS),$(chip)-frozen) check-rev-b-files
+$(foreach chip,$(REV_B_CHIPS),$(chip)-frozen): %-frozen: %-patch
+	$(call rev_b_frozen,$*,signoff/$*.frozen.toml)
+
+# The committed design files and [frozen] tables equal what their generators
+# write now
+check-rev-b-files: $(foreach chip,$(REV_B_CHIPS),$(chip)-patch)
+	python3 scripts/rev_b_designs.py --check
+	$(foreach chip,$(REV_B_CHIPS),$(call rev_b_frozen,$(chip),build/$(chip)/frozen.toml) && \
+	    cmp signoff/$(chip).frozen.toml build/$(chip)/frozen.toml &&) true
+	@echo "revision-B files: committed equal generated"

@@ -44,3 +44,15 @@ ffe_lane,setup_slack_ns,0.719561
 ffe_lane,synth_cells,6078
 ffe_lane,timed_endpoints,6626
 ffe_lane,wire_length_um,317853
+ffe_lane_eco1,cell_area_um2,134315
+ffe_lane_eco1,core_area_um2,251636
+ffe_lane_eco1,die_area_um2,382243
+ffe_lane_eco1,excepted_endpoints,0
+ffe_lane_eco1,exceptions,4
+ffe_lane_eco1,hold_slack_ns,0.060911
+ffe_lane_eco1,period_ns,7.3
+ffe_lane_eco1,power_mw,15.5369
+ffe_lane_eco1,setup_slack_ns,0.719614
+ffe_lane_eco1,synth_cells,6078
+ffe_lane_eco1,timed_endpoints,6626
+ffe_lane_eco1,wire_length_um,318540

@@ -21,7 +21,7 @@ import sys
 from collections import defaultdict
 
 sys.setrecursionlimit(1000000)
-WIDTH = 8192
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 SKIPPED = ('sg13g2_fill', 'sg13g2_decap', 'sg13g2_antenna')
 TIES = {'sg13g2_tiehi': ('L_HI', MASK), 'sg13g2_tielo': ('L_LO', 0)}
@@ -209,7 +209,18 @@ class Design:
 
     @staticmethod
     def random_value(key, seed):
-        return random.Random(f'{seed}:{key}').getrandbits(WIDTH)
+        """Random bits, one in 2, 4, 8 and 32 set or clear by turns in eight blocks, so that
+        counters and comparators also reach their rare values (a full count, an equal pair)."""
+        generator = random.Random(f'{seed}:{key}')
+        block = WIDTH // 8
+        value = 0
+        for index, words in enumerate([1, 1, 2, 2, 3, 3, 5, 5]):
+            bits = generator.getrandbits(block)
+            for _ in range(words - 1):
+                other = generator.getrandbits(block)
+                bits = bits & other if index % 2 == 0 else bits | other
+            value |= bits << (index * block)
+        return value
 
     def leaf_key(self, net):
         """The name under which a net's value is shared between the designs."""
