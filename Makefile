@@ -49,6 +49,20 @@ CLOCK_PORTS_ffe_lane := clk
 CHIP ?= demod_chip
 LANE_INSTANCES_demod_chip := u_core.u_ffe0
 LANE_INSTANCES_demod_chip_2l := u_core.u_ffe0 u_core.g_lane1.u_ffe1
+
+# Revision B of each chip (eco/rev_b.mk) keeps its released chip's top-cell
+# name, lanes and pads. Its checks take the revision-B lane, the chip's own
+# copy of the lane's views and the patched constraints.
+CHIPS_REV_B := demod_chip_eco1 demod_chip_2l_eco1
+$(foreach chip,$(CHIPS_REV_B),$(eval CHIP_TOP_$(chip) := $(patsubst %_eco1,%,$(chip)))$(eval \
+    LANE_INSTANCES_$(chip) := $(LANE_INSTANCES_$(CHIP_TOP_$(chip))))$(eval \
+    LANE_LEVEL_$(chip) := ffe_lane_eco1)$(eval \
+    LANE_VIEWS_$(chip) := build/$(chip)/lane)$(eval \
+    SDC_DIR_$(chip) := build/rev_b/constraints/demod_chip)$(eval \
+    CHAIN_FIGURES_$(chip) := build/$(chip)/reports/chains.figures))
+chip_top = $(or $(CHIP_TOP_$(1)),$(1))
+lane_level = $(or $(LANE_LEVEL_$(1)),ffe_lane)
+lane_views = $(or $(LANE_VIEWS_$(1)),$(LANE_VIEWS_DIR))
 ADC_VIEWS := views/adc/demod_adc.lef $(wildcard views/adc/demod_adc_*.lib)
 SYNTH_INPUTS_demod_chip := $(ADC_VIEWS) $(LIBRARY_FILES_demod_chip)
 SYNTH_INPUTS_demod_chip_2l := $(SYNTH_INPUTS_demod_chip)
@@ -152,7 +166,7 @@ build/kit/sg13g2_IOPadAnalog.v:
 
 # Both chips: the released one-lane chip and the two-lane derivative
 CHIPS := demod_chip demod_chip_2l
-$(if $(filter $(CHIP),$(CHIPS)),,$(error CHIP=$(CHIP) is none of $(CHIPS)))
+$(if $(filter $(CHIP),$(CHIPS) $(CHIPS_REV_B)),,$(error CHIP=$(CHIP) is none of $(CHIPS) $(CHIPS_REV_B)))
 
 # $(1) chip
 define chip_rules
@@ -256,11 +270,13 @@ PADS_DOC_demod_chip := doc/pads.rst
 PADS_DOC_demod_chip_2l := doc/pads_2l.rst
 .PHONY: pad-list pad-list-swapped doc-pads analog-nets analog-nets-joined analog-nets-stray
 pad-list:
-	python3 scripts/pad_list.py $(CHIP_DEF) --out build/$(CHIP)/reports/pads.rst --committed $(PADS_DOC_$(CHIP)) \
-	    $(if $(filter-out demod_chip,$(CHIP)),--order-of $(PADS_DOC_demod_chip))
+	python3 scripts/pad_list.py $(CHIP_DEF) --out build/$(CHIP)/reports/pads.rst --committed $(PADS_DOC_$(call chip_top,$(CHIP))) \
+	    $(if $(filter-out demod_chip,$(call chip_top,$(CHIP))),--order-of $(PADS_DOC_demod_chip))
 
+# A revision-B chip keeps its released chip's pads at the same places, so
+# only the released layout rewrites the committed list
 doc-pads:
-	python3 scripts/pad_list.py $(CHIP_DEF) --out $(PADS_DOC_$(CHIP)) \
+	$(if $(CHIP_TOP_$(CHIP)),$(error $(CHIP) keeps the pad list of $(CHIP_TOP_$(CHIP)): make doc-pads CHIP=$(CHIP_TOP_$(CHIP))))python3 scripts/pad_list.py $(CHIP_DEF) --out $(PADS_DOC_$(CHIP)) \
 	    $(if $(filter-out demod_chip,$(CHIP)),--command "make doc-pads CHIP=$(CHIP)")
 
 # The check must see a scan pad and the reset pad in each other's places
@@ -289,6 +305,19 @@ analog-nets-joined analog-nets-stray: analog-nets-%:
 	python3 tests/cases/tamper_analog_net.py $(CHIP_DEF) $(CHECKS_DIR)/analog_$*.def $(if $(filter joined,$*),'avdd[0]' join,'avss[1]' stray)
 	! python3 scripts/check_analog_nets.py $(CHECKS_DIR)/analog_$*.def > $(CHECKS_DIR)/analog_$*.txt
 	grep '^FAIL .*$(if $(filter joined,$*),avdd\[0\]: also joins,avss\[1\]: wire .* leaves the run)' $(CHECKS_DIR)/analog_$*.txt
+
+# Chain lengths of a revision-B chip for make scan-shift: its released chip's,
+# with each flop that its ECO stage stitched in counted on the chain it joined
+SCAN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT)/sg13g2_sram/verilog/$(SRAM).v tb/demod_adc_model.sv
+define chain_figures_rule
+$(CHAIN_FIGURES_$(1)): build/$(1)/final.v build/$(1)/logs/eco.log build/$(CHIP_TOP_$(1))/final.v \
+    build/$(CHIP_TOP_$(1))/reports/place.figures build/ffe_lane/final.v scripts/eco_chains.py scripts/scan_chains.py
+	python3 scripts/eco_chains.py --released-chip build/$(CHIP_TOP_$(1))/final.v --released-lane build/ffe_lane/final.v \
+	    --released-figures build/$(CHIP_TOP_$(1))/reports/place.figures --eco-log build/$(1)/logs/eco.log \
+	    --models $(SCAN_MODELS) -o $$@
+endef
+$(foreach chip,$(CHIPS_REV_B),$(eval $(call chain_figures_rule,$(chip))))
 
 early-ffe_lane: ffe_lane-place
 	signoff run signoff/ffe_lane.toml --early build/ffe_lane/place.def
@@ -434,6 +463,7 @@ help:
 	@echo "make ffe_lane-equiv                     placed netlist against the RTL"
 	@echo "make check-floorplan check-chip-floorplan early-ffe_lane early-CHIP function-ffe_lane function-demod_chip"
 	@echo "make CHECK CHIP=demod_chip_2l           any of the chip's own checks below on the derivative (default demod_chip)"
+	@echo "make CHECK CHIP=demod_chip_eco1         the same on revision B of either chip (demod_chip_eco1, demod_chip_2l_eco1)"
 	@echo "make function-demod_chip_2l             the two-lane derivative's bench, coverage and mutants"
 	@echo "make check-adc-views                    committed ADC views against their generator"
 	@echo "make unit-frontend                      the front end's unit bench, every case"
@@ -447,7 +477,10 @@ help:
 	@echo "make scan-shift reset-x                 scan shift and four-state reset simulations of the routed chip"
 	@echo "make pad-list analog-nets               the routed chip's pads by side and its ADC analog nets"
 	@echo "make doc-pads                           rewrite the chip's pad list (doc/pads.rst, doc/pads_2l.rst)"
-	@echo "make handoff                            every hand-off view of the lane and both chips in build/handoff, with a manifest"
+	@echo "make handoff                            revision B's hand-off views of the lane and both chips in build/handoff_rev_b,"
+	@echo "                                        with the timing model checks and a manifest that names the revision"
+	@echo "make handoff-released                   release 1.1's hand-off views in build/handoff, as that release wrote them"
+	@echo "make timing-model-check                 the chip's timing model against the timer at its ports, for its hand-off folder"
 	@echo "make check-handoff check-handoff-broken the chip's timing model against the timer at its ports"
 	@echo "make interface-timing                   the interface timing tables of doc/interface_timing.rst"
 	@echo "make decoder-check decoder-check-flipped  decoded words against the trellis reference, and its bad input"
