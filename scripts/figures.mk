@@ -3,8 +3,8 @@
 # or FAIL line, and fails on a miss.
 
 FIGURES_CHIP ?= build/$(CHIP)
-FIGURES_LANE ?= build/ffe_lane
-FIGURES_LANE_VIEWS ?= build/demod_chip/lane
+FIGURES_LANE ?= build/$(call lane_level,$(CHIP))
+FIGURES_LANE_VIEWS ?= $(call lane_views,$(CHIP))
 FIGURES_OUT ?= build/figures/$(CHIP)/sessions
 FIGURES_THREADS ?= 3
 FIGURES_SIGNOFF ?= runs/signoff.csv
@@ -14,8 +14,9 @@ FIGURES_ARGS = --chip-netlist $(FIGURES_CHIP)/final.v --chip-spef $(FIGURES_CHIP
 	--chip-def $(FIGURES_CHIP)/final.def --lane-netlist $(FIGURES_LANE)/final.v \
 	--lane-spef $(FIGURES_LANE)/$(FIGURES_SPEF).spef --lane-def $(FIGURES_LANE)/final.def \
 	--lane-lef $(FIGURES_LANE_VIEWS)/ffe_lane.lef --analog-pad-lib $(ANALOG_PAD_LIB) \
-	--chip-top $(CHIP) --lane-instance $(LANE_INSTANCES_$(CHIP)) \
-	--signoff-figures $(FIGURES_SIGNOFF) --out $(FIGURES_OUT) --threads $(FIGURES_THREADS)
+	--chip-top $(call chip_top,$(CHIP)) --lane-instance $(LANE_INSTANCES_$(CHIP)) \
+	--signoff-figures $(FIGURES_SIGNOFF) --out $(FIGURES_OUT) --threads $(FIGURES_THREADS)$(if $(CHIP_TOP_$(CHIP)), \
+	--signoff-name $(CHIP) --chip-constraints $(call sdc_dir,$(CHIP)))
 
 .PHONY: flat-timing utilization adc-skew clock-skew figures
 

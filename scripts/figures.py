@@ -30,6 +30,7 @@ def session_env(args, level, mode, corner, reports):
     env.update(FIGURES_LEVEL=level, FIGURES_MODE=mode, FIGURES_CORNER=corner,
                FIGURES_REPORTS=" ".join(reports), LANE_INSTANCES=" ".join(args.lane_instance),
                LANE_BOUNDARIES=" ".join(args.boundaries), CHIP_TOP=args.chip_top,
+               CHIP_CONSTRAINTS=args.chip_constraints,
                ANALOG_PAD_LIB=str(Path(args.analog_pad_lib).resolve()),
                CHIP_NETLIST=str(Path(args.chip_netlist).resolve()),
                LANE_NETLIST=str(Path(args.lane_netlist).resolve()),
@@ -138,7 +139,7 @@ def signoff_figures(path, chip):
 def flat_timing(args):
     jobs = [("chip", mode, corner, ["timing"]) for mode in ("func", "shift") for corner in ("slow", "fast")]
     sessions = run_sessions(args, jobs)
-    reference = signoff_figures(args.signoff_figures, args.chip_top)
+    reference = signoff_figures(args.signoff_figures, args.signoff_name)
     failing = []
     worst = {"setup": 1e9, "hold": 1e9}
     lanes = "the lane's netlist and parasitics in place of its box" if len(args.lane_instance) == 1 else \
@@ -187,7 +188,7 @@ def flat_timing(args):
     if not failing:
         print("  none")
     if reference is None:
-        print(f"\nSign-off of {args.chip_top} is not recorded in {args.signoff_figures}, so the flat figures"
+        print(f"\nSign-off of {args.signoff_name} is not recorded in {args.signoff_figures}, so the flat figures"
               f" stand alone: setup {worst['setup']:.3f} ns, hold {worst['hold']:.3f} ns")
     else:
         print(f"\nSign-off on the chip with the lane's timing view ({args.signoff_figures}): setup"
@@ -366,7 +367,7 @@ def level_utilization(name, def_path, lef_paths, margins):
     core = (min(row[1] for row in rows), min(row[2] for row in rows),
             max(row[1] + row[3] * row[4] for row in rows), max(row[2] + heights[row[0]] for row in rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    areas = {"logic": 0.0, "antenna": 0.0, "spacer": 0.0}
+    areas = {"logic": 0.0, "antenna": 0.0, "spacer": 0.0, "spare": 0.0}
     blocked = []
     for instance, master, x, y, orient in components:
         if master not in masters:
@@ -386,6 +387,8 @@ def level_utilization(name, def_path, lef_paths, margins):
         elif kind.startswith("CORE"):
             group = "spacer" if "SPACER" in kind else "antenna" if "ANTENNACELL" in kind else "logic"
             areas[group] += width * height
+            if group == "logic" and instance.startswith("spare_"):
+                areas["spare"] += width * height
     free = core_area - union_area(blocked)
     overlap = sum((box[2] - box[0]) * (box[3] - box[1]) for box in blocked) - union_area(blocked)
     row_area = sum(row[3] * row[4] * heights[row[0]] for row in rows)
@@ -409,8 +412,9 @@ def utilization(args):
                 raise Failure(f"no file {path}")
         core, free, areas, percent = level_utilization(name, def_path, lefs, margins)
         results.append((name, percent))
+        spares = f", {areas['spare']:,.0f} spare cells" if areas["spare"] else ""
         print(f"  {name}: core (the rows' outline) {core:,.0f} um2, free core {free:,.0f} um2, standard cells"
-              f" {areas['logic'] + areas['antenna']:,.0f} um2 ({areas['antenna']:,.0f} of it antenna diodes),"
+              f" {areas['logic'] + areas['antenna']:,.0f} um2 ({areas['antenna']:,.0f} of it antenna diodes{spares}),"
               f" fill and decap {areas['spacer']:,.0f} um2 left out")
         print(f"  {name}: utilization of the free core {percent:.1f}%"
               f" ({100.0 * areas['logic'] / free:.1f}% without the diodes)")
@@ -433,6 +437,8 @@ def main():
     parser.add_argument("--lane-instance", nargs="+", default=["u_core.u_ffe0"],
                         help="every lane of the chip, in the order of their numbers")
     parser.add_argument("--chip-top", default="demod_chip")
+    parser.add_argument("--signoff-name", help="the chip's name in the sign-off figures (default its top cell)")
+    parser.add_argument("--chip-constraints", default="constraints/demod_chip", help="folder of the chip's SDC by mode")
     parser.add_argument("--analog-pad-lib", default="build/kit/sg13g2_io_analog.lib")
     parser.add_argument("--signoff-figures", default="runs/signoff.csv")
     parser.add_argument("--out", default="build/figures/sessions")
@@ -445,6 +451,7 @@ def main():
     parser.add_argument("--adc-keep-out", type=float, default=40.0)
     args = parser.parse_args()
     args.merged_spef = args.chip_spef
+    args.signoff_name = args.signoff_name or args.chip_top
     args.boundaries = []
     os.chdir(ROOT)
     judge = {"flat-timing": flat_timing, "clock-skew": clock_skew, "adc-skew": adc_skew,

@@ -94,7 +94,7 @@ read_parasitics
 # Read as sign-off reads them: the helper first, then each SDC from the
 # project's root with the tree built, clocks propagated, and the parasitics
 # read again, since the SDC's arrival queries keep each net's reduced model.
-set sdc constraints/[dict get {chip demod_chip lane ffe_lane} $level]/$mode.sdc
+set sdc [dict get [dict create chip [input CHIP_CONSTRAINTS] lane constraints/ffe_lane] $level]/$mode.sdc
 if {![file readable $root/$sdc]} {
     error "no constraints $sdc"
 }
