@@ -43,11 +43,12 @@ $(CHIP_GDS): build/%/final_filled.gds: build/%/final.gds build/%/sealring.gds fl
 
 # Flat timing of the chip (CHIP) with the metal fill in, extracted at both
 # levels, against the same limits as flat-timing. Sign-off's extraction
-# leaves fill out.
+# leaves fill out. A revision-B level runs its stage from flow/rev_b.
 .PHONY: fill-timing
-fill-timing: build/ffe_lane/final_filled.gds build/$(CHIP)/final_filled.gds $(ANALOG_PAD_LIB)
-	$(foreach level,ffe_lane $(CHIP),env FILL_RECTS=build/$(level)/fill.rects \
-	    $(call layout_command,$(level),fill_parasitics) > build/$(level)/logs/fill_parasitics.log 2>&1 \
+level_layout_command = $(if $(filter $(REV_B_LEVELS),$(1)),$(call rev_b_layout_command,$(1),$(2)),$(call layout_command,$(1),$(2)))
+fill-timing: build/$(call lane_level,$(CHIP))/final_filled.gds build/$(CHIP)/final_filled.gds $(ANALOG_PAD_LIB)
+	$(foreach level,$(call lane_level,$(CHIP)) $(CHIP),env FILL_RECTS=build/$(level)/fill.rects \
+	    $(call level_layout_command,$(level),fill_parasitics) > build/$(level)/logs/fill_parasitics.log 2>&1 \
 	    || { tail -20 build/$(level)/logs/fill_parasitics.log; exit 1; };)
 	$(MAKE) --no-print-directory flat-timing FIGURES_SPEF=fill FIGURES_OUT=build/figures/$(CHIP)/fill
 
