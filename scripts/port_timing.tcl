@@ -90,7 +90,11 @@ proc set_timing_derate {args} {
     sdc_set_timing_derate {*}$args
 }
 cd $root
-source constraints/demod_chip/func.sdc
+if {[info exists ::env(CHIP_SDC)]} {
+    source $::env(CHIP_SDC)
+} else {
+    source constraints/demod_chip/func.sdc
+}
 foreach {port value} $::input_edges {
     emit transition $port $value
 }
