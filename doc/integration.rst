@@ -305,11 +305,17 @@ routed netlist of release 1.1 (commit f397f2a).
 Hand-off views
 --------------
 
-``make handoff`` writes every view of both chips and of the lane under
-``build/handoff``, one folder a level, and a manifest with each file's size
-and sha256 sum and the commit. A chip's folder holds the files below, each
-named after its top cell (``demod_chip`` shown). The two chips share their
-constraints, so the files under ``sdc`` are the same in both folders.
+``make handoff`` writes every view of revision B (release 1.2) of both chips
+and of the lane under ``build/handoff_rev_b``, one folder a level, and a
+manifest with each file's size and sha256 sum and the commit. Revision B
+keeps the released top-cell names, so each folder and file is named after
+its top cell, and the manifest names the revision and the level whose views
+each folder holds (``level demod_chip/ demod_chip_eco1``). ``make
+handoff-released`` writes release 1.1's views under ``build/handoff`` with
+that release's commands, so the two releases never share a folder. A chip's
+folder holds the files below (``demod_chip`` shown). The two chips of a
+release share their constraints, so the files under ``sdc`` are the same in
+both folders.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +339,18 @@ constraints, so the files under ``sdc`` are the same in both folders.
      - pad list
    * - ``interface_timing.rst``
      - interface timing at the slow and fast corners
+   * - ``timing_model_check.txt``
+     - the slow and fast timing models held to the timer at the ports (revision B)
 
-The derivative's views lie in ``build/handoff/demod_chip_2l``, the one-lane
-chip's in ``build/handoff/demod_chip``, and the lane's GDS, LEF, netlist,
-Liberty and parasitics, which both chips take, in ``build/handoff/ffe_lane``.
-``make check-handoff CHIP=demod_chip_2l`` holds the derivative's slow and fast
-models to the timer at its ports, as ``make check-handoff`` does for the
-one-lane chip.
+The derivative's views lie in the folder ``demod_chip_2l``, the one-lane
+chip's in ``demod_chip``, and the lane's GDS, LEF, netlist, Liberty and
+parasitics, which both chips take, in ``ffe_lane``. ``make check-handoff
+CHIP=demod_chip_2l`` holds the derivative's slow and fast models to the timer
+at its ports, as ``make check-handoff`` does for the one-lane chip, both on
+release 1.1's views. With ``CHIP=demod_chip_eco1`` or
+``CHIP=demod_chip_2l_eco1`` it checks revision B's. Both revision-B chips take
+the same revision-B lane, and ``make handoff`` fails when their copies of the
+lane's views differ.
 
 Open items
 ----------

@@ -257,10 +257,13 @@ locked limits are the one-lane chip's with its own outline goal.
 
 ## Hand-off
 
-`make handoff` builds every view under `build/handoff/` from a clean
-checkout and writes a manifest with each file's size, sha256 sum and the
-commit. `make signoff` runs it and holds the chip's timing model to the
-timer at its ports (`make check-handoff`, on each chip with `CHIP=`).
+`make handoff` builds every view of revision B (release 1.2) under
+`build/handoff_rev_b/` from a clean checkout and writes a manifest with each
+file's size, sha256 sum, the commit and the revision. `make handoff-released`
+builds release 1.1's views under `build/handoff/` as that release did. `make
+check-handoff` builds the hand-off of the chip's release and holds the chip's
+timing model to the timer at its ports (on each chip with `CHIP=`), and
+`make signoff` runs it on every chip.
 `make handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
 abstract.
@@ -298,7 +301,9 @@ command, which is the project's sign-off.
     make signoff                     # every level to GDS, sign-off on each and the own checks on both chips
     make signoff SIGNOFF_ARGS=--record
     make signoff SIGNOFF_ARGS="--release -j 8"   # the release bar on every level, as release 1.1 ran it
-    make handoff                     # every hand-off view of both chips and the lane, with a manifest
+    make handoff                     # revision B's hand-off views of both chips and the lane, with a manifest
+    make handoff-released            # release 1.1's hand-off views
+    make scan-shift CHIP=demod_chip_eco1 # any own check on revision B of a chip
     make ffe_lane-final demod_chip-final demod_chip-gds
     make demod_chip_2l-final demod_chip_2l-gds
     make scan-shift CHIP=demod_chip_2l   # any own check on the derivative
