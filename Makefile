@@ -362,7 +362,11 @@ designs:
 # own input in every bench run; it also fails on stale reference words of the
 # bench, which decoder-reference rewrites. CHIP=demod_chip_2l, or the -2l
 # targets, take the derivative and its own words (tests/cases_2l/decoded).
+# Revision B's bench reads its words from its own folders (tests/cases_revb,
+# tests/cases_revb_2l) and is built from the patched copy.
 .PHONY: decoder-check decoder-check-flipped decoder-reference decoder-check-2l decoder-reference-2l
+decoder-check decoder-check-flipped decoder-reference decoder-random-start-edge decoder-random-start-edge-flipped: \
+    $(if $(CHIP_TOP_$(CHIP)),rev-b-sources)
 decoder-check decoder-reference: decoder-%:
 	taskset -c $(CPUS) python3 scripts/decoder_check.py --chip $(CHIP) --jobs $(THREADS) $(if $(filter reference,$*),--write)
 
@@ -489,3 +493,4 @@ help:
 	@echo "make decoder-random-start-edge-flipped  the same with one word flipped, which must fail"
 	@echo "make decoder-reference                  rewrite the chip bench's reference words (tests/cases/decoded)"
 	@echo "make decoder-check-2l decoder-reference-2l  the same for the two-lane derivative (tests/cases_2l/decoded)"
+	@echo "make decoder-check CHIP=demod_chip_eco1  the same for revision B (tests/cases_revb/decoded, tests/cases_revb_2l/decoded)"

@@ -21,7 +21,7 @@ import trellis_decoder  # noqa: E402
 
 RUNS = ["workload", "qam64", "carrier_echo", "adjacent", "blind", "taps", "spi_cut", "resets", "dp_reset",
         "restart", "reset_transfer", "registers"]
-CHIPS = ["demod_chip", "demod_chip_2l"]
+CHIPS = ["demod_chip", "demod_chip_2l", "demod_chip_eco1", "demod_chip_2l_eco1"]
 NAMES = "ab"
 
 # A word that leaves the packer this many cycles or fewer before a datapath reset or the end of
@@ -51,6 +51,11 @@ KIT_MODELS = [
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
+# Revision B's revision field comes from the kit's tie cells, which the stand-ins lack
+TIE_MODELS = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+]
 STAND_INS = ["tb/unit/ctl_cells.sv", "tb/pad_cells.sv", "tb/adc_stimulus_pkg.sv", "tb/demod_adc_model.sv"]
 VERILATOR_OPTIONS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                      "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
@@ -68,10 +73,15 @@ def chip_defines(chip):
 
 
 def reference_dir(chip):
-    """The derivative's bench reads its cases, and the reference words with them, from its own
-    folder (tests/cases_2l), which the bench takes from its lane count."""
-    folder = "cases" if chip == "demod_chip" else "cases_" + chip.rsplit("_", 1)[1]
-    return os.path.join(ROOT, "tests", folder, "decoded")
+    """The bench reads its reference words from the last data folder of its design file: the
+    derivative's from tests/cases_2l, which the bench takes from its lane count, and revision B's
+    from its own folders (tests/cases_revb, tests/cases_revb_2l), since its lock comes later."""
+    return os.path.join(ROOT, chip_design(chip)["bench"]["data"][-1], "decoded")
+
+
+def kit_models(chip):
+    ties = any(path.endswith("/revision_ties.sv") for path in chip_design(chip)["files"])
+    return KIT_MODELS + (TIE_MODELS if ties else [])
 
 
 def bench_files(chip="demod_chip"):
@@ -86,14 +96,15 @@ def build(out, jobs, chip="demod_chip", extra=()):
     digest = hashlib.sha256()
     for path in files:
         digest.update(open(os.path.join(ROOT, path), "rb").read())
-    digest.update(" ".join(options + KIT_MODELS).encode())
+    models = kit_models(chip)
+    digest.update(" ".join(options + models).encode())
     key = digest.hexdigest()
     binary = os.path.join(out, "obj", "bench")
     key_file = os.path.join(out, "bench.key")
     if os.path.exists(binary) and os.path.exists(key_file) and open(key_file).read() == key:
         return binary
     with open(os.path.join(out, "files.f"), "w") as handle:
-        for path in KIT_MODELS:
+        for path in models:
             handle.write(f"-v {path}\n")
         handle.write("\n".join(files) + "\n")
     command = (["verilator"] + options + ["-j", str(jobs), "--top-module", "demod_tb",
@@ -263,7 +274,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="*", default=RUNS)
     parser.add_argument("--chip", choices=CHIPS, default="demod_chip")
-    parser.add_argument("--out", help="work folder (default build/decoder, build/decoder_2l for the derivative)")
+    parser.add_argument("--out", help="work folder (default build/decoder, and build/decoder_2l, build/decoder_eco1 "
+                                      "or build/decoder_2l_eco1 after the chip's name)")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--write", action="store_true", help="write the sign-off bench's reference words")
     parser.add_argument("--flip", action="store_true", help="flip one recorded word, which must fail the check")
