@@ -63,7 +63,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_2l"
+      "tests/cases_2l",
+      "tests/cases_revb_2l"
     ],
     "plusargs": [
       "+test=workload",

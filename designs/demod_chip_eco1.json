@@ -63,7 +63,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_revb"
     ],
     "plusargs": [
       "+test=workload",
