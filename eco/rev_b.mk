@@ -45,22 +45,26 @@ REV_B_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $
 rev_b_stage_inputs = $(LIBRARY) $(REV_B_FLOW) $(REV_B_TOOL_FILES) $(LAYOUT_HOOK) flow/$(1)/setup.tcl \
 	$(sort flow/$(call rev_b_base,$(1))/setup.tcl $(call flow_dir,$(call rev_b_base,$(1)))/setup.tcl) $(LEVEL_INPUTS_$(call rev_b_base,$(1)))
 
-.PHONY: $(foreach level,$(REV_B_LEVELS),$(level)-eco $(level)-final)
+.PHONY: $(foreach level,$(REV_B_LEVELS),$(level)-eco $(level)-shift $(level)-final)
 ffe_lane_eco1-eco: ffe_lane-final
 	$(call keyed,ffe_lane_eco1,eco,build/ffe_lane_eco1/eco.odb,build/ffe_lane/final.key $(call rev_b_stage_inputs,ffe_lane_eco1) \
 	    $(wildcard constraints/ffe_lane/*.sdc),$(call rev_b_layout_command,ffe_lane_eco1,eco))
 
-ffe_lane_eco1-final: ffe_lane_eco1-eco
-	$(call keyed,ffe_lane_eco1,final,build/ffe_lane_eco1/final.odb,build/ffe_lane_eco1/eco.key $(call rev_b_stage_inputs,ffe_lane_eco1),\
+ffe_lane_eco1-shift: ffe_lane_eco1-eco
+	$(call keyed,ffe_lane_eco1,shift,build/ffe_lane_eco1/shift.odb,build/ffe_lane_eco1/eco.key $(call rev_b_stage_inputs,ffe_lane_eco1),\
+	    $(call rev_b_layout_command,ffe_lane_eco1,shift))
+
+ffe_lane_eco1-final: ffe_lane_eco1-shift
+	$(call keyed,ffe_lane_eco1,final,build/ffe_lane_eco1/final.odb,build/ffe_lane_eco1/shift.key $(call rev_b_stage_inputs,ffe_lane_eco1),\
 	    $(call rev_b_layout_command,ffe_lane_eco1,final))
 
 # Each chip's copy of the revision-B lane's views
-$(foreach chip,$(REV_B_CHIPS),$(eval $(chip)-lane: ffe_lane_eco1-eco))
+$(foreach chip,$(REV_B_CHIPS),$(eval $(chip)-lane: ffe_lane_eco1-shift))
 .PHONY: $(foreach chip,$(REV_B_CHIPS),$(chip)-lane)
 $(foreach chip,$(REV_B_CHIPS),$(chip)-lane): %-lane:
 	@mkdir -p build/$*/lane
 	sed '/^set_driving_cell/d' constraints/ffe_lane/func.sdc > build/$*/lane/func.sdc
-	$(call keyed,$*,lane,build/$*/lane/ffe_lane.lef,build/ffe_lane_eco1/eco.key build/$*/lane/func.sdc $(call rev_b_stage_inputs,ffe_lane_eco1) flow/ffe_lane/views.tcl,\
+	$(call keyed,$*,lane,build/$*/lane/ffe_lane.lef,build/ffe_lane_eco1/shift.key build/$*/lane/func.sdc $(call rev_b_stage_inputs,ffe_lane_eco1) flow/ffe_lane/views.tcl,\
 	    $(foreach corner,slow typical fast,$(call rev_b_views_command,$(corner),$*) &&) true)
 
 # The changed cones against the released chip's routed netlist
@@ -74,10 +78,13 @@ $(1)-patch: $(1)-synth $(call rev_b_base,$(1))-final
 $(1)-eco: $(1)-patch $(1)-lane
 	$$(call keyed,$(1),eco,build/$(1)/eco.odb,build/$(1)/patch.key build/$(1)/lane.key build/$(call rev_b_base,$(1))/final.key \
 	    $$(call rev_b_stage_inputs,$(1)) $(REV_B)/constraints/demod_chip/func.sdc,$$(call rev_b_layout_command,$(1),eco))
-$(1)-final: $(1)-eco build/adc/demod_adc.gds build/ffe_lane_eco1/final_filled.gds
-	$$(call keyed,$(1),final,build/$(1)/final.odb,build/$(1)/eco.key build/adc/demod_adc.gds build/ffe_lane_eco1/final_filled.gds \
+$(1)-shift: $(1)-eco
+	$$(call keyed,$(1),shift,build/$(1)/shift.odb,build/$(1)/eco.key $$(call rev_b_stage_inputs,$(1)) $(REV_B)/constraints/demod_chip/shift.sdc,\
+	    $$(call rev_b_layout_command,$(1),shift))
+$(1)-final: $(1)-shift build/adc/demod_adc.gds build/ffe_lane_eco1/final_filled.gds
+	$$(call keyed,$(1),final,build/$(1)/final.odb,build/$(1)/shift.key build/adc/demod_adc.gds build/ffe_lane_eco1/final_filled.gds \
 	    $$(call rev_b_stage_inputs,$(1)),$$(call rev_b_layout_command,$(1),final))
-.PHONY: $(1)-patch
+.PHONY: $(1)-patch $(1)-shift
 endef
 $(foreach level,$(REV_B_CHIPS),$(eval $(call rev_b_chip_layout_rules,$(level))))
 

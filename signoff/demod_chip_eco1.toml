@@ -159,3 +159,22 @@ module = "viterbi"
 text = ["if (here == 5) begin", "if (ago == 0) begin"]
 reason = "tcm_sync moves a channel to the slip position only in the cycle that drops its sync, and leaves it on the next symbol, so the decisions never meet group position 5 while in sync"
 
+
+# The ECO's own targets: the changed cones, at most 45 spare groups of 14
+# cells (75 at two lanes), the scan flops, antenna diodes and repair buffers
+# that they need, and no start cell moved
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1200

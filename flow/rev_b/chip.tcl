@@ -22,3 +22,7 @@ foreach entry $released_warnings {
 # the SPI registers
 set decision_core {u_core.u_lock_* u_core.u_seq_* u_core.u_slicer.* u_core.u_carrier.* u_core.u_tcm_sync.*}
 set spi_registers {u_core.u_spi.* u_core.u_regs.*}
+
+# Scan enable in the functional repair, and the shift constraints
+set scan_enable_budget 2.0
+set shift_sdc_files [list build/rev_b/constraints/demod_chip/shift.sdc]

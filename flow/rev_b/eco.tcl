@@ -4,8 +4,8 @@ set corners {slow fast}
 set clock_tree_built 1
 source flow/$::env(LEVEL)/setup.tcl
 source flow/common/route.tcl
-source flow/common/eco.tcl
 source flow/rev_b/edits.tcl
+source flow/rev_b/repair.tcl
 
 read_views
 read_db build/$base_level/final.odb
@@ -68,10 +68,16 @@ global_connect
 detailed_route -output_drc $build/reports/eco_route.drc -verbose 0
 require_routed_signals
 
-# Timing in function at both corners
-set repaired [timing_eco 0.02 0.02]
-check_antennas -report_file $build/reports/eco.antenna
+# Timing in function at both corners, with the scan enable free so that
+# shift paths get hold repair too
+if {[info exists scan_enable_budget]} {
+    free_scan_enable scan_en clk_core $scan_enable_budget
+}
 extract_routed $build/eco.spef
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build/reports/eco_before.setup
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $build/reports/eco_before.hold
+set repaired [repair_eco $start_cells 0.02 0.02 $build/eco.spef]
+check_antennas -report_file $build/reports/eco.antenna
 
 write_figures [dict merge [timing_figures] $patch_figures \
     [dict create spare_groups [llength $spares] timing_cells_added $repaired] [route_figures $build/reports/eco_route.drc]]

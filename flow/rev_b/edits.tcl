@@ -23,38 +23,58 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each added cell goes to the mean place of the placed cells on its nets,
-# cells that meet only added cells once those are placed
+# Each added cell goes to the mean place of the cells on its nets, wide nets
+# (a select or a reset) left out, as they would pull it to the middle of the
+# die. Cells that meet only added cells wait for those, and a few rounds then
+# draw chains of added cells together.
+proc net_peers {inst} {
+    set narrow {}
+    set all {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set wide [expr {[llength [$net getITerms]] > 12}]
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer ne $inst} {
+                lappend all $peer
+                if {!$wide} {
+                    lappend narrow $peer
+                }
+            }
+        }
+    }
+    return [expr {[llength $narrow] ? $narrow : $all}]
+}
+
 proc place_near_nets {insts} {
-    set left $insts
-    for {set pass 0} {$pass < 6 && [llength $left]} {incr pass} {
-        set next {}
-        foreach inst $left {
+    set placed [dict create]
+    for {set round 0} {$round < 12} {incr round} {
+        foreach inst $insts {
             set xs {}
             set ys {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                    continue
-                }
-                foreach other [$net getITerms] {
-                    set peer [$other getInst]
-                    if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
-                        lassign [inst_center $peer] x y
-                        lappend xs $x
-                        lappend ys $y
-                    }
+            foreach peer [net_peers $inst] {
+                if {[lsearch -exact $insts $peer] < 0 || [dict exists $placed $peer]} {
+                    lassign [inst_center $peer] x y
+                    lappend xs $x
+                    lappend ys $y
                 }
             }
             if {[llength $xs]} {
                 $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
                     [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
                 $inst setPlacementStatus PLACED
-            } else {
-                lappend next $inst
+                dict set placed $inst 1
             }
         }
-        set left $next
+    }
+    set left {}
+    foreach inst $insts {
+        if {![dict exists $placed $inst]} {
+            lappend left $inst
+        }
     }
 
     # A cell that nothing reads, such as the unused tie cell of a revision

@@ -2,11 +2,11 @@
 
 set clock_tree_built 1
 source flow/$::env(LEVEL)/setup.tcl
-load_stage eco
+load_stage shift
 
 # Nets that the metal fill keeps clear of: every clock net, and the nets of
 # setup paths within 0.5 ns of their limit at the slow corner
-read_spef $build/eco.spef
+read_spef $build/shift.spef
 set_propagated_clock [all_clocks]
 set quiet [dict create]
 foreach net [[ord::get_db_block] getNets] {
