@@ -342,8 +342,11 @@ FUNCTION_CHECKS_ffe_lane := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_demod_chip := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_demod_chip_2l := lock,design,bench,coverage,mutants
 
-function-demod_chip function-demod_chip_2l: $(ANALOG_PAD_LIB)
-function-ffe_lane function-demod_chip function-demod_chip_2l: function-%:
+FUNCTION_CHECKS_demod_chip_eco1 := $(FUNCTION_CHECKS_demod_chip)
+FUNCTION_CHECKS_demod_chip_2l_eco1 := $(FUNCTION_CHECKS_demod_chip_2l)
+function-demod_chip_eco1 function-demod_chip_2l_eco1: rev-b-sources
+function-demod_chip function-demod_chip_2l function-demod_chip_eco1 function-demod_chip_2l_eco1: $(ANALOG_PAD_LIB)
+function-ffe_lane function-demod_chip function-demod_chip_2l function-demod_chip_eco1 function-demod_chip_2l_eco1: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS_$*) --out build/signoff/$*.function
 
 check-designs:
@@ -422,8 +425,9 @@ SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
 # Each step runs with CHIP set to every chip in turn.
 SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
 	decoder-random-start-edge decoder-random-start-edge-flipped
-.PHONY: signoff
-signoff:
+# Release 1.1's levels, judged in full
+.PHONY: signoff-released
+signoff-released:
 	@failed=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) && $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) || failed=1; \
 	for level in $(LEVELS); do \
@@ -437,6 +441,40 @@ signoff:
 	done; \
 	[ $$failed -eq 0 ]
 
+# Release 1.2: the released levels rebuilt as revision B's starts and held
+# to release 1.1's files by checksum, then the three revision-B levels from
+# those starts, sign-off on each and the own checks on both revision-B chips
+REV_B_SIGNOFF_LAYOUTS := $(foreach level,$(REV_B_LEVELS),$(level)-final)
+REV_B_SIGNOFF_VIEWS := ffe_lane_eco1-gds $(foreach chip,$(CHIPS_REV_B),$(chip)-gds) $(ANALOG_PAD_LIB)
+.PHONY: signoff check-release-1.1
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) && $(MAKE) --no-print-directory $(SIGNOFF_VIEWS) \
+	    && $(MAKE) --no-print-directory check-release-1.1 || failed=1; \
+	$(MAKE) --no-print-directory $(REV_B_SIGNOFF_LAYOUTS) && $(MAKE) --no-print-directory $(REV_B_SIGNOFF_VIEWS) || failed=1; \
+	for level in $(REV_B_LEVELS); do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	done; \
+	for chip in $(CHIPS_REV_B); do \
+	    for step in $(SIGNOFF_CHECKS); do \
+	        echo "== $$step CHIP=$$chip"; \
+	        $(MAKE) --no-print-directory $$step CHIP=$$chip || { failed=1; echo "== $$step CHIP=$$chip FAILED"; }; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The released levels' files against release 1.1's checksums
+check-release-1.1:
+	grep -v '^#' eco/release-1.1.sha256 | sha256sum -c -
+
+# The same check must fail on a list with one sum altered
+.PHONY: check-release-1.1-altered
+check-release-1.1-altered:
+	@mkdir -p build/checks
+	grep -v '^#' eco/release-1.1.sha256 | sed '1s/^./0/;1s/^00/01/' > build/checks/release-1.1-altered.sha256
+	! sha256sum -c build/checks/release-1.1-altered.sha256 > build/checks/release-1.1-altered.txt 2>&1
+	grep -q '^build/ffe_lane/synth.v: FAILED$$' build/checks/release-1.1-altered.txt
+
 # CI
 # Every step runs, each in its own make, and the run fails if any of them
 # does. A step given as TARGET,CHIP=NAME runs TARGET on that chip.
@@ -446,7 +484,9 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	check-chip-floorplan check-chip-floorplan-flipped check-chip-floorplan-turned \
 	demod_chip_2l-clocks early-demod_chip_2l check-chip-floorplan,CHIP=demod_chip_2l \
 	check-chip-floorplan-flipped,CHIP=demod_chip_2l check-chip-floorplan-turned,CHIP=demod_chip_2l \
-	unit-timing-range unit-timing-range-beyond
+	unit-timing-range unit-timing-range-beyond \
+	check-rev-b-designs function-demod_chip_eco1 function-demod_chip_2l_eco1 unit-false-sync unit-false-sync-released \
+	check-cases check-cases-altered
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
@@ -476,7 +516,10 @@ help:
 	@echo "make adc-gds                            the ADC macro's GDS abstract"
 	@echo "make CHIP-gds                           the chip's GDS with seal ring and fill, for sign-off"
 	@echo "make ci                                 the CI steps, as .ci/run calls them"
-	@echo "make signoff                            every level to GDS, sign-off on each, and the own checks on both chips"
+	@echo "make signoff                            release 1.2: the released levels rebuilt and held to release 1.1's checksums,"
+	@echo "                                        the revision-B levels to GDS, sign-off on each and the own checks on both chips"
+	@echo "make signoff-released                   release 1.1's levels to GDS, sign-off on each and the own checks on both chips"
+	@echo "make check-release-1.1                  the released levels' files against release 1.1's checksums"
 	@echo "make signoff SIGNOFF_ARGS=--record      the same, writing sign-off's figures to runs/signoff.csv"
 	@echo "make scan-shift reset-x                 scan shift and four-state reset simulations of the routed chip"
 	@echo "make pad-list analog-nets               the routed chip's pads by side and its ADC analog nets"

@@ -126,6 +126,11 @@ rev_b_frozen = python3 scripts/eco_frozen.py build/$(1)/reports/eco_patch.txt --
 $(foreach chip,$(REV_B_CHIPS),$(chip)-frozen): %-frozen: %-patch
 	$(call rev_b_frozen,$*,signoff/$*.frozen.toml)
 
+# The committed design files equal what their generator writes now
+.PHONY: check-rev-b-designs
+check-rev-b-designs:
+	python3 scripts/rev_b_designs.py --check
+
 # The committed design files and [frozen] tables equal what their generators
 # write now
 check-rev-b-files: $(foreach chip,$(REV_B_CHIPS),$(chip)-patch)
