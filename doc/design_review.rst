@@ -163,3 +163,76 @@ Second round
        datapath reset, and the capture and output enables are decoded from
        the divider state.
      - ``resets`` (fwd_clk pulse widths through a datapath reset)
+
+Revision B
+----------
+
+These cases came from reading the first draft of revision B (lock
+confirmation, revision field and spare cells, made as ECOs on the released
+layouts) against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - The draft confirmed the phase with one lock-detector window (64
+       symbols in the bench). A false sync from a search window lives until
+       tcm_sync's first long window (320 or 321 symbols), so a 64-symbol
+       window in sync with a low mean error still raised lock about 190
+       symbols before the sync was dropped.
+     - high
+     - tcm_sync gives each channel a confirmed flag, set only when a long
+       window passes at the same group phase and cleared by a slip, a loss
+       of sync or a loop clear. Lock is granted only at the end of a lock
+       window that ends with the flag high.
+     - ``make unit-false-sync-released`` (lock rises at the wrong phase on
+       both channels of the released RTL) and ``make unit-false-sync``
+       (revision B never does), every revision-B bench run holding its
+       words to the trellis reference from lock
+   * - DR-24
+     - lock_detect decides only at the end of its own window (2^LOCK_WINDOW
+       symbols, 1,024 at reset), so the draft's cost of at most 321 symbols
+       was wrong: lock could come up to 321 + 1,024 symbols after the sync.
+     - high
+     - The cost is one long window and one lock window. The DD timeout at
+       reset (7.65 ms) covers it, and each bench case's wait for lock is
+       held to that figure.
+     - The twelve runs of both revision-B benches, each lock within
+       321 + 2^LOCK_WINDOW symbols of its sync; the lock timing in
+       :doc:`interface`
+   * - DR-25
+     - A spare flop was both left for the clock tree builder and left
+       unclocked. No tree is built in an ECO, and a flop that later repair
+       hung on clk_core would fail the frozen clock tree.
+     - medium
+     - Spare flops have clock and data tied low and reset inactive through
+       tie cells, stay off the tree and the chains, are dont_touch, and are
+       listed as exceptions of the frozen clock tree.
+     - Sign-off's ``frozen`` and ``lvs`` checks of each revision-B level
+   * - DR-26
+     - The Test section asks for every flop on a chain, and the ECO took
+       the new lock flops from the resynthesized netlist as plain flops,
+       which the scan check does not see.
+     - medium
+     - The flops that the lock change adds are scan flops, stitched into
+       the chain of their own clock leaf. Only the spare flops are off the
+       chains.
+     - ``make scan-shift`` on both revision-B chips, with the chain lengths
+       in the release record
+   * - DR-27
+     - Judging six levels in one ``make signoff`` would take about six and a
+       half hours, past a working session.
+     - medium
+     - Release 1.2's ``make signoff`` rebuilds the released levels as the
+       ECOs' starts, holds them to release 1.1's files by checksum and
+       judges the three revision-B levels in full. The released levels'
+       function checks stay in CI, and ``make signoff-released`` judges them
+       in full.
+     - The release 1.2 run record, with its checksums and the three
+       verdicts
