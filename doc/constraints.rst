@@ -73,9 +73,18 @@ through two of these delay cells. The worst path of the functional logic is
 records give both figures for each chip.
 
 Setting the scan inputs false in functional mode would hide this path, and
-it needs a proof that scan enable never rises in function. That change
-waits for a later release, so that the one-lane chip keeps release 1.0's
+it needs a proof that scan enable never rises in function. Releases 1.0 and
+1.1 keep the path timed, so that the one-lane chip keeps release 1.0's
 constraints and layout.
+
+Revision B (release 1.2) takes the scan inputs out of functional setup
+timing with ``set_false_path -setup -from [get_ports {scan_in[*]}]``. The
+proof is sign-off's functional equivalence with ``scan_en`` held at 0: it
+shows on every revision-B level that no functional register and no output
+depends on a scan input, so nothing that the pins carry in function is
+captured. Hold from the scan inputs stays checked, and the shift mode times
+them as before. The worst functional setup path of each revision-B chip is
+then the worst path of its mode.
 
 Shift mode in the layout flow
 -----------------------------
