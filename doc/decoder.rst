@@ -900,6 +900,57 @@ The chain cases ``clear1`` and ``clear2`` check the rule instead (table
 above). Neither the records nor the new bench check were run in the
 four-state simulator.
 
+Revision B
+~~~~~~~~~~
+
+The decoder checks run on the revision-B chips with ``CHIP=demod_chip_eco1``
+or ``CHIP=demod_chip_2l_eco1``, on the copy that ``make rev-b-sources``
+patches, and hold the words to revision B's own references in
+``tests/cases_revb/decoded`` and ``tests/cases_revb_2l/decoded``, which
+``python3 scripts/rev_b_designs.py --decoder CHIP --write`` writes. Revision
+B changes nothing ahead of the lock. In qam64, from zeros and from random
+starts, its trellis sync came in the same cycle as in release 1.1 and its
+lock up to one long window of ``tcm_sync`` later, so the bench's timeline
+moves from the first lock on.
+
+The qam64 run of both revision-B chips reads a 45,000-sample record
+(``tests/cases_revb/qam64``, ``tests/cases_revb_2l/qam64``, written by
+``scripts/rev_b_designs.py --cases CHIP``). Its first 30,000 ADC codes and
+its first 1,820 words per channel are the released record's, and the rest
+comes from a second generator, so the converged taps stay the released ones.
+The 30,000 released samples were too short for the later lock. On the
+derivative from all zeros, the signal-loss part ended 7 us after the codes
+started over, and channel B's last 32 words came from the restarted record.
+From the random starts of seeds 1 and 3 in ``make
+decoder-random-start-edge`` it failed outright. Their trellis sync comes
+10,969 cycles later than from zeros, in both releases (cycles 33,092 and
+39,728 against 22,123 and 28,759 for the first words of channels A and B).
+Revision B's lock of channel B then came at 359 us, 351.7 symbols after its
+sync and within the bound of 385, so the signal-loss part ran until 535 us,
+97 us past the restart of the codes at 438 us. Channel B lost its lock on the
+restarted codes there, and the run stopped on ``interrupt causes 0x0022
+after channel a lost its signal``. Release 1.1 ran 35 us past the restart in
+the same runs and passed only because channel B's lock outlasted it.
+
+A record of 45,000 new samples, as the one-lane chip had first, has other
+noise. That removed the one stretch of the bench's records where a 7-bit
+path metric changes a word, so ``make decoder-check`` failed its own test
+``no run sees the reference with metric width 7``. In release 1.1 that
+stretch lies in qam64's channel A about 310 us in, inside its decoding window
+and before its signal loss. One compare of two costs that are 64 or more
+apart (cycle 40,697 at one lane) wraps on 7 bits and changes two words,
+665 and 667 at cycle 42,410 on the one-lane chip and 605 and 607 at cycle
+42,578 on the derivative. The registers, restart, taps and workload runs
+also hold such compares, but out of sync or where the wrong choice leaves
+every word as it was. With the continued record both revision-B chips meet
+that stretch again and the test passes with the same two words. Left
+without qam64, the one-lane check fails it. The test still rests on that
+single compare, so any change of qam64's record, or of the chain ahead of
+its channel A decoder, can lose it again, and the check then fails. The
+figures of this section come from the run record "Revision-B decoder checks:
+continued qam64 records", which also gives each check's result on all four
+chips.
+
 Size and timing
 ---------------
 

@@ -39,7 +39,10 @@ WARM_RUNS = {"dp_reset"}
 # reset falls in the first cycle, so the edge check judges nothing recorded in these cycles
 START_CYCLES = 2
 
-# Changes that the comparison must see, each on at least one run
+# Changes that the comparison must see, each on at least one run. The 7-bit metric shows in one
+# stretch only, two words of channel A about 310 us into qam64, where a compare of two costs 64 or
+# more apart wraps. Revision B's longer qam64 records repeat the released one before their own
+# samples so that they keep it.
 VARIANTS = {
     "metric width 7": trellis_decoder.Rules(metric_bits=7),
     "ties to the odd predecessor": trellis_decoder.Rules(odd_ties=True),
@@ -304,7 +307,7 @@ def main():
             print("PASS start check: equal sums from both starts")
         return 1 if failures else 0
     failures = []
-    seen = {name: 0 for name in VARIANTS}
+    seen = {name: {} for name in VARIANTS}
 
     for run in args.runs:
         events, passed = record(binary, args.out, run)
@@ -348,12 +351,15 @@ def main():
 
         for name, rules in VARIANTS.items():
             changed, _ = compare(events, rules)
-            seen[name] += sum(misses for _, misses, _ in changed)
+            count = sum(misses for _, misses, _ in changed)
+            if count:
+                seen[name][run] = count
 
     if not args.flip:
-        for name, count in seen.items():
-            print(f"reference with {name}: {count} words differ")
-            if count == 0:
+        for name, runs in seen.items():
+            print(f"reference with {name}: {sum(runs.values())} words differ"
+                  + (f" ({', '.join(f'{run} {count}' for run, count in runs.items())})" if runs else ""))
+            if not runs:
                 failures.append(f"no run sees the reference with {name}")
 
     for failure in failures:

@@ -9,7 +9,8 @@ The bench takes its cases from the released folders and its reference words
 from a revision-B folder beside them. With --check, the committed files must
 equal what it writes. With --decoder CHIP, it runs scripts/decoder_check.py
 on revision B of that chip instead, with the arguments that follow, and with
---cases CHIP it writes the chip's revision-B cases with model/gen_cases.py.
+--cases CHIP it writes the chip's revision-B cases with model/gen_cases.py,
+each a longer record of a released case.
 """
 
 import argparse
@@ -27,9 +28,18 @@ REFERENCES = {'demod_chip': 'tests/cases_revb', 'demod_chip_2l': 'tests/cases_re
 # qam64 locks about 60 us later than in release 1.1, so the signal loss that
 # follows its decoding window runs past the end of the 30,000 samples, and
 # the echo run's relock with UNLOCK_LEVEL at 0 comes too late to hold its four
-# windows before the codes start over. The derivative's echo record is
-# already 45,000 samples long.
-LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 45000}, 'demod_chip_2l': {}}
+# windows before the codes start over. The derivative's qam64 has the same
+# fault: from zeros its signal loss ends 7 us after the codes start over, and
+# from the random starts of seeds 1 and 3, whose trellis sync comes 80 us
+# later in both releases, channel B loses its lock on the restarted codes.
+# The derivative's echo record is already 45,000 samples long.
+LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 45000}, 'demod_chip_2l': {'qam64': 45000}}
+# Longer records that continue the released one, whose samples they repeat
+# before their own. A new record of the whole length has other noise, and the
+# released qam64 holds the only stretch of the bench's records where a 7-bit
+# metric would change a decoded word (channel A, about 310 us in), which the
+# decoder check must see on some run.
+CONTINUED_CASES = {'qam64'}
 # the revision field's tie cells, which the decoder check's stand-ins lack
 TIE_MODELS = ['$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v',
               '$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v']
@@ -68,15 +78,53 @@ def decoder_check(chip, arguments):
     return check.main()
 
 
+def continued_transmit(released_samples, released_transmit):
+    """model/gen_cases.py's transmit for a record that continues the released one: the released
+    words and noise come from the case's own generator as before, and the added words from a
+    second one, so the first released_samples codes are the released record's. The model's
+    training record (seed_offset 1) stays the released one, and so do the converged taps."""
+    import numpy as np
+    import gen_cases
+    import j83b_signal as signal
+    import j83b_tcm as tcm
+
+    def word_count(spec, samples):
+        groups = signal.symbols_needed(spec, samples) // tcm.SYMBOLS_PER_GROUP + 1
+        return -(-groups * tcm.GROUP_BITS[spec.qam] // tcm.WORD_BITS)
+
+    def transmit(spec, samples, seed_offset=0):
+        if seed_offset != 0:
+            return released_transmit(spec, samples, seed_offset)
+        rng = np.random.default_rng(spec.seed)
+        words = rng.integers(0, 2**tcm.WORD_BITS, word_count(spec, released_samples))
+        added = np.random.default_rng([spec.seed, samples])
+        words = np.concatenate([words, added.integers(0, 2**tcm.WORD_BITS,
+                                                      word_count(spec, samples) - len(words))])
+        sym_i, sym_q = tcm.TcmEncoder(spec.qam).encode_words(words)
+        symbols = sym_i + 1j * sym_q
+        sent = len(symbols) // tcm.SYMBOLS_PER_GROUP * tcm.GROUP_BITS[spec.qam] // tcm.WORD_BITS
+        scale = 2 if spec.qam == 64 else 1
+        analog = signal.adc_signal(spec, symbols * scale, samples, rng)
+        codes, clipped = signal.adc_codes(analog)
+        return gen_cases.Transmission(words[:sent], symbols, codes, clipped)
+
+    return transmit
+
+
 def write_cases(chip):
     """The chip's revision-B cases, each the released case with a longer record."""
     from dataclasses import replace
     sys.path.insert(0, 'model')
     import gen_cases
     lanes = 1 if chip == 'demod_chip' else 2
+    released_transmit = gen_cases.transmit
     failed = 0
     for name, samples in LONGER_CASES[chip].items():
-        table = {name: replace(gen_cases.cases_for(lanes)[name], samples=samples)}
+        released = gen_cases.cases_for(lanes)[name]
+        # the same words and noise as the released record, and more
+        gen_cases.transmit = (continued_transmit(released.samples, released_transmit) if name in CONTINUED_CASES
+                              else released_transmit)
+        table = {name: replace(released, samples=samples)}
         line, failures = gen_cases.generate(name, output=REFERENCES[chip], ffe_lanes=lanes, table=table)
         print(line)
         for failure in failures:
