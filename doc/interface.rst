@@ -341,8 +341,10 @@ Global registers
      - 15:0
      - 0x4D11
      - RO
-     - bits 15:8 0x4D, bits 7:4 the number of FFE lanes, bits 3:0 revision 1:
-       0x4D11 in the chip, 0x4D21 in the two-lane derivative
+     - bits 15:8 0x4D, bits 7:4 the number of FFE lanes, bits 3:0 the
+       revision: 1 in releases 1.0 and 1.1 (0x4D11, and 0x4D21 in the
+       two-lane derivative), 2 in revision B (0x4D12 and 0x4D22), from tie
+       cells
    * - 0x01
      - ``CTRL``
      - 0
