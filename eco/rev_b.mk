@@ -138,3 +138,42 @@ check-rev-b-files: $(foreach chip,$(REV_B_CHIPS),$(chip)-patch)
 	$(foreach chip,$(REV_B_CHIPS),$(call rev_b_frozen,$(chip),build/$(chip)/frozen.toml) && \
 	    cmp signoff/$(chip).frozen.toml build/$(chip)/frozen.toml &&) true
 	@echo "revision-B files: committed equal generated"
+
+# Spare map
+# Each revision-B level's spare groups, cells by type and places, and a check
+# that none sits in the ADC's keep-out or a macro's halo. doc-spares writes
+# the integration notes' spare map, and CHIP-spares-picture a picture of the
+# chip with only its macros, pads and spares.
+SPARE_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM).lef views/adc/demod_adc.lef $(if $(filter ffe_lane_eco1,$(1)),,build/$(1)/lane/ffe_lane.lef)
+SPARE_TITLE_ffe_lane_eco1 := Lane
+SPARE_TITLE_demod_chip_eco1 := One-lane chip
+SPARE_TITLE_demod_chip_2l_eco1 := Two-lane derivative
+spare_map = python3 scripts/spare_map.py build/$(1)/final.def --title "$(SPARE_TITLE_$(1))" --command "make doc-spares" \
+	--lef $(call SPARE_LEFS,$(1)) --rst build/$(1)/reports/spares.rst $(2)
+
+.PHONY: spare-map spare-map-intruder doc-spares $(foreach chip,$(REV_B_CHIPS),$(chip)-spares-picture)
+spare-map:
+	$(foreach level,$(REV_B_LEVELS),$(call spare_map,$(level)) &&) true
+
+# The check must see a spare within a keep-out widened to 400 um
+spare-map-intruder:
+	! $(call spare_map,demod_chip_eco1,--keep-out demod_adc=400 '*=20') > build/demod_chip_eco1/reports/spares_intruder.txt
+	grep '^FAIL spare map: .* within 400 um of u_adc' build/demod_chip_eco1/reports/spares_intruder.txt
+
+doc-spares: spare-map
+	{ printf '.. Written by make doc-spares from the revision-B layouts; do not edit.\n\n'; \
+	  $(foreach level,$(REV_B_LEVELS),sed 1,2d build/$(level)/reports/spares.rst; echo;) } > doc/spares.rst
+
+$(foreach chip,$(REV_B_CHIPS),$(chip)-spares-picture): %-spares-picture:
+	$(call spare_map,$*,--picture-def build/$*/spares.def)
+	QT_QPA_PLATFORM=offscreen DEF=build/$*/spares.def LANE_LEF=build/$*/lane/ffe_lane.lef \
+	    PICTURE=build/$*/spares.png WIDTH=900 \
+	    taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/demod_chip/picture.tcl > build/$*/logs/spares_picture.log 2>&1
+	convert build/$*/spares.png -colors 64 PNG8:build/$*/spares_small.png
+
+# Picture of a revision-B chip's GDS with its metal and fill
+.PHONY: $(foreach chip,$(REV_B_CHIPS),$(chip)-gds-picture)
+$(foreach chip,$(REV_B_CHIPS),$(eval $(chip)-gds-picture: build/$(chip)/final_filled.png))
+$(foreach chip,$(REV_B_CHIPS),build/$(chip)/final_filled.png): build/%/final_filled.png: build/%/final_filled.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ \
+	    --layer-properties $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --width 1000

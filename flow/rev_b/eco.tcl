@@ -32,6 +32,7 @@ if {[info exists patch_file]} {
     set patch_figures [apply_patch $eco_nets $eco_cells $eco_rewired $eco_removed]
     lappend ::touched {*}[dict get $patch_figures touched]
     dict unset patch_figures touched
+    rehang_added_flops [added_flops $eco_cells]
     stitch_added_flops [added_flops $eco_cells]
 }
 

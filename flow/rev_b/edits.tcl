@@ -312,7 +312,12 @@ proc spare_sites {count box} {
             break
         }
     }
-    return [lrange $inside 0 [expr {$count - 1}]]
+    # An even share of the grid's free places, not its first rows
+    set chosen {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend chosen [lindex $inside [expr {int(($index + 0.5) * [llength $inside] / $count)}]]
+    }
+    return $chosen
 }
 
 # The box around the cells whose names match the patterns, grown by a margin
@@ -359,4 +364,64 @@ proc place_spare_groups {groups dense} {
     }
     puts "spare groups: [llength $placed]"
     return $placed
+}
+
+# An added flop hangs on the nearest leaf of its own clock tree that has room
+# under the fanout limit of 8. Leaves are the tree builder's
+# clkbuf_leaf_N_ROOT buffers, so a leaf of the same tree ends in the same
+# root name.
+proc rehang_added_flops {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^clkbuf_leaf_\d+_(_.*)$} [$driver getName] -> root]} {
+            fail "the clock of $name is no leaf of a tree"
+        }
+        if {[llength [$leaf getITerms]] <= 9} {
+            continue
+        }
+        lassign [inst_center $inst] x y
+        set best ""
+        set best_distance 1e18
+        foreach other [$block getInsts] {
+            if {![string match "clkbuf_leaf_*_$root" [$other getName]]} {
+                continue
+            }
+            set net [[$other findITerm X] getNet]
+            if {[llength [$net getITerms]] > 8} {
+                continue
+            }
+            # Only leaves of scan flops, whose latency is the flops'
+            set flops 1
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal] && ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+                    set flops 0
+                }
+            }
+            if {!$flops} {
+                continue
+            }
+            lassign [inst_center $other] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            fail "no leaf of the tree of $name has room"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        lappend ::touched [$leaf getName] [$best getName]
+        puts "clock: $name hangs on [$best getName]"
+    }
 }

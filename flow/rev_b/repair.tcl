@@ -26,7 +26,16 @@ proc repair_eco {start_cells setup_margin hold_margin spef} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "before repair: setup %.3f ns, hold %.3f ns, margins %.3f and %.3f ns" \
         $setup $hold $setup_margin $hold_margin]
-    if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    # Nets that the patch gave more loads than the library's fanout limit
+    # get buffers, even where timing is met
+    set overloaded 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND CLOCK} && [llength [$net getITerms]] > 9} {
+            incr overloaded
+        }
+    }
+    puts "nets over a fanout of 8: $overloaded"
+    if {$setup >= $setup_margin && $hold >= $hold_margin && $overloaded == 0} {
         puts "no repair needed"
         return 0
     }
@@ -35,6 +44,7 @@ proc repair_eco {start_cells setup_margin hold_margin spef} {
     remove_fillers
     start_cells_fixed $start_cells 1
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
