@@ -302,6 +302,66 @@ flops each, and the tester shifts them as above. ``make scan-shift
 CHIP=demod_chip_2l`` flushed every chain and measured both segments on the
 routed netlist of release 1.1 (commit f397f2a).
 
+Revision B
+----------
+
+Release 1.2 is revision B of both chips and of the lane. Each is an ECO on
+its released routed layout, so pins, pin order, outline, placement and
+clock trees are those of release 1.1, and only the change below was placed
+and routed. The top-cell names stay as released. The ID register and the
+hand-off manifest tell the revisions apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Release
+     - ``demod_chip``
+     - ``demod_chip_2l``
+     - Change
+   * - 1.0
+     - ID 0x4D11
+     - (not released)
+     -
+   * - 1.1
+     - ID 0x4D11
+     - ID 0x4D21
+     - two-lane derivative
+   * - 1.2 (revision B)
+     - ID 0x4D12
+     - ID 0x4D22
+     - lock confirmation, revision field, spare cells
+
+In revision B a channel's lock comes at most one long window of the
+trellis sync and one lock window after the sync is found, which
+:doc:`interface` gives in full. A false trellis sync can no longer raise
+lock. Each bit of the revision field takes its value from a tie-high or a
+tie-low cell of its own, both placed beside the bit's first load, so a later
+metal-only change can set any revision.
+
+Spare cells
+~~~~~~~~~~~
+
+Every revision-B level holds spare groups for a later metal-only fix. A
+group is two NAND2, two NOR2, two inverters, a MUX2, an XOR2, an AO21 and a
+reset flop without scan, with three tie-low cells and a tie-high cell of its
+own (14 cells, 163 um2). Inputs are tied low, the flop's clock too, its reset
+is held inactive, outputs are open, and every spare is dont_touch. The spare
+flops are off the clock trees and off the scan chains. Groups sit on an even
+grid over the rows and on a denser one over the decision core (lock
+detectors, sequencers, slicer, carrier loop, trellis sync) and beside the SPI
+registers, never in the ADC's keep-out or a macro's halo, which ``make
+spare-map`` checks. The cells are named ``spare_N_*``, N the group.
+
+Their number is set by the utilization target with the spares counted, 53%
+within 0.5 point: 7 groups in the lane, 28 in the one-lane chip (14 on the
+even grid, 9 over the decision core, 5 by the SPI registers) and 45 in the
+derivative (21, 16 and 8). A group is larger than the 110 um2 first
+estimated, so there are fewer than the 10, 45 and 75 groups that such an
+estimate gives. :doc:`spares` lists every group with its place, and the
+pictures show each chip with only its macros, pads and spares drawn
+(``runs/demod_chip_eco1-spares-1.png``, ``runs/demod_chip_2l_eco1-spares-1.png``).
+
 Hand-off views
 --------------
 

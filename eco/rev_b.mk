@@ -161,7 +161,9 @@ spare-map-intruder:
 	grep '^FAIL spare map: .* within 400 um of u_adc' build/demod_chip_eco1/reports/spares_intruder.txt
 
 doc-spares: spare-map
-	{ printf '.. Written by make doc-spares from the revision-B layouts; do not edit.\n\n'; \
+	{ printf '.. Written by make doc-spares from the revision-B layouts; do not edit.\n\nSpare map\n=========\n\n'; \
+	  printf 'The spare groups of each revision-B level, from its routed DEF. A group'"'"'s place is the lower left of\n'; \
+	  printf 'its cells, and its spread the largest distance between them, both in um.\n\n'; \
 	  $(foreach level,$(REV_B_LEVELS),sed 1,2d build/$(level)/reports/spares.rst; echo;) } > doc/spares.rst
 
 $(foreach chip,$(REV_B_CHIPS),$(chip)-spares-picture): %-spares-picture:
