@@ -32,6 +32,39 @@ demod_chip_2l,setup_slack_ns,0.462584
 demod_chip_2l,synth_cells,49381
 demod_chip_2l,timed_endpoints,43432
 demod_chip_2l,wire_length_um,3.15625e+06
+demod_chip_2l_eco1,bench_cycles,81997
+demod_chip_2l_eco1,bench_pre_echo_mer_db,30.6
+demod_chip_2l_eco1,bench_sustained_msym_s,5.4441
+demod_chip_2l_eco1,cell_area_um2,1.02377e+06
+demod_chip_2l_eco1,core_area_um2,3.56892e+06
+demod_chip_2l_eco1,die_area_um2,6.84029e+06
+demod_chip_2l_eco1,excepted_endpoints,570
+demod_chip_2l_eco1,exceptions,21
+demod_chip_2l_eco1,hold_slack_ns,0.048387
+demod_chip_2l_eco1,max_delays_ns,7.3
+demod_chip_2l_eco1,multicycles,2
+demod_chip_2l_eco1,period_ns,7.3
+demod_chip_2l_eco1,power_mw,100.679
+demod_chip_2l_eco1,setup_slack_ns,0.047308
+demod_chip_2l_eco1,synth_cells,50579
+demod_chip_2l_eco1,timed_endpoints,43438
+demod_chip_2l_eco1,wire_length_um,3.19226e+06
+demod_chip_eco1,bench_cycles,76257
+demod_chip_eco1,bench_sustained_msym_s,5.4461
+demod_chip_eco1,cell_area_um2,1.02018e+06
+demod_chip_eco1,core_area_um2,3.14345e+06
+demod_chip_eco1,die_area_um2,6.23246e+06
+demod_chip_eco1,excepted_endpoints,530
+demod_chip_eco1,exceptions,21
+demod_chip_eco1,hold_slack_ns,0.047843
+demod_chip_eco1,max_delays_ns,7.3
+demod_chip_eco1,multicycles,2
+demod_chip_eco1,period_ns,7.3
+demod_chip_eco1,power_mw,102.453
+demod_chip_eco1,setup_slack_ns,0.132848
+demod_chip_eco1,synth_cells,48837
+demod_chip_eco1,timed_endpoints,43273
+demod_chip_eco1,wire_length_um,2.94762e+06
 ffe_lane,cell_area_um2,133172
 ffe_lane,core_area_um2,251636
 ffe_lane,die_area_um2,382243
