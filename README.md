@@ -5,53 +5,119 @@ demodulator with trellis decoder, built as a full chip in IHP SG13G2 at
 137 MHz. Two tuners drive an on-die ADC pair, one pipeline at clk_core serves
 both channels interleaved by sample, and the chip hands the decoded 7-bit
 words of each channel to a host SoC on a forwarded clock. There are two
-chips from one RTL:
+chips from one RTL, each in two revisions:
 
-| Top cell | Feed-forward lanes | SRAMs | Die |
-| --- | --- | --- | --- |
-| `demod_chip` (release 1.0, unchanged in 1.1) | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm |
-| `demod_chip_2l` (two-lane derivative, release 1.1) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.85 mm |
+| Top cell | Feed-forward lanes | SRAMs | Die | Releases |
+| --- | --- | --- | --- | --- |
+| `demod_chip` | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm | 1.0 and 1.1 (the same layout), revision B in 1.2 (level `demod_chip_eco1`) |
+| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.85 mm | 1.1, revision B in 1.2 (level `demod_chip_2l_eco1`) |
 
 Both hold the ADC macro and the same 72-pad ring. The derivative is the
 chip's RTL with `DEMOD_CHIP_2L` defined in its design file, which gives
 `demod_core` two lanes and the top its own name; every view of it carries
 that name (`doc/integration.rst`).
 
-![The chip's GDS with its metal and fill, from the run of e8081f8](runs/demod_chip-final-3.png)
+Revision B (release 1.2) is made as an ECO on each released routed layout,
+the lane's too (`ffe_lane_eco1`): pins, outline, placement and clock trees
+stay as released, and only the change is placed and routed. Its lock
+detector grants lock only once the trellis sync has held its phase through a
+long window, so a false sync can no longer raise lock; the ID register reads
+revision 2 from tie cells; and every level holds spare cells for a later
+metal-only fix. The top-cell names stay as released, and the ID register
+(0x4D12 and 0x4D22) and the hand-off manifest tell the revisions apart. The
+RTL, constraint and bench changes are patches in `eco/rev_b/` that `make
+rev-b-sources` applies to a copy, and the released levels' files are never
+edited.
 
-![The derivative's GDS with its metal and fill, from the layout of f397f2a](runs/demod_chip_2l-final-2.png)
+![Revision B of the one-lane chip: its GDS with metal and fill, from the layout of b8446de](runs/demod_chip_eco1-final-1.png)
+
+![Revision B of the derivative: its GDS with metal and fill, from the layout of b8446de](runs/demod_chip_2l_eco1-final-1.png)
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
-(`doc/constraints.rst`), the integration notes with the pad lists
-(`doc/integration.rst`), and the interface timing tables
-(`doc/interface_timing.rst`). The tools behind each step and their versions
-are in `tools/README.rst`.
+(`doc/constraints.rst`), the integration notes with the pad lists and the
+spare map (`doc/integration.rst`, `doc/spares.rst`), the design review with
+revision B's cases (`doc/design_review.rst`), and the interface timing
+tables (`doc/interface_timing.rst`). The tools behind each step and their
+versions are in `tools/README.rst`.
 
-**Status: release 1.1 is commit `f397f2a`**, both chips. One `make signoff
-SIGNOFF_ARGS="--release -j 8"` from a clean clone of that commit, with an
-empty build folder, built the lane and both chips from their sources to GDS
-with seal ring and fill, gave SIGNOFF PASS at the release bar on
-`ffe_lane`, `demod_chip` and `demod_chip_2l` with every die-area goal met,
-and passed every project check on both chips; `make handoff` then wrote
-every view of the three levels in the same clone, and CI passed 24 of 24
-steps on another clean clone (`runs/release-1.1.rst`,
-`runs/demod_chip_2l-signoff-2.rst`). Both chips are signed off.
+**Status: release 1.2 (revision B) is being signed off at commit
+`b8446de`.** Its release run, one `make signoff SIGNOFF_ARGS="--release -j
+8"` from a clean clone of that commit with an empty build folder, rebuilt
+the released levels from their sources and held them to release 1.1's
+netlists, DEFs and filled GDS by checksum (12 of 12 files equal), built the
+three revision-B levels to GDS with seal ring and fill, and gave SIGNOFF
+PASS at the release bar on `ffe_lane_eco1` (31 checks); the two chips'
+sign-off and own checks were still running at this commit. The figures in
+the revision-B tables come from recorded runs of sign-off's figure checks
+and from the own checks on the same layouts in the working build, as each
+row says, until the release run's record replaces them. Neither revision-B
+chip is signed off yet.
 
-Release 1.0 is commit `e8081f8`, the one-lane chip alone
-(`runs/demod_chip-release-1.rst`). The commits between the two releases add
-the two-lane derivative `demod_chip_2l` (its RTL under a define, model,
-bench and cases, floorplan, layout flow and ECO list), the warm start of
-the bench's datapath reset run, the `decoder-random-start` and
-`decoder-random-start-edge` targets and scripts, the own checks and hand-off
-for both chips, and documents and records. None of them moves the one-lane
-chip: its synthesized netlist, routed DEF and filled GDS in the release 1.1
-run are release 1.0's to the byte (`runs/release-1.1.rst`). An annotated
-tag `v1.1` marks the release commit where tags are kept; the tag `v1.0` of
-an earlier checkout was not kept, so the commits are the reference.
-`signoff/pending` is empty.
+Release 1.1 is commit `f397f2a`, both chips at release 1.1's layout, and
+release 1.0 is commit `e8081f8`, the one-lane chip alone
+(`runs/release-1.1.rst`, `runs/demod_chip-release-1.rst`). The released
+levels keep release 1.1's full sign-off on the same files, which release
+1.2's run rebuilt to the byte; `make signoff-released` judges them in full
+again, and their function checks stay in CI. An annotated tag marks each
+release commit where tags are kept (`v1.2` on `b8446de`, `v1.1` on
+`f397f2a`); tags of earlier checkouts were not kept, so the commits are the
+reference. `signoff/pending` is empty.
 
-## Targets and results: demod_chip
+## Targets and results: demod_chip_eco1 (revision B of demod_chip)
+
+The figures below come from recorded runs of sign-off's figure checks
+(`runs/signoff.csv`), sign-off's other checks and the own checks with
+`CHIP=demod_chip_eco1`, each on the layout that `b8446de` builds, in the
+working build. Its locked limits are the
+released chip's, with the same die-area goal, and its ECO has targets of its
+own.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.133 ns worst (func, slow), the slicer's error into the carrier's rotor, 44 stages; the scan inputs are out of functional setup timing, so this is the worst functional path too | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.048 ns worst (fast), a traceback SRAM's write | sign-off slack |
+| No false lock | lock only on a confirmed trellis phase | the released RTL raises lock at a wrong phase on both channels of the directed test, revision B never does, and every lock comes within 321 + 2^LOCK_WINDOW symbols of its sync | `make unit-false-sync`, `make unit-false-sync-released` |
+| Wait for lock | one long window and one lock window after the sync | longest 377.4 of 385 symbols over the twelve runs, blind 521.9 of 577 | sign-off bench, `runs/demod_chip_eco1-bench-1.rst` |
+| ECO on the released layout | ports, pins, pin order, outline, placement and clock tree kept | all kept; 156 cells of the changed cones added and 82 removed, 28 spare groups, 2 scan flops on their own clock leaves | sign-off frozen, `make demod_chip_eco1-patch` |
+| Equivalence | the final netlist equals the resynthesized patched RTL | 8,688 registers, 33 outputs and 1,644 macro inputs proved, with scan enable at 0 | sign-off equiv |
+| Die area | at most 6,232,500 um2 | 6,232,464 um2, the released die | sign-off goals |
+| Utilization of the free core, spares counted | 53% within 0.5 point | chip 53.45%, lane 53.4% | `make utilization CHIP=demod_chip_eco1` |
+| Spare cells | groups on a grid, denser over the decision core and by the SPI registers, none in a keep-out | 28 groups of 14 cells (392 cells), 7 in the lane | `make spare-map`, `doc/spares.rst` |
+| Revision field | ID reads 2 | 0x4D12 in every run that reads the ID | sign-off bench |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,460/2,460/2,462/2,461 flops (lane segment 1,155) flushed intact | `make scan-shift CHIP=demod_chip_eco1` |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (run `workload`) | sign-off bench |
+| Bench, mutants, coverage | pass, mutants 85% and 70% | 12 of 12 runs, 28 of 30 mutants and 18 of 20 in control logic, 99.46% of lines and 99.55% of branches | sign-off |
+| Cells | | 48,837 at synthesis at the top, 6,078 in the lane | sign-off size |
+
+
+## Targets and results: demod_chip_2l_eco1 (revision B of demod_chip_2l)
+
+The figures below come from the same kind of runs on the derivative's
+revision B, with `CHIP=demod_chip_2l_eco1` for the own checks; its DRC and
+LVS ran on the layout just before the last change of the ECO's repair and
+spare grid. Its locked limits are the released derivative's, with the same
+die-area goal.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.047 ns worst (func, slow), channel A's ERR_MEAN into its lock flop through the ECO's cone, 22 stages with weak cells on long wires; the released worst path, a DFE lane's product into its accumulator, is next at +0.465 ns | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.048 ns worst (fast), a DFE tap SRAM's write enable | sign-off slack |
+| Wait for lock | one long window and one lock window after the sync | longest 382.9 of 385 symbols, blind 521.9 of 577 | sign-off bench, `runs/demod_chip_2l_eco1-bench-1.rst` |
+| ECO on the released layout | ports, pins, pin order, outline, placement and clock tree kept | all kept; 150 cells of the changed cones added and 73 removed, 45 spare groups, 2 scan flops | sign-off frozen |
+| Equivalence | the final netlist equals the resynthesized patched RTL | every register, output and macro input proved, with scan enable and both lanes' scan inputs at 0 | sign-off equiv |
+| Die area | at most 7,050,000 um2 | 6,840,288 um2, the released die | sign-off goals |
+| Utilization of the free core, spares counted | 53% within 0.5 point | chip 53.46%, lane 53.4% | `make utilization CHIP=demod_chip_2l_eco1` |
+| Spare cells | as the one-lane chip | 45 groups of 14 cells (630 cells) | `make spare-map`, `doc/spares.rst` |
+| Metal1 density | at most 60% of the die | 58.72% (59.64% released), the ECO's Metal1 given back by sparser Metal1 fill | sign-off drc |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,749/2,749/2,751/2,750 flops | `make scan-shift CHIP=demod_chip_2l_eco1` |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4441 Msym/s | sign-off bench |
+| Pre-echo beyond one lane's reach | equalized to the MER bar | 30.6 dB MER on channel B of qam64 | sign-off bench |
+| Bench, mutants, coverage | pass | 12 of 12 runs, 28 of 30 mutants (27 in release 1.1: the `bank_low_n` mutant is now caught) and 18 of 20, 99.32% of lines and 99.24% of branches | sign-off |
+| Cells | | 50,579 at synthesis at the top, 6,078 in each lane | sign-off size |
+
+
+## Release 1.1: demod_chip
 
 Every figure below comes from one `make signoff SIGNOFF_ARGS="--record -j 8"`
 in a clean clone of commit `e8081f8` with an empty build folder
@@ -99,7 +165,7 @@ rest on that distance and that measurement.
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
 | Cells | about 32,000 (estimate) | 49,233 at synthesis at the top, 6,078 in the lane | sign-off size |
 
-## Targets and results: demod_chip_2l
+## Release 1.1: demod_chip_2l
 
 Every figure below comes from the release 1.1 run: one `make signoff
 SIGNOFF_ARGS="--release -j 8"` in a clean clone of commit `f397f2a` with an
@@ -140,6 +206,34 @@ locked limits are the one-lane chip's with its own outline goal.
 | Cells | | 49,381 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## What is closed
+
+- Revision B (release 1.2) of the lane and both chips, each an ECO on its
+  released routed layout with its own sign-off configuration
+  (`signoff/NAME_eco1.toml`: the released level's locked limits, a `[frozen]`
+  table on the released layout, the ECO's own targets): the lock
+  confirmation (`eco/rev_b/rtl.patch`), the revision field from tie cells,
+  spare groups at every level (`doc/spares.rst`), the scan inputs out of
+  functional setup timing with sign-off's functional equivalence as the
+  proof (`doc/constraints.rst`), and a layout flow that repairs timing in
+  both modes at both corners (`flow/rev_b/`). The changed cones come from
+  the netlist resynthesized from the patched RTL (`scripts/eco_patch.py`),
+  and equivalence is proved against it. The released levels rebuild to
+  release 1.1's files (`make check-release-1.1`).
+- The false trellis sync, for revision B: `make unit-false-sync-released`
+  shows lock rising at a wrong group phase on both channels of the released
+  RTL, and `make unit-false-sync` shows revision B never doing so, with
+  every lock within one long window and one lock window of its sync
+  (`doc/decoder.rst`, Open points). The chip bench cannot reproduce the
+  false sync from a start, because it needs a wrong group phase to pass a
+  search window on a settled signal, which the recorded cases reach only
+  from a few random gate-level starts.
+- The weak tests of release 1.1: the derivative's bench now kills the
+  `viterbi` mutant that leaves `bank_low_n` of channel B unreset, by reading
+  channel B's ERR_MEAN over its first lock windows in the datapath reset run
+  (28 of 30 mutants); the model's own check counts from lock as the bench
+  does and passes all twelve cases; `gen_cases.py` writes every committed
+  case of both lists again to the byte, and `make check-cases` holds them to
+  it in CI (`doc/model.rst`).
 
 - Specification (`doc/`), reference model (`model/`) with its trellis
   reference, the RTL of every unit (`rtl/`), frozen at `0c7b8ac` for the
@@ -192,35 +286,35 @@ locked limits are the one-lane chip's with its own outline goal.
 
 ## What is open
 
-- The lock detector can accept a false trellis sync: the qam64 pre-echo
-  channel of the derivative locked on one from 2 of 140 random starts of
-  the routed netlist before the timing integrator was held to carrier lock,
-  and the detector is the same in both chips (`doc/decoder.rst`, Open
-  points). The derivative's margin in gate simulation from random starts is
-  thin: from one start the mean error touched 3,113 in one sample while
-  channel A was locked, above the lock level of 2,560, although no word was
-  wrong (`runs/demod_chip_2l-gatesim-1.rst`).
-- At two lanes sign-off's `viterbi` mutant that leaves only the oldest entry
-  of `bank_low_n` unreset survives, since channel B is still frozen when it
-  would show (`runs/demod_chip_2l-bench-1.rst`). The model's own check of
-  the derivative's cases fails on channel A of workload and carrier_echo,
-  because it counts from the release of `FREEZE` rather than from lock
-  (`doc/model.rst`). The present model no longer reproduces the one-lane
-  echo case's taps (`gen_cases.py carrier_echo` gives other taps and 7 bit
-  errors on channel A); the committed one-lane cases stay as released
-  (`runs/demod_chip_2l-bench-1.rst`).
-- In function the scan inputs are timed at the first flops' scan data pins,
-  so the one-lane chip's worst setup path (+0.108 ns) starts at
-  `scan_in[0]` and hides its worst functional path (+0.134 ns). Setting them
-  false in function waits for a later release (`doc/constraints.rst`). In
-  the derivative the worst path is a functional one (+0.463 ns) and the
-  worst from a scan input is +0.505 ns.
-- The layout flow times the functional constraints alone, so the shift
-  mode's tester inputs through the SPI's test clock mux are judged first by
-  sign-off. The derivative's `spi_mosi` read -0.102 ns of hold there before
-  its ECO delay cell; the one-lane chip passes with margin. A flow that times
-  the shift mode waits for a later release (`doc/constraints.rst`, Shift
-  mode in the layout flow).
+- Release 1.0 and 1.1 keep the false-sync weakness that revision B closes:
+  the qam64 pre-echo channel of the derivative locked on a false trellis
+  sync from 2 of 140 random starts of the routed netlist before the timing
+  integrator was held to carrier lock (`doc/decoder.rst`, Open points). The
+  derivative's margin in gate simulation from random starts is thin in
+  release 1.1: from one start the mean error touched 3,113 in one sample
+  while channel A was locked, above the lock level of 2,560, although no
+  word was wrong (`runs/demod_chip_2l-gatesim-1.rst`).
+- Revision B of the derivative meets setup by only +0.047 ns on channel A's
+  lock flop. The ECO copied its cones with the minimum-size cells of
+  synthesis and placed them at the mean of their nets, and three of them
+  drive long wires (0.7 to 0.9 ns a stage); the layout flow's extraction
+  saw the path with more margin than sign-off's, so its repair, which may
+  only add buffers and size added cells, left it. Channel B's lock flop has
+  +0.377 ns. A later ECO can size those cells up.
+- Revision B has fewer spare groups than the plan's estimate (7, 28 and 45
+  against about 10, 45 and 75): a group with its four tie cells takes
+  163 um2, not 110, and the utilization target bounds their area. Both
+  chips stand at 53.45% and 53.46% of the free core, near the 53.5% bar.
+- The bench's sensitivity to the trellis reference's 7-bit path metric rests
+  on one compare of one record (qam64 channel A, about 310 us in), and the
+  45,000-sample records that revision B needs are not covered by `make
+  check-cases` (`runs/demod_chip_eco1-decoder-1.rst`).
+- In releases 1.0 and 1.1 the scan inputs are timed at the first flops' scan
+  data pins in function, so the one-lane chip's worst setup path (+0.108 ns)
+  starts at `scan_in[0]` and hides its worst functional path (+0.134 ns),
+  and the layout flow times the functional constraints alone (the
+  derivative's `spi_mosi` hold in shift was mended by an ECO delay cell).
+  Revision B closes both (`doc/constraints.rst`).
 - In the two-state simulator the decoded words depend on the start state.
   When a random start leaves the datapath clear low, it never falls, so
   flops on gated clocks (the interpolator's input lines, the FFE lane's
@@ -236,10 +330,12 @@ locked limits are the one-lane chip's with its own outline goal.
   decoder-random-start` fails on the present RTL as a listed miss
   (`doc/decoder.rst`, Open points).
 - Two of 30 mutants over all modules and two of 20 in control logic survive
-  the one-lane chip's bench, each with its reason in
+  the one-lane chip's bench (and both revision-B benches), each with its reason in
   `runs/demod_chip-bench-4.rst` (28 and 18 caught, after the warm start of
-  the datapath reset run); at two lanes three and two survive, the
-  `bank_low_n` one above among them (`runs/demod_chip_2l-signoff-2.rst`).
+  the datapath reset run). At two lanes release 1.1's bench leaves three
+  and two, the `viterbi` mutant of `bank_low_n` among them
+  (`runs/demod_chip_2l-signoff-2.rst`), which revision B's bench catches
+  (`runs/demod_chip_2l_eco1-bench-1.rst`).
 - The timing loop's damping is 0.43, not 0.7, and each correction holds for
   3 to 5 interpolator outputs (`doc/frontend.rst`, Open points). The carrier's
   wide frequency gain has a margin of one lock window either way
@@ -288,7 +384,8 @@ and the lane at 760.32 x 502.74 um. The derivative's core has 562 rows
 (2,124.36 um) in a die of 2,400.00 x 2,850.12 um (6,840,288 um2), from its
 own netlist. `doc/plan.rst` (Floorplan, Two-lane derivative) keeps the
 arithmetic. An RTL change now needs a reason from a report, a review or a
-failing test.
+failing test. Revision B's RTL is the frozen RTL with `eco/rev_b/rtl.patch`
+applied; its layouts keep the released outlines.
 
 ## Building
 
@@ -298,9 +395,14 @@ Verilator, KLayout), the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off.
 
     make ci                          # what CI runs: the test command
-    make signoff                     # every level to GDS, sign-off on each and the own checks on both chips
-    make signoff SIGNOFF_ARGS=--record
-    make signoff SIGNOFF_ARGS="--release -j 8"   # the release bar on every level, as release 1.1 ran it
+    make signoff                     # release 1.2: the released levels rebuilt and held to release 1.1's files,
+                                     # the revision-B levels to GDS, sign-off on each and the own checks on both chips
+    make signoff SIGNOFF_ARGS="--release -j 8"   # the release bar, as release 1.2 ran it
+    make signoff-released            # release 1.1's levels judged in full again
+    make demod_chip_eco1-final demod_chip_eco1-gds   # revision B of a chip (its base and the revision-B lane first)
+    make spare-map doc-spares        # the spare groups, checked against the keep-outs, and doc/spares.rst
+    make unit-false-sync unit-false-sync-released    # the directed false-sync test, revision B and released RTL
+    make check-cases                 # the model writes every committed case again
     make handoff                     # revision B's hand-off views of both chips and the lane, with a manifest
     make handoff-released            # release 1.1's hand-off views
     make scan-shift CHIP=demod_chip_eco1 # any own check on revision B of a chip
@@ -310,12 +412,14 @@ command, which is the project's sign-off.
     signoff run signoff/ffe_lane.toml
     signoff run signoff/demod_chip.toml
     signoff run signoff/demod_chip_2l.toml
+    signoff run signoff/demod_chip_eco1.toml    # a revision-B level, once make has built it
     python3 model/gen_cases.py       # regenerate the bench cases (--ffe-lanes 2 for the derivative's)
 
 The layout repeats exactly only at a fixed thread count, and each stage's key
 holds the thread count and the CPUs of its command, so keep `THREADS=8
 CPUS=0-7` (the defaults) for every make that may run a layout stage; another
-count rebuilds the layouts, differently. A chip's sign-off process alone
+count rebuilds the layouts, differently. Other CPUs rebuild them too, to the
+same files. A chip's sign-off process alone
 takes up to 38 GB of memory, so the chips are signed off one after the
 other, and nothing large runs beside them on a machine of 48 GB. In the
 release 1.1 run the one-lane chip's sign-off took 66 minutes and the
