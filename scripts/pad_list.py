@@ -362,7 +362,10 @@ def rst_table(rows, design, def_path, commit, digest, command='make doc-pads'):
 
 def table_body(text):
     """The table alone, without the lines that name the source."""
-    return [line for line in text.splitlines() if line.startswith(('=', *SIDES, 'Side'))]
+    # A row starts with its side and number: the header's wrapped lines can
+    # start with a side's name too ("west sides).")
+    row = re.compile(r'(=+\s|Side\s|(' + '|'.join(SIDES) + r')\s+\d)')
+    return [line for line in text.splitlines() if row.match(line)]
 
 
 def pad_order(text):
