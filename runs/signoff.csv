@@ -44,7 +44,7 @@ demod_chip_2l_eco1,hold_slack_ns,0.048387
 demod_chip_2l_eco1,max_delays_ns,7.3
 demod_chip_2l_eco1,multicycles,2
 demod_chip_2l_eco1,period_ns,7.3
-demod_chip_2l_eco1,power_mw,100.679
+demod_chip_2l_eco1,power_mw,131.753
 demod_chip_2l_eco1,setup_slack_ns,0.047308
 demod_chip_2l_eco1,synth_cells,50579
 demod_chip_2l_eco1,timed_endpoints,43438
@@ -60,7 +60,7 @@ demod_chip_eco1,hold_slack_ns,0.047843
 demod_chip_eco1,max_delays_ns,7.3
 demod_chip_eco1,multicycles,2
 demod_chip_eco1,period_ns,7.3
-demod_chip_eco1,power_mw,102.453
+demod_chip_eco1,power_mw,117.99
 demod_chip_eco1,setup_slack_ns,0.132848
 demod_chip_eco1,synth_cells,48837
 demod_chip_eco1,timed_endpoints,43273
