@@ -41,18 +41,24 @@ revision B's cases (`doc/design_review.rst`), and the interface timing
 tables (`doc/interface_timing.rst`). The tools behind each step and their
 versions are in `tools/README.rst`.
 
-**Status: release 1.2 (revision B) is being signed off at commit
-`b8446de`.** Its release run, one `make signoff SIGNOFF_ARGS="--release -j
-8"` from a clean clone of that commit with an empty build folder, rebuilt
-the released levels from their sources and held them to release 1.1's
-netlists, DEFs and filled GDS by checksum (12 of 12 files equal), built the
-three revision-B levels to GDS with seal ring and fill, and gave SIGNOFF
-PASS at the release bar on `ffe_lane_eco1` (31 checks); the two chips'
-sign-off and own checks were still running at this commit. The figures in
-the revision-B tables come from recorded runs of sign-off's figure checks
-and from the own checks on the same layouts in the working build, as each
-row says, until the release run's record replaces them. Neither revision-B
-chip is signed off yet.
+**Status: release 1.2 (revision B) is being signed off.** The release run,
+one `make signoff SIGNOFF_ARGS="--release -j 8"` from a clean clone of
+`b8446de` with an empty build folder (110 minutes), rebuilt the released
+levels from their sources and held them to release 1.1's netlists, DEFs and
+filled GDS by checksum (12 of 12 files equal), built the three revision-B
+levels to GDS with seal ring and fill, and gave SIGNOFF PASS at the release
+bar on `ffe_lane_eco1` (31 checks). `demod_chip_eco1` passed 31 checks and
+failed the record alone: the power row of `runs/signoff.csv` had been
+recorded where the lane's own run predated its GDS, so the lane's 15.54 mW
+was missing (102.45 mW recorded, 117.99 mW measured). The derivative's
+sign-off was stopped, since it would have failed the same row, and the
+rows were recorded again from the release clone (`1d81482`). Every own
+check passed on both revision-B chips but the pad list, whose check took a
+wrapped header line for a row (fixed in `d112eff`), and the hand-off check,
+which runs it. Sign-off at the release bar of both chips is running again
+at `1d81482` on the same layouts, which its sources build unchanged, with
+the pad list and hand-off checks. Neither revision-B chip is signed off at
+this commit.
 
 Release 1.1 is commit `f397f2a`, both chips at release 1.1's layout, and
 release 1.0 is commit `e8081f8`, the one-lane chip alone
