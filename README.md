@@ -41,41 +41,43 @@ revision B's cases (`doc/design_review.rst`), and the interface timing
 tables (`doc/interface_timing.rst`). The tools behind each step and their
 versions are in `tools/README.rst`.
 
-**Status: release 1.2 (revision B) is being signed off.** The release run,
-one `make signoff SIGNOFF_ARGS="--release -j 8"` from a clean clone of
-`b8446de` with an empty build folder (110 minutes), rebuilt the released
-levels from their sources and held them to release 1.1's netlists, DEFs and
-filled GDS by checksum (12 of 12 files equal), built the three revision-B
-levels to GDS with seal ring and fill, and gave SIGNOFF PASS at the release
-bar on `ffe_lane_eco1` (31 checks). `demod_chip_eco1` passed 31 checks and
-failed the record alone: the power row of `runs/signoff.csv` had been
-recorded where the lane's own run predated its GDS, so the lane's 15.54 mW
-was missing (102.45 mW recorded, 117.99 mW measured). The derivative's
-sign-off was stopped, since it would have failed the same row, and the
-rows were recorded again from the release clone (`1d81482`). Every own
-check passed on both revision-B chips but the pad list, whose check took a
-wrapped header line for a row (fixed in `d112eff`), and the hand-off check,
-which runs it. Sign-off at the release bar of both chips is running again
-at `1d81482` on the same layouts, which its sources build unchanged, with
-the pad list and hand-off checks. Neither revision-B chip is signed off at
-this commit.
+**Status: release 1.2 (revision B) is commit `1d81482`; the lane and the
+one-lane chip are signed off, the derivative's release-bar sign-off is
+running.** The release run, one `make signoff SIGNOFF_ARGS="--release -j 8"`
+from a clean clone of `b8446de` with an empty build folder (110 minutes),
+rebuilt the released levels from their sources and held them to release
+1.1's netlists, DEFs and filled GDS by checksum (12 of 12 files equal),
+built the three revision-B levels to GDS with seal ring and fill, gave
+SIGNOFF PASS at the release bar on `ffe_lane_eco1` (31 checks), and passed
+every own check on both revision-B chips but the pad list. Two faults of
+our own showed there: the chips' power rows in `runs/signoff.csv` left out
+the lane (recorded where the lane's own run predated its GDS), so
+`demod_chip_eco1` failed its record on power alone, and the pad list check
+took a wrapped header line for a row. `1d81482` holds both fixes, touches
+no source of the layouts, and builds the same files. In the release clone
+brought to it, the pad list, the hand-off check and `make handoff` passed
+(39 files, manifest of `1d81482`), and `signoff run --release` gave SIGNOFF
+PASS on `demod_chip_eco1` (32 checks); the derivative's runs next
+(`runs/release-1.2.rst`). CI passed 31 of 31 steps on a clean clone of
+`9ed81c9` with an empty HOME.
 
 Release 1.1 is commit `f397f2a`, both chips at release 1.1's layout, and
 release 1.0 is commit `e8081f8`, the one-lane chip alone
 (`runs/release-1.1.rst`, `runs/demod_chip-release-1.rst`). The released
 levels keep release 1.1's full sign-off on the same files, which release
 1.2's run rebuilt to the byte; `make signoff-released` judges them in full
-again, and their function checks stay in CI. An annotated tag marks each
-release commit where tags are kept (`v1.2` on `b8446de`, `v1.1` on
-`f397f2a`); tags of earlier checkouts were not kept, so the commits are the
-reference. `signoff/pending` is empty.
+again, and their function checks stay in CI. An annotated tag `v1.1` marks
+`f397f2a` where tags are kept, and `v1.2` will mark `1d81482` once the
+derivative is signed off; tags of earlier checkouts were not kept, so the
+commits are the reference. `signoff/pending` is empty.
 
 ## Targets and results: demod_chip_eco1 (revision B of demod_chip)
 
-The figures below come from recorded runs of sign-off's figure checks
-(`runs/signoff.csv`), sign-off's other checks and the own checks with
-`CHIP=demod_chip_eco1`, each on the layout that `b8446de` builds, in the
-working build. Its locked limits are the
+The figures below come from the release-bar sign-off of `1d81482` and the
+release run's own checks with `CHIP=demod_chip_eco1` on the same layout
+(`runs/release-1.2.rst`), unless a row names another run. Its locked limits
+are the released chip's, with the same die-area goal, and its ECO has
+targets of its own. Its locked limits are the
 released chip's, with the same die-area goal, and its ECO has targets of its
 own.
 
@@ -85,10 +87,14 @@ own.
 | Hold, func and shift | 50 ps uncertainty, every corner | met, +0.048 ns worst (fast), a traceback SRAM's write | sign-off slack |
 | No false lock | lock only on a confirmed trellis phase | the released RTL raises lock at a wrong phase on both channels of the directed test, revision B never does, and every lock comes within 321 + 2^LOCK_WINDOW symbols of its sync | `make unit-false-sync`, `make unit-false-sync-released` |
 | Wait for lock | one long window and one lock window after the sync | longest 377.4 of 385 symbols over the twelve runs, blind 521.9 of 577 | sign-off bench, `runs/demod_chip_eco1-bench-1.rst` |
-| ECO on the released layout | ports, pins, pin order, outline, placement and clock tree kept | all kept; 156 cells of the changed cones added and 82 removed, 28 spare groups, 2 scan flops on their own clock leaves | sign-off frozen, `make demod_chip_eco1-patch` |
+| ECO on the released layout | ports, pins, pin order, outline, placement and clock tree kept | all kept; 576 cells added (156 of the changed cones, 392 spares) and 82 removed, none resized or moved, 837 nets rerouted, 2 scan flops on their own clock leaves | sign-off frozen, `make demod_chip_eco1-patch` |
 | Equivalence | the final netlist equals the resynthesized patched RTL | 8,688 registers, 33 outputs and 1,644 macro inputs proved, with scan enable at 0 | sign-off equiv |
 | Die area | at most 6,232,500 um2 | 6,232,464 um2, the released die | sign-off goals |
 | Utilization of the free core, spares counted | 53% within 0.5 point | chip 53.45%, lane 53.4% | `make utilization CHIP=demod_chip_eco1` |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.180 ns, hold +0.056 ns | `make flat-timing CHIP=demod_chip_eco1` |
+| Timing with the fill in | met | setup +0.132 ns, hold +0.061 ns | `make fill-timing CHIP=demod_chip_eco1` |
+| Power | | 117.99 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
+| DRC, LVS | clean | clean, Metal1 58.01% of the die; LVS clean | sign-off drc, lvs |
 | Spare cells | groups on a grid, denser over the decision core and by the SPI registers, none in a keep-out | 28 groups of 14 cells (392 cells), 7 in the lane | `make spare-map`, `doc/spares.rst` |
 | Revision field | ID reads 2 | 0x4D12 in every run that reads the ID | sign-off bench |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,460/2,460/2,462/2,461 flops (lane segment 1,155) flushed intact | `make scan-shift CHIP=demod_chip_eco1` |
@@ -99,10 +105,11 @@ own.
 
 ## Targets and results: demod_chip_2l_eco1 (revision B of demod_chip_2l)
 
-The figures below come from the same kind of runs on the derivative's
-revision B, with `CHIP=demod_chip_2l_eco1` for the own checks; its DRC and
-LVS ran on the layout just before the last change of the ECO's repair and
-spare grid. Its locked limits are the released derivative's, with the same
+The figures below come from recorded runs of sign-off's figure checks on
+the layout that `1d81482` builds (`runs/signoff.csv`) and from the release
+run's own checks with `CHIP=demod_chip_2l_eco1`; its DRC and LVS ran on the
+layout just before the last change of the ECO's repair and spare grid. Its
+release-bar sign-off was running at this commit. Its locked limits are the released derivative's, with the same
 die-area goal.
 
 | Target | Specification | Measured | Run |
@@ -110,10 +117,13 @@ die-area goal.
 | clk_core setup, func and shift | 7.30 ns at every corner | met, +0.047 ns worst (func, slow), channel A's ERR_MEAN into its lock flop through the ECO's cone, 22 stages with weak cells on long wires; the released worst path, a DFE lane's product into its accumulator, is next at +0.465 ns | sign-off slack |
 | Hold, func and shift | 50 ps uncertainty, every corner | met, +0.048 ns worst (fast), a DFE tap SRAM's write enable | sign-off slack |
 | Wait for lock | one long window and one lock window after the sync | longest 382.9 of 385 symbols, blind 521.9 of 577 | sign-off bench, `runs/demod_chip_2l_eco1-bench-1.rst` |
-| ECO on the released layout | ports, pins, pin order, outline, placement and clock tree kept | all kept; 150 cells of the changed cones added and 73 removed, 45 spare groups, 2 scan flops | sign-off frozen |
+| ECO on the released layout | ports, pins, pin order, outline, placement and clock tree kept | all kept; 868 cells added (150 of the changed cones, 630 spares) and 73 removed, none resized or moved, 1,034 nets rerouted, 2 scan flops | sign-off frozen |
 | Equivalence | the final netlist equals the resynthesized patched RTL | every register, output and macro input proved, with scan enable and both lanes' scan inputs at 0 | sign-off equiv |
 | Die area | at most 7,050,000 um2 | 6,840,288 um2, the released die | sign-off goals |
 | Utilization of the free core, spares counted | 53% within 0.5 point | chip 53.46%, lane 53.4% | `make utilization CHIP=demod_chip_2l_eco1` |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.415 ns, hold +0.058 ns | `make flat-timing CHIP=demod_chip_2l_eco1` |
+| Timing with the fill in | met | setup +0.275 ns, hold +0.063 ns | `make fill-timing CHIP=demod_chip_2l_eco1` |
+| Power | | 131.75 mW, both lanes included | sign-off power, recorded run |
 | Spare cells | as the one-lane chip | 45 groups of 14 cells (630 cells) | `make spare-map`, `doc/spares.rst` |
 | Metal1 density | at most 60% of the die | 58.72% (59.64% released), the ECO's Metal1 given back by sparser Metal1 fill | sign-off drc |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,749/2,749/2,751/2,750 flops | `make scan-shift CHIP=demod_chip_2l_eco1` |
