@@ -145,3 +145,15 @@ Open
 * The two longer records are outside ``make check-cases``.
 * Not run: gate simulation, the lock wait on netlists, and the directed false
   sync test of DR-23.
+
+Later runs
+----------
+
+The one-lane qam64 record above was a fresh draw, and it had lost the one
+stretch where a 7-bit path metric changes a word. Commit ``ab4351c`` gave
+both chips a qam64 record of 45,000 samples whose first 30,000 codes and
+words are release 1.1's, and the decoder check's self-test sees the 7-bit
+variant again on qam64 (``runs/demod_chip_eco1-decoder-1.rst``). Gate
+simulation ran in each chip's sign-off (24 of 24 items), and the directed
+false-sync test in ``make unit-false-sync`` and
+``unit-false-sync-released`` (``runs/release-1.2.rst``).
