@@ -453,3 +453,54 @@ The pads keep their sides and order, spread over the taller east and west
 sides. The scan chains are balanced through both lanes' segments, at
 2,749, 2,749, 2,749 and 2,750 flops with each lane's 1,155 counted.
 
+
+Revision B
+----------
+
+Revision B (release 1.2) of the lane and both chips is made as an ECO on
+each released routed layout, so outlines, placement and clock trees stay as
+released. It changes the lock detector, the ID register's revision field
+and adds spare cells. :doc:`design_review` (Revision B) gives the cases that
+shaped it.
+
+Lock is granted only at the end of a lock window that ends while the trellis
+sync's confirmed flag is high, which the first long window at the same group
+phase sets. Before each lock this costs at most one long window and one lock
+window, 321 + 2^LOCK_WINDOW symbols: 1,345 symbols at the reset values,
+251 us at 5.36 Msym/s and 626 us at 2.15 Msym/s. The DD timeout at reset,
+0x400 x 1,024 cycles of 7.30 ns (7.65 ms), covers it about twelve times
+over at the lowest rate.
+
+The spares are bounded by the utilization target, 53% of the free core
+within 0.5 point, with them counted. A group of ten cells takes 134 um2 and
+its four tie cells 29 um2, 163 um2 in all, so the budget left after the
+change gives fewer groups than an estimate of 110 um2 a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Released utilization
+     - Budget to 53.45%
+     - Spare groups
+     - Measured with the ECO
+   * - ffe_lane
+     - 52.9%
+     - 1,327 um2
+     - 7
+     - 53.4%
+   * - demod_chip
+     - 53.2%
+     - 5,477 um2
+     - 28
+     - 53.45%
+   * - demod_chip_2l
+     - 53.0%
+     - 8,698 um2
+     - 45
+     - 53.46%
+
+The change itself added about 740 um2 net at the one-lane chip (the copied
+cones less the released cells that they replace), and repair added buffers
+for the fanout limit and for timing. The utilization figures are ``make
+utilization`` on the layouts of ``1d81482``.
