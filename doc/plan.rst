@@ -500,7 +500,7 @@ change gives fewer groups than an estimate of 110 um2 a group:
      - 45
      - 53.46%
 
-The change itself added about 740 um2 net at the one-lane chip (the copied
+The change itself added 746 and 735 um2 net at the two chips (the copied
 cones less the released cells that they replace), and repair added buffers
 for the fanout limit and for timing. The utilization figures are ``make
 utilization`` on the layouts of ``1d81482``.
