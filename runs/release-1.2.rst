@@ -90,8 +90,8 @@ again in a second clone of ``1d81482`` with a copy of that build:
      - SIGNOFF PASS, 32 checks
      - 69 min
    * - ``signoff run --release`` on ``demod_chip_2l_eco1``
-     - running at this commit
-     - 
+     - SIGNOFF PASS, 32 checks
+     - 76 min
 
 The sign-off verdicts at ``1d81482``::
 
@@ -106,9 +106,17 @@ The sign-off verdicts at ``1d81482``::
              period_ns=7.3 setup_slack_ns=0.13285 hold_slack_ns=0.047843 timed_endpoints=43273
              exceptions=21 excepted_endpoints=530 max_delays_ns=7.3 multicycles=2
 
+    SIGNOFF PASS demod_chip_2l_eco1: 32 passed; not applicable: rebuilt, faults
+    figures: bench_sustained_msym_s=5.4441 bench_cycles=81997 bench_pre_echo_mer_db=30.6 synth_cells=50579
+             die_area_um2=6.8403e+06 core_area_um2=3.5689e+06 cell_area_um2=1.0238e+06
+             wire_length_um=3.1923e+06 power_mw=131.75 period_ns=7.3 setup_slack_ns=0.047308
+             hold_slack_ns=0.048387 timed_endpoints=43438 exceptions=21 excepted_endpoints=570
+             max_delays_ns=7.3 multicycles=2
+
 The lane's verdict is the release run's at ``b8446de``, on the same files.
 The one-lane chip's figures equal the release run's to the last digit but
-the power, whose record the run failed.
+the power, whose record the run failed. The derivative's equal its recorded
+figures to the last digit.
 
 Own checks
 ----------
@@ -226,7 +234,7 @@ Worst paths
 -----------
 
 From sign-off's reports of the release run (one-lane chip) and of the
-rerun at ``1d81482`` (derivative), functional mode. Setup at the slow
+derivative's rerun at ``1d81482``, functional mode. Setup at the slow
 corner, the worst corner for setup at both chips; hold at the fast corner,
 the worst for hold.
 
@@ -322,54 +330,72 @@ timing, so the worst path is the worst functional one:
 Density
 -------
 
-Global density of the one-lane chip's filled GDS, from sign-off's density
-deck in the release run (upper bars 60% for the metals, 55% for Activ):
+Global density of each chip's filled GDS, from sign-off's density deck
+(the one-lane chip's in the release run, the derivative's in its rerun;
+upper bars 60% for the metals, 55% for Activ):
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - demod_chip_eco1
-     - demod_chip (release 1.1)
+     - demod_chip (1.1)
+     - demod_chip_2l_eco1
+     - demod_chip_2l (1.1)
    * - Activ
      - 51.58%
      - 51.6%
+     - 52.92%
+     - 52.89%
    * - GatPoly
      - 34.51%
+     -
+     - 36.24%
      -
    * - Metal1
      - 58.01%
      - 58.0%
+     - 58.73%
+     - 59.64%
    * - Metal2
      - 44.06%
      - 44.1%
+     - 44.40%
+     - 44.49%
    * - Metal3
      - 49.02%
+     -
+     - 48.85%
      -
    * - Metal4
      - 48.76%
      -
+     - 48.27%
+     -
    * - Metal5
      - 48.91%
+     -
+     - 48.13%
      -
    * - TopMetal1
      - 35.54%
      -
+     - 34.22%
+     -
    * - TopMetal2
      - 30.82%
+     -
+     - 30.23%
      -
 
 The derivative's Metal1 stood at 59.64% in release 1.1. Its revision-B fill
 takes 5 um lanes between the sparse Metal1 fill cells instead of 4 um
 (``flow/rev_b/sealring_fill.py``), which gives up more than the ECO's cells
-add: sign-off's density deck read 58.72% on the layout just before the last
-change of the ECO's repair and spare grid, whose DRC and LVS passed.
+add: 58.73% against 59.64%.
 
 What was not run or not checked
 -------------------------------
 
-- The derivative's release-bar sign-off at ``1d81482`` was still running
-  when this record was written.
 - ``make signoff`` at ``b8446de`` did not run one clean pass: the records
   were fixed after it, and the reruns above reused its build. A single run
   of ``1d81482`` from a clean clone was not made.

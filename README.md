@@ -41,35 +41,36 @@ revision B's cases (`doc/design_review.rst`), and the interface timing
 tables (`doc/interface_timing.rst`). The tools behind each step and their
 versions are in `tools/README.rst`.
 
-**Status: release 1.2 (revision B) is commit `1d81482`; the lane and the
-one-lane chip are signed off, the derivative's release-bar sign-off is
-running.** The release run, one `make signoff SIGNOFF_ARGS="--release -j 8"`
-from a clean clone of `b8446de` with an empty build folder (110 minutes),
-rebuilt the released levels from their sources and held them to release
-1.1's netlists, DEFs and filled GDS by checksum (12 of 12 files equal),
-built the three revision-B levels to GDS with seal ring and fill, gave
-SIGNOFF PASS at the release bar on `ffe_lane_eco1` (31 checks), and passed
-every own check on both revision-B chips but the pad list. Two faults of
-our own showed there: the chips' power rows in `runs/signoff.csv` left out
-the lane (recorded where the lane's own run predated its GDS), so
-`demod_chip_eco1` failed its record on power alone, and the pad list check
-took a wrapped header line for a row. `1d81482` holds both fixes, touches
-no source of the layouts, and builds the same files. In the release clone
-brought to it, the pad list, the hand-off check and `make handoff` passed
-(39 files, manifest of `1d81482`), and `signoff run --release` gave SIGNOFF
-PASS on `demod_chip_eco1` (32 checks); the derivative's runs next
-(`runs/release-1.2.rst`). CI passed 31 of 31 steps on a clean clone of
-`9ed81c9` with an empty HOME.
+**Status: release 1.2 (revision B) is commit `1d81482`, and all three
+revision-B levels are signed off.** The release run, one `make signoff
+SIGNOFF_ARGS="--release -j 8"` from a clean clone of `b8446de` with an empty
+build folder (110 minutes), rebuilt the released levels from their sources
+and held them to release 1.1's netlists, DEFs and filled GDS by checksum (12
+of 12 files equal), built the three revision-B levels to GDS with seal ring
+and fill, gave SIGNOFF PASS at the release bar on `ffe_lane_eco1` (31
+checks), and passed every own check on both revision-B chips but the pad
+list. Two faults of our own showed there: the chips' power rows in
+`runs/signoff.csv` left out the lane (recorded where the lane's own run
+predated its GDS), so `demod_chip_eco1` failed its record on power alone,
+and the pad list check took a wrapped header line for a row. `1d81482`
+holds both fixes, touches no source of the layouts, and builds the same
+files. In the release clone brought to it, with its build, the pad list,
+the hand-off check and `make handoff` passed (39 files, manifest of
+`1d81482`, revision B), and `signoff run --release` gave SIGNOFF PASS on
+`demod_chip_eco1` (32 checks, 69 minutes) and `demod_chip_2l_eco1` (32
+checks, 76 minutes) (`runs/release-1.2.rst`). A single `make signoff` of
+`1d81482` from a clean clone was not run. CI passed 31 of 31 steps on a
+clean clone of `9ed81c9` with an empty HOME.
 
 Release 1.1 is commit `f397f2a`, both chips at release 1.1's layout, and
 release 1.0 is commit `e8081f8`, the one-lane chip alone
 (`runs/release-1.1.rst`, `runs/demod_chip-release-1.rst`). The released
 levels keep release 1.1's full sign-off on the same files, which release
 1.2's run rebuilt to the byte; `make signoff-released` judges them in full
-again, and their function checks stay in CI. An annotated tag `v1.1` marks
-`f397f2a` where tags are kept, and `v1.2` will mark `1d81482` once the
-derivative is signed off; tags of earlier checkouts were not kept, so the
-commits are the reference. `signoff/pending` is empty.
+again, and their function checks stay in CI. Annotated tags `v1.2` on
+`1d81482` and `v1.1` on `f397f2a` mark the releases where tags are kept;
+tags of earlier checkouts were not kept, so the commits are the
+reference. `signoff/pending` is empty.
 
 ## Targets and results: demod_chip_eco1 (revision B of demod_chip)
 
@@ -105,11 +106,10 @@ own.
 
 ## Targets and results: demod_chip_2l_eco1 (revision B of demod_chip_2l)
 
-The figures below come from recorded runs of sign-off's figure checks on
-the layout that `1d81482` builds (`runs/signoff.csv`) and from the release
-run's own checks with `CHIP=demod_chip_2l_eco1`; its DRC and LVS ran on the
-layout just before the last change of the ECO's repair and spare grid. Its
-release-bar sign-off was running at this commit. Its locked limits are the released derivative's, with the same
+The figures below come from the release-bar sign-off of `1d81482` and the
+release run's own checks with `CHIP=demod_chip_2l_eco1` on the same layout
+(`runs/release-1.2.rst`). Its locked limits are the released derivative's,
+with the same die-area goal. Its locked limits are the released derivative's, with the same
 die-area goal.
 
 | Target | Specification | Measured | Run |
@@ -123,9 +123,9 @@ die-area goal.
 | Utilization of the free core, spares counted | 53% within 0.5 point | chip 53.46%, lane 53.4% | `make utilization CHIP=demod_chip_2l_eco1` |
 | Flat timing across both lanes' edges | met in both modes, both corners | setup +0.415 ns, hold +0.058 ns | `make flat-timing CHIP=demod_chip_2l_eco1` |
 | Timing with the fill in | met | setup +0.275 ns, hold +0.063 ns | `make fill-timing CHIP=demod_chip_2l_eco1` |
-| Power | | 131.75 mW, both lanes included | sign-off power, recorded run |
+| Power | | 131.75 mW on the bench's workload, typical corner, both lanes included | sign-off power |
 | Spare cells | as the one-lane chip | 45 groups of 14 cells (630 cells) | `make spare-map`, `doc/spares.rst` |
-| Metal1 density | at most 60% of the die | 58.72% (59.64% released), the ECO's Metal1 given back by sparser Metal1 fill | sign-off drc |
+| DRC, density included, and LVS | clean, Metal1 at most 60% of the die | clean; Metal1 58.73% (59.64% released), the ECO's Metal1 given back by sparser Metal1 fill; LVS clean | sign-off drc, lvs |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,749/2,749/2,751/2,750 flops | `make scan-shift CHIP=demod_chip_2l_eco1` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4441 Msym/s | sign-off bench |
 | Pre-echo beyond one lane's reach | equalized to the MER bar | 30.6 dB MER on channel B of qam64 | sign-off bench |
