@@ -486,7 +486,7 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	check-chip-floorplan-flipped,CHIP=demod_chip_2l check-chip-floorplan-turned,CHIP=demod_chip_2l \
 	unit-timing-range unit-timing-range-beyond \
 	check-rev-b-designs function-demod_chip_eco1 function-demod_chip_2l_eco1 unit-false-sync unit-false-sync-released \
-	check-cases check-cases-altered
+	check-cases check-cases-altered check-cases-altered-rev-b
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \

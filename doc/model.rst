@@ -540,6 +540,18 @@ check-cases-altered`` copies the one-lane echo case, raises channel A's
 centre FFE tap by one LSB in the copy and requires the check to fail with
 ``FAIL cases/carrier_echo/taps.hex: line 10 differs``.
 
+The check covers revision B's longer records as two more lists,
+``cases_revb`` (the one-lane chip's 45,000-sample ``qam64`` and
+``carrier_echo``) and ``cases_revb_2l`` (the derivative's 45,000-sample
+``qam64``). They are written as ``scripts/rev_b_designs.py --cases CHIP``
+writes them, each ``qam64`` continuing the released record, with the loops of
+its chip's released list, and compared with ``tests/cases_revb`` and
+``tests/cases_revb_2l`` in the same way. ``make check-cases-altered-rev-b``
+copies the one-lane chip's revision-B ``qam64`` case, raises channel A's ADC
+code of sample 39,999, in the part that continues the released record, by
+one, and requires the check to fail with ``FAIL
+cases_revb/qam64/adc_a.hex: line 40000 differs``.
+
 In a clean clone of ``d7dbee5``, on three threads (``CPUS=12-14
 THREADS=3``), ``make check-cases`` gave ``CHECK-CASES PASS``: 70 of 70 files
 of the 12 cases equal the committed ones, and the model's own check passes 12

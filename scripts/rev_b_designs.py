@@ -111,21 +111,37 @@ def continued_transmit(released_samples, released_transmit):
     return transmit
 
 
-def write_cases(chip):
-    """The chip's revision-B cases, each the released case with a longer record."""
+def case_table(chip):
+    """The chip's revision-B cases by name: each the released case with a longer record."""
     from dataclasses import replace
-    sys.path.insert(0, 'model')
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'model'))
+    import gen_cases
+    lanes = 1 if chip == 'demod_chip' else 2
+    released = gen_cases.cases_for(lanes)
+    return {name: replace(released[name], samples=samples) for name, samples in LONGER_CASES[chip].items()}
+
+
+def generate_case(chip, name, output):
+    """Writes one revision-B case of the chip into output/name; returns model/gen_cases.py's
+    line and failures. A continued record takes the released record's words and noise first."""
+    table = case_table(chip)
     import gen_cases
     lanes = 1 if chip == 'demod_chip' else 2
     released_transmit = gen_cases.transmit
+    released_samples = gen_cases.cases_for(lanes)[name].samples
+    gen_cases.transmit = (continued_transmit(released_samples, released_transmit) if name in CONTINUED_CASES
+                          else released_transmit)
+    try:
+        return gen_cases.generate(name, output=output, ffe_lanes=lanes, table={name: table[name]})
+    finally:
+        gen_cases.transmit = released_transmit
+
+
+def write_cases(chip):
+    """The chip's revision-B cases, written into the committed folder."""
     failed = 0
-    for name, samples in LONGER_CASES[chip].items():
-        released = gen_cases.cases_for(lanes)[name]
-        # the same words and noise as the released record, and more
-        gen_cases.transmit = (continued_transmit(released.samples, released_transmit) if name in CONTINUED_CASES
-                              else released_transmit)
-        table = {name: replace(released, samples=samples)}
-        line, failures = gen_cases.generate(name, output=REFERENCES[chip], ffe_lanes=lanes, table=table)
+    for name in case_table(chip):
+        line, failures = generate_case(chip, name, REFERENCES[chip])
         print(line)
         for failure in failures:
             print(f'FAIL {name}: {failure}')
