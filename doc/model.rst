@@ -552,6 +552,13 @@ code of sample 39,999, in the part that continues the released record, by
 one, and requires the check to fail with ``FAIL
 cases_revb/qam64/adc_a.hex: line 40000 differs``.
 
+In a clean clone of ``3febec3``, in CI's steps on six threads (``make ci
+CPUS=9-14 THREADS=6``), ``make check-cases`` gave ``CHECK-CASES PASS``: 88
+of 88 files of the 15 cases equal the committed ones, and the model's own
+check passes 15 of 15 cases, in 61 s. ``make check-cases-altered`` and
+``make check-cases-altered-rev-b`` failed their copies as designed, in 18 and
+17 s.
+
 In a clean clone of ``d7dbee5``, on three threads (``CPUS=12-14
 THREADS=3``), ``make check-cases`` gave ``CHECK-CASES PASS``: 70 of 70 files
 of the 12 cases equal the committed ones, and the model's own check passes 12

@@ -142,7 +142,8 @@ Open
   the reference with metric width 7``: no word of the revision-B runs moves
   with that variant of the trellis model, where the released runs had some.
   Every word matched the reference itself.
-* The two longer records are outside ``make check-cases``.
+* The two longer records are outside ``make check-cases``. Since ``3febec3``
+  ``make check-cases`` writes them again and compares them (``doc/model.rst``).
 * Not run: gate simulation, the lock wait on netlists, and the directed false
   sync test of DR-23.
 

@@ -180,4 +180,5 @@ Open
 * The 7-bit metric is seen through one compare in one record. A change of
   qam64's record, or of anything ahead of channel A's decoder, can lose it,
   and the check then fails.
-* The longer records stay outside ``make check-cases``.
+* The longer records stay outside ``make check-cases``. Since ``3febec3``
+  ``make check-cases`` writes them again and compares them (``doc/model.rst``).

@@ -249,7 +249,10 @@ locked limits are the one-lane chip's with its own outline goal.
   (28 of 30 mutants); the model's own check counts from lock as the bench
   does and passes all twelve cases; `gen_cases.py` writes every committed
   case of both lists again to the byte, and `make check-cases` holds them to
-  it in CI (`doc/model.rst`).
+  it in CI (`doc/model.rst`); since `3febec3` it holds revision B's three
+  45,000-sample records to the byte as well (15 cases, 88 files), and `make
+  check-cases-altered-rev-b` shows it failing on a code altered in the part
+  of qam64 that continues the released record.
 
 - Specification (`doc/`), reference model (`model/`) with its trellis
   reference, the RTL of every unit (`rtl/`), frozen at `0c7b8ac` for the
@@ -322,9 +325,8 @@ locked limits are the one-lane chip's with its own outline goal.
   163 um2, not 110, and the utilization target bounds their area. Both
   chips stand at 53.45% and 53.46% of the free core, near the 53.5% bar.
 - The bench's sensitivity to the trellis reference's 7-bit path metric rests
-  on one compare of one record (qam64 channel A, about 310 us in), and the
-  45,000-sample records that revision B needs are not covered by `make
-  check-cases` (`runs/demod_chip_eco1-decoder-1.rst`).
+  on one compare of one record (qam64 channel A, about 310 us in)
+  (`runs/demod_chip_eco1-decoder-1.rst`).
 - In releases 1.0 and 1.1 the scan inputs are timed at the first flops' scan
   data pins in function, so the one-lane chip's worst setup path (+0.108 ns)
   starts at `scan_in[0]` and hides its worst functional path (+0.134 ns),
@@ -418,7 +420,7 @@ command, which is the project's sign-off.
     make demod_chip_eco1-final demod_chip_eco1-gds   # revision B of a chip (its base and the revision-B lane first)
     make spare-map doc-spares        # the spare groups, checked against the keep-outs, and doc/spares.rst
     make unit-false-sync unit-false-sync-released    # the directed false-sync test, revision B and released RTL
-    make check-cases                 # the model writes every committed case again
+    make check-cases                 # the model writes every committed case again, revision B's too
     make handoff                     # revision B's hand-off views of both chips and the lane, with a manifest
     make handoff-released            # release 1.1's hand-off views
     make scan-shift CHIP=demod_chip_eco1 # any own check on revision B of a chip
