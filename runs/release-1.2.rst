@@ -16,8 +16,69 @@ them to release 1.1's files by checksum, built the revision-B levels from
 those starts, ran ``signoff run --release`` on each revision-B level and the
 own checks on both revision-B chips.
 
-The release run
----------------
+The single clean release run
+----------------------------
+
+The first release run (below) needed two fixes and reruns on its build.
+Release 1.2 was then run once more, in one pass, in a clean clone of commit
+``7c947b6`` (the sources of ``1d81482``; the commits between change only
+documents) with an empty build folder, on the same cores and threads::
+
+    taskset -c 0-8 make -k signoff SIGNOFF_ARGS="--release -j 8" CPUS=0-7 THREADS=8
+    taskset -c 0-8 make handoff CPUS=0-7 THREADS=8
+
+It started at 11:59 UTC on 2026-12-25 and ended at 14:50 UTC. ``-k`` lets
+make go on past a failed step; none failed, and both commands exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Ended (UTC)
+   * - The released levels from their sources to GDS, and ``make
+       check-release-1.1``
+     - 12 of 12 files equal to release 1.1's (synthesized netlist, routed
+       netlist, DEF and filled GDS of ffe_lane, demod_chip and
+       demod_chip_2l)
+     -
+   * - The revision-B levels to GDS, and ``signoff run --release`` on
+       ``ffe_lane_eco1``
+     - SIGNOFF PASS, 31 checks
+     - 12:11
+   * - ``signoff run --release`` on ``demod_chip_eco1``
+     - SIGNOFF PASS, 32 checks
+     - 13:13
+   * - ``signoff run --release`` on ``demod_chip_2l_eco1``
+     - SIGNOFF PASS, 32 checks
+     - 14:13
+   * - The own checks on both revision-B chips
+     - all passed; every flipped twin failed as it must
+     - 14:48
+   * - ``make handoff``
+     - 39 files under ``build/handoff_rev_b/``, manifest of ``7c947b6``,
+       revision B (release 1.2), tree clean; 27 views under their own
+       top-cell names
+     - 14:49
+
+``make signoff`` took 168 minutes and ``make handoff`` one. The revision-B
+levels' routed netlists, DEFs and filled GDS are byte for byte those of the
+first release run of ``b8446de``, whose pictures the README shows. Every sign-off
+figure of the three levels equals the verdicts at ``1d81482`` below to the
+last digit (lane setup +0.720 ns, hold +0.061 ns, 15.54 mW; one-lane chip
+setup +0.133 ns, hold +0.048 ns, 117.99 mW; derivative setup +0.047 ns,
+hold +0.048 ns, 131.75 mW), and so does every own check's figure in the
+section that follows it (scan chains 2,460/2,460/2,462/2,461 and
+2,749/2,749/2,751/2,750 flops; flat timing +0.180/+0.056 and
++0.415/+0.058 ns; fill timing +0.132/+0.061 and +0.275/+0.063 ns;
+utilization 53.5% chip and 53.4% lane; ADC clock skew 0.105 and 0.030 ns;
+pad lists of 72 pads; 84 arcs of each timing model within tolerance;
+102,248 and 108,577 words of 36 random-start runs equal to the
+reference). ``make spare-map`` is not part of ``make signoff`` and did not
+run in this pass.
+
+The first release run and its fixes
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +458,9 @@ What was not run or not checked
 -------------------------------
 
 - ``make signoff`` at ``b8446de`` did not run one clean pass: the records
-  were fixed after it, and the reruns above reused its build. A single run
-  of ``1d81482`` from a clean clone was not made.
+  were fixed after it, and the reruns above reused its build. The single
+  clean pass was made afterwards, of ``7c947b6`` (the sources of
+  ``1d81482``), and is recorded at the top of this record.
 - Sign-off checks no cell inside a black box: the kit's pads, corner and
   filler cells, the SRAMs and the bond pad; the lane inside a chip is
   judged by its own run. Antennas are not checked for pad and bond-pad
@@ -417,3 +479,8 @@ on both chips, the design files' generator check, the false-sync test on
 both RTLs and the model's case regeneration among them. An earlier pass on
 ``b8446de`` with six threads on CPUs 9 to 14 also passed 31 of 31 in 24
 minutes.
+
+Beside the single clean release run, CI's steps (``make ci CPUS=9-14
+THREADS=6`` under ``env -i`` with an empty HOME) on a clean clone of
+``3febec3``, which adds revision B's longer records to ``make
+check-cases``, passed 32 of 32 in 34 minutes.

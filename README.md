@@ -41,26 +41,24 @@ revision B's cases (`doc/design_review.rst`), and the interface timing
 tables (`doc/interface_timing.rst`). The tools behind each step and their
 versions are in `tools/README.rst`.
 
-**Status: release 1.2 (revision B) is commit `1d81482`, and all three
-revision-B levels are signed off.** The release run, one `make signoff
-SIGNOFF_ARGS="--release -j 8"` from a clean clone of `b8446de` with an empty
-build folder (110 minutes), rebuilt the released levels from their sources
-and held them to release 1.1's netlists, DEFs and filled GDS by checksum (12
-of 12 files equal), built the three revision-B levels to GDS with seal ring
-and fill, gave SIGNOFF PASS at the release bar on `ffe_lane_eco1` (31
-checks), and passed every own check on both revision-B chips but the pad
-list. Two faults of our own showed there: the chips' power rows in
-`runs/signoff.csv` left out the lane (recorded where the lane's own run
-predated its GDS), so `demod_chip_eco1` failed its record on power alone,
-and the pad list check took a wrapped header line for a row. `1d81482`
-holds both fixes, touches no source of the layouts, and builds the same
-files. In the release clone brought to it, with its build, the pad list,
-the hand-off check and `make handoff` passed (39 files, manifest of
-`1d81482`, revision B), and `signoff run --release` gave SIGNOFF PASS on
-`demod_chip_eco1` (32 checks, 69 minutes) and `demod_chip_2l_eco1` (32
-checks, 76 minutes) (`runs/release-1.2.rst`). A single `make signoff` of
-`1d81482` from a clean clone was not run. CI passed 31 of 31 steps on a
-clean clone of `9ed81c9` with an empty HOME.
+**Status: release 1.2 (revision B) is commit `7c947b6`, and all three
+revision-B levels are signed off.** One `make -k signoff
+SIGNOFF_ARGS="--release -j 8"` from a clean clone of `7c947b6` with an empty
+build folder (168 minutes, every step passed) rebuilt the released levels
+from their sources and held them to release 1.1's netlists, DEFs and filled
+GDS by checksum (12 of 12 files equal), built the three revision-B levels to
+GDS with seal ring and fill, gave SIGNOFF PASS at the release bar on
+`ffe_lane_eco1` (31 checks), `demod_chip_eco1` (32 checks) and
+`demod_chip_2l_eco1` (32 checks), and passed every own check on both
+revision-B chips, each flipped twin failing as it must; `make handoff` then
+wrote 39 files with a manifest of `7c947b6`, revision B
+(`runs/release-1.2.rst`, The single clean release run). `7c947b6` has the
+sources of `1d81482`, which the first release run of `b8446de` and its two
+fixes (the chips' power records, which had left out the lane, and the pad
+list check, which took a wrapped header line for a row) led to; the commits
+between change only documents. Since then `3febec3` adds revision B's
+longer records to `make check-cases`. CI's steps passed 32 of 32 on a clean
+clone of `3febec3` with an empty HOME.
 
 Release 1.1 is commit `f397f2a`, both chips at release 1.1's layout, and
 release 1.0 is commit `e8081f8`, the one-lane chip alone
@@ -68,19 +66,17 @@ release 1.0 is commit `e8081f8`, the one-lane chip alone
 levels keep release 1.1's full sign-off on the same files, which release
 1.2's run rebuilt to the byte; `make signoff-released` judges them in full
 again, and their function checks stay in CI. Annotated tags `v1.2` on
-`1d81482` and `v1.1` on `f397f2a` mark the releases where tags are kept;
+`7c947b6` and `v1.1` on `f397f2a` mark the releases where tags are kept;
 tags of earlier checkouts were not kept, so the commits are the
 reference. `signoff/pending` is empty.
 
 ## Targets and results: demod_chip_eco1 (revision B of demod_chip)
 
-The figures below come from the release-bar sign-off of `1d81482` and the
+The figures below come from the release-bar sign-off of `7c947b6` and the
 release run's own checks with `CHIP=demod_chip_eco1` on the same layout
 (`runs/release-1.2.rst`), unless a row names another run. Its locked limits
 are the released chip's, with the same die-area goal, and its ECO has
-targets of its own. Its locked limits are the
-released chip's, with the same die-area goal, and its ECO has targets of its
-own.
+targets of its own.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -106,11 +102,10 @@ own.
 
 ## Targets and results: demod_chip_2l_eco1 (revision B of demod_chip_2l)
 
-The figures below come from the release-bar sign-off of `1d81482` and the
+The figures below come from the release-bar sign-off of `7c947b6` and the
 release run's own checks with `CHIP=demod_chip_2l_eco1` on the same layout
 (`runs/release-1.2.rst`). Its locked limits are the released derivative's,
-with the same die-area goal. Its locked limits are the released derivative's, with the same
-die-area goal.
+with the same die-area goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
