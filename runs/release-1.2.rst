@@ -483,4 +483,6 @@ minutes.
 Beside the single clean release run, CI's steps (``make ci CPUS=9-14
 THREADS=6`` under ``env -i`` with an empty HOME) on a clean clone of
 ``3febec3``, which adds revision B's longer records to ``make
-check-cases``, passed 32 of 32 in 34 minutes.
+check-cases``, passed 32 of 32 in 34 minutes. After the record, ``.ci/run`` on a clean clone
+of ``90f6712`` with an empty HOME and ``env -i`` passed 32 of 32 steps in 24
+minutes.

@@ -58,7 +58,8 @@ fixes (the chips' power records, which had left out the lane, and the pad
 list check, which took a wrapped header line for a row) led to; the commits
 between change only documents. Since then `3febec3` adds revision B's
 longer records to `make check-cases`. CI's steps passed 32 of 32 on a clean
-clone of `3febec3` with an empty HOME.
+clone of `3febec3` with an empty HOME, and `.ci/run` passed 32 of 32 on a
+clean clone of `90f6712` in 24 minutes.
 
 Release 1.1 is commit `f397f2a`, both chips at release 1.1's layout, and
 release 1.0 is commit `e8081f8`, the one-lane chip alone
