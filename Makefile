@@ -372,6 +372,13 @@ decoder-random-start:
 decoder-random-start-edge:
 	taskset -c $(CPUS) python3 scripts/decoder_check.py --chip $(CHIP) --jobs $(THREADS) --random-edge 1,2,3
 
+# Blind acquisition from random starts (seeds 1 and 2) with the record started
+# 0 to 15 codes in, which moves the signal against the chip's start. Not part
+# of sign-off: the one-lane chip misses in some of the 32 runs (README)
+.PHONY: blind-offsets
+blind-offsets:
+	taskset -c $(CPUS) python3 scripts/decoder_check.py --chip $(CHIP) --jobs $(THREADS) --random-edge 1,2 --offsets 16 blind
+
 # The same check must fail on a record with one word flipped
 decoder-random-start-edge-flipped:
 	@mkdir -p build/decoder
@@ -500,6 +507,7 @@ help:
 	@echo "make decoder-random-start                equalizer sums of qam64 from zeros and from random values (known miss)"
 	@echo "make decoder-random-start-edge          words of every run from three random starts, the clear given its edge"
 	@echo "make decoder-random-start-edge-flipped  the same with one word flipped, which must fail"
+	@echo "make blind-offsets                      blind runs from random starts at 16 record offsets (CHIP=)"
 	@echo "make decoder-reference                  rewrite the chip bench's reference words (tests/cases_revb/decoded)"
 	@echo "make decoder-check-2l decoder-reference-2l  the same for the two-lane derivative (tests/cases_revb_2l/decoded)"
 	@echo "make blind-start-2l                      blind 256-QAM with a rate offset on the derivative, a case of its own"

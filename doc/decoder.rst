@@ -488,19 +488,21 @@ adder do this in three cycles: the frequency in cycle 4,
 the phase takes the new frequency in cycle 5 and the proportional term in
 cycle 6. The channel's next symbol is derotated about 18 cycles after
 ``eq_valid``, so the phase is ready long before. ``phase_x`` is bits 19:4 of
-the accumulator. In blind mode (``seq_adapt_x`` = 01) only corner decisions
-steer the loop, and other symbols only advance the phase by ``f``. The
+the accumulator. In blind mode (``seq_adapt_x`` = 01) with the carrier locked
+only corner decisions steer the loop, and other symbols only advance the
+phase by ``f``. The
 effective gains are ``Kp = 66 / 2^(kp + 4)`` and ``Ki = 66 / 2^(ki + 4)`` per
 symbol, so the reset values kp = 6 and ki = 12 give about 1/16 and 1/1024, a
 damping of about 1. Static phase is left to the FFE's complex taps, and the
 loop tracks the residual frequency and phase noise. A loop clear writes zero
 through the same adder, so it waits while an update runs, at most 3 cycles.
 
-While a channel is frozen (``seq_adapt_x`` = 00) and its carrier is not
-locked, the eye may be closed: the taps are the initial ones or half loaded,
-and timing may not have settled. Decision-directed steering then runs off on
-wrong decisions. So in that state the same PI filter takes a fourth-power
-detector instead, which needs no decisions. Each sum is cut to whole levels,
+While a channel is frozen or blind (``seq_adapt_x`` = 00 or 01) and its
+carrier is not locked, the eye may be closed: the taps are the initial ones,
+half loaded or still adapting on the corners, and timing may not have
+settled. Decision-directed steering then runs off on wrong decisions. So in
+that state the same PI filter takes a fourth-power detector instead, which
+needs no decisions and steers on every symbol. Each sum is cut to whole levels,
 ``a = v + (e >>> 12)`` (6 bits, -23 to 22, for both constellations), and::
 
     p4 = ((a_i a_q) >>> 4) ((a_q^2 - a_i^2) >>> 4) << 8
@@ -513,21 +515,25 @@ grows with the angle away from it, about ``17,500 d`` for a phase error of
 for the frequency, which give a loop that corrects about a tenth of the phase
 error a symbol, with a damping of about 2.6 (64-QAM, whose decision values
 are twice its levels, gives the same ``z^4``). It pulls in the full range of
-+-10 kHz from zero within a few hundred symbols. From the third lock window
-after the loop clear on (384 symbols), the frequency shift is 10 instead of
-8. A channel that is turned off and on again can stay frozen with its timing
-unlocked for over 1,000 symbols, and with the wide gain its frequency then
-walked on the noise of the closed eye (in the taps test to -5 kHz against
-+3 kHz by the release). The blind test needs the wide gain for its first 400
-symbols, since its channels adapt blind from timing lock on, with the
-carrier pulled in or not. Two flip-flops per channel count the windows. The factors take cycles 1 and
++-10 kHz from zero within a few hundred symbols. While the channel is
+frozen, the frequency shift is 10 instead of 8 from the third lock window
+after the loop clear on (384 symbols). A channel that is turned off and on
+again can stay frozen with its timing unlocked for over 1,000 symbols, and
+with the wide gain its frequency then walked on the noise of the closed eye
+(in the taps test to -5 kHz against +3 kHz by the release). In blind mode
+the shift stays 8 until the carrier locks. The sequencer starts blind
+adaptation at timing lock, and at a carrier offset of 10 kHz the frozen
+stretch can end with the frequency 4 kHz short. The corner decisions alone
+did not pull that in within the blind test's record, while the fourth-power
+detector on every symbol does. Two flip-flops per channel count the
+windows. The factors take cycles 1 and
 2 on two 6 x 6 and 7 x 7 multipliers, their product cycle 3 on a 7 x 7
 multiplier, and the frequency update starts in cycle 4 for both detectors.
 The rest of the PI filter is shared. The flooring of the factors adds only a
 constant 64 to ``p4``, about 0.2 degrees of static phase. Once the
-decision-directed lock is found, or the channel adapts, the decision-directed
-detector steers again, starting from the frequency and phase that the
-fourth-power loop found. The phase is then at a multiple of 90 degrees, which
+carrier lock is found, or the channel goes decision-directed, the
+decision-directed detector steers again, starting from the frequency and
+phase that the fourth-power loop found. The phase is then at a multiple of 90 degrees, which
 the precoding resolves. Note that the model's training on known symbols keeps
 the decision-directed detector in its frozen stretch, because the chip has no
 such mode.
@@ -1246,16 +1252,25 @@ Open points
        - blind
      * - 8, then 10 from the second lock window
        - blind
-     * - 8, then 10 from the third lock window (the present loop)
-       - none
+     * - 8, then 10 from the third lock window
+       - none from zeros; blind from random starts (seeds 1 and 3)
+     * - the same while frozen, and in blind mode while unlocked the
+         fourth-power detector at 8 (the present loop)
+       - none, from zeros and from random starts
 
-  The blind test leaves the carrier only its TIMING stretch, about 400
-  symbols, to pull in before the equalizer adapts blind on the corners, so
-  its pass hangs on the wide gain lasting that long. All twelve runs pass
-  with the wide gain for three or four lock windows. With two, blind fails,
-  and with five or six, resets fails (channel B of plain sends wrong words
-  after its lock). The margin is therefore one window either way, and it has
-  not been measured on other records of these cases.
+  With the frozen stretch alone, about 400 symbols, the blind test's channel
+  B (10 kHz off) came out of TIMING 2.5 to 4 kHz short, and the corner
+  decisions pulled it in within the record from some starts only. The
+  present loop keeps pulling in blind until the carrier locks. ``make
+  blind-offsets`` runs the blind test from random starts (seeds 1 and 2) with
+  the record started 0 to 15 codes in, which moves the signals against the
+  chip's start. Before the change 19 of these 32 runs of the one-lane chip
+  failed, and after it 8 do (revision C's second run): four in which one
+  channel adapts blind for over 500 us and does not lock within the record,
+  and four in which channel B's lock comes 582.8 symbols after its trellis
+  sync, 5.8 more than the interface chapter's bound. The derivative passes
+  all 32. The blind equalizer on corner decisions sets the time in the
+  first four, and the cause of the late lock is not traced.
 * While a frozen channel's timing is still unlocked, its sums carry no
   usable fourth-power line, and the loop walks. Channel B of plain (256-QAM,
   0 Hz) in the resets run stays in TIMING for about 1,850 symbols, and its

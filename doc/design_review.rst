@@ -298,3 +298,13 @@ every level.
        edge, within a cycle of ``rst_n``.
      - The ``reset_transfer`` run, with the ADC model's 5.0 ns pulse-width
        check and the monitor's core-edge check
+   * - DR-33
+     - The one-lane chip's blind run from a random start (seeds 1 and 3):
+       channel B, 10 kHz off, left the frozen stretch with its frequency
+       about 4 kHz short, and corner decisions alone did not pull it in
+       within the record.
+     - medium
+     - In blind mode the fourth-power detector steers on every symbol, at
+       the wide gain, until the carrier locks.
+     - The blind case of ``tb/unit/dec_carrier_tb.sv`` (``dec_run.sh``),
+       ``make decoder-random-start-edge``, ``make blind-offsets``

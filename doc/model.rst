@@ -129,12 +129,13 @@ LSB, both wrapping, ``f += p >> carrier_ki`` and
 arithmetic shift adds half an LSB of negative frequency per symbol while the
 loop has not caught the carrier, which in the chip ran channels with a
 positive offset away. The loop runs in every mode from the first slot, as in
-the chip. In blind mode only corner decisions steer it, and other symbols
-advance the phase by ``f``. While a channel is frozen and its carrier lock is
-low, the fourth-power detector of the chip steers the same filter instead,
+the chip. In blind mode with the carrier locked only corner decisions steer
+it, and other symbols advance the phase by ``f``. While a channel is frozen
+or blind and its carrier lock is low, the fourth-power detector of the chip
+steers the same filter instead,
 ``((a_i a_q) >> 4) ((a_q^2 - a_i^2) >> 4) << 8`` with ``a = v + (e >> 12)``,
 with shifts of 0 for the phase and 8 for the frequency (10 from the third
-lock window after a clear on). The training's frozen stretch on known symbols
+lock window after a clear on while frozen). The training's frozen stretch on known symbols
 keeps the decision-directed detector, since the chip has no such mode. The FFE's error signs come from the error cut
 to 10 bits, turned back with the table's sine and cosine cut to 9 bits. The carrier lock detector (windows of 128 symbols, a
 dimension clean within a quarter level spacing for 256-QAM and half of one

@@ -307,7 +307,8 @@ Every signal below is in clk_core, registered at its source, and active high.
    * - ``acq_seq``
      - ``carrier_loop``
      - ``seq_adapt_a[1:0]``, ``seq_adapt_b[1:0]``, as to ``eq_ctrl``; in blind
-       mode only corner decisions steer the carrier loop
+       mode the fourth-power detector steers the carrier loop until carrier
+       lock, and then only corner decisions do
    * - ``regfile``
      - every unit
      - ``cfg_*`` levels, held stable while the unit runs

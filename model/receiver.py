@@ -42,8 +42,8 @@ BLIND, DECISION_DIRECTED, FROZEN, HOLD = "blind", "decision-directed", "frozen",
 
 # The loops that the model runs. "chip" is the chip's: the timing loop of
 # 0c7b8ac (mid sample cut to 8 bits, integrator with 3 fraction bits held
-# until timing lock) and the fourth-power carrier acquisition of frozen,
-# unlocked channels (301fd8c, narrowed in 0c7b8ac). "1a2c32c" is the model of
+# until timing lock) and the fourth-power carrier acquisition of frozen or
+# blind, unlocked channels. "1a2c32c" is the model of
 # that commit, with which the one-lane cases in tests/cases were made: the
 # Gardner error from the mid sample cut to 6 bits and scaled by 2^6 for both
 # paths, an integrator without fraction bits that runs from the first symbol,
@@ -400,9 +400,9 @@ class Equalizer:
         self.last = (error_sign, ffe_sign, self.window.copy(), self.decisions.copy(), corner)
 
         if mode != HOLD:
-            if (mode == FROZEN and not self.carrier_locked and reference is None
+            if (mode in (FROZEN, BLIND) and not self.carrier_locked and reference is None
                     and LOOPS != LOOPS_1A2C32C):
-                self.carrier_acquire_step(error_i, error_q, decision)
+                self.carrier_acquire_step(error_i, error_q, decision, narrow=mode == FROZEN)
             else:
                 self.carrier_step(error_i, error_q, decision, mode != BLIND or corner)
         self.carrier_lock_step(error_i, error_q)
@@ -450,20 +450,21 @@ class Equalizer:
         else:
             self.phase = wrap(self.phase + self.frequency, CARRIER_BITS)
 
-    def carrier_acquire_step(self, error_i, error_q, decision):
-        """The chip's loop while frozen and unlocked, where the eye may be
-        closed: the detector -Im(z^4) / 4 of the sum cut to whole levels,
-        a_i a_q (a_q^2 - a_i^2) with each factor floored to 2^-4 and the
-        product scaled back by 2^8, into the same PI filter with shifts of
-        8 (10 from the third lock window on) and 0. Training on known symbols
-        keeps the decision-directed detector, since the chip has no such
-        mode."""
+    def carrier_acquire_step(self, error_i, error_q, decision, narrow):
+        """The chip's loop while frozen or blind and unlocked, where the eye
+        may be closed: the detector -Im(z^4) / 4 of the sum cut to whole
+        levels, a_i a_q (a_q^2 - a_i^2) with each factor floored to 2^-4 and
+        the product scaled back by 2^8, into the same PI filter with shifts of
+        8 and 0. While frozen the frequency shift is 10 from the third lock
+        window on. Training on known symbols keeps the decision-directed
+        detector, since the chip has no such mode."""
         level_i = int(decision.real) + (int(error_i) >> 12)
         level_q = int(decision.imag) + (int(error_q) >> 12)
         cross = (level_i * level_q) >> 4
         square = ((level_q + level_i) * (level_q - level_i)) >> 4
         detector = (cross * square) << 8
-        gain = CARRIER_SETTLED_KI if self.lock_windows == CARRIER_SETTLE_WINDOWS else CARRIER_ACQUIRE_KI
+        gain = (CARRIER_SETTLED_KI if narrow and self.lock_windows == CARRIER_SETTLE_WINDOWS
+                else CARRIER_ACQUIRE_KI)
         self.frequency = wrap(self.frequency + rounded_shift(detector, gain), CARRIER_BITS)
         self.phase = wrap(self.phase + self.frequency + rounded_shift(detector, CARRIER_ACQUIRE_KP),
                           CARRIER_BITS)

@@ -1,9 +1,10 @@
 // Carrier loop of both channels: decision-directed phase detector, PI filter and phase accumulator.
 // The detector is Im(e * conj(v)) from the slicer's error e and decision v, without normalization,
-// formed on one multiplier over two cycles. While a channel is frozen and its carrier unlocked, the
-// eye may be closed, so the same PI filter takes the fourth-power detector -Im(z^4) / 4 of the
-// sums cut to whole levels instead, with fixed gains. In blind mode only corner decisions steer the
-// loop, and the phase keeps turning at the held frequency. The same error, turned back by the
+// formed on one multiplier over two cycles. While a channel is frozen or blind and its carrier
+// unlocked, the eye may be closed, so the same PI filter takes the fourth-power detector
+// -Im(z^4) / 4 of the sums cut to whole levels instead, with fixed gains. In blind mode with the
+// carrier locked only corner decisions steer the loop, and the phase keeps turning at the held
+// frequency between them. The same error, turned back by the
 // channel's phase in nine CORDIC steps over three cycles, gives the FFE lanes their signs, and the
 // fraction of symbols whose error stays inside a quarter of a level spacing gives lock.
 
@@ -47,9 +48,10 @@ module carrier_loop (
   localparam logic [8:0] LOCK_ON  = 9'd104;
   localparam logic [8:0] LOCK_OFF = 9'd84;
 
-  // Gains of the fourth-power loop as right shifts of its detector. The frequency gain narrows
-  // three lock windows (384 symbols) after the loop clear, by when the loop has pulled in, so that
-  // a long frozen stretch on a closed eye walks the frequency less.
+  // Gains of the fourth-power loop as right shifts of its detector. While frozen, the frequency
+  // gain narrows three lock windows (384 symbols) after the loop clear, so that a long frozen
+  // stretch on a closed eye walks the frequency less. In blind mode the wide gain steers until
+  // the carrier locks, because the frozen stretch can end before a 10 kHz offset is pulled in.
   localparam logic [3:0] ACQUIRE_KP = 4'd0;
   localparam logic [3:0] ACQUIRE_KI = 4'd8;
   localparam logic [3:0] SETTLED_KI = 4'd10;
@@ -150,9 +152,9 @@ module carrier_loop (
     end else begin
       first_product <= product;
       if (slc_valid) begin
-        steer            <= (mode != BLIND) || slc_corner;
-        acquire          <= (mode == FROZEN) && unlocked[slc_chan];
-        narrow           <= windows[slc_chan] == SETTLE_WINDOWS;
+        steer            <= (mode != BLIND) || slc_corner || unlocked[slc_chan];
+        acquire          <= ((mode == FROZEN) || (mode == BLIND)) && unlocked[slc_chan];
+        narrow           <= (mode == FROZEN) && (windows[slc_chan] == SETTLE_WINDOWS);
         level_i          <= 6'(slc_value_i) + 6'(slc_err_i >>> 12);
         level_q          <= 6'(slc_value_q) + 6'(slc_err_q >>> 12);
         level_sum        <= 7'(slc_value_q) + 7'(slc_err_q >>> 12) + 7'(slc_value_i) + 7'(slc_err_i >>> 12);

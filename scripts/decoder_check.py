@@ -167,15 +167,16 @@ def compare_starts(binary, out, run, seed):
     return []
 
 
-def edge_run(binary, out, run, seed, flip):
+def edge_run(binary, out, run, seed, flip, offset=0):
     """One bench run from random flop values, held to the reference on its own record. Returns
     the words compared and the failures."""
-    name = f"{run} seed {seed}"
-    path = os.path.join(out, f"{run}_seed{seed}.rec")
-    log = os.path.join(out, f"{run}_seed{seed}.log")
+    name = f"{run} seed {seed}" + (f" offset {offset}" if offset else "")
+    stem = f"{run}_seed{seed}" + (f"_offset{offset}" if offset else "")
+    path = os.path.join(out, f"{stem}.rec")
+    log = os.path.join(out, f"{stem}.log")
     with open(log, "w") as handle:
         subprocess.call([binary, f"+verilator+seed+{seed}", "+verilator+rand+reset+2", "+asserts_after_reset",
-                         f"+test={run}", "+period_ns=7.3", f"+decoder_record={path}"],
+                         f"+test={run}", "+period_ns=7.3", f"+decoder_record={path}", f"+adc_start={offset}"],
                         cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=300)
     if "BENCH PASS" not in open(log).read().splitlines():
         return 0, [f"{name}: the bench run did not pass, see {log}"]
@@ -198,20 +199,24 @@ def edge_run(binary, out, run, seed, flip):
     return total, failures
 
 
-def random_edge_check(runs, seeds, out, jobs, flip, chip):
+def random_edge_check(runs, seeds, out, jobs, flip, chip, offsets=1):
     """Runs from random flop values in a build that gives every net that starts low a falling edge at
     time zero, so that the datapath clear acts on the flops of gated clocks as the silicon's level
-    does. Every word is held to the trellis reference, as decoder-check holds the runs from zeros."""
+    does. Every word is held to the trellis reference, as decoder-check holds the runs from zeros.
+    With offsets over 1, each run also starts its record 1 to offsets - 1 codes in."""
     os.makedirs(out, exist_ok=True)
     binary = build(out, jobs, chip, ["--x-initial-edge"])
-    jobs_list = [(run, seed) for run in runs for seed in seeds]
+    jobs_list = [(run, seed, offset) for run in runs for seed in seeds for offset in range(offsets)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda job: edge_run(binary, out, job[0], job[1], flip), jobs_list))
+        results = list(pool.map(lambda job: edge_run(binary, out, job[0], job[1], flip, job[2]), jobs_list))
     failures = [failure for _, found in results for failure in found]
     words = sum(total for total, _ in results)
     for failure in failures:
         print(f"FAIL edge check: {failure}")
-    if not failures:
+    if failures:
+        failed_runs = sum(1 for _, found in results if found)
+        print(f"FAIL edge check: {failed_runs} of {len(jobs_list)} runs from random starts failed")
+    else:
         print(f"PASS edge check: {words} words of {len(jobs_list)} runs from random starts equal the reference")
     return 1 if failures else 0
 
@@ -286,12 +291,15 @@ def main():
                         help="compare the equalizer sums of each run from zeros and from random values")
     parser.add_argument("--random-edge", metavar="SEEDS",
                         help="hold runs from random values, with the clear's edge at time zero, to the reference")
+    parser.add_argument("--offsets", type=int, default=1, metavar="N",
+                        help="with --random-edge, also start each run's record 1 to N - 1 codes in")
     args = parser.parse_args()
 
     args.out = args.out or os.path.join(ROOT, "build", "decoder" + args.chip[len("demod_chip"):])
     if args.random_edge:
         seeds = [int(seed) for seed in args.random_edge.split(",")]
-        return random_edge_check(args.runs, seeds, os.path.join(args.out, "edge"), args.jobs, args.flip, args.chip)
+        return random_edge_check(args.runs, seeds, os.path.join(args.out, "edge"), args.jobs, args.flip, args.chip,
+                                 args.offsets)
     os.makedirs(args.out, exist_ok=True)
     binary = build(args.out, args.jobs, args.chip)
     references = reference_dir(args.chip)

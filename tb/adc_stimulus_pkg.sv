@@ -57,6 +57,7 @@ package adc_stimulus_pkg;
   function automatic int unsigned load(string directory);
     int unsigned count_a;
     int unsigned count_b;
+    int unsigned start;
     count_a = read_codes({directory, "/adc_a.hex"}, codes_a);
     count_b = read_codes({directory, "/adc_b.hex"}, codes_b);
     if (count_a != count_b) begin
@@ -66,6 +67,11 @@ package adc_stimulus_pkg;
     length = (count_a < count_b) ? count_a : count_b;
     next_code = '{0, 0};
     wraps = '{0, 0};
+
+    // +adc_start=N plays the record from code N, which moves the signal
+    // against the chip's start by N sample periods
+    if ($value$plusargs("adc_start=%d", start) && start < length)
+      next_code = '{start, start};
     return length;
   endfunction
 

@@ -101,6 +101,7 @@ module dec_carrier_tb;
   logic scramble = 1'b0;
   int   part_symbols = SYMBOLS;
   logic frozen = 1'b0;
+  logic blind = 1'b0;
   real  sigma = 0.15;
 
   task automatic send(input int chan);
@@ -185,8 +186,8 @@ module dec_carrier_tb;
       residual_sum[chan] = 0.0;
       residual_count[chan] = 0;
     end
-    seq_adapt_a <= frozen ? 2'b00 : 2'b10;
-    seq_adapt_b <= frozen ? 2'b00 : ((blind_until > 0) ? 2'b01 : 2'b10);
+    seq_adapt_a <= frozen ? 2'b00 : (blind ? 2'b01 : 2'b10);
+    seq_adapt_b <= frozen ? 2'b00 : ((blind || blind_until > 0) ? 2'b01 : 2'b10);
     while (sent[0] < count || sent[1] < count) begin
       @(posedge clk);
       eq_valid <= 1'b0;
@@ -293,6 +294,30 @@ module dec_carrier_tb;
       if (residual(chan) > 10.0) errors++;
     end
     if (sts_carrier_lock_a || sts_carrier_lock_b) errors++;
+
+    // Blind and unlocked: the fourth-power detector steers on every symbol, as when frozen
+    clear_both();
+    theta[0] = -0.4;
+    theta[1] = 0.5;
+    step[0] = -2.0 * PI * ACQUIRE_HZ / 5.36e6;
+    step[1] = 2.0 * PI * ACQUIRE_HZ / 5.36e6;
+    sigma = ACQUIRE_SIGMA;
+    blind = 1'b1;
+    run(ACQUIRE_SYMBOLS, 0);
+    blind = 1'b0;
+    $display("blind at -+%0.0f Hz: frequency %0d and %0d (expected %0d and %0d), residual phase error %0.2f and %0.2f degrees, lock %b%b",
+             ACQUIRE_HZ, $signed(u_carrier_loop.frequency[0]), $signed(u_carrier_loop.frequency[1]),
+             $rtoi(step[0] / (2.0 * PI) * 1048576.0), $rtoi(step[1] / (2.0 * PI) * 1048576.0),
+             residual(0), residual(1), sts_carrier_lock_b, sts_carrier_lock_a);
+    for (int chan = 0; chan < 2; chan++) begin
+      int expected;
+      expected = $rtoi(step[chan] / (2.0 * PI) * 1048576.0);
+      if ($signed(u_carrier_loop.frequency[chan]) > expected + ACQUIRE_LIMIT
+          || $signed(u_carrier_loop.frequency[chan]) < expected - ACQUIRE_LIMIT) begin
+        errors++;
+      end
+      if (residual(chan) > 10.0) errors++;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -47,7 +47,7 @@ done
 
 $out/obj_carrier/Vdec_carrier_tb > $out/carrier.log 2>&1
 result=$(grep -E "^BENCH (PASS|FAIL)" $out/carrier.log)
-echo "carrier: $(grep -E '^(residual|frequency|frozen)' $out/carrier.log | tr '\n' ' ')$result"
+echo "carrier: $(grep -E '^(residual|frequency|frozen|blind)' $out/carrier.log | tr '\n' ' ')$result"
 case "$result" in "BENCH PASS") ;; *) failed=1 ;; esac
 
 if [ $failed -ne 0 ]; then
