@@ -521,12 +521,15 @@ after the loop clear on (384 symbols). A channel that is turned off and on
 again can stay frozen with its timing unlocked for over 1,000 symbols, and
 with the wide gain its frequency then walked on the noise of the closed eye
 (in the taps test to -5 kHz against +3 kHz by the release). In blind mode
-the shift stays 8 until the carrier locks. The sequencer starts blind
-adaptation at timing lock, and at a carrier offset of 10 kHz the frozen
-stretch can end with the frequency 4 kHz short. The corner decisions alone
-did not pull that in within the blind test's record, while the fourth-power
-detector on every symbol does. Two flip-flops per channel count the
-windows. The factors take cycles 1 and
+the frequency shift stays 8 until the carrier locks, and the phase shift is
+2 instead of 0. The sequencer starts blind adaptation at timing lock, and at
+a carrier offset of 10 kHz the frozen stretch can end with the frequency
+4 kHz short. The corner decisions alone did not pull that in within the
+blind test's record, while the fourth-power detector on every symbol does.
+At the full phase gain its self-noise jitters the phase, so that the corners
+adapted no 256-QAM channel (``make blind-start-2l`` did not lock channel B
+in 300,000 cycles); with a quarter of it that channel locks at 507 us. Two
+flip-flops per channel count the windows. The factors take cycles 1 and
 2 on two 6 x 6 and 7 x 7 multipliers, their product cycle 3 on a 7 x 7
 multiplier, and the frequency update starts in cycle 4 for both detectors.
 The rest of the PI filter is shared. The flooring of the factors adds only a
@@ -940,11 +943,11 @@ followed. On the present records (run record "Trellis code of clause B.5.5"),
 ``make decoder-check-2l`` passes with every word of the twelve runs equal to
 the reference, and ``make decoder-check`` finds every word equal too but fails
 its own test on the 7-bit metric (Longer records below). ``make
-decoder-random-start-edge`` holds 107,331 words of 36 runs to the reference on
-the derivative. On the one-lane chip it holds 94,989 words of 34 runs, but
-blind from seeds 1 and 3 fails, because channel B's blind acquisition does not
-converge within the record from those starts, with the former decoder too.
-The gate simulation was not run again.
+decoder-random-start-edge`` holds 106,258 words of 36 runs to the reference on
+the derivative and 100,444 words of 36 runs on the one-lane chip (at
+``249751b``). Before the carrier loop steered blind channels with the
+fourth-power detector, the one-lane chip's blind run failed from seeds 1 and
+3 (the carrier loop's section).
 
 .. list-table::
    :header-rows: 1
@@ -1255,7 +1258,9 @@ Open points
      * - 8, then 10 from the third lock window
        - none from zeros; blind from random starts (seeds 1 and 3)
      * - the same while frozen, and in blind mode while unlocked the
-         fourth-power detector at 8 (the present loop)
+         fourth-power detector at 8 and a phase shift of 0
+       - blind-start-2l (channel B, 256-QAM, never locks)
+     * - the same with a phase shift of 2 in blind mode (the present loop)
        - none, from zeros and from random starts
 
   With the frozen stretch alone, about 400 symbols, the blind test's channel

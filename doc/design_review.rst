@@ -305,6 +305,8 @@ every level.
        within the record.
      - medium
      - In blind mode the fourth-power detector steers on every symbol, at
-       the wide gain, until the carrier locks.
+       the wide frequency gain and a quarter of its phase gain, until the
+       carrier locks.
      - The blind case of ``tb/unit/dec_carrier_tb.sv`` (``dec_run.sh``),
-       ``make decoder-random-start-edge``, ``make blind-offsets``
+       ``make decoder-random-start-edge``, ``make blind-offsets``,
+       ``make blind-start-2l``

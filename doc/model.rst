@@ -134,8 +134,8 @@ it, and other symbols advance the phase by ``f``. While a channel is frozen
 or blind and its carrier lock is low, the fourth-power detector of the chip
 steers the same filter instead,
 ``((a_i a_q) >> 4) ((a_q^2 - a_i^2) >> 4) << 8`` with ``a = v + (e >> 12)``,
-with shifts of 0 for the phase and 8 for the frequency (10 from the third
-lock window after a clear on while frozen). The training's frozen stretch on known symbols
+with shifts of 0 for the phase (2 in blind mode) and 8 for the frequency
+(10 from the third lock window after a clear on while frozen). The training's frozen stretch on known symbols
 keeps the decision-directed detector, since the chip has no such mode. The FFE's error signs come from the error cut
 to 10 bits, turned back with the table's sine and cosine cut to 9 bits. The carrier lock detector (windows of 128 symbols, a
 dimension clean within a quarter level spacing for 256-QAM and half of one

@@ -34,6 +34,7 @@ CARRIER_LOCK_WINDOW = 128
 CARRIER_LOCK_ON = 104
 CARRIER_LOCK_OFF = 84
 CARRIER_ACQUIRE_KP = 0
+CARRIER_BLIND_KP = 2
 CARRIER_ACQUIRE_KI = 8
 CARRIER_SETTLED_KI = 10
 CARRIER_SETTLE_WINDOWS = 3
@@ -402,7 +403,7 @@ class Equalizer:
         if mode != HOLD:
             if (mode in (FROZEN, BLIND) and not self.carrier_locked and reference is None
                     and LOOPS != LOOPS_1A2C32C):
-                self.carrier_acquire_step(error_i, error_q, decision, narrow=mode == FROZEN)
+                self.carrier_acquire_step(error_i, error_q, decision, blind=mode == BLIND)
             else:
                 self.carrier_step(error_i, error_q, decision, mode != BLIND or corner)
         self.carrier_lock_step(error_i, error_q)
@@ -450,23 +451,25 @@ class Equalizer:
         else:
             self.phase = wrap(self.phase + self.frequency, CARRIER_BITS)
 
-    def carrier_acquire_step(self, error_i, error_q, decision, narrow):
+    def carrier_acquire_step(self, error_i, error_q, decision, blind):
         """The chip's loop while frozen or blind and unlocked, where the eye
         may be closed: the detector -Im(z^4) / 4 of the sum cut to whole
         levels, a_i a_q (a_q^2 - a_i^2) with each factor floored to 2^-4 and
         the product scaled back by 2^8, into the same PI filter with shifts of
-        8 and 0. While frozen the frequency shift is 10 from the third lock
-        window on. Training on known symbols keeps the decision-directed
-        detector, since the chip has no such mode."""
+        8 for the frequency and 0 for the phase. While frozen the frequency
+        shift is 10 from the third lock window on, and in blind mode the
+        phase shift is 2. Training on known symbols keeps the
+        decision-directed detector, since the chip has no such mode."""
         level_i = int(decision.real) + (int(error_i) >> 12)
         level_q = int(decision.imag) + (int(error_q) >> 12)
         cross = (level_i * level_q) >> 4
         square = ((level_q + level_i) * (level_q - level_i)) >> 4
         detector = (cross * square) << 8
-        gain = (CARRIER_SETTLED_KI if narrow and self.lock_windows == CARRIER_SETTLE_WINDOWS
+        gain = (CARRIER_SETTLED_KI if not blind and self.lock_windows == CARRIER_SETTLE_WINDOWS
                 else CARRIER_ACQUIRE_KI)
+        phase_gain = CARRIER_BLIND_KP if blind else CARRIER_ACQUIRE_KP
         self.frequency = wrap(self.frequency + rounded_shift(detector, gain), CARRIER_BITS)
-        self.phase = wrap(self.phase + self.frequency + rounded_shift(detector, CARRIER_ACQUIRE_KP),
+        self.phase = wrap(self.phase + self.frequency + rounded_shift(detector, phase_gain),
                           CARRIER_BITS)
 
     def frequency_hz(self, symbol_rate):

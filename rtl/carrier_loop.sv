@@ -50,9 +50,12 @@ module carrier_loop (
 
   // Gains of the fourth-power loop as right shifts of its detector. While frozen, the frequency
   // gain narrows three lock windows (384 symbols) after the loop clear, so that a long frozen
-  // stretch on a closed eye walks the frequency less. In blind mode the wide gain steers until
-  // the carrier locks, because the frozen stretch can end before a 10 kHz offset is pulled in.
+  // stretch on a closed eye walks the frequency less. In blind mode the wide frequency gain steers
+  // until the carrier locks, because the frozen stretch can end before a 10 kHz offset is pulled
+  // in, and the phase gain is a quarter, because the corners that adapt the taps need a steadier
+  // phase than the detector's self-noise leaves at full gain (256-QAM did not lock).
   localparam logic [3:0] ACQUIRE_KP = 4'd0;
+  localparam logic [3:0] BLIND_KP = 4'd2;
   localparam logic [3:0] ACQUIRE_KI = 4'd8;
   localparam logic [3:0] SETTLED_KI = 4'd10;
   localparam logic [1:0] SETTLE_WINDOWS = 2'd3;
@@ -106,6 +109,7 @@ module carrier_loop (
   logic signed [19:0] detector;
   logic               steer;
   logic               acquire;
+  logic               acquire_blind;
   logic               narrow;
   logic [1:0][1:0]    windows;
   logic [1:0]         mode;
@@ -142,6 +146,7 @@ module carrier_loop (
       detector         <= 20'sd0;
       steer            <= 1'b0;
       acquire          <= 1'b0;
+      acquire_blind    <= 1'b0;
       narrow           <= 1'b0;
       level_i          <= 6'sd0;
       level_q          <= 6'sd0;
@@ -154,6 +159,7 @@ module carrier_loop (
       if (slc_valid) begin
         steer            <= (mode != BLIND) || slc_corner || unlocked[slc_chan];
         acquire          <= ((mode == FROZEN) || (mode == BLIND)) && unlocked[slc_chan];
+        acquire_blind    <= mode == BLIND;
         narrow           <= (mode == FROZEN) && (windows[slc_chan] == SETTLE_WINDOWS);
         level_i          <= 6'(slc_value_i) + 6'(slc_err_i >>> 12);
         level_q          <= 6'(slc_value_q) + 6'(slc_err_q >>> 12);
@@ -200,7 +206,7 @@ module carrier_loop (
 
   always_comb begin
     if (acquire) begin
-      gain = fourth ? (narrow ? SETTLED_KI : ACQUIRE_KI) : ACQUIRE_KP;
+      gain = fourth ? (narrow ? SETTLED_KI : ACQUIRE_KI) : (acquire_blind ? BLIND_KP : ACQUIRE_KP);
     end else begin
       gain = fourth ? cfg_carrier_ki : cfg_carrier_kp;
     end
