@@ -1269,13 +1269,16 @@ Open points
   present loop keeps pulling in blind until the carrier locks. ``make
   blind-offsets`` runs the blind test from random starts (seeds 1 and 2) with
   the record started 0 to 15 codes in, which moves the signals against the
-  chip's start. Before the change 19 of these 32 runs of the one-lane chip
-  failed, and after it 8 do (revision C's second run): four in which one
-  channel adapts blind for over 500 us and does not lock within the record,
-  and four in which channel B's lock comes 582.8 symbols after its trellis
-  sync, 5.8 more than the interface chapter's bound. The derivative passes
-  all 32. The blind equalizer on corner decisions sets the time in the
-  first four, and the cause of the late lock is not traced.
+  chip's start. On the one-lane chip 19 of these 32 runs failed with the
+  former loop (``carrier_loop.sv`` of ``ccfc59f`` in the bench of
+  ``249751b``) and 6 fail with the present one (``3cafaf9``). In those six
+  every channel locks, but the bench finds channel B's lock 582.8 symbols
+  after the start of its last status read in BLIND, against a bound of 577.
+  That read can come up to a poll of 1,500 cycles and the read itself
+  before DD begins, so the figure overstates the wait: a probe of the
+  sequencer's state in a copy of the bench put DD at 373.2 us in the run of
+  seed 1 at offset 9, 512 symbols before the lock at 474.4 us. The
+  derivative passes all 32 runs with either loop.
 * While a frozen channel's timing is still unlocked, its sums carry no
   usable fourth-power line, and the loop walks. Channel B of plain (256-QAM,
   0 Hz) in the resets run stays in TIMING for about 1,850 symbols, and its
