@@ -234,7 +234,7 @@ flop of both levels sits in one of four scan chains, from ``scan_in[i]`` to
    * - 0
      - 2,472
    * - 1
-     - 2,472, the lane's segment of 1,155 included
+     - 2,473, the lane's segment of 1,155 included
    * - 2
      - 2,472
    * - 3
@@ -297,7 +297,7 @@ be mixed without a failure. Both GDS files take the lane in as the one cell
      - 2
      - 2,400.00 x 2,865.24 um
 
-The derivative's scan chains hold 2,761, 2,761, 2,761 and 2,762 flops. Chain 0
+The derivative's scan chains hold 2,761, 2,762, 2,761 and 2,762 flops. Chain 0
 holds the segment of the east lane and chain 1 that of the west lane, 1,155
 flops each, and the tester shifts them as above. ``make scan-shift
 CHIP=demod_chip_2l`` flushed every chain and measured both segments on the

@@ -398,7 +398,7 @@ take, holds front-end logic. The DFE tap SRAMs and survivor SRAM A stand back
 to back above the decision core with their pins facing it, and survivor SRAM
 B sits at the north edge. The output flops and the fwd_clk flop sit together
 in the southeast corner beside the east pads. The scan chains hold 2,472,
-2,472, 2,472 and 2,473 flops in revision C, the lane's segment of 1,155
+2,473, 2,472 and 2,473 flops in revision C, the lane's segment of 1,155
 counted, and none
 starts or ends in the SPI port's domain.
 
@@ -467,7 +467,7 @@ the halfband, interpolator and matched filter stay beside the ADC.
 
 The pads keep their sides and order, spread over the taller east and west
 sides. The scan chains are balanced through both lanes' segments, at
-2,761, 2,761, 2,761 and 2,762 flops in revision C with each lane's 1,155
+2,761, 2,762, 2,761 and 2,762 flops in revision C with each lane's 1,155
 counted.
 
 
