@@ -311,7 +311,8 @@ which hold revision B's lock confirmation and revision field and five
 repairs: the trellis code of ITU-T J.83 Annex B, clause B.5.5, the
 interpolator step at the top of the symbol-rate range, the derivative's
 blind acquisition, the output ports at a datapath reset and the divided
-clocks at ``rst_n`` (:doc:`plan`, Revisions). Pins, pad order, outlines and
+clocks at ``rst_n``, and the carrier loop's fourth-power detector kept in
+blind mode until carrier lock (:doc:`plan`, Revisions). Pins, pad order, outlines and
 top-cell names are those of release 1.1. The ID register and the hand-off
 manifest tell the revisions apart.
 
@@ -338,8 +339,8 @@ manifest tell the revisions apart.
    * - revision C
      - ID 0x4D13
      - ID 0x4D23
-     - the clause's trellis code and four repairs, a new layout without
-       spare cells
+     - the clause's trellis code, four repairs and the blind carrier
+       loop, a new layout without spare cells
 
 A channel's lock comes at most one long window of the trellis sync and one
 lock window after the sync is found, which :doc:`interface` gives in full,

@@ -484,8 +484,9 @@ kept at 1.5 or more over the whole symbol-rate range, the derivative's
 timing integrator released at timing lock in a blind start
 (:doc:`frontend`, Timing loop), output ports that change only on the edge
 that raises ``fwd_clk`` through a datapath reset, and divided clocks that
-end their phases on core edges at ``rst_n`` (Clocks). The ID register reads
-revision 3. A new run places no spare groups, so revision C has none.
+end their phases on core edges at ``rst_n`` (Clocks). In blind mode the
+carrier loop keeps its fourth-power detector until carrier lock
+(:doc:`decoder`, Carrier loop). The ID register reads revision 3. A new run places no spare groups, so revision C has none.
 :doc:`design_review` (Revision C) gives the cases.
 
 Lock is granted only at the end of a lock window that ends while the trellis
