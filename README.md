@@ -47,9 +47,9 @@ pass but three, so the design is not yet signed off by the project's rule:
 `make utilization` reads 53.6% of the free core on both chips against 53%
 within 0.5 point, and the one-lane decoder check's own test of the 7-bit
 path metric finds no record that shows it (`signoff/pending`).
-`.ci/run` passed 33 of 33 steps in 20 minutes on a clean clone of `3cafaf9`
-with an empty HOME, which holds the same sources. The last release, 1.2, is
-`7c947b6`.
+`.ci/run` passed 33 of 33 steps in 19 minutes on a clean clone of `40bde31`
+with an empty HOME, which holds the same sources and the record. The last
+release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
@@ -166,7 +166,7 @@ release 1.2's rebuilt levels to release 1.1's files.
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches and the case
-  check. `.ci/run` passed 33 of 33 steps on a clean clone of `3cafaf9` in 20 minutes.
+  check. `.ci/run` passed 33 of 33 steps on a clean clone of `40bde31` in 19 minutes.
 
 ## What is open
 
