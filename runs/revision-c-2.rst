@@ -191,7 +191,11 @@ its goal of 6,232,500 um2 with release 1.1's outline. The derivative's
 take 1,038,592 of 1,935,945 um2, up from 53.2%; its die of 6,876,576 um2
 lies under the goal of 7,050,000, so more rows could take it. Synthesis
 gave 215 and 365 more cells than in the first run, more than the carrier
-loop's added flop and multiplexer, and we did not trace where.
+loop's added flop and multiplexer. On the one-lane chip the difference is
+spread over the cell types of the whole netlist (191 more ``buf_2`` and
+``buf_1``, 140 fewer ``inv_1``, 132 more ``nor2b_1`` and ``nand2b_1``,
+about 175 fewer ``o21ai_1``, ``nand2_1`` and ``a21oi_1``), since synthesis
+maps the flat design anew; which units grew was not traced.
 
 What was not run
 ----------------
