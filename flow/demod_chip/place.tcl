@@ -10,6 +10,81 @@ set block [ord::get_db_block]
 # can serve them all.
 set output_cells [group_output_flops]
 
+# Shared tie cells on the SRAMs' tied pins
+# Repair gives every tied pin a tie cell of its own: about 180 on each SRAM
+# (the BIST port, the masks, the delay pins and the unused address and data
+# bits), some 9,300 um2 of cells on the one-lane chip. Neighbouring pins of one
+# SRAM that take the same level share a tie cell, up to the cells' fanout
+# limit of eight and within a span of 20 um along the edge; the tie cell
+# nearest the group's middle stays, the others go. The shared nets are kept
+# whole from later repairs.
+proc share_sram_ties {sram_master group_size span} {
+    set block [ord::get_db_block]
+    set removed 0
+    set shared 0
+    foreach sram [insts_of_master $sram_master] {
+        set pins [dict create]
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set master [[$other getInst] getMaster]
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [$master getName]]} {
+                    lassign [$iterm getAvgXY] found x y
+                    if {!$found} {
+                        fail "pin [$iterm getName] of [$sram getName] has no shape"
+                    }
+                    dict lappend pins [$master getName] [list $x $y $iterm [$other getInst]]
+                }
+            }
+        }
+        dict for {tie_master entries} $pins {
+            # Order along the edge that the pins lie on
+            set xs [lmap entry $entries {lindex $entry 0}]
+            set ys [lmap entry $entries {lindex $entry 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set groups {}
+            set group {}
+            foreach entry [lsort -real -index $axis $entries] {
+                set position [lindex $entry $axis]
+                if {[llength $group] == $group_size || ([llength $group] > 0 \
+                        && $position - [lindex $group 0 $axis] > [ord::microns_to_dbu $span])} {
+                    lappend groups $group
+                    set group {}
+                }
+                lappend group $entry
+            }
+            lappend groups $group
+            foreach group $groups {
+                if {[llength $group] < 2} {
+                    continue
+                }
+                set keep [lindex $group [expr {[llength $group] / 2}] 3]
+                set net [[$keep findITerm [expr {$tie_master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+                foreach entry $group {
+                    lassign $entry x y iterm tie
+                    if {$tie eq $keep} {
+                        continue
+                    }
+                    set old [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $net
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $old
+                    incr removed
+                }
+                $net setDoNotTouch 1
+                incr shared
+            }
+        }
+    }
+    puts "tie cells shared on SRAM pins: $shared nets, $removed tie cells removed"
+    return $removed
+}
+
 # First placement for the chain order
 # The target density stands a little above the free core's utilization, so
 # that the cells spread over the bands rather than pile up at the pins.
@@ -34,6 +109,7 @@ puts "scan chain lengths: $chain_lengths"
 # Timing-driven placement with the chains in place
 global_placement -timing_driven -incremental -density $density -pad_left 1 -pad_right 1
 repair_placed 0.05
+set removed_ties [share_sram_ties $sram_master 8 20.0]
 
 check_legal
 check_supplies {VDD VSS}
@@ -46,6 +122,7 @@ foreach pair $pairs length $chain_lengths {
 check_constraints
 report_design_area
 write_figures [dict merge [free_core_figures] [timing_figures] \
-    [dict create scan_chain_flops [join $chain_lengths /] density $density output_cells $output_cells]]
+    [dict create scan_chain_flops [join $chain_lengths /] density $density output_cells $output_cells \
+    shared_tie_cells_removed $removed_ties]]
 save_stage
 write_verilog $build/place.v
