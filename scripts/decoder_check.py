@@ -32,6 +32,13 @@ LOSS_CYCLES = 12
 # the bench's seed, and the bench does not hold them to the reference
 UNCHECKED = {("taps", 0)}
 
+# Runs of other records, each with the bench's options. The one-lane chip also plays the
+# derivative's longer blind record, the only one that shows the 7-bit metric; its bench holds the
+# words at the pins to the sent words alone, and this check holds every word to the reference.
+EXTRA_RUNS = {
+    "demod_chip": {"blind_long": ["+test=blind", "+cases=tests/cases_2l", "+sent_words_only"]},
+}
+
 # Runs with a warm start, whose ERR_MEAN afterwards the bench holds to the recorded values
 WARM_RUNS = {"dp_reset"}
 
@@ -39,10 +46,9 @@ WARM_RUNS = {"dp_reset"}
 # reset falls in the first cycle, so the edge check judges nothing recorded in these cycles
 START_CYCLES = 2
 
-# Changes that the comparison must see, each on at least one run. The 7-bit metric shows in one
-# stretch only, two words of channel A about 310 us into qam64, where a compare of two costs 64 or
-# more apart wraps. Revision B's longer qam64 records repeat the released one before their own
-# samples so that they keep it.
+# Changes that the comparison must see, each on at least one run. The 7-bit metric shows where a
+# compare of two costs 64 or more apart wraps: in the derivative's blind record (100,000 codes), on
+# ten words of channel b, and in none of the one-lane chip's own records.
 VARIANTS = {
     "metric width 7": trellis_decoder.Rules(metric_bits=7),
     "ties to the odd predecessor": trellis_decoder.Rules(odd_ties=True),
@@ -120,14 +126,15 @@ def build(out, jobs, chip="demod_chip", extra=()):
     return binary
 
 
-def record(binary, out, run):
+def record(binary, out, run, options=None):
     """The record of one bench run, and whether the run passed or failed on its reference words
     alone (None). A run that fails stops before the record's end line, so its last event stands
-    in for it."""
+    in for it. A run of another record gives its bench options."""
     path = os.path.join(out, f"{run}.rec")
     log = os.path.join(out, f"{run}.log")
     with open(log, "w") as handle:
-        subprocess.call([binary, "+verilator+seed+1", f"+test={run}", "+period_ns=7.3", f"+decoder_record={path}"],
+        subprocess.call([binary, "+verilator+seed+1"] + (options or [f"+test={run}"])
+                        + ["+period_ns=7.3", f"+decoder_record={path}"],
                         cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=300)
     lines = open(log).read().splitlines()
     events = trellis_decoder.read_record(path)
@@ -316,10 +323,16 @@ def main():
         return 1 if failures else 0
     failures = []
     seen = {name: {} for name in VARIANTS}
+    extra = EXTRA_RUNS.get(args.chip, {}) if args.runs == RUNS else {}
 
-    for run in args.runs:
-        events, passed = record(binary, args.out, run)
-        if passed is None and args.write:
+    for run in args.runs + list(extra):
+        if run in extra:
+            events, passed = record(binary, args.out, run, extra[run])
+            if not passed:
+                failures.append(f"bench run {run} did not pass")
+        else:
+            events, passed = record(binary, args.out, run)
+        if run not in extra and passed is None and args.write:
             # the bench failed on its old words: write new ones from this record, then run it again
             _, reference = compare(events)
             for chan in range(2):
@@ -331,7 +344,7 @@ def main():
             events, passed = record(binary, args.out, run)
         if run in WARM_RUNS and not args.flip:
             failures += err_mean_check(run, args.out, args.write, args.chip)
-        if not passed:
+        if run not in extra and not passed:
             failures.append(f"bench run {run} fails on its reference words")
         if args.flip:
             words = [n for n, event in enumerate(events) if event[1] == "W" and event[2][0] == 0]
@@ -346,6 +359,8 @@ def main():
             if misses:
                 failures.append(f"{run} channel {NAMES[chan]}")
 
+            if run in extra:
+                continue
             path = os.path.join(references, f"{run}_{NAMES[chan]}.hex")
             text = reference_text(run, chan, pin_words(events, reference, chan))
             if (run, chan) in UNCHECKED:
