@@ -391,6 +391,14 @@ decoder-random-start-edge-flipped:
 blind-start-2l:
 	taskset -c $(CPUS) python3 scripts/blind_start_check.py --jobs $(THREADS) build/blind_start_2l
 
+# Blind 256-QAM starts with rate and carrier offsets on both chips (not a sign-off
+# check), and the same runs cut short before any lock, which must fail
+.PHONY: blind-starts blind-starts-short
+blind-starts:
+	taskset -c $(CPUS) python3 scripts/blind_starts.py --jobs $(THREADS) build/blind_starts
+blind-starts-short:
+	! taskset -c $(CPUS) python3 scripts/blind_starts.py --jobs $(THREADS) --cycles 20000 build/blind_starts
+
 include scripts/figures.mk
 include flow/finish.mk
 include flow/handoff.mk
@@ -511,4 +519,5 @@ help:
 	@echo "make decoder-reference                  rewrite the chip bench's reference words (tests/cases_revb/decoded)"
 	@echo "make decoder-check-2l decoder-reference-2l  the same for the two-lane derivative (tests/cases_revb_2l/decoded)"
 	@echo "make blind-start-2l                      blind 256-QAM with a rate offset on the derivative, a case of its own"
+	@echo "make blind-starts blind-starts-short     five blind 256-QAM starts on both chips, and the same cut short"
 	@echo "make unit-false-sync unit-false-sync-unconfirmed  the directed false-sync test, and its bad input"
