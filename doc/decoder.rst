@@ -941,8 +941,9 @@ not run again, with or without the edge.
 The table below is of the records and the code before clause B.5.5 was
 followed. On the present records (run record "Trellis code of clause B.5.5"),
 ``make decoder-check-2l`` passes with every word of the twelve runs equal to
-the reference, and ``make decoder-check`` finds every word equal too but fails
-its own test on the 7-bit metric (Longer records below). ``make
+the reference, and ``make decoder-check`` passes with every word of thirteen
+runs equal to it: the twelve and the derivative's blind record (Longer records
+below). ``make
 decoder-random-start-edge`` holds 106,258 words of 36 runs to the reference on
 the derivative and 100,444 words of 36 runs on the one-lane chip (at
 ``249751b``). Before the carrier loop steered blind channels with the
@@ -1024,11 +1025,14 @@ the same runs and passed only because channel B's lock outlasted it.
 
 The check must see the reference with 7-bit metrics differ on some run, and
 that rests on single compares of two costs that are 64 or more apart, where
-the wrong choice changes a word. The records written from the code of clause
-B.5.5 hold one such compare on the derivative (5 words of blind differ) and
-none on the one-lane chip, so ``make decoder-check`` fails its own test ``no
-run sees the reference with metric width 7`` there, a listed miss, although
-every word of its twelve runs equals the reference. The earlier records held
+the wrong choice changes a word. Of the records written from the code of
+clause B.5.5, only the derivative's blind record (100,000 codes) holds such a
+compare, on channel B, and the one-lane chip's twelve records hold none. The
+one-lane chip's check therefore also plays that record (run ``blind_long``:
+the bench's blind test with ``+cases=tests/cases_2l``, the words at the pins
+held to the sent words alone) and holds every word of it to the reference:
+2,064 and 1,868 words equal it, and the reference with 7-bit metrics differs
+on 10 of channel B's. The earlier records held
 such a compare in qam64's channel A about 310 us in, on both chips.
 
 Size and timing

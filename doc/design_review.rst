@@ -310,3 +310,20 @@ every level.
      - The blind case of ``tb/unit/dec_carrier_tb.sv`` (``dec_run.sh``),
        ``make decoder-random-start-edge``, ``make blind-offsets``,
        ``make blind-start-2l``
+   * - DR-34
+     - Revision C's routed chips filled 53.6% of the free core, over the
+       53% within 0.5 point of the requirements: placement repair gave
+       each of the SRAMs' 1,285 tied pins a tie cell of its own.
+     - medium
+     - Up to eight neighbouring pins of one SRAM that take the same level,
+       within 20 um along its edge, share one tie cell; the shared nets are
+       kept whole from later repairs.
+     - ``make utilization`` on both chips, ``make check-chip-floorplan``
+   * - DR-35
+     - The one-lane chip's decoder check could not show that the 7-bit
+       path metric changes a word: none of its records written from the
+       code of clause B.5.5 holds such a compare.
+     - low
+     - The check also plays the derivative's longer blind record, which
+       holds one on channel B, and holds its words to the reference.
+     - ``make decoder-check`` (its own test on the metric width)

@@ -385,6 +385,16 @@ um for the lane), so that an ECO netlist cannot move the die or the rows.
        utilization), 52.7% after the clock tree (make check-chip-floorplan),
        layout of commit 2debcfc
 
+Revision C's netlist filled 53.6% of the free core on the same rows.
+Placement repair had given each of the SRAMs' 1,285 tied pins (BIST port,
+masks, delay pins, unused address and data bits) a tie cell of its own, about
+9,300 um2. Up to eight neighbouring pins of one SRAM that take the same level,
+within 20 um along its edge, now share one tie cell, which takes 1,022 tie
+cells out of each chip. ``make utilization`` measures 53.2% on the routed
+layout (1,014,779 um2 of cells in 1,908,578 um2) and the floorplan check 52.6%
+after the clock tree, layout of commit ``11f478e`` (run record "Revision C,
+third run").
+
 The ADC sits in the core's southwest corner with its digital pins on its
 north and east edges, and the capture flops sit at the keep-out's edge. Rows
 end 8 um beyond the 40 um keep-out, so that no cell pin falls into a routing
@@ -448,9 +458,12 @@ overlap of 4,468 um2 counts once.
 Revision C's netlist (the clause's trellis code, the interpolator step limit)
 filled 54.0% of the free core on 562 rows. Four more rows (566, 2,139.48 um)
 make the die 2,400.00 x 2,865.24 um (6,876,576 um2, under the goal of
-7,050,000 um2). ``make utilization CHIP=demod_chip_2l`` measures 53.2% on the
+7,050,000 um2). ``make utilization CHIP=demod_chip_2l`` measured 53.2% on the
 routed layout, and the floorplan check 52.8% after the clock tree (568 rows
-gave 52.4% there, under its 52.5%).
+gave 52.4% there, under its 52.5%). The carrier loop's change then brought
+53.6%; with the SRAMs' tie cells shared (Floorplan) it measures 53.2%
+(1,029,815 um2 of cells in 1,935,945 um2) and the floorplan check 52.8%,
+layout of commit ``11f478e``.
 
 The second lane takes the east half of the lane band, flush with the core's
 east edge. Each lane has its sample, clock, reset and scan pins in one field

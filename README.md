@@ -27,7 +27,7 @@ until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
 derivative). Revision C is a new run of the flow on all three levels
 (`doc/plan.rst`, Revisions).
 
-![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 9893fa0](runs/demod_chip-final-5.png)
+![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 11f478e](runs/demod_chip-final-6.png)
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -35,88 +35,85 @@ interface, unit and ADC chapters, the timing constraints
 (`doc/integration.rst`), the design review (`doc/design_review.rst`) and the
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
-runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst` and
-`runs/revision-c-2.rst`.
+runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`,
+`runs/revision-c-2.rst` and `runs/revision-c-3.rst`.
 
-**Status: the sign-off command gives SIGNOFF PASS at the release bar on
-every level of revision C** (`ffe_lane` 30 checks, `demod_chip` 31,
-`demod_chip_2l` 31), in one `make signoff` from a clean clone of `9893fa0`
-with an empty build folder (`runs/revision-c-2.rst`). Gate simulation
-passes from every random start on both chips. The project's own checks
-pass but three, so the design is not yet signed off by the project's rule:
-`make utilization` reads 53.6% of the free core on both chips against 53%
-within 0.5 point, and the one-lane decoder check's own test of the 7-bit
-path metric finds no record that shows it (`signoff/pending`).
-`.ci/run` passed 33 of 33 steps in 19 minutes on a clean clone of `40bde31`
-with an empty HOME, which holds the same sources and the record. The last
-release, 1.2, is `7c947b6`.
+**Status: signed off by the project's rule.** One `make signoff` at the
+release bar, from a clean clone of `11f478e` with an empty build folder,
+gave SIGNOFF PASS on every level of revision C (`ffe_lane` 30 checks,
+`demod_chip` 31, `demod_chip_2l` 31), and every own check of that run passed
+on both chips (`runs/revision-c-3.rst`). Gate simulation passes from every
+random start on both chips. `signoff/pending` lists no item. `make ci` passed
+33 of 33 steps on a clean clone of `84f1ce6` (seven threads on CPUs 8 to 14, beside the
+release run).
+The last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's second run, one `make signoff`
-at `9893fa0` (`runs/revision-c-2.rst`): sign-off at the release bar and the
+Every figure below comes from revision C's third run, one `make signoff`
+at `11f478e` (`runs/revision-c-3.rst`): sign-off at the release bar and the
 project's own checks with `CHIP=demod_chip`. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.332 ns worst (func, slow), a DFE tap SRAM's read data into its register | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.025 ns worst (shift, fast), an SPI request register into an equalizer-sum flop's scan input | sign-off slack |
-| Flat timing across the lane's edge | met in both modes, both corners | setup +0.369 ns, hold +0.061 ns | `make flat-timing` |
-| Timing with the fill in | met | setup +0.360 ns, hold +0.068 ns | `make fill-timing` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.568 ns worst (func, slow), the carry of a DFE lane's accumulator | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.024 ns worst (shift, fast), an SPI request register into an equalizer-sum flop's scan input | sign-off slack |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.596 ns, hold +0.061 ns | `make flat-timing` |
+| Timing with the fill in | met | setup +0.500 ns, hold +0.069 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
 | Die area | at most 6,232,500 um2 | 6,232,464 um2, release 1.1's outline | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | missed: chip 53.6%, lane 52.9% | `make utilization`, `signoff/pending` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.621 / +0.388 ns (slow), -0.930 / +0.317 ns (fast) | `make interface-timing` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.571 ns (slow), hold slack +25.5 ns | `make interface-timing` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.363 ns latest (slow), slack +21.418 ns | `make interface-timing` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.838 ns, hold slack +6.789 ns | `make interface-timing` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.027 ns | `make adc-skew` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed (52.6% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.656 / +0.389 ns (slow), -0.938 / +0.317 ns (fast) | `make interface-timing` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.595 ns (slow), hold slack +25.5 ns | `make interface-timing` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.606 ns latest (slow), slack +21.174 ns | `make interface-timing` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.848 ns, hold slack +6.787 ns | `make interface-timing` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.037 ns | `make adc-skew` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,472/2,473/2,472/2,473 flops (lane segment 1,155) flushed intact | `make scan-shift` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample of 2,000 cycles | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (run `workload`) | sign-off bench |
-| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.60% (7.26 mV) | sign-off ir |
+| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.60% (7.24 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 27 of 27 items | sign-off drc, lvs |
 | Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 12 of 12 runs; 26 of 30 mutants and 18 of 20 in control logic; 99.26% of lines, 99.33% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,735 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,257 of 8,738 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | every word of the twelve runs, and 100,852 words of 36 runs from random starts; the check's own test of the 7-bit path metric fails (listed) | `make decoder-check decoder-random-start-edge`, `signoff/pending` |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,735 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,251 of 8,738 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 40,004 words of thirteen runs, the twelve and the derivative's blind record, and 100,852 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
-| Power | | 118.49 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
+| Power | | 118.51 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
 | Cells | about 32,000 (estimate) | 49,363 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
 Every figure below comes from the same run on the derivative
-(`runs/revision-c-2.rst`), with `CHIP=demod_chip_2l`. Its locked
+(`runs/revision-c-3.rst`), with `CHIP=demod_chip_2l`. Its locked
 limits are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.435 ns worst (func, slow), the slicer's error into the carrier loop's rotation | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.063 ns worst (func, fast), a DFE tap SRAM's read enable | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.480 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.377 ns, hold +0.069 ns | `make fill-timing CHIP=demod_chip_2l` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.290 ns worst (func, slow), the slicer's channel flag into the Viterbi decoder | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.059 ns worst (func, fast), a DFE tap SRAM's port B enable | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.388 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.322 ns, hold +0.069 ns | `make fill-timing CHIP=demod_chip_2l` |
 | Die area | at most 7,050,000 um2 | 6,876,576 um2 (2,400.00 x 2,865.24 um, 566 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | missed: chip 53.6% routed, lane 52.9% | `make utilization CHIP=demod_chip_2l`, `signoff/pending` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.558 / +0.987 ns (slow), -0.881 / +0.597 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.373 ns (slow), hold slack +25.5 ns | `make interface-timing CHIP=demod_chip_2l` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.495 ns latest (slow), slack +21.285 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.796 ns, hold slack +6.789 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.028 ns | `make adc-skew CHIP=demod_chip_2l` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed (52.8% after the tree), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.563 / +0.904 ns (slow), -0.883 / +0.571 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.377 ns (slow), hold slack +25.5 ns | `make interface-timing CHIP=demod_chip_2l` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.429 ns latest (slow), slack +21.351 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.745 ns, hold slack +6.798 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.010 ns | `make adc-skew CHIP=demod_chip_2l` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,761/2,762/2,761/2,762 flops, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4466 Msym/s (run `workload`) | sign-off bench |
 | Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 507 us | `make blind-start-2l` |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.78% (9.37 mV) | sign-off ir |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.78% (9.38 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 28 of 28 items | sign-off drc, lvs |
 | Bench, mutants, coverage | pass | 12 of 12 runs, pre-echo channel at 30 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.19% of lines, 99.25% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | every word of the twelve runs; 105,398 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 35,048 words of the twelve runs; 105,398 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | 135.25 mW on the bench's workload, typical corner, both lanes included | sign-off power |
+| Power | | 135.24 mW on the bench's workload, typical corner, both lanes included | sign-off power |
 | Cells | | 50,221 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
@@ -158,30 +155,31 @@ release 1.2's rebuilt levels to release 1.1's files.
 - A new layout of every level from the sources: the lane equals release
   1.1's lane byte for byte, and both chips keep release 1.1's pins, pad
   order and one-lane outline; the derivative's core has 566 rows.
-- One `make signoff` from a clean clone of `9893fa0` with an empty build
+- Utilization: placement lets up to eight neighbouring tied pins of one
+  SRAM share a tie cell, which takes 1,022 of the 1,285 tie cells that
+  repair had placed on each chip, and `make utilization` measures 53.2% on
+  both chips (53.6% before; `runs/revision-c-3.rst`).
+- The one-lane decoder check's own test of the 7-bit path metric: the check
+  also plays the derivative's longer blind record, the only one that holds a
+  compare that 7-bit metrics decide otherwise, and every word of its
+  thirteen runs equals the reference (`doc/decoder.rst`, Longer records).
+- Blind 256-QAM starts: the five starts of `runs/demod_chip_2l-blind-1.rst`
+  lock channel B on both chips with the present carrier loop (`make
+  blind-starts`, not a sign-off step), in 463 to 835 us at 5.36 Msym/s and
+  in 2.1 to 2.5 ms at 2.15 Msym/s.
+- One `make signoff` from a clean clone of `11f478e` with an empty build
   folder: SIGNOFF PASS at the release bar on the lane (30 checks) and on
-  both chips (31 checks each), with gate simulation from every random start
-  (`runs/revision-c-2.rst`). The record of `runs/signoff.csv` was written
-  from the same sources in runs of its own first.
+  both chips (31 checks each), with gate simulation from every random start,
+  and every own check passed on both chips (`runs/revision-c-3.rst`). The
+  record of `runs/signoff.csv` was written from the same sources in runs of
+  its own first.
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches and the case
-  check. `.ci/run` passed 33 of 33 steps on a clean clone of `40bde31` in 19 minutes.
+  check. `make ci` passed 33 of 33 steps on a clean clone of `84f1ce6`.
 
 ## What is open
 
-- The design is not signed off by the project's own rule, which asks for
-  SIGNOFF PASS at every level and every own check of `make signoff`. Three
-  own checks fail, each listed in `signoff/pending`:
-  - `make utilization` on both chips: 53.6% of the free core against 53%
-    within 0.5 point. The one-lane chip's die stands at its goal with
-    release 1.1's outline, and revision C's carrier loop change came with
-    215 more cells at synthesis on it and 365 on the derivative, whose die
-    could still take more rows (no run has tried).
-  - `make decoder-check` on the one-lane chip fails its own test of the
-    trellis reference's 7-bit path metric: no compare in the new records
-    changes a word, although every word equals the reference. The
-    derivative's blind run shows it (10 words) (`runs/demod_chip-tcm-1.rst`).
 - `make blind-offsets` (not among the sign-off checks) fails 6 of its 32
   one-lane runs: every channel locks, but the bench reads channel B's lock
   582.8 symbols after its last status read in BLIND, against a bound of 577,
@@ -194,10 +192,9 @@ release 1.2's rebuilt levels to release 1.1's files.
   the host (`doc/decoder.rst`, Open points).
 - Revision C's new layout has no spare groups; release 1.2's ECO placed
   them (`doc/spares.rst`).
-- Blind 256-QAM acquisition was slow with the former carrier loop: starts
-  with the carrier 6 to 6.5 kHz off and one at 2.15 Msym/s did not lock
-  within 2.2 to 4.4 ms on either chip (`runs/demod_chip_2l-blind-1.rst`).
-  Those starts were not run again with the present loop. Near the top of
+- At 2.15 Msym/s blind 256-QAM takes 2.1 to 2.5 ms to lock (`make
+  blind-starts`), and the bench's blind run, which asks for 100 words within
+  6,000 cycles of the lock, gets 97 there and fails. Near the top of
   the rate range the step limit lowers the loop's gain: at 5.70 Msym/s a
   channel 200 ppm slow locked after 116,946 cycles, past the pull-in
   section's 0.5 ms, and at 5.7071 Msym/s not at all (`doc/frontend.rst`,
@@ -228,8 +225,8 @@ check-handoff` holds the chip's timing model to the timer at its ports (on
 each chip with `CHIP=`), and `make signoff` runs it on every chip. `make
 handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
-abstract. In revision C's second run `make signoff` wrote the hand-off
-with its manifest from the clean tree of `9893fa0`.
+abstract. In revision C's third run `make signoff` wrote the hand-off
+with its manifest from the clean tree of `11f478e`.
 
 | Level | Views |
 | --- | --- |
@@ -243,8 +240,9 @@ the steps to swap them in.
 
 ## RTL and outline
 
-The RTL of revision C is the sources at `3cafaf9` (`9893fa0` adds only the
-record and documents). The floorplan scripts
+The RTL of revision C is the sources at `3cafaf9`; `11f478e` adds the
+placement's shared tie cells, the decoder check's thirteenth run, the record
+and documents. The floorplan scripts
 hold the outline as fixed numbers: a core of 1,680.00 x 1,871.10 um (495
 rows) inside a die of 2,400.00 x 2,596.86 um, the lane at 760.32 x 502.74 um,
 and the derivative's core of 566 rows (2,139.48 um) in a die of 2,400.00 x
@@ -282,6 +280,6 @@ takes up to 38 GB of memory, so the chips are signed off one after the
 other, and nothing large runs beside them on a machine of 48 GB. In the
 release 1.1 run the one-lane chip's sign-off took 66 minutes and the
 derivative's 72, most of it in DRC and LVS; the whole `make signoff` took
-177 minutes; in revision C's second run it took 148.
+177 minutes; in revision C's third run it took 160.
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
