@@ -43,9 +43,8 @@ release bar, from a clean clone of `11f478e` with an empty build folder,
 gave SIGNOFF PASS on every level of revision C (`ffe_lane` 30 checks,
 `demod_chip` 31, `demod_chip_2l` 31), and every own check of that run passed
 on both chips (`runs/revision-c-3.rst`). Gate simulation passes from every
-random start on both chips. `signoff/pending` lists no item. `make ci` passed
-33 of 33 steps on a clean clone of `84f1ce6` (seven threads on CPUs 8 to 14, beside the
-release run).
+random start on both chips. `signoff/pending` lists no item. `.ci/run` passed
+33 of 33 steps in 20 minutes on a clean clone of `c6a1fc1` with an empty HOME.
 The last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
@@ -176,7 +175,8 @@ release 1.2's rebuilt levels to release 1.1's files.
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches and the case
-  check. `make ci` passed 33 of 33 steps on a clean clone of `84f1ce6`.
+  check. `.ci/run` passed 33 of 33 steps on a clean clone of `c6a1fc1` in 20
+  minutes.
 
 ## What is open
 
