@@ -253,7 +253,7 @@ channel to OFF from any state. ``FREEZE`` holds ``seq_adapt`` at frozen in
 every state and pauses the timeout counter, which goes on from where it stood
 when ``FREEZE`` clears. The state transitions still happen,
 so a host that loads taps with ``FREEZE`` and ``DD_START`` set sees the channel
-wait in TIMING or DD.
+wait in TIMING or DD, or LOCKED when the taps in place already give lock.
 
 The timeout counter restarts on every state change and counts units of 1024
 cycles (7.48 us) in TIMING, BLIND and DD. When it reaches that state's

@@ -37,7 +37,7 @@ four bits of A and of B feed the coded path, and the rest are uncoded:
    * - Symbol
      - 64-QAM: A bits (C5, C4), B bits (C2, C1)
      - 256-QAM: A bits (C7, C6, C5), B bits (C3, C2, C1)
-     - Coded bits C3 (I) and C0 (Q)
+     - Coded bits: 64-QAM C3 (I) and C0 (Q), 256-QAM C4 (I) and C0 (Q)
    * - 1
      - 1, 0
      - 2, 1, 0
@@ -85,8 +85,9 @@ C2 C5 C1 for 256-QAM). The first half of them is the row, counted from the I
 axis, and the second half the column, counted from the Q axis, so the
 first-quadrant point is ``(I1, Q1) = (2 * column + 1, 2 * row + 1)``. The point
 sent is the turn of it by 0, 90, 180 or 270 degrees, ``(I1, Q1)``,
-``(-Q1, I1)``, ``(-I1, -Q1)`` or ``(Q1, -I1)``, whose index LSBs equal (C3,
-C0). Exactly one turn does.
+``(-Q1, I1)``, ``(-I1, -Q1)`` or ``(Q1, -I1)``, whose index LSBs equal the
+coded bits, (C3, C0) for 64-QAM and (C4, C0) for 256-QAM. Exactly one turn
+does.
 
 The receiver turns the decided point back into the first quadrant by its own
 quadrant, so the uncoded bits do not change with a 90-degree turn of the
