@@ -313,6 +313,42 @@ unit-timing-range:
 unit-top-rate:
 	taskset -c $(CPUS) python3 tb/unit/fe_chain.py run top_rate build/fe/top_rate
 
+# The top of the symbol-rate range at both edges of the pull-in range, three
+# starts each way, and the same starts at 5.70 Msym/s, above the top, where
+# the range check must fail
+.PHONY: unit-top-range unit-top-range-above
+TOP_RANGE_CASES := top_pos_1 top_pos_2 top_pos_3 top_neg_1 top_neg_2 top_neg_3
+comma := ,
+list = $(subst $(eval) ,$(comma),$(strip $(1)))
+unit-top-range:
+	taskset -c $(CPUS) python3 tb/unit/fe_chain.py run $(call list,$(TOP_RANGE_CASES)) build/fe/top_range
+
+unit-top-range-above:
+	@mkdir -p build/fe/above_top
+	! taskset -c $(CPUS) python3 tb/unit/fe_chain.py run $(call list,$(addprefix above_,$(TOP_RANGE_CASES))) \
+	    build/fe/above_top > build/fe/above_top/result.txt 2>&1
+	grep '^  channel . timing lock: .*FAIL' build/fe/above_top/result.txt
+
+# Timing lock at both edges of the pull-in range across the symbol-rate range, eight
+# starts each way per rate, each rate in its own folder; not a sign-off or CI check.
+# The table gives per rate the channels whose lock came late or whose MER fell short.
+SWEEP_RATES := 2.150 3.000 4.000 4.500 5.000 5.360 5.600
+SWEEP_STARTS := 1 2 3 4 5 6 7 8
+.PHONY: unit-rate-sweep
+unit-rate-sweep: $(addprefix build/fe/sweep_,$(addsuffix .txt,$(SWEEP_RATES)))
+	@for rate in $(SWEEP_RATES); do \
+	    file=build/fe/sweep_$$rate.txt; \
+	    echo "$$rate Msym/s: $$(grep -c ' timing lock: .*ok' $$file) locks in time," \
+	         "$$(grep -c ' timing lock: .*FAIL' $$file) late (latest at cycle" \
+	         "$$(grep -o 'first at cycle [0-9]*' $$file | awk '{print $$4}' | sort -n | tail -1))," \
+	         "$$(grep -c 'Msym/s out, FAIL' $$file) short of the MER or level limits"; \
+	done
+build/fe/sweep_%.txt: tb/unit/fe_chain.py tb/unit/fe_chain_tb.sv $(wildcard rtl/*.sv)
+	@mkdir -p build/fe
+	-taskset -c $(CPUS) python3 tb/unit/fe_chain.py run \
+	    $(call list,$(foreach sign,pos neg,$(foreach start,$(SWEEP_STARTS),edge_$*_$(sign)_$(start)))) \
+	    build/fe/sweep_$* > $@ 2>&1
+
 # The range check must fail on both channels at ten times the range
 unit-timing-range-beyond:
 	@mkdir -p build/fe/beyond
@@ -399,6 +435,16 @@ blind-starts:
 blind-starts-short:
 	! taskset -c $(CPUS) python3 scripts/blind_starts.py --jobs $(THREADS) --cycles 20000 build/blind_starts
 
+# Starts with rate and carrier offsets on the chip CHIP, from kept taps and blind at the
+# top of the symbol-rate range (scripts/offset_starts.py), and the same starts cut short
+# before any lock, which must fail
+.PHONY: kept-starts top-starts kept-starts-short top-starts-short
+kept-starts top-starts: %-starts:
+	taskset -c $(CPUS) python3 scripts/offset_starts.py $* --jobs $(THREADS) --chips $(CHIP) build/offset_starts/$(CHIP)
+kept-starts-short top-starts-short: %-starts-short:
+	! taskset -c $(CPUS) python3 scripts/offset_starts.py $* --jobs $(THREADS) --chips $(CHIP) --samples 20000 \
+	    build/offset_starts/$(CHIP)
+
 include scripts/figures.mk
 include flow/finish.mk
 include flow/handoff.mk
@@ -445,7 +491,7 @@ SIGNOFF_LAYOUTS := ffe_lane-final $(foreach chip,$(CHIPS),$(chip)-final)
 SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
 # Each step runs with CHIP set to every chip in turn.
 SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
-	decoder-random-start-edge decoder-random-start-edge-flipped
+	decoder-random-start-edge decoder-random-start-edge-flipped kept-starts kept-starts-short top-starts top-starts-short
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -470,7 +516,9 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	check-chip-floorplan check-chip-floorplan-flipped check-chip-floorplan-turned \
 	demod_chip_2l-clocks early-demod_chip_2l check-chip-floorplan,CHIP=demod_chip_2l \
 	check-chip-floorplan-flipped,CHIP=demod_chip_2l check-chip-floorplan-turned,CHIP=demod_chip_2l \
-	unit-timing-range unit-timing-range-beyond unit-top-rate blind-start-2l \
+	unit-timing-range unit-timing-range-beyond unit-top-rate unit-top-range unit-top-range-above blind-start-2l \
+	kept-starts,CHIP=demod_chip_2l kept-starts-short,CHIP=demod_chip_2l top-starts,CHIP=demod_chip_2l \
+	top-starts-short,CHIP=demod_chip_2l \
 	unit-false-sync unit-false-sync-unconfirmed unit-tcm-code unit-tcm-code-altered \
 	check-cases check-cases-altered check-cases-altered-rev-b
 .PHONY: ci
@@ -496,7 +544,10 @@ help:
 	@echo "make function-demod_chip_2l             the two-lane derivative's bench, coverage and mutants"
 	@echo "make check-adc-views                    committed ADC views against their generator"
 	@echo "make unit-frontend                      the front end's unit bench, every case"
-	@echo "make unit-timing-range                  timing lock at both edges of the symbol-rate range"
+	@echo "make unit-timing-range                  timing lock at both edges of the pull-in range"
+	@echo "make unit-top-range unit-top-range-above  the same at the top of the symbol-rate range, and above it (must fail)"
+	@echo "make unit-rate-sweep                    the same across the symbol-rate range (not a check)"
+	@echo "make kept-starts top-starts             starts from kept taps, and blind at the top of the range, on CHIP"
 	@echo "make unit-tcm-code unit-tcm-code-altered  the decoder gives back the words of the J.83 Annex B encoder, and its bad input"
 	@echo "make ffe_lane-picture demod_chip-picture  layout pictures"
 	@echo "make adc-gds                            the ADC macro's GDS abstract"

@@ -279,8 +279,8 @@ every level.
        its timing integrator waited for a carrier lock that the rate error
        kept from coming.
      - high
-     - A blind start releases the integrator at timing lock; only a start
-       from loaded taps waits for carrier lock.
+     - The integrator is released once the timing loop has settled under
+       timing lock, on every start of both chips (DR-37).
      - ``make blind-start-2l``
    * - DR-31
      - A datapath reset inside a burst cleared the word ports on any core
@@ -327,3 +327,25 @@ every level.
      - The check also plays the derivative's longer blind record, which
        holds one on channel B, and holds its words to the reference.
      - ``make decoder-check`` (its own test on the metric width)
+   * - DR-36
+     - Near the top of the symbol-rate range the step's headroom limit
+       clipped the timing loop's own noise: at 5.70 and 5.707 Msym/s,
+       channels at +-200 ppm locked past 0.5 ms, lost their words or never
+       held lock, and a 256-QAM channel sent wrong words with lock high.
+     - high
+     - The top of the range is 5.60 Msym/s, where the limit is four times
+       the noise's spread; 5.7083 Msym/s stays the matched filter's bound.
+     - ``make unit-top-range`` and ``unit-top-range-above``, ``make
+       top-starts`` on both chips
+   * - DR-37
+     - From kept taps the derivative's channels 150 ppm or more off stayed
+       in DD without carrier lock, and at 5.45 Msym/s some sent wrong words
+       with lock high: the timing integrator waited for carrier lock, or,
+       released at a lock that came while the phase was still being pulled
+       in, took that remainder for a rate offset.
+     - high
+     - The integrator is released at the end of the first lock window
+       whose mean proportional correction is within 512 of the window
+       before, for every start on both chips.
+     - ``make kept-starts`` on both chips, ``make blind-start-2l``, the
+       bench's runs

@@ -872,87 +872,29 @@ full gain by that lock, takes this remainder for a rate offset. It reached
 phase against the integrator's excess all that time, which moves the
 sampling phase after the channel has locked.
 
-The derivative's integrator is therefore released only when the channel's
-carrier is locked as well as its timing (``CARRIER_RELEASE`` of
-``timing_loop``, set by ``demod_core`` when ``FFE_LANES`` is above 1), for
-channels started with ``DD_START``. That is every run but blind. The
-one-lane chip keeps the release at timing lock. Before that we tried gains
-that step up over the first lock windows, tied to ``FFE_LANES`` in the same
-way. They cured taps but failed other runs from zeros.
+The timing loop therefore releases its integrator only once its
+proportional path has settled under timing lock, the same for every start on
+both chips (:doc:`frontend`, Timing loop). An integrator that waits for
+carrier lock leaves the rate offset to the proportional path with a phase
+offset: a channel started from kept taps 150 ppm or more off then stays in
+DD without carrier lock, and a blind 256-QAM channel with a rate offset in
+BLIND, since the carrier loop does not lock on the corners with that phase
+offset. Released at a later carrier lock, it can still take part of the
+pull-in for a rate offset.
 
-A blind start releases the integrator at timing lock on both chips. Held
-until carrier lock, it left a 256-QAM channel with a rate offset in BLIND
-for good, because the proportional path then holds the offset with a phase
-error and the carrier loop does not lock on the corners. ``make
-blind-start-2l`` writes such a case with the model into the build folder
-(channel B 256-QAM at 5.360537 Msym/s, 126 ppm slow, carrier 134 Hz high,
-IF 15 MHz, channel A the blind case's) and runs the derivative's blind run
-on it, holding the words to the sent ones. Run
-``demod_chip_2l-blind-1`` gives its results and the other starts tried.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Integrator gain after timing lock (RTL of commit 15a947b and changes to it)
-     - taps, clear's edge, seeds 1 to 14
-     - Runs from zeros
-   * - full, as committed
-     - 10 of 14 seeds in the first table fail; integrator peaks 10,803
-       and 10,288, ``ERR_MEAN`` peaks while locked 3,000 and 2,664 (seeds 1
-       and 2)
-     - all pass
-   * - a quarter for 4 windows, then half for 4
-     - none fail (79,940 words equal to the reference); peaks 3,413 and
-       5,163, ``ERR_MEAN`` 1,758 and 1,681
-     - resets fails: channel B never locks
-   * - the same, but the window count not restarted when the lock falls
-     - none fail
-     - resets fails in the same way
-   * - a quarter for 2 windows, then half for 2
-     - not run
-     - carrier_echo fails: 22 wrong words of channel B
-   * - half for 8 windows
-     - none fail (78,356 words)
-     - carrier_echo fails: 22 wrong words of channel B, as with
-       ``timing_ki`` 11
-   * - full, released at carrier lock (committed)
-     - none fail (84,177 words); peaks 8,399 and 4,992, ``ERR_MEAN``
-       3,113 and 2,279
-     - all pass, with new reference words
-
-The peaks were sampled every 1,024 cycles. The runs from zeros stop at the
-first failing run. With the quarter gain, workload, qam64, carrier_echo,
-adjacent, blind, taps and spi_cut matched the trellis reference (five of the
-derivative's reference files would have changed), and dp_reset, restart,
-reset_transfer and registers were not reached. Sign-off was not run on any
-of the stepped gains.
-
-The release at carrier lock passes, but with little to spare. From seed 1
-the integrator still rose to 8,399 after the carrier locked at cycle
-96,256, and ``ERR_MEAN`` touched 3,113 in one sample at cycle 117,760 with
-the channel locked, although no word was wrong. Part of the pull-in is
-therefore still in progress at carrier lock on the late path. The
-derivative's reference words of adjacent, blind, dp_reset, qam64, resets
-and taps (channel B) changed with the release and were written again.
-Sign-off's lock, design, bench, coverage and mutants checks of the
-derivative passed on this RTL (bench 15 of 15 items, mutants 2 of 2). The
-gate simulation from random starts was not run again, because it needs the
-netlists, and no layout was made.
-
-In the resets run channel B starts from converged taps and is close to its
-limit even at full gain. Its timing locks near cycle 57,000 and the channel
-locks at 688,532 ns, before the bench gives up at 847,848 ns. With the
-quarter gain its timing locked at the same cycle, but ``ERR_MEAN`` stayed
-between 3,900 and 5,800 in every sample to the end, and the carrier never
-locked. Channel B of carrier_echo is as sensitive to a smaller integral
-gain. We did not trace why a smaller integrator slows these channels'
-convergence. The release at carrier lock avoids the question, because it
-keeps the full gain and only moves the moment at which the integrator
-starts.
-
-The derivative's margin is smaller only because its ``FFE_LANES`` of 2 moves
-channel A's release and its convergence path, not because two lanes track
-the sampling phase worse.
+Three make targets hold these starts, each writing its cases with the model
+into the build folder and holding every word to the sent ones. ``make
+kept-starts`` brings both channels up from the model's converged taps, as
+the integration notes give it (FREEZE and ``DD_START`` set, taps written in
+TIMING, FREEZE cleared), with both channels 256-QAM at 5.360537 Msym/s and
+rate offsets of 150 to 200 ppm either way, or at 5.45 Msym/s with small
+offsets, and asks for lock and 50,000 cycles of right
+words on each channel. ``make top-starts`` starts both channels blind at
+the top of the symbol-rate range. ``make blind-start-2l`` runs the
+derivative's blind run with channel B 256-QAM at 5.360537 Msym/s, 126 ppm
+slow, carrier 134 Hz high, IF 15 MHz. The ``-short`` variants of the first
+two cut the cases before any lock and must fail. Run record ``revision-c-4``
+gives the results.
 
 Size
 ----

@@ -50,10 +50,15 @@ cycles.
      - interpolator step per channel
      - two 8 x 13
 
-The symbol rate may lie between 2.15 and 5.71 Msym/s. The upper bound comes
-from the matched filter, whose multiply-add needs 12 cycles per output of a
-channel, and it equals the equalizer's slot capacity. Exactly, it is
-137 MHz / 24 = 5.7083 Msym/s, an interpolator step of 1.5.
+The symbol rate may lie between 5.00 and 5.60 Msym/s, which holds the rates
+of ITU-T J.83 Annex B, 5.056941 Msym/s for 64-QAM and 5.360537 Msym/s for
+256-QAM. The matched filter's multiply-add needs 12 cycles per output of a
+channel, so the interpolator step must never fall under 1.5, which is
+137 MHz / 24 = 5.7083 Msym/s, the equalizer's slot capacity. The top of the
+range leaves the timing loop room below that for the pull-in range and its
+own noise (Timing loop). At the bottom, the loop's gain per symbol falls as
+the step grows, and below 5.0 Msym/s timing lock came later than Pull-in
+range allows, and the MER fell short, ever more often (Verification).
 
 Capture
 -------
@@ -257,48 +262,61 @@ shifted right by ``cfg_timing_ki`` for the increment of the integrator (each
 scale doubled or quadrupled with the boost below). The integrator keeps three
 fraction bits below the correction's LSB, so that its small increments are
 not rounded away. It holds its value until the channel's ``sts_timing_lock_x``
-is set, and again while that lock is low. Both paths are clamped to
+is set and the proportional path has settled (below),
+and again while that lock is low. Both paths are clamped to
 +-131071, about 2% of the step. Their sum is the correction that the
 interpolator adds to ``cfg_timing_rate_x`` at its next outputs.
 
 The sum is limited once more, to plus or minus the headroom
 ``cfg_timing_rate_x - 6291456`` (the nominal step less 1.5, in units of
 2^-22), and to +-262143 where the headroom is larger. The step therefore
-never falls under 1.5 at any rate of the range, whatever the loop does. Up
-to 5.48 Msym/s the headroom exceeds 262143 and the limit never acts. Above
-it the limit narrows, for example to +-9,198 (0.15% of the step) at
-5.70 Msym/s, and to zero at 5.7083 Msym/s.
+never falls under 1.5, whatever the loop does. Up to 5.48 Msym/s the
+headroom exceeds 262143 and the limit never acts. At the top of the range,
+5.60 Msym/s (``cfg_timing_rate_x`` 6413166), it is +-121,710.
 
 The limit must be symmetric. The proportional path carries the detector's
 self-noise, which in a locked 256-QAM channel of the unit bench has a spread
 of about 30,000 per symbol (0.7% of the step), so the clamps of the two paths
 alone would let the step fall under 1.5 above about 5.59 Msym/s. A floor at
 1.5 alone clips that noise on one side only, and its mean then biases the
-step upwards. In the unit bench at 5.70 Msym/s such a floor kept both
-channels from holding lock (MER 21 dB, run ``demod_chip-top-rate-1``).
-Clipping both sides keeps the mean
-and only lowers the proportional gain near the top of the range.
+step upwards. Clipping both sides keeps the mean but lowers the loop's gain
+wherever the limit is near the noise's spread, and that sets the top of the
+range. At 5.60 Msym/s the limit is four times the spread, and a signal
+200 ppm fast needs a correction of -1,283. At 5.70 Msym/s the limit is
++-9,198, a third of the spread, and the loop no longer pulls in and holds a
+signal at the edges of the pull-in range within the time that Pull-in range
+gives (Verification). Above 5.7083 Msym/s the limit is zero.
 
-For example, a 256-QAM channel at 5.70 Msym/s (``cfg_timing_rate_x``
-6300654) has a headroom of 9,198. A signal 200 ppm fast needs a correction
-of -1,260, well inside it. The correction for +-200 ppm fits inside the
-limit up to 5.707 Msym/s, but pull-in slows near that rate (Open points).
+Timing lock can rise while the first-order loop is still pulling the phase
+in, since the lock detector accepts a phase within about 0.15 of a symbol of
+the best one. An integrator released then takes the rest of the pull-in for
+a rate offset and swings, which moves the sampling phase after lock. In a
+first-order loop the mean of the proportional path over a window is the rate
+offset less the phase's change over the window, so it stays constant once
+the phase has settled. ``timing_loop`` therefore sums each channel's
+proportional path over every lock window of 256 symbols and releases the
+integrator at the end of the first window under lock whose mean differs
+from the mean of the window before by less than 512 (``SETTLE``). In a
+locked channel of the unit bench that difference has a spread of 150 to 300
+(730 for a 64-QAM channel with equal-level neighbours), so a settled channel
+is released within a few windows. The release holds while the timing lock
+does, and it is the same for every start, blind or from kept taps, on both
+chips.
 
-In the two-lane derivative the integrator of a channel started with
-``DD_START`` also waits for the channel's carrier lock (``CARRIER_RELEASE``
-of ``timing_loop``, which ``demod_core`` sets when ``FFE_LANES`` is above 1
-and clears in the one-lane chip). Such a channel has converged taps and
-locks soon after timing lock. The timing lock detector accepts a phase that
-is still being pulled in, and in the derivative's taps run an integrator
-released at timing lock took that remainder for a rate offset (see Random
-starts in the equalizer chapter).
+For example, in the unit bench's range_neg case channel A (256-QAM,
+-200 ppm) locked at the end of its third window, with window means of
+-2,158, -3,289, -145, 383, 895, 1,458 and 1,593: its integrator was released
+at the end of the seventh, the first whose mean moved by less than 512, and
+not at the third, while the phase was still moving by some 500 a window.
 
-A blind start releases the integrator at timing lock, as in the one-lane
-chip. It spends thousands of symbols in BLIND, and a held integrator would
-leave any rate offset to the proportional path, with a phase offset of
-about 0.04 of a symbol at 126 ppm. The carrier loop, steered by corner
-decisions alone, did not lock a 256-QAM channel of the derivative with that
-offset (see Random starts in the equalizer chapter).
+The integrator must not wait for more than this. A blind start spends
+thousands of symbols in BLIND, and a channel started from kept taps with a
+rate offset needs the right sampling phase before its carrier locks. A held
+integrator leaves the rate offset to the proportional path, with a phase
+offset of the offset over 0.0029 (below), about 0.04 of a symbol at 126 ppm
+and 0.06 at 167 ppm. With that offset the carrier loop did not lock a
+256-QAM channel of the derivative in BLIND, nor one started from kept taps,
+when the integrator waited for carrier lock.
 
 At the nominal level of a 256-QAM channel the detector gives about 18,800
 error units per symbol of timing offset, so with the gains of 4 and 10 the
@@ -624,11 +642,21 @@ simulator with the same results, so no unknown value reaches the outputs.
    * - range_neg
      - 256-QAM, 5.360537, -200 ppm
      - 64-QAM, 5.056941, -200 ppm
-     - lock at 143 and 152 us, MER 29.9 and 36.4 dB, level unit 64.5 and 64.5
+     - lock at 143 and 152 us, MER 29.7 and 36.4 dB, level unit 64.5 and 64.5
    * - top_rate
      - 256-QAM, 5.70 Msym/s
      - 256-QAM, 5.70 Msym/s
-     - MER 30.4 and 28.5 dB, level unit 64.0 and 64.0, both locked
+     - MER 30.0 and 28.5 dB, level unit 64.0 and 64.0, both locked
+   * - top_pos_1 to _3
+     - 256-QAM, 5.60 Msym/s, +200 ppm
+     - 64-QAM, 5.60 Msym/s, -200 ppm
+     - lock at 229 to 366 us and 137 to 229 us, MER 29.6 to 30.7 and 33.1
+       to 35.1 dB
+   * - top_neg_1 to _3
+     - 256-QAM, 5.60 Msym/s, -200 ppm
+     - 64-QAM, 5.60 Msym/s, +200 ppm
+     - lock at 92 to 275 us and 92 us, MER 29.7 to 30.3 and 34.4 to
+       35.5 dB
 
 A case passes when every channel is locked at the end, its MER is at least
 26 dB (22 dB with a neighbour), its level unit is within 4 of 64, and the AGC
@@ -647,14 +675,62 @@ unit-timing-range-beyond`` runs a case at +2,000 ppm on channel A and
 -2,000 ppm on channel B and passes only if the range check fails on both
 channels, which it does (no lock, MER 21.2 and 16.4 dB). The range cases
 were also run in the four-state simulator, whose output was identical to
-the two-state run's. The figures are from run
-``demod_chip-timing-range-1`` at commit ``f8d3814``. The unit benches are
-not part of CI.
+the two-state run's.
 
-The top_rate case holds the step's lower limit. Without the headroom limit
-of the timing loop its step falls under 1.5 within 10 us, and
-``line_still`` of ``rrc_filter`` stops the bench. Its figures are from run
-``demod_chip-top-rate-1``.
+The top cases hold the top of the symbol-rate range to the same limits and
+lock time, three starts each way, each 140,000 ADC samples (2 ms) long, so
+that a lock must also hold for 1.5 ms. ``make unit-top-range`` runs them.
+``make unit-top-range-above`` runs the same starts at 5.70 Msym/s and
+passes only if the range check fails there, which it does on four of the
+twelve channels: two locked at 184,642 and 190,792 cycles, and one lost its
+lock once. The top_rate case holds the step's lower limit above the range:
+without the headroom limit of the timing loop its step falls under 1.5
+within 10 us, and ``line_still`` of ``rrc_filter`` stops the bench.
+
+``make unit-rate-sweep`` (not a check) runs eight starts each way at
++-200 ppm, as the top cases, at rates across and below the range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Msym/s
+     - Channels locked within 0.5 ms
+     - Latest lock (cycles)
+     - Channels short of the MER or level limits
+   * - 2.15
+     - 22 of 32
+     - 228,392
+     - 13
+   * - 3.00
+     - 24 of 32
+     - 163,736
+     - 3
+   * - 4.00
+     - 29 of 32
+     - 122,816
+     - 0
+   * - 4.50
+     - 31 of 32
+     - 70,152
+     - 0
+   * - 5.00
+     - 32 of 32
+     - 56,142
+     - 0
+   * - 5.36
+     - 32 of 32
+     - 52,396
+     - 0
+   * - 5.60
+     - 32 of 32
+     - 50,152
+     - 0
+
+In the two late locks that were traced, both exploratory starts at 4.75
+and 5.00 Msym/s, the sampling phase stayed near the detector's unstable
+point, half a symbol from the best, for several windows (Open points). The figures of this section are from run record ``revision-c-4``.
+``make unit-timing-range``, ``unit-timing-range-beyond``, ``unit-top-rate``,
+``unit-top-range`` and ``unit-top-range-above`` run in CI.
 
 Open points
 -----------
@@ -840,13 +916,13 @@ Open points
   range, which was open here as well, is now specified (Pull-in range), and
   both of its edges pass in run ``demod_chip-timing-range-1`` at commit
   ``f8d3814``.
-* Near the top of the range the headroom limit lowers the proportional gain,
-  and pull-in slows. At 5.70 Msym/s a 256-QAM channel 200 ppm fast locked
-  at 12,336 cycles, but one 200 ppm slow only at 116,946 cycles, past the
-  0.5 ms of Pull-in range (run ``demod_chip-top-rate-1``). At 5.7071 Msym/s,
-  where the headroom is 1,360, a 256-QAM channel did not lock within 70,000
-  ADC samples. The unit bench holds the range's edges only at 5.36 and
-  5.06 Msym/s.
+* A start whose sampling phase begins near the detector's unstable point,
+  half a symbol from the best, can stay there for several windows and raise
+  timing lock later than Pull-in range allows. In the range this was seen
+  once, outside the unit bench's committed cases: of 24 further starts at
+  5.00 Msym/s one 256-QAM channel at -200 ppm locked at 77,188 cycles
+  (0.56 ms). Below the range it grows common (the sweep above). The loop
+  has no escape from that point.
 * The AGC polarity is fixed (more ones for more gain) and its loop gain is
   fixed.
 * The timing figures are synthesis estimates of each module alone, without

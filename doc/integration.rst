@@ -307,12 +307,13 @@ Revisions
 ---------
 
 Revision C is a new layout of both chips and of the lane from the sources,
-which hold revision B's lock confirmation and revision field and five
+which hold revision B's lock confirmation and revision field and these
 repairs: the trellis code of ITU-T J.83 Annex B, clause B.5.5, the
-interpolator step at the top of the symbol-rate range, the derivative's
-blind acquisition, the output ports at a datapath reset and the divided
-clocks at ``rst_n``, and the carrier loop's fourth-power detector kept in
-blind mode until carrier lock (:doc:`plan`, Revisions). Pins, pad order, outlines and
+interpolator step and the timing loop over the symbol-rate range, now 5.00
+to 5.60 Msym/s, the timing integrator's release on both chips, the output
+ports at a datapath reset and the divided clocks at ``rst_n``, and the
+carrier loop's fourth-power detector kept in blind mode until carrier lock
+(:doc:`plan`, Revisions). Pins, pad order, outlines and
 top-cell names are those of release 1.1. The ID register and the hand-off
 manifest tell the revisions apart.
 

@@ -248,12 +248,12 @@ long window in sync has passed at the same phase. On a signal under
 ``LOCK_LEVEL`` lock therefore comes at most one long window (320 or 321
 symbols) and one lock window (2^N symbols for ``LOCK_WINDOW`` = N, 1,024 at
 reset) after ``tcm_sync`` gains sync, 1,345 symbols at the reset values: 251
-us at 5.36 Msym/s (256-QAM), 266 us at 5.06 Msym/s (64-QAM) and 626 us at 2.15
+us at 5.36 Msym/s (256-QAM), 266 us at 5.06 Msym/s (64-QAM) and 269 us at 5.00
 Msym/s, the lowest rate that the front end takes. Releases 1.0 and 1.1 lock at
 the end of the first lock window in sync. The sequencer waits in DD meanwhile,
 and ``TIMEOUT_DD`` at reset covers it: 0x0400 units of 1,024 cycles of 7.30 ns
-are 1,048,576 cycles or 7.65 ms, which hold 16,456 symbols at 2.15 Msym/s,
-twelve times 1,345.
+are 1,048,576 cycles or 7.65 ms, which hold 38,250 symbols at 5.00 Msym/s,
+28 times 1,345.
 
 SPI
 ---
@@ -729,7 +729,9 @@ order. The table gives channel A's addresses.
      - 0x3A83
      - RW
      - ``cfg_timing_rate_x`` bits 15:0, the interpolator's nominal step
-       in unsigned 2.22 (reset value for 5.360537 Msym/s)
+       in unsigned 2.22 (reset value for 5.360537 Msym/s), 34.25 MHz / 4
+       over the symbol rate, for symbol rates from 5.00 to 5.60 Msym/s
+       (0x6D999A down to 0x61DB6E)
    * - 0x27
      - ``TIMING_RATE_HI``
      - 7:0

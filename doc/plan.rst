@@ -491,11 +491,12 @@ Revision B (release 1.2, commit ``7c947b6``) was made as an ECO on each
 released routed layout. It added the lock confirmation, the revision field
 from tie cells and spare groups (:doc:`spares`). Revision C is a new run of
 the flow on all three levels from the sources, which now hold revision B's
-RTL and constraints, with five repairs: the trellis code of ITU-T J.83
+RTL and constraints, with these repairs: the trellis code of ITU-T J.83
 Annex B, clause B.5.5 (:doc:`decoder`, The code), the interpolator step
-kept at 1.5 or more over the whole symbol-rate range, the derivative's
-timing integrator released at timing lock in a blind start
-(:doc:`frontend`, Timing loop), output ports that change only on the edge
+kept at 1.5 or more and the symbol-rate range set to 5.00 to 5.60 Msym/s,
+where the timing loop meets its figures, the timing integrator
+released once the loop has settled under timing lock, for every start on
+both chips (:doc:`frontend`, Timing loop), output ports that change only on the edge
 that raises ``fwd_clk`` through a datapath reset, and divided clocks that
 end their phases on core edges at ``rst_n`` (Clocks). In blind mode the
 carrier loop keeps its fourth-power detector until carrier lock
@@ -506,6 +507,6 @@ Lock is granted only at the end of a lock window that ends while the trellis
 sync's confirmed flag is high, which the first long window at the same group
 phase sets. Before each lock this costs at most one long window and one lock
 window, 321 + 2^LOCK_WINDOW symbols: 1,345 symbols at the reset values,
-251 us at 5.36 Msym/s and 626 us at 2.15 Msym/s. The DD timeout at reset,
-0x400 x 1,024 cycles of 7.30 ns (7.65 ms), covers it about twelve times
-over at the lowest rate.
+251 us at 5.36 Msym/s and 269 us at 5.00 Msym/s. The DD timeout at reset,
+0x400 x 1,024 cycles of 7.30 ns (7.65 ms), covers it 28 times over at the
+lowest rate.

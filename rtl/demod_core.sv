@@ -478,13 +478,7 @@ module demod_core #(
     .tr_q         (tr_q)
   );
 
-  // The derivative's channel A reaches timing lock after its restart while
-  // the phase is still settling, and an integrator released then swings by
-  // some 200 ppm, so a DD_START channel of the derivative waits for carrier
-  // lock. The one-lane chip releases at timing lock.
-  timing_loop #(
-    .CARRIER_RELEASE (FFE_LANES > 1)
-  ) u_timing (
+  timing_loop u_timing (
     .clk                 (clk),
     .rst_n               (dp_rst_n),
     .tr_valid            (tr_valid),
@@ -497,8 +491,6 @@ module demod_core #(
     .cfg_timing_kp       (cfg_timing_kp),
     .cfg_timing_ki       (cfg_timing_ki),
     .loop_clear          (loop_clear),
-    .carrier_lock        ({sts_carrier_lock_b, sts_carrier_lock_a}),
-    .dd_start            ({dd_start_b, dd_start_a}),
     .timing_correction_a (timing_correction_a),
     .timing_correction_b (timing_correction_b),
     .sts_timing_lock_a   (sts_timing_lock_a),

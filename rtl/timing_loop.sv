@@ -3,13 +3,17 @@
 // e = mid_i (prev_i - on_i) + mid_q (prev_q - on_q), with the mid sample
 // cut to its top eight bits. A proportional-integral filter turns e into a
 // correction of the interpolator step, limited so that the step never falls
-// under 1.5. The integrator holds until the
-// channel's timing is locked, so that pulling in the sampling phase leaves
-// no overshoot in it, and then runs slowly, which keeps the detector's
-// low-frequency noise out of the sampling phase. With CARRIER_RELEASE set
-// the integrator of a channel started with DD_START also waits for the
-// channel's carrier lock, because timing lock can come while the phase is
-// still being pulled in. A blind start needs the integrator in BLIND.
+// under 1.5. The integrator is released once the channel's timing is locked
+// and the proportional path has settled: timing lock can rise while the
+// phase is still being pulled in, and an integrator released then takes that
+// remainder for a rate offset. In a first-order loop the proportional path's
+// mean over a window is the rate offset less the phase's change, so it stays
+// constant once the phase has settled. Until the release the integrator's
+// register sums the proportional path over each lock window, and the
+// integrator is released, from zero, at the end of the first window under
+// lock whose mean is within SETTLE of the window before. It then runs slowly,
+// which keeps the detector's low-frequency noise out of the sampling phase,
+// and holds while the timing lock is low, until loop_clear.
 // Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
@@ -19,10 +23,7 @@
 // below 0.7 of the nominal level and quadruples it below 0.5. One datapath
 // serves both channels; only the state is per channel.
 
-module timing_loop #(
-  // hold the integrator until carrier lock as well
-  parameter bit CARRIER_RELEASE = 0
-) (
+module timing_loop (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               tr_valid,
@@ -35,8 +36,6 @@ module timing_loop #(
   input  logic         [3:0] cfg_timing_kp,
   input  logic         [3:0] cfg_timing_ki,
   input  logic         [1:0] loop_clear,
-  input  logic         [1:0] carrier_lock,
-  input  logic         [1:0] dd_start,
   output logic signed [18:0] timing_correction_a,
   output logic signed [18:0] timing_correction_b,
   output logic               sts_timing_lock_a,
@@ -56,6 +55,9 @@ module timing_loop #(
   // smallest interpolator step that keeps the matched filter's runs apart
   localparam logic signed [25:0] STEP_MIN = 26'sd3 <<< 21;
   localparam logic signed [25:0] REACH_MAX = 26'sd262143;
+  // largest change of the proportional path's window mean, in units of 64,
+  // that counts as settled: 512, about twice its spread in a locked channel
+  localparam logic signed [13:0] SETTLE = 14'sd8;
 
   // detector memory per channel
   logic signed  [7:0] mid_i [2];
@@ -115,6 +117,17 @@ module timing_loop #(
   logic               pass;
   logic               last_pass [2];
   logic               lock [2];
+  logic               lock_next;
+
+  // integrator release: the mean of the proportional path over the window
+  // before, in units of 64, from the sum that the integrator's register
+  // holds until the release
+  logic signed [12:0] window_mean [2];
+  logic signed [12:0] judge_mean;
+  logic signed [13:0] mean_change;
+  logic signed [17+FRACTION:0] window_next;
+  logic               settled;
+  logic               released [2];
 
   // detector: differences, then products
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,10 +210,16 @@ module timing_loop #(
         if (loop_clear[c]) begin
           proportional[c] <= '0;
           integral[c] <= '0;
-        end else if (error_valid && (error_chan == 1'(c))) begin
-          proportional[c] <= limit(proportional_shifted);
-          if (lock[c] && (carrier_lock[c] || !dd_start[c] || !CARRIER_RELEASE)) begin
+        end else begin
+          if (error_valid && (error_chan == 1'(c))) begin
+            proportional[c] <= limit(proportional_shifted);
+          end
+          if (!released[c] && judge_valid && (judge_chan == 1'(c))) begin
+            integral[c] <= '0;
+          end else if (released[c] && lock[c] && error_valid && (error_chan == 1'(c))) begin
             integral[c] <= integral_limit(integral_sum);
+          end else if (!released[c] && filter_valid && (filter_chan == 1'(c))) begin
+            integral[c] <= window_next;
           end
         end
       end
@@ -223,7 +242,9 @@ module timing_loop #(
     end
   end
 
-  assign correction_sum = 19'(proportional[filter_chan]) + 19'(integral[filter_chan] >>> FRACTION);
+  assign correction_sum = 19'(proportional[filter_chan])
+                          + (released[filter_chan] ? 19'(integral[filter_chan] >>> FRACTION) : 19'sd0);
+  assign window_next = integral[filter_chan] + (18+FRACTION)'(proportional[filter_chan] >>> 6);
   assign correction_reach = reach[filter_chan];
 
   // correction = proportional + integral, added to the step by the interpolator
@@ -304,6 +325,11 @@ module timing_loop #(
   assign judge_total = 22'(judge_on) + 22'(judge_mid);
   assign pass = (judge_margin > judge_total);
 
+  assign judge_mean = integral[judge_chan][17+FRACTION:8];
+  assign mean_change = 14'(judge_mean) - 14'(window_mean[judge_chan]);
+  assign settled = (mean_change < SETTLE) && (mean_change > -SETTLE);
+  assign lock_next = (pass && last_pass[judge_chan]) || (lock[judge_chan] && (pass || last_pass[judge_chan]));
+
   // two windows in a row to lock, two in a row to unlock; the level of each
   // window sets the error's boost for the next
   always_ff @(posedge clk or negedge rst_n) begin
@@ -312,6 +338,8 @@ module timing_loop #(
         last_pass[c] <= 1'b0;
         lock[c] <= 1'b0;
         boost[c] <= 2'd0;
+        window_mean[c] <= '0;
+        released[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -319,6 +347,8 @@ module timing_loop #(
           last_pass[c] <= 1'b0;
           lock[c] <= 1'b0;
           boost[c] <= 2'd0;
+          window_mean[c] <= '0;
+          released[c] <= 1'b0;
         end else if (judge_valid && (judge_chan == 1'(c))) begin
           last_pass[c] <= pass;
           if (judge_on < BOOST_TWO) begin
@@ -328,11 +358,11 @@ module timing_loop #(
           end else begin
             boost[c] <= 2'd0;
           end
-          if (pass && last_pass[c]) begin
-            lock[c] <= 1'b1;
-          end else if (!pass && !last_pass[c]) begin
-            lock[c] <= 1'b0;
+          lock[c] <= lock_next;
+          if (!released[c]) begin
+            window_mean[c] <= judge_mean;
           end
+          released[c] <= released[c] || (lock_next && settled);
         end
       end
     end

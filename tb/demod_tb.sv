@@ -1063,7 +1063,7 @@ module demod_tb;
     seen_blind = 2'b00;
     deadline = $realtime + (has_param("blind_cycles") ? param("blind_cycles") : 110000) * period_ns;
     while (locked != 2'b11 && $realtime < deadline) begin
-      cycles(1500);
+      cycles(has_param("poll_cycles") ? param("poll_cycles") : 1500);
       report_status();
       for (int channel = 0; channel < 2; channel++)
         if (!locked[channel]) begin
@@ -1099,7 +1099,7 @@ module demod_tb;
     check(locked == 2'b11, $sformatf("blind acquisition: channels locked %b within the case", locked));
     cycles(4);
     check(irq === 1'b0, "irq still high after clearing every cause");
-    cycles(6000);
+    cycles(has_param("hold_cycles") ? param("hold_cycles") : 6000);
     expect_decoding(0, 100);
     expect_decoding(1, 100);
   endtask
@@ -2185,6 +2185,7 @@ module demod_tb;
       "qam64": test_decode("qam64", 10000, 200, 1);
       "carrier_echo": test_decode("carrier_echo", 10000, 200, 0, 1);
       "adjacent": test_decode("adjacent", 10000, 200);
+      "kept": test_decode("kept", 50000, 1000);
       "blind": test_blind();
       "taps": test_taps();
       "spi_cut": test_spi_cut();

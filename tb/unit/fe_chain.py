@@ -13,6 +13,7 @@ of 16 MHz, sampled at 68.5 MS/s by a 10-bit ADC, one case per channel pair.
 
 import math
 import os
+import re
 import subprocess
 import sys
 
@@ -24,6 +25,9 @@ from frontend_coeffs import matched_integer, rrc_pulse, sine_quarter  # noqa: E4
 ADC_RATE = 68.5e6
 IF_FREQ = 16e6
 NOMINAL_RMS = 128
+
+# The top of the symbol-rate range
+TOP_RATE = 5.60e6
 
 # Each case gives per channel: symbol rate, QAM order, clock error in ppm,
 # neighbour offsets in Hz, and the number of ADC samples. "open" cases run
@@ -44,15 +48,38 @@ CASES = {
                       a=(5.360537e6, 256, 200, ()), b=(5.056941e6, 64, 200, ())),
     "range_neg": dict(samples=70000, open_loop=False, lock_limit=True,
                       a=(5.360537e6, 256, -200, ()), b=(5.056941e6, 64, -200, ())),
-    # top of the symbol-rate range, where the step nears 1.5
+    # above the top of the symbol-rate range, where the step nears 1.5
     "top_rate": dict(samples=70000, open_loop=False,
                      a=(5.70e6, 256, 0, ()), b=(5.70e6, 256, 0, ())),
+    # The top of the symbol-rate range (front-end chapter) at both edges of
+    # the pull-in range, three starts each way, twice as long as the others
+    # so that a lock must also hold for 1.5 ms
+    **{f"top_{sign}_{start}": dict(samples=140000, open_loop=False, lock_limit=True,
+                                   a=(TOP_RATE, 256, ppm, ()), b=(TOP_RATE, 64, -ppm, ()))
+       for sign, ppm in (("pos", 200), ("neg", -200)) for start in (1, 2, 3)},
+    # The same starts at 5.70 Msym/s, above the top, for the check to be seen
+    # failing; "all" leaves them out.
+    **{f"above_top_{sign}_{start}": dict(samples=140000, open_loop=False, lock_limit=True, beyond=True,
+                                         a=(5.70e6, 256, ppm, ()), b=(5.70e6, 64, -ppm, ()))
+       for sign, ppm in (("pos", 200), ("neg", -200)) for start in (1, 2, 3)},
     # Beyond the pull-in range, for the check to be seen failing; "all"
     # leaves it out.
     "range_beyond": dict(samples=70000, open_loop=False, lock_limit=True, beyond=True,
                          a=(5.360537e6, 256, 2000, ()), b=(5.056941e6, 64, -2000, ())),
 }
 REGULAR = [name for name, spec in CASES.items() if not spec.get("beyond")]
+
+
+def sweep_case(name):
+    """edge_RATE_pos_N and edge_RATE_neg_N: start N at RATE Msym/s with channel A
+    256-QAM and channel B 64-QAM at opposite edges of the pull-in range, as the
+    top cases, for sweeps of the symbol-rate range; "all" leaves them out."""
+    match = re.fullmatch(r"edge_(\d+\.\d+)_(pos|neg)_(\d+)", name)
+    if match:
+        rate, ppm = float(match[1]) * 1e6, 200 if match[2] == "pos" else -200
+        CASES[name] = dict(samples=140000, open_loop=False, lock_limit=True, beyond=True,
+                           a=(rate, 256, ppm, ()), b=(rate, 64, -ppm, ()))
+    return name in CASES
 
 KP = 4
 KI = 10
@@ -411,7 +438,7 @@ def run(names, folder):
 def main():
     usage = len(sys.argv) != 4 or sys.argv[1] not in ("vectors", "check", "run")
     names = [] if usage else REGULAR if sys.argv[2] == "all" else sys.argv[2].split(",")
-    if usage or any(name not in CASES for name in names) or (sys.argv[1] != "run" and len(names) != 1):
+    if usage or not all(sweep_case(name) for name in names) or (sys.argv[1] != "run" and len(names) != 1):
         print(__doc__)
         sys.exit(2)
     if sys.argv[1] == "vectors":

@@ -155,8 +155,6 @@ module fe_chain_tb;
     .cfg_timing_kp(kp),
     .cfg_timing_ki(ki),
     .loop_clear(loop_clear),
-    .carrier_lock(2'b00),
-    .dd_start(2'b00),
     .timing_correction_a(loop_correction_a),
     .timing_correction_b(loop_correction_b),
     .sts_timing_lock_a(lock_a),
