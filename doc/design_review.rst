@@ -315,9 +315,11 @@ every level.
        53% within 0.5 point of the requirements: placement repair gave
        each of the SRAMs' 1,285 tied pins a tie cell of its own.
      - medium
-     - Up to eight neighbouring pins of one SRAM that take the same level,
-       within 20 um along its edge, share one tie cell; the shared nets are
-       kept whole from later repairs.
+     - On the one-lane chip up to eight neighbouring pins of one SRAM that
+       take the same level, within 20 um along its edge, share one tie
+       cell, and the shared nets are kept whole from later repairs; the
+       derivative, whose netlist with the settled release fills less, keeps
+       one on every pin.
      - ``make utilization`` on both chips, ``make check-chip-floorplan``
    * - DR-35
      - The one-lane chip's decoder check could not show that the 7-bit

@@ -381,19 +381,16 @@ um for the lane), so that an ECO netlist cannot move the die or the rows.
    * - Core height (495 rows of 3.78 um, with the lane at 133 rows)
      - 1,871.10 um
    * - Utilization of the free core, measured
-     - 53.2% routed (1,014,658 um2 of cells in 1,908,578 um2, make
-       utilization), 52.7% after the clock tree (make check-chip-floorplan),
-       layout of commit 2debcfc
+     - 53.3% routed (1,016,973 um2 of cells in 1,908,578 um2, make
+       utilization), 53.0% after the clock tree (make check-chip-floorplan),
+       revision C's fourth run
 
-Revision C's netlist filled 53.6% of the free core on the same rows.
-Placement repair had given each of the SRAMs' 1,285 tied pins (BIST port,
+Placement repair gives each of the SRAMs' 1,285 tied pins (BIST port,
 masks, delay pins, unused address and data bits) a tie cell of its own, about
-9,300 um2. Up to eight neighbouring pins of one SRAM that take the same level,
-within 20 um along its edge, now share one tie cell, which takes 1,022 tie
-cells out of each chip. ``make utilization`` measures 53.2% on the routed
-layout (1,014,779 um2 of cells in 1,908,578 um2) and the floorplan check 52.6%
-after the clock tree, layout of commit ``11f478e`` (run record "Revision C,
-third run").
+9,300 um2. On the one-lane chip up to eight neighbouring pins of one SRAM
+that take the same level, within 20 um along its edge, share one tie cell,
+which takes 1,022 tie cells out. Without the sharing revision C's
+netlist filled 53.6% of the free core on these rows, over the band.
 
 The ADC sits in the core's southwest corner with its digital pins on its
 north and east edges, and the capture flops sit at the keep-out's edge. Rows
@@ -458,12 +455,13 @@ overlap of 4,468 um2 counts once.
 Revision C's netlist (the clause's trellis code, the interpolator step limit)
 filled 54.0% of the free core on 562 rows. Four more rows (566, 2,139.48 um)
 make the die 2,400.00 x 2,865.24 um (6,876,576 um2, under the goal of
-7,050,000 um2). ``make utilization CHIP=demod_chip_2l`` measured 53.2% on the
-routed layout, and the floorplan check 52.8% after the clock tree (568 rows
-gave 52.4% there, under its 52.5%). The carrier loop's change then brought
-53.6%; with the SRAMs' tie cells shared (Floorplan) it measures 53.2%
-(1,029,815 um2 of cells in 1,935,945 um2) and the floorplan check 52.8%,
-layout of commit ``11f478e``.
+7,050,000 um2); 568 rows gave 52.4% after the clock tree, under the band.
+The derivative keeps a tie cell on every tied SRAM pin (1,293 tie cells):
+with the one-lane chip's sharing its netlist of revision C's fourth run
+filled 52.4% after the clock tree. ``make utilization CHIP=demod_chip_2l``
+measures 53.5% on the routed layout (1,035,612 um2 of cells in 1,935,945
+um2, 0.006 point inside the band) and the floorplan check 52.9% after the
+clock tree (1,023,432 um2).
 
 The second lane takes the east half of the lane band, flush with the core's
 east edge. Each lane has its sample, clock, reset and scan pins in one field

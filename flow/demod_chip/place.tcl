@@ -14,10 +14,11 @@ set output_cells [group_output_flops]
 # Repair gives every tied pin a tie cell of its own: about 180 on each SRAM
 # (the BIST port, the masks, the delay pins and the unused address and data
 # bits), some 9,300 um2 of cells on the one-lane chip. Neighbouring pins of one
-# SRAM that take the same level share a tie cell, up to the cells' fanout
-# limit of eight and within a span of 20 um along the edge; the tie cell
-# nearest the group's middle stays, the others go. The shared nets are kept
-# whole from later repairs.
+# SRAM that take the same level share a tie cell, up to tie_group of them (the
+# cells' fanout limit of eight on the one-lane chip) within tie_span um along
+# the edge; the tie cell nearest the group's middle stays, the others go. The
+# shared nets are kept whole from later repairs. The derivative's setup keeps
+# one on every pin.
 proc share_sram_ties {sram_master group_size span} {
     set block [ord::get_db_block]
     set removed 0
@@ -109,7 +110,7 @@ puts "scan chain lengths: $chain_lengths"
 # Timing-driven placement with the chains in place
 global_placement -timing_driven -incremental -density $density -pad_left 1 -pad_right 1
 repair_placed 0.05
-set removed_ties [share_sram_ties $sram_master 8 20.0]
+set removed_ties [expr {$tie_group > 1 ? [share_sram_ties $sram_master $tie_group $tie_span] : 0}]
 
 check_legal
 check_supplies {VDD VSS}

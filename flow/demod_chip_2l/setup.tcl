@@ -11,3 +11,9 @@ set top demod_chip_2l
 # in, the second lane and its halo taken out of the core. Revision C's
 # netlist measured 54.0% on 562 rows, so the core has four more.
 set core_rows 566
+
+# The derivative keeps a tie cell on every tied SRAM pin: with shared tie
+# cells its revision C netlist filled 52.4% of the free core after the
+# clock tree, under the 53% within 0.5 point of the plan, and with one on
+# every pin it fills the band
+set tie_group 1
