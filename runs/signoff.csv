@@ -1,37 +1,37 @@
 name,figure,value
 demod_chip,bench_cycles,76257
 demod_chip,bench_sustained_msym_s,5.4461
-demod_chip,cell_area_um2,1.01478e+06
+demod_chip,cell_area_um2,1.01697e+06
 demod_chip,core_area_um2,3.14345e+06
 demod_chip,die_area_um2,6.23246e+06
-demod_chip,excepted_endpoints,548
+demod_chip,excepted_endpoints,518
 demod_chip,exceptions,21
-demod_chip,hold_slack_ns,0.023766
+demod_chip,hold_slack_ns,0.064302
 demod_chip,max_delays_ns,7.3
 demod_chip,multicycles,2
 demod_chip,period_ns,7.3
-demod_chip,power_mw,118.514
-demod_chip,setup_slack_ns,0.56834
-demod_chip,synth_cells,49363
-demod_chip,timed_endpoints,43503
-demod_chip,wire_length_um,2.9403e+06
+demod_chip,power_mw,117.467
+demod_chip,setup_slack_ns,0.522581
+demod_chip,synth_cells,50636
+demod_chip,timed_endpoints,43642
+demod_chip,wire_length_um,2.91656e+06
 demod_chip_2l,bench_cycles,81997
-demod_chip_2l,bench_pre_echo_mer_db,30
+demod_chip_2l,bench_pre_echo_mer_db,30.4
 demod_chip_2l,bench_sustained_msym_s,5.4466
-demod_chip_2l,cell_area_um2,1.02982e+06
+demod_chip_2l,cell_area_um2,1.03561e+06
 demod_chip_2l,core_area_um2,3.59433e+06
 demod_chip_2l,die_area_um2,6.87658e+06
-demod_chip_2l,excepted_endpoints,524
+demod_chip_2l,excepted_endpoints,580
 demod_chip_2l,exceptions,21
-demod_chip_2l,hold_slack_ns,0.059332
+demod_chip_2l,hold_slack_ns,0.002798
 demod_chip_2l,max_delays_ns,7.3
 demod_chip_2l,multicycles,2
 demod_chip_2l,period_ns,7.3
-demod_chip_2l,power_mw,135.237
-demod_chip_2l,setup_slack_ns,0.290444
-demod_chip_2l,synth_cells,50221
-demod_chip_2l,timed_endpoints,43667
-demod_chip_2l,wire_length_um,3.16358e+06
+demod_chip_2l,power_mw,138.224
+demod_chip_2l,setup_slack_ns,0.177268
+demod_chip_2l,synth_cells,50305
+demod_chip_2l,timed_endpoints,43807
+demod_chip_2l,wire_length_um,3.24375e+06
 demod_chip_2l_eco1,bench_cycles,81997
 demod_chip_2l_eco1,bench_pre_echo_mer_db,30.6
 demod_chip_2l_eco1,bench_sustained_msym_s,5.4441
