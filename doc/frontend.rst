@@ -438,7 +438,8 @@ those the register file should give.
      - 24
      - 6699651
      - nominal interpolator step, 34.25 MHz / (4 x symbol rate), unsigned
-       2.22, between 1.5 and 3.99 (6291456 to 16777215)
+       2.22; 1.529 to 1.713 (6413166 to 7182746) for the range of 5.00 to
+       5.60 Msym/s
    * - ``cfg_timing_kp``
      - 4
      - 4
@@ -476,9 +477,9 @@ signal. The AGC control words return to one half, the power readings to 0,
 the first window is measured before the control moves, and the timing loop
 starts from the nominal step without lock.
 
-``loop_clear`` for a channel clears that channel's integrator, proportional
-term and step correction, the detector's stored samples, the lock detector's
-sums, window count, lock and boost, and makes the channel's next matched filter
+``loop_clear`` for a channel clears that channel's integrator and its
+release, proportional term and step correction, the detector's stored
+samples, the lock detector's sums, window count, lock and boost, and makes the channel's next matched filter
 output a mid sample. The NCO phase, the AGC, the delay lines and the
 interpolator position carry on, since they hold no loop state that a restart
 must forget. The other channel is not touched.
@@ -674,18 +675,19 @@ every case and ``make unit-timing-range`` the two range cases. ``make
 unit-timing-range-beyond`` runs a case at +2,000 ppm on channel A and
 -2,000 ppm on channel B and passes only if the range check fails on both
 channels, which it does (no lock, MER 21.2 and 16.4 dB). The range cases
-were also run in the four-state simulator, whose output was identical to
-the two-state run's.
+were also run in the four-state simulator at ``f8d3814``, whose output was
+identical to the two-state run's; they were not run there again.
 
 The top cases hold the top of the symbol-rate range to the same limits and
 lock time, three starts each way, each 140,000 ADC samples (2 ms) long, so
 that a lock must also hold for 1.5 ms. ``make unit-top-range`` runs them.
 ``make unit-top-range-above`` runs the same starts at 5.70 Msym/s and
-passes only if the range check fails there, which it does on four of the
-twelve channels: two locked at 184,642 and 190,792 cycles, and one lost its
-lock once. The top_rate case holds the step's lower limit above the range:
-without the headroom limit of the timing loop its step falls under 1.5
-within 10 us, and ``line_still`` of ``rrc_filter`` stops the bench.
+passes only if the range check fails there, which it does in three of the
+six cases: two channels locked at 184,642 and 190,792 cycles, with MER 20.8
+and 22.5 dB, and one lost its lock once. The top_rate case holds the step's
+lower limit above the range: without the headroom limit of the timing loop
+its step falls under 1.5 within 10 us, and ``line_still`` of ``rrc_filter``
+stops the bench.
 
 ``make unit-rate-sweep`` (not a check) runs eight starts each way at
 +-200 ppm, as the top cases, at rates across and below the range:
