@@ -1276,14 +1276,14 @@ Open points
   the record started 0 to 15 codes in, which moves the signals against the
   chip's start. On the one-lane chip 19 of these 32 runs failed with the
   former loop (``carrier_loop.sv`` of ``ccfc59f`` in the bench of
-  ``249751b``) and 6 fail with the present one (``3cafaf9``). In those six
-  every channel locks, but the bench finds channel B's lock 582.8 symbols
-  after the start of its last status read in BLIND, against a bound of 577.
-  That read can come up to a poll of 1,500 cycles and the read itself
-  before DD begins, so the figure overstates the wait: a probe of the
-  sequencer's state in a copy of the bench put DD at 373.2 us in the run of
-  seed 1 at offset 9, 512 symbols before the lock at 474.4 us. The
-  derivative passes all 32 runs with either loop.
+  ``249751b``). With the present loop all 32 pass on both chips, since the
+  bench reads the channels' state every 200 cycles in the blind run: a lock
+  wait counts from the start of the last read that found the channel in
+  BLIND, and with reads 1,500 cycles apart the bench overstated the wait
+  enough to put channel B of 6 to 9 runs past the bound of 577 symbols
+  (582.0 and 582.8, where a probe of the sequencer's state put DD 512
+  symbols before the lock). With the 200-cycle reads the same run of seed 1
+  reads 519.2 symbols.
 * While a frozen channel's timing is still unlocked, its sums carry no
   usable fourth-power line, and the loop walks. Channel B of plain (256-QAM,
   0 Hz) in the resets run stays in TIMING for about 1,850 symbols, and its

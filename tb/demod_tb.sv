@@ -1062,8 +1062,11 @@ module demod_tb;
     locked = 2'b00;
     seen_blind = 2'b00;
     deadline = $realtime + (has_param("blind_cycles") ? param("blind_cycles") : 110000) * period_ns;
+    // A lock wait counts from the start of the last status read that found
+    // the channel in BLIND, so the reads' interval, 200 cycles unless the
+    // case gives its own, bounds how far the wait is overstated
     while (locked != 2'b11 && $realtime < deadline) begin
-      cycles(has_param("poll_cycles") ? param("poll_cycles") : 1500);
+      cycles(has_param("poll_cycles") ? param("poll_cycles") : 200);
       report_status();
       for (int channel = 0; channel < 2; channel++)
         if (!locked[channel]) begin
