@@ -436,8 +436,8 @@ blind-starts-short:
 	! taskset -c $(CPUS) python3 scripts/blind_starts.py --jobs $(THREADS) --cycles 20000 build/blind_starts
 
 # Starts with rate and carrier offsets on the chip CHIP, from kept taps and blind at the
-# top of the symbol-rate range (scripts/offset_starts.py), and the same starts cut short
-# before any lock, which must fail
+# top of the symbol-rate range (scripts/offset_starts.py), and the same starts cut to
+# 20,000 ADC samples, shorter than the locks need, which must fail
 .PHONY: kept-starts top-starts kept-starts-short top-starts-short
 kept-starts top-starts: %-starts:
 	taskset -c $(CPUS) python3 scripts/offset_starts.py $* --jobs $(THREADS) --chips $(CHIP) build/offset_starts/$(CHIP)

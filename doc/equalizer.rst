@@ -893,7 +893,8 @@ words on each channel. ``make top-starts`` starts both channels blind at
 the top of the symbol-rate range. ``make blind-start-2l`` runs the
 derivative's blind run with channel B 256-QAM at 5.360537 Msym/s, 126 ppm
 slow, carrier 134 Hz high, IF 15 MHz. The ``-short`` variants of the first
-two cut the cases before any lock and must fail. Run record ``revision-c-4``
+two cut the cases to 20,000 ADC samples, shorter than the locks need, and
+must fail. Run record ``revision-c-4``
 gives the results.
 
 Size

@@ -56,3 +56,6 @@ revision-c-2,demod_chip_2l,release,0.000,0.000,0.063,0,0,6876576,50221,53.6
 revision-c-3,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
 revision-c-3,demod_chip,release,0.000,0.000,0.024,0,0,6232464,49363,53.2
 revision-c-3,demod_chip_2l,release,0.000,0.000,0.059,0,0,6876576,50221,53.2
+revision-c-4,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
+revision-c-4,demod_chip,release,0.000,0.000,0.064,0,0,6232464,50636,53.3
+revision-c-4,demod_chip_2l,release,0.000,0.000,0.003,0,0,6876576,50305,53.5

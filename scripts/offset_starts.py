@@ -16,7 +16,8 @@ chip's bench runs it with the words held to the sent ones: both channels
 must lock, the kept run then decodes for 50,000 cycles and the blind run
 for 50,000 cycles after the later lock, and every word must be right. The
 check passes when every run passes. With --samples the cases are cut short,
-and a cut of 20,000 ADC samples, before any lock, must fail the check.
+and a cut of 20,000 ADC samples, shorter than the locks need, must fail the
+check.
 """
 
 import argparse

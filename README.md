@@ -17,17 +17,20 @@ chip's RTL with `DEMOD_CHIP_2L` defined in its design file, which gives
 `demod_core` two lanes and the top its own name.
 
 The sources are revision C: release 1.2's lock confirmation and revision
-field, with five repairs. The trellis code is that of ITU-T J.83 Annex B,
-clause B.5.5. The interpolator step stays at 1.5 or more at every rate of the
-range. The derivative's blind start releases its timing integrator at timing
-lock. The word ports change only on the edge that raises `fwd_clk` through a
-datapath reset. The ADC clock and `fwd_clk` end their phases on core edges
-at `rst_n`. In blind mode the carrier loop keeps the fourth-power detector
-until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
+field, with these repairs. The trellis code is that of ITU-T J.83 Annex B,
+clause B.5.5. The symbol rate may lie between 5.00 and 5.60 Msym/s, and the
+interpolator step stays at 1.5 or more at every rate. The timing integrator
+is released once the loop has settled under timing lock, on every start of
+both chips. The word ports change only on the edge that raises `fwd_clk`
+through a datapath reset. The ADC clock and `fwd_clk` end their phases on
+core edges at `rst_n`. In blind mode the carrier loop keeps the fourth-power
+detector until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
 derivative). Revision C is a new run of the flow on all three levels
 (`doc/plan.rst`, Revisions).
 
-![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 11f478e](runs/demod_chip-final-6.png)
+![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 9d91ac9](runs/demod_chip-final-7.png)
+
+The derivative's GDS from the same run is `runs/demod_chip_2l-final-6.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -35,85 +38,88 @@ interface, unit and ADC chapters, the timing constraints
 (`doc/integration.rst`), the design review (`doc/design_review.rst`) and the
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
-runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`,
-`runs/revision-c-2.rst` and `runs/revision-c-3.rst`.
+runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
+to `runs/revision-c-4.rst`.
 
 **Status: signed off by the project's rule.** One `make signoff` at the
-release bar, from a clean clone of `11f478e` with an empty build folder,
+release bar, from a clean clone of `9d91ac9` with an empty build folder,
 gave SIGNOFF PASS on every level of revision C (`ffe_lane` 30 checks,
 `demod_chip` 31, `demod_chip_2l` 31), and every own check of that run passed
-on both chips (`runs/revision-c-3.rst`). Gate simulation passes from every
-random start on both chips. `signoff/pending` lists no item. `.ci/run` passed
-33 of 33 steps in 20 minutes on a clean clone of `c6a1fc1` with an empty HOME.
-The last release, 1.2, is `7c947b6`.
+on both chips (`runs/revision-c-4.rst`). Gate simulation passes from every
+random start on both chips. `signoff/pending` lists no item. `make ci
+THREADS=7 CPUS=8-14`, the test command of `.ci/run` on CPUs beside the
+release run, passed 39 of 39 steps in 33 minutes on a clean clone of
+`9d91ac9` with an empty HOME. The last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's third run, one `make signoff`
-at `11f478e` (`runs/revision-c-3.rst`): sign-off at the release bar and the
+Every figure below comes from revision C's fourth run, one `make signoff`
+at `9d91ac9` (`runs/revision-c-4.rst`): sign-off at the release bar and the
 project's own checks with `CHIP=demod_chip`. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.568 ns worst (func, slow), the carry of a DFE lane's accumulator | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.024 ns worst (shift, fast), an SPI request register into an equalizer-sum flop's scan input | sign-off slack |
-| Flat timing across the lane's edge | met in both modes, both corners | setup +0.596 ns, hold +0.061 ns | `make flat-timing` |
-| Timing with the fill in | met | setup +0.500 ns, hold +0.069 ns | `make fill-timing` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.523 ns worst (func, slow), the slicer's valid flag into the Viterbi decoder's survivors | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.064 ns worst (func, fast), a traceback address into its survivor SRAM | sign-off slack |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.586 ns, hold +0.061 ns | `make flat-timing` |
+| Timing with the fill in | met | setup +0.505 ns, hold +0.069 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
 | Die area | at most 6,232,500 um2 | 6,232,464 um2, release 1.1's outline | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed (52.6% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.656 / +0.389 ns (slow), -0.938 / +0.317 ns (fast) | `make interface-timing` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.595 ns (slow), hold slack +25.5 ns | `make interface-timing` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.606 ns latest (slow), slack +21.174 ns | `make interface-timing` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.848 ns, hold slack +6.787 ns | `make interface-timing` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.037 ns | `make adc-skew` |
-| Scan shift at 25 MHz | every chain | 4 chains of 2,472/2,473/2,472/2,473 flops (lane segment 1,155) flushed intact | `make scan-shift` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.3% routed (53.0% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.307 / +0.640 ns (slow), -0.831 / +0.395 ns (fast) | `make interface-timing` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.644 ns (slow), hold slack +25.5 ns | `make interface-timing` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.225 ns latest (slow), slack +21.555 ns | `make interface-timing` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.647 ns, hold slack +6.774 ns | `make interface-timing` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.022 ns | `make adc-skew` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,479/2,480/2,479/2,480 flops (lane segment 1,155) flushed intact | `make scan-shift` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample of 2,000 cycles | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (run `workload`) | sign-off bench |
-| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.60% (7.24 mV) | sign-off ir |
+| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.62% (7.41 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 27 of 27 items | sign-off drc, lvs |
-| Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 12 of 12 runs; 26 of 30 mutants and 18 of 20 in control logic; 99.26% of lines, 99.33% of branches | sign-off |
+| Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.26% of lines, 99.33% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,735 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,251 of 8,738 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 40,004 words of thirteen runs, the twelve and the derivative's blind record, and 100,852 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,763 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,281 of 8,765 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 40,029 words of thirteen runs, the twelve and the derivative's blind record, and 104,077 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts` and their `-short` variants |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
-| Power | | 118.51 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
-| Cells | about 32,000 (estimate) | 49,363 at synthesis at the top, 6,078 in the lane | sign-off size |
+| Power | | 117.47 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
+| Cells | about 32,000 (estimate) | 50,636 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
 Every figure below comes from the same run on the derivative
-(`runs/revision-c-3.rst`), with `CHIP=demod_chip_2l`. Its locked
+(`runs/revision-c-4.rst`), with `CHIP=demod_chip_2l`. Its locked
 limits are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.290 ns worst (func, slow), the slicer's channel flag into the Viterbi decoder | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.059 ns worst (func, fast), a DFE tap SRAM's port B enable | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.388 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.322 ns, hold +0.069 ns | `make fill-timing CHIP=demod_chip_2l` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.177 ns worst (func, slow), the equalizer's channel flag into the derotator's sine table | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.003 ns worst (shift, fast), an SPI shift flop into a DFE lane flop's scan input; +0.047 ns in func | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.294 ns, hold +0.056 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.234 ns, hold +0.061 ns | `make fill-timing CHIP=demod_chip_2l` |
 | Die area | at most 7,050,000 um2 | 6,876,576 um2 (2,400.00 x 2,865.24 um, 566 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed (52.8% after the tree), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.563 / +0.904 ns (slow), -0.883 / +0.571 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.377 ns (slow), hold slack +25.5 ns | `make interface-timing CHIP=demod_chip_2l` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.429 ns latest (slow), slack +21.351 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.745 ns, hold slack +6.798 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.010 ns | `make adc-skew CHIP=demod_chip_2l` |
-| Scan shift at 25 MHz | every chain | 4 chains of 2,761/2,762/2,761/2,762 flops, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.5% routed (52.9% after the tree; a tie cell on every tied SRAM pin), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.606 / +0.813 ns (slow), -0.886 / +0.494 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +0.687 ns (slow), hold slack +25.7 ns | `make interface-timing CHIP=demod_chip_2l` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.777 ns latest (slow), slack +22.003 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.816 ns, hold slack +6.795 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.022 ns | `make adc-skew CHIP=demod_chip_2l` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,768/2,769/2,768/2,769 flops, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4466 Msym/s (run `workload`) | sign-off bench |
-| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 507 us | `make blind-start-2l` |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.78% (9.38 mV) | sign-off ir |
+| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 499 us (in the CI run at `9d91ac9`) | `make blind-start-2l` |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.19 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 28 of 28 items | sign-off drc, lvs |
-| Bench, mutants, coverage | pass | 12 of 12 runs, pre-echo channel at 30 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.19% of lines, 99.25% of branches | sign-off |
+| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.4 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.19% of lines, 99.25% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 35,048 words of the twelve runs; 105,398 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 36,220 words of the twelve runs; 106,650 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | 135.24 mW on the bench's workload, typical corner, both lanes included | sign-off power |
-| Cells | | 50,221 at synthesis at the top, 6,078 in each lane | sign-off size |
+| Power | | 138.22 mW on the bench's workload, typical corner, both lanes included | sign-off power |
+| Cells | | 50,305 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
 
@@ -135,12 +141,27 @@ release 1.2's rebuilt levels to release 1.1's files.
   every case written again from it, and `make unit-tcm-code`, which holds the
   decoder chain's words to the clause's encoder (also turned by 90 and 270
   degrees) and failed on the former decoder (`runs/demod_chip-tcm-1.rst`).
-- The interpolator step kept at 1.5 or more at every rate of the range
+- The interpolator step kept at 1.5 or more at every rate
   (`make unit-top-rate`, `runs/demod_chip-top-rate-1.rst`), the derivative's
   blind start with a rate offset (`make blind-start-2l`,
   `runs/demod_chip_2l-blind-1.rst`), the word ports at a datapath reset and
   the divided clocks at `rst_n` (bench runs `dp_reset` and `reset_transfer`).
   Each test failed on the former RTL and passes now.
+- The timing integrator's release: it waits until the proportional path's
+  mean over a lock window has stopped moving, on every start of both chips,
+  so that it never takes the rest of a pull-in for a rate offset and never
+  waits for a carrier lock that a held integrator keeps from coming. `make
+  kept-starts`, the bring-up from kept taps at up to 200 ppm either way,
+  failed 3 of 5 starts on the derivative with the former RTL (neither
+  channel locked) and passes all five on both chips now
+  (`runs/revision-c-4.rst`).
+- The symbol-rate range is 5.00 to 5.60 Msym/s. At its top the step's
+  headroom limit stays four times the timing loop's self-noise, and the unit
+  bench's six starts at +-200 ppm there lock within 0.5 ms and hold for
+  1.5 ms (`make unit-top-range`); the same starts at 5.70 Msym/s fail in
+  three cases (`make unit-top-range-above`), and `make top-starts` starts
+  both channels blind at 5.60 Msym/s on each chip. Below 5.00 Msym/s lock
+  came late and MER fell short ever more often (`make unit-rate-sweep`).
 - The lock confirmation of release 1.2: `make unit-false-sync`, and `make
   unit-false-sync-unconfirmed`, which must fail with the confirmation input
   tied high.
@@ -154,37 +175,42 @@ release 1.2's rebuilt levels to release 1.1's files.
 - A new layout of every level from the sources: the lane equals release
   1.1's lane byte for byte, and both chips keep release 1.1's pins, pad
   order and one-lane outline; the derivative's core has 566 rows.
-- Utilization: placement lets up to eight neighbouring tied pins of one
-  SRAM share a tie cell, which takes 1,022 of the 1,285 tie cells that
-  repair had placed on each chip, and `make utilization` measures 53.2% on
-  both chips (53.6% before; `runs/revision-c-3.rst`).
+- Utilization: on the one-lane chip placement lets up to eight
+  neighbouring tied pins of one SRAM share a tie cell, which takes 1,022 of
+  the 1,285 tie cells that repair places, and `make utilization` measures
+  53.3% (53.0% after the tree); the derivative keeps a tie cell on every
+  pin, since with shared ones its netlist with the settled timing release
+  filled 52.4% after the tree, and measures 53.5% (52.9% after the tree;
+  `runs/revision-c-4.rst`).
+- The blind run's lock wait: the bench reads the channels' state every 200
+  cycles instead of 1,500, so the wait that it counts from the last read in
+  BLIND no longer overstates the lock's wait past the bound; `make
+  blind-offsets` (not a sign-off step), which failed 6 to 9 of its 32
+  one-lane runs that way, passes all 32 (`doc/decoder.rst`, Open points).
 - The one-lane decoder check's own test of the 7-bit path metric: the check
   also plays the derivative's longer blind record, the only one that holds a
   compare that 7-bit metrics decide otherwise, and every word of its
   thirteen runs equals the reference (`doc/decoder.rst`, Longer records).
 - Blind 256-QAM starts: the five starts of `runs/demod_chip_2l-blind-1.rst`
-  lock channel B on both chips with the present carrier loop (`make
-  blind-starts`, not a sign-off step), in 463 to 835 us at 5.36 Msym/s and
-  in 2.1 to 2.5 ms at 2.15 Msym/s.
-- One `make signoff` from a clean clone of `11f478e` with an empty build
+  locked channel B on both chips with the present carrier loop (`make
+  blind-starts`, not a sign-off step, run at `84f1ce6`), in 463 to 835 us at
+  5.36 Msym/s and in 2.1 to 2.5 ms at 2.15 Msym/s, a rate now below the
+  range.
+- One `make signoff` from a clean clone of `9d91ac9` with an empty build
   folder: SIGNOFF PASS at the release bar on the lane (30 checks) and on
   both chips (31 checks each), with gate simulation from every random start,
-  and every own check passed on both chips (`runs/revision-c-3.rst`). The
-  record of `runs/signoff.csv` was written from the same sources in runs of
-  its own first.
+  and every own check passed on both chips, the new starts among them
+  (`runs/revision-c-4.rst`). The record of `runs/signoff.csv` was written
+  from the same layouts in runs of their own first.
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
-  floorplan checks, the front-end and decoder unit benches and the case
-  check. `.ci/run` passed 33 of 33 steps on a clean clone of `c6a1fc1` in 20
-  minutes.
+  floorplan checks, the front-end and decoder unit benches with the top of
+  the range, the derivative's starts from kept taps and at the top of the
+  range, and the case check. `make ci THREADS=7 CPUS=8-14` passed 39 of 39
+  steps on a clean clone of `9d91ac9` in 33 minutes.
 
 ## What is open
 
-- `make blind-offsets` (not among the sign-off checks) fails 6 of its 32
-  one-lane runs: every channel locks, but the bench reads channel B's lock
-  582.8 symbols after its last status read in BLIND, against a bound of 577,
-  and that read can come a poll before DD begins (`doc/decoder.rst`, Open
-  points). The derivative passes all 32.
 - The 256-QAM part of the trellis code (the 38-bit group's parsing and the
   labels of its constellation) is our reading of clause B.5.5, not held to
   its text, and the sync bits that the clause places in the coded path of
@@ -192,13 +218,19 @@ release 1.2's rebuilt levels to release 1.1's files.
   the host (`doc/decoder.rst`, Open points).
 - Revision C's new layout has no spare groups; release 1.2's ECO placed
   them (`doc/spares.rst`).
-- At 2.15 Msym/s blind 256-QAM takes 2.1 to 2.5 ms to lock (`make
-  blind-starts`), and the bench's blind run, which asks for 100 words within
-  6,000 cycles of the lock, gets 97 there and fails. Near the top of
-  the rate range the step limit lowers the loop's gain: at 5.70 Msym/s a
-  channel 200 ppm slow locked after 116,946 cycles, past the pull-in
-  section's 0.5 ms, and at 5.7071 Msym/s not at all (`doc/frontend.rst`,
-  Open points).
+- Blind 256-QAM with an echo of -26 dB one symbol late (the echo of the
+  chip's blind case) did not lock within 4.4 ms on either chip, at
+  5.36 Msym/s from 0 to +-200 ppm and at 5.60 Msym/s at +-200 ppm; the
+  former RTL failed the same way. Without the echo the same starts lock
+  (`runs/revision-c-4.rst`, Probes).
+- Timing lock at the edges of the pull-in range can come later than the
+  specified 0.5 ms from a start whose sampling phase sits near the
+  detector's unstable point: of 24 exploratory starts at 5.00 Msym/s one
+  256-QAM channel at -200 ppm locked after 0.56 ms. The loop has no escape
+  from that point (`doc/frontend.rst`, Open points).
+- `make top-starts` gives its 64-QAM channel an echo: without one, a clean
+  channel can pass BLIND between two of the bench's status reads, and the
+  bench, which asks to see BLIND, fails the run.
 - The divided clocks take `rst_n` as data, so a fall of `rst_n` inside the
   setup window of the edge on which a clock would rise can leave that pulse
   late by the flop's settling time; no simulation shows it
@@ -225,8 +257,8 @@ check-handoff` holds the chip's timing model to the timer at its ports (on
 each chip with `CHIP=`), and `make signoff` runs it on every chip. `make
 handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
-abstract. In revision C's third run `make signoff` wrote the hand-off
-with its manifest from the clean tree of `11f478e`.
+abstract. In revision C's fourth run `make signoff` wrote the hand-off
+with its manifest from the clean tree of `9d91ac9`.
 
 | Level | Views |
 | --- | --- |
@@ -240,9 +272,9 @@ the steps to swap them in.
 
 ## RTL and outline
 
-The RTL of revision C is the sources at `3cafaf9`; `11f478e` adds the
-placement's shared tie cells, the decoder check's thirteenth run, the record
-and documents. The floorplan scripts
+The RTL of revision C is the sources at `3715252`; `9d91ac9` adds the
+derivative's layout settings, the record, the bench's blind-run reads and
+documents. The floorplan scripts
 hold the outline as fixed numbers: a core of 1,680.00 x 1,871.10 um (495
 rows) inside a die of 2,400.00 x 2,596.86 um, the lane at 760.32 x 502.74 um,
 and the derivative's core of 566 rows (2,139.48 um) in a die of 2,400.00 x
@@ -264,6 +296,8 @@ command, which is the project's sign-off.
     make demod_chip_2l-final demod_chip_2l-gds
     make scan-shift CHIP=demod_chip_2l   # any own check on the derivative
     make unit-tcm-code unit-top-rate blind-start-2l unit-false-sync   # the unit benches of revision C's repairs
+    make unit-top-range unit-top-range-above unit-rate-sweep   # timing lock at the top of the range, above it, and across rates
+    make kept-starts top-starts CHIP=demod_chip_2l   # starts from kept taps, and blind at the top of the range
     make check-cases                 # the model writes every committed case again
     make handoff                     # the hand-off views of both chips and the lane, with a manifest
     signoff run signoff/ffe_lane.toml
@@ -280,6 +314,6 @@ takes up to 38 GB of memory, so the chips are signed off one after the
 other, and nothing large runs beside them on a machine of 48 GB. In the
 release 1.1 run the one-lane chip's sign-off took 66 minutes and the
 derivative's 72, most of it in DRC and LVS; the whole `make signoff` took
-177 minutes; in revision C's third run it took 160.
+177 minutes; in revision C's fourth run it took 179.
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
