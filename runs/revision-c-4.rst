@@ -78,12 +78,9 @@ the sent word.
      - pass, pass
      - pass, pass
 
-Starts 84 and 85 take the offsets of the issue's 5.45 Msym/s cases with the
-model's taps; they passed on the former RTL too. ``make kept-starts-short``
-cuts the cases to 20,000 ADC samples, before any lock, and fails as it must
-(0 of 5 runs pass). The sign-off bench passes 15 of 15 items on both chips
-with this RTL; the trellis reference words of the runs whose words changed
-with the release were written again.
+Starts 84 and 85 put small offsets at 5.45 Msym/s, where chip-read taps
+had sent wrong words with lock high after the release at carrier lock; with
+the model's taps they passed on the former RTL too.
 
 The top and the bottom of the symbol-rate range
 -----------------------------------------------
