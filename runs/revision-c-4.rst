@@ -80,7 +80,11 @@ the sent word.
 
 Starts 84 and 85 put small offsets at 5.45 Msym/s, where chip-read taps
 had sent wrong words with lock high after the release at carrier lock; with
-the model's taps they passed on the former RTL too.
+the model's taps they passed on the former RTL too. ``make kept-starts-short``
+cuts the cases to 20,000 ADC samples, before any lock, and fails as it must
+(0 of 5 runs pass). The sign-off bench passes 15 of 15 items on both chips
+with this RTL; the trellis reference words of the runs whose words changed
+with the release were written again.
 
 The top and the bottom of the symbol-rate range
 -----------------------------------------------
