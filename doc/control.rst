@@ -229,7 +229,8 @@ Each channel has an ``acq_seq``. Its states and what it drives:
      - 1
      - frozen
      - BLIND, or DD with ``DD_START``
-     - ``sts_timing_lock_x``
+     - ``timing_ready_x``: the timing loop has handed its rate offset to the
+       integrator (:doc:`frontend`, Timing loop)
    * - BLIND (3)
      - 1
      - blind
@@ -261,8 +262,10 @@ cycles (7.48 us) in TIMING, BLIND and DD. When it reaches that state's
 ``TIMEOUT_x`` is set in ``IRQ_STATUS``. The reset values give 1.9 ms for
 timing lock, 31 ms for blind acquisition (about 170,000 symbols at
 5.36 Msym/s) and 7.7 ms from decision-directed mode to lock.
-A blind start can time out, most often after a late timing lock, and lock
-after the restart that follows.
+A channel reaches ``timing_ready_x`` four to fifteen lock windows of 256
+symbols (about 0.2 to 0.8 ms) after timing lock rises, inside the timing
+timeout. A blind start
+can time out, and lock after the restart that follows.
 
 A restart in INIT drops ``seq_init_req`` for one cycle and raises it again.
 ``eq_ctrl`` finishes an initialization that it has begun (18 cycles) and then

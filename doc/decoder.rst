@@ -523,7 +523,7 @@ again can stay frozen with its timing unlocked for over 1,000 symbols, and
 with the wide gain its frequency then walked on the noise of the closed eye
 (in the taps test to -5 kHz against +3 kHz by the release). In blind mode
 the frequency shift stays 8 until the carrier locks, and the phase shift is
-2 instead of 0. The sequencer starts blind adaptation at timing lock, and at
+2 instead of 0. The sequencer starts blind adaptation once the timing loop is ready, and at
 a carrier offset of 10 kHz the frozen stretch can end with the frequency
 4 kHz short. The corner decisions alone did not pull that in within the
 blind test's record, while the fourth-power detector on every symbol does.

@@ -279,8 +279,8 @@ every level.
        its timing integrator waited for a carrier lock that the rate error
        kept from coming.
      - high
-     - The integrator is released once the timing loop has settled under
-       timing lock, on every start of both chips (DR-37).
+     - The integrator is loaded with the settled rate offset before the
+       channel leaves TIMING, on every start of both chips (DR-38).
      - ``make blind-start-2l``
    * - DR-31
      - A datapath reset inside a burst cleared the word ports on any core
@@ -346,8 +346,27 @@ every level.
        released at a lock that came while the phase was still being pulled
        in, took that remainder for a rate offset.
      - high
-     - The integrator is released at the end of the first lock window
-       whose mean proportional correction is within 512 of the window
-       before, for every start on both chips.
+     - Replaced by DR-38.
      - ``make kept-starts`` on both chips, ``make blind-start-2l``, the
        bench's runs
+   * - DR-38
+     - A timing integrator released from zero overshot the rate offset by
+       22 to 43% at the edges of the pull-in range, one quiet pair of
+       windows released it while the phase was still being pulled in, and
+       a released integrator wandered by 45 to 105 ppm, so the sampling
+       phase moved under lock. Blind starts at the edges and starts from
+       read-back taps sent wrong words with lock high or lost their lock.
+     - high
+     - The integrator is loaded with the mean of the last two windows once
+       two changes in a row are under 768, runs four times slower, and the
+       sequencer leaves TIMING once the integrator has held still over two
+       windows.
+     - ``make edge-starts`` and ``readback-starts`` on both chips
+   * - DR-39
+     - A start whose phase began near the Gardner detector's unstable
+       point, half a symbol from the best, could stay there for several
+       windows and raise timing lock after 0.5 ms.
+     - medium
+     - Two windows in a row with the larger mid sum before the first lock
+       flip the matched filter's labels, a half-symbol step.
+     - ``make phase-starts`` on both chips, ``make unit-phase-sweep``

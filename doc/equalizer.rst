@@ -872,9 +872,10 @@ full gain by that lock, takes this remainder for a rate offset. It reached
 phase against the integrator's excess all that time, which moves the
 sampling phase after the channel has locked.
 
-The timing loop therefore releases its integrator only once its
-proportional path has settled under timing lock, the same for every start on
-both chips (:doc:`frontend`, Timing loop). An integrator that waits for
+The timing loop therefore loads its integrator with the rate offset once
+the mean of its correction has settled under timing lock, and the sequencer
+leaves TIMING only once the integrator has held still, the same for every
+start on both chips (:doc:`frontend`, Timing loop). An integrator that waits for
 carrier lock leaves the rate offset to the proportional path with a phase
 offset: a channel started from kept taps 150 ppm or more off then stays in
 DD without carrier lock, and a blind 256-QAM channel with a rate offset in
@@ -882,20 +883,29 @@ BLIND, since the carrier loop does not lock on the corners with that phase
 offset. Released at a later carrier lock, it can still take part of the
 pull-in for a rate offset.
 
-Three make targets hold these starts, each writing its cases with the model
-into the build folder and holding every word to the sent ones. ``make
-kept-starts`` brings both channels up from the model's converged taps, as
-the integration notes give it (FREEZE and ``DD_START`` set, taps written in
-TIMING, FREEZE cleared), with both channels 256-QAM at 5.360537 Msym/s and
-rate offsets of 150 to 200 ppm either way, or at 5.45 Msym/s with small
-offsets, and asks for lock and 50,000 cycles of right
-words on each channel. ``make top-starts`` starts both channels blind at
-the top of the symbol-rate range. ``make blind-start-2l`` runs the
-derivative's blind run with channel B 256-QAM at 5.360537 Msym/s, 126 ppm
-slow, carrier 134 Hz high, IF 15 MHz. The ``-short`` variants of the first
-two cut the cases to 20,000 ADC samples, shorter than the locks need, and
-must fail. Run record ``revision-c-4``
-gives the results.
+Six make targets hold these starts, each writing its cases into the build
+folder and holding every word to the sent ones. ``make kept-starts`` brings
+both channels up from the model's converged taps, as the integration notes
+give it (FREEZE and ``DD_START`` set, taps written in TIMING, FREEZE
+cleared), with both channels 256-QAM at 5.360537 Msym/s and rate offsets of
+150 to 200 ppm either way, or at 5.45 Msym/s with small offsets, and asks
+for lock and 50,000 cycles of right words on each channel. ``make
+readback-starts`` makes 120 such bring-ups from the taps that the chip
+itself converged in a blind start and the bench read back, half at
+5.360537 Msym/s with 150 to 200 ppm either way and half at 5.45 Msym/s
+within 50 ppm, each with its own carrier offsets up to 3 kHz and its own
+symbol timing, and asks that no lock falls over the 50,000-cycle workload
+and both channels decode at the symbol rate. ``make edge-starts`` starts
+120 pairs blind at 5.00 and 5.60 Msym/s, channel A 256-QAM at one edge of
+the pull-in range and B 64-QAM at the other, and ``make phase-starts`` 100
+pairs at 5.60 Msym/s with the symbol timing stepped across a symbol; both
+ask for timing lock within 0.5 ms and 50,000 cycles of lock and right words
+after both locks. ``make top-starts`` starts both channels blind at the top
+of the symbol-rate range. ``make blind-start-2l`` runs the derivative's
+blind run with channel B 256-QAM at 5.360537 Msym/s, 126 ppm slow, carrier
+134 Hz high, IF 15 MHz. The ``-short`` variants cut the cases to 20,000 ADC
+samples, shorter than the locks need, and must fail. Run record
+``revision-c-5`` gives the results.
 
 Size
 ----

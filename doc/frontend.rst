@@ -259,13 +259,11 @@ the mid sample between them cut to its top eight bits, which turns the
 products into 8 x 13 multipliers. The error is scaled by 2^4 and shifted
 right by ``cfg_timing_kp`` for the proportional path, and scaled by 2^5 and
 shifted right by ``cfg_timing_ki`` for the increment of the integrator (each
-scale doubled or quadrupled with the boost below). The integrator keeps three
+scale doubled or quadrupled with the boost below). The integrator keeps five
 fraction bits below the correction's LSB, so that its small increments are
-not rounded away. It holds its value until the channel's ``sts_timing_lock_x``
-is set and the proportional path has settled (below),
-and again while that lock is low. Both paths are clamped to
-+-131071, about 2% of the step. Their sum is the correction that the
-interpolator adds to ``cfg_timing_rate_x`` at its next outputs.
+not rounded away. Both paths are clamped to +-131071, about 2% of the step.
+Their sum is the correction that the interpolator adds to
+``cfg_timing_rate_x`` at its next outputs.
 
 The sum is limited once more, to plus or minus the headroom
 ``cfg_timing_rate_x - 6291456`` (the nominal step less 1.5, in units of
@@ -287,48 +285,77 @@ range. At 5.60 Msym/s the limit is four times the spread, and a signal
 signal at the edges of the pull-in range within the time that Pull-in range
 gives (Verification). Above 5.7083 Msym/s the limit is zero.
 
-Timing lock can rise while the first-order loop is still pulling the phase
-in, since the lock detector accepts a phase within about 0.15 of a symbol of
-the best one. An integrator released then takes the rest of the pull-in for
-a rate offset and swings, which moves the sampling phase after lock. In a
-first-order loop the mean of the proportional path over a window is the rate
-offset less the phase's change over the window, so it stays constant once
-the phase has settled. ``timing_loop`` therefore sums each channel's
-proportional path over every lock window of 256 symbols and releases the
-integrator at the end of the first window under lock whose mean differs
-from the mean of the window before by less than 512 (``SETTLE``). In a
-locked channel of the unit bench that difference has a spread of 150 to 300
-(730 for a 64-QAM channel with equal-level neighbours), so a settled channel
-is released within a few windows. The release holds while the timing lock
-does, and it is the same for every start, blind or from kept taps, on both
-chips.
+Handing the rate offset to the integrator
+-----------------------------------------
 
-For example, in the unit bench's range_neg case channel A (256-QAM,
--200 ppm) locked at the end of its third window, with window means of
--2,158, -3,289, -145, 383, 895, 1,458 and 1,593: its integrator was released
-at the end of the seventh, the first whose mean moved by less than 512, and
-not at the third, while the phase was still moving by some 500 a window.
+Until the integrator is released the loop is of first order: the
+correction is the proportional path alone, and a rate offset is held at a
+phase offset of the offset over 0.0029 (below), about 0.07 of a symbol at
+200 ppm. That offset must be gone before the equalizer adapts, because with
+it the carrier did not lock a 256-QAM channel in BLIND, nor one started from
+kept taps. An integrator released from zero takes the offset over as a
+loop of damping below one does, with an overshoot that swings the sampling
+phase for about a natural period, and one released while the phase is
+still being pulled in takes the rest of the pull-in for a rate offset.
 
-The integrator must not wait for more than this. A blind start spends
-thousands of symbols in BLIND, and a channel started from kept taps with a
-rate offset needs the right sampling phase before its carrier locks. A held
-integrator leaves the rate offset to the proportional path, with a phase
-offset of the offset over 0.0029 (below), about 0.04 of a symbol at 126 ppm
-and 0.06 at 167 ppm. With that offset the carrier loop did not lock a
-256-QAM channel of the derivative in BLIND, nor one started from kept taps,
-when the integrator waited for carrier lock.
+``timing_loop`` therefore hands the offset over in one step. Until the
+release the integrator's register sums each channel's correction over every
+lock window of 256 symbols, from zero at each window's start. The mean of a
+window is the rate offset less the phase's change over the window, so it
+stays constant once the phase has settled. At the end of a window under
+lock whose mean differs from the window before by less than 768 (``SETTLE``,
+in units of 64), where the window before did the same, the integrator is
+loaded with the mean of the two windows and released. A channel whose means
+never settle is released so at its eighth window under lock. In a locked
+channel of the unit bench the change has a spread of 150 to 300 (730 for a
+64-QAM channel with equal-level neighbours). The sums take the limited
+correction, so that the mean is right at the top of the range too.
+
+After the release the same registers hold the integrator, whose change over
+a window is a quarter of the proportional path's sum over it. The loop raises
+``timing_ready_x`` at the end of the second window in a row under lock in
+which the integrator moved by less than 96 (``STILL``, 3 in units of 32), which
+puts the phase within about 0.02 of a symbol of where the loop holds it, and
+at the seventh window after the release at the latest. The first window after
+the release does not count, since it compares the last mean with the loaded
+integrator. Only then does the sequencer leave TIMING for BLIND or DD
+(:doc:`control`), so neither blind nor decision-directed adaptation starts on
+a phase that is still moving. A channel started from kept taps depends on
+this most: the taps that the chip converged assume the phase that the loop
+holds with the rate offset in the integrator, and decision-directed adaptation
+from them does not recover once that phase has moved by a few hundredths of
+a symbol. The release and ``timing_ready_x`` hold until ``loop_clear``, and
+the integrator holds its value while the timing lock is low.
 
 At the nominal level of a 256-QAM channel the detector gives about 18,800
 error units per symbol of timing offset, so with the gains of 4 and 10 the
-proportional path corrects 0.0029 of the offset per symbol and the locked
-integrator 1.1e-5. That is a natural period of about 1,900 symbols, a damping
-of about 0.43 and a noise bandwidth of 0.0017 of the symbol rate. The first
-design cut the mid sample to six bits and ran its integrator four times as
-fast from the start: a period of 940 symbols, a damping of 0.2 and a noise
-bandwidth of 0.0046. That loop raised the detector's low-frequency noise near
-its natural period, and the sampling phase wandered by up to 0.08 of a
-symbol within 480 symbols, more than the equalizer followed (see the open
-points).
+proportional path corrects 0.0029 of the offset per symbol and the released
+integrator 2.8e-6. That is a natural period of about 3,800 symbols, a
+damping of about 0.87 and a noise bandwidth of 0.001 of the symbol rate,
+so the integrator takes over what the loaded mean left without an overshoot
+that would move the sampling phase under lock. The first design cut the mid sample to six bits and ran its integrator sixteen
+times as fast as this one from the start: a period of 940 symbols, a damping
+of 0.2 and a noise bandwidth of 0.0046. That loop raised the detector's
+low-frequency noise near its natural period, and the sampling phase wandered
+by up to 0.08 of a symbol within 480 symbols, more than the equalizer
+followed (see the open points).
+
+The detector's unstable point
+-----------------------------
+
+Half a symbol from the best phase the Gardner detector gives no pull, and a
+channel whose phase starts near that point can stay there for several
+windows before noise moves it off. There the mid samples fall on the symbol
+centres, so a lock window's mid sum exceeds its on-time sum by as much as a
+locked channel's on-time sum exceeds its mid sum. Until a channel's first
+timing lock after ``loop_clear``, two such windows in a row (the mid sum
+ahead by more than 1/64 of both together) make ``timing_loop`` pulse
+``label_flip`` for the channel, and ``rrc_filter`` swaps its mid and on-time
+labels from its next output on. That moves the sampling phase by exactly
+half a symbol, near the best one, and the loop locks two windows later. The
+equalizer is still frozen at this point, so the one irregular pair of labels
+does no harm. After the first lock no flip comes, so a channel in BLIND or DD
+never sees one.
 
 Until lock the loop is of first order, so pulling in the sampling phase
 leaves nothing in the integrator. With the integrator running during
@@ -460,6 +487,10 @@ those the register file should give.
      - 1
      - 0
      - timing loop locked
+   * - ``timing_ready_a``, ``_b``
+     - 1
+     - 0
+     - rate offset handed to the integrator; the sequencer may leave TIMING
 
 A step of 0 is allowed but makes no sense; the interpolator then gives one
 sample per eight inputs until the register is written. Below 6291456 the
@@ -477,10 +508,11 @@ signal. The AGC control words return to one half, the power readings to 0,
 the first window is measured before the control moves, and the timing loop
 starts from the nominal step without lock.
 
-``loop_clear`` for a channel clears that channel's integrator and its
-release, proportional term and step correction, the detector's stored
-samples, the lock detector's sums, window count, lock and boost, and makes the channel's next matched filter
-output a mid sample. The NCO phase, the AGC, the delay lines and the
+``loop_clear`` for a channel clears that channel's integrator, its release
+and ``timing_ready_x``, the proportional term and step correction, the
+detector's stored samples, the lock detector's sums, window count, lock,
+boost and the record of a first lock that allows a label flip, and makes the
+channel's next matched filter output a mid sample. The NCO phase, the AGC, the delay lines and the
 interpolator position carry on, since they hold no loop state that a restart
 must forget. The other channel is not touched.
 
@@ -522,6 +554,15 @@ Interfaces inside the unit
      - ``timing_correction_a[18:0]``, ``timing_correction_b[18:0]`` (signed,
        units of 2^-22 input samples)
      - four cycles after the on-time ``tr_*``
+   * - ``timing_loop``
+     - ``rrc_filter``
+     - ``label_flip[1:0]``, one bit per channel
+     - a one-cycle pulse two cycles after a window's last on-time ``tr_*``
+   * - ``timing_loop``
+     - ``acq_seq`` of each channel
+     - ``timing_ready_a``, ``timing_ready_b``
+     - with ``sts_timing_lock_x``, two cycles after a window's last
+       on-time ``tr_*``
 
 The delay lines of ``farrow_interp`` and ``rrc_filter`` sit on clocks gated
 by their own channel's input through ``clock_gate``, so those two modules take
@@ -689,6 +730,17 @@ lower limit above the range: without the headroom limit of the timing loop
 its step falls under 1.5 within 10 us, and ``line_still`` of ``rrc_filter``
 stops the bench.
 
+Two sweeps hold timing lock from every start phase. ``make
+unit-phase-sweep`` runs the edge starts (A 256-QAM and B 64-QAM at opposite
+edges of the pull-in range) at 5.00 and 5.60 Msym/s with the symbol timing
+of both signals at 40 points of a symbol, 160 cases of 80,000 ADC samples.
+``make unit-unstable-point`` runs both channels at 5.60 Msym/s without rate
+offset and with ``cfg_timing_kp`` = 6, a quarter of the usual proportional
+gain, at 20 points of a symbol, so that a start near the unstable point
+stays there unless the loop leaves it. Every channel must raise timing lock
+within 0.5 ms and keep it, and in the first sweep also meet the MER and
+level limits; at a quarter of the gain MER is not judged.
+
 ``make unit-rate-sweep`` (not a check) runs eight starts each way at
 +-200 ppm, as the top cases, at rates across and below the range:
 
@@ -729,10 +781,13 @@ stops the bench.
      - 0
 
 In the two late locks that were traced, both exploratory starts at 4.75
-and 5.00 Msym/s, the sampling phase stayed near the detector's unstable
-point, half a symbol from the best, for several windows (Open points). The figures of this section are from run record ``revision-c-4``.
+and 5.00 Msym/s with the loop before the label flip, the sampling phase
+stayed near the detector's unstable point, half a symbol from the best, for
+several windows. The figures of this section are from run record
+``revision-c-4``.
 ``make unit-timing-range``, ``unit-timing-range-beyond``, ``unit-top-rate``,
-``unit-top-range`` and ``unit-top-range-above`` run in CI.
+``unit-top-range``, ``unit-top-range-above``, ``unit-phase-sweep`` and
+``unit-unstable-point`` run in CI.
 
 Open points
 -----------
@@ -918,13 +973,6 @@ Open points
   range, which was open here as well, is now specified (Pull-in range), and
   both of its edges pass in run ``demod_chip-timing-range-1`` at commit
   ``f8d3814``.
-* A start whose sampling phase begins near the detector's unstable point,
-  half a symbol from the best, can stay there for several windows and raise
-  timing lock later than Pull-in range allows. In the range this was seen
-  once, outside the unit bench's committed cases: of 24 further starts at
-  5.00 Msym/s one 256-QAM channel at -200 ppm locked at 77,188 cycles
-  (0.56 ms). Below the range it grows common (the sweep above). The loop
-  has no escape from that point.
 * The AGC polarity is fixed (more ones for more gain) and its loop gain is
   fixed.
 * The timing figures are synthesis estimates of each module alone, without

@@ -162,8 +162,9 @@ datapath is still in reset, as :doc:`interface` requires.
    * - 9
      - ``CH_CTRL`` (0x20, 0x30)
      - 0x0006 each
-     - ``FREEZE`` released: each channel goes decision-directed at timing
-       lock and locks on trellis sync
+     - ``FREEZE`` released: each channel goes decision-directed once its
+       timing loop has locked and handed the rate offset to the integrator,
+       and locks on trellis sync
 
 A locked channel raises ``sym_x_lock`` and reads ``STATE`` 5, and its words
 leave with ``sym_x_valid``. Without stored taps the host skips steps 7 to 9,

@@ -910,6 +910,7 @@ runs from converged taps:
 6. Load each lane's taps (48 taps a channel, 60 in the two-lane derivative)
    as above.
 7. Write ``CH_CTRL`` with ``DD_START`` alone. The channel goes
-   decision-directed at timing lock and locks on trellis sync.
+   decision-directed once its timing loop has locked and handed the rate
+   offset to its integrator (``timing_ready_x``), and locks on trellis sync.
 
 For blind acquisition leave ``CH_CTRL`` at 0 in step 3 and skip steps 5 to 7.

@@ -106,6 +106,11 @@ The receiver follows the chip's chain per channel:
    proportional path, scaled by 2^5 and shifted right by ``timing_ki`` into an
    integrator with three fraction bits that holds until the timing lock, both
    paths clamped to 131071, the correction added to every interpolator step.
+   This is the chip's loop before the settled release: the chip now loads its
+   integrator with the settled rate offset, runs it four times slower, holds
+   the sequencer in TIMING until the integrator has held still and flips its labels off
+   the detector's unstable point, none of which the model follows. The chip
+   benches' starts by the hundred (``scripts/start_sets.py``) need no model.
    The boost of a weak channel's error is not modelled. Its lock detector compares the on-time and mid sums of
    the octagon magnitude ``(max + 3/8 min) >> 5`` over windows of 256 symbols
    with a margin of 1/64.

@@ -493,8 +493,9 @@ RTL and constraints, with these repairs: the trellis code of ITU-T J.83
 Annex B, clause B.5.5 (:doc:`decoder`, The code), the interpolator step
 kept at 1.5 or more and the symbol-rate range set to 5.00 to 5.60 Msym/s,
 where the timing loop meets its figures, the timing integrator
-released once the loop has settled under timing lock, for every start on
-both chips (:doc:`frontend`, Timing loop), output ports that change only on the edge
+loaded with the settled rate offset before the sequencer leaves TIMING, and
+a half-symbol label flip off the detector's unstable point, for every start
+on both chips (:doc:`frontend`, Timing loop), output ports that change only on the edge
 that raises ``fwd_clk`` through a datapath reset, and divided clocks that
 end their phases on core edges at ``rst_n`` (Clocks). In blind mode the
 carrier loop keeps its fourth-power detector until carrier lock

@@ -139,6 +139,8 @@ module demod_core #(
   logic [9:0]  sts_agc_power_b;
   logic        sts_timing_lock_a;
   logic        sts_timing_lock_b;
+  logic        timing_ready_a;
+  logic        timing_ready_b;
   logic        sts_carrier_lock_a;
   logic        sts_carrier_lock_b;
   logic        sts_tcm_sync_a;
@@ -274,7 +276,7 @@ module demod_core #(
     .timeout_timing (timeout_timing),
     .timeout_blind  (timeout_blind),
     .timeout_dd     (timeout_dd),
-    .timing_lock    (sts_timing_lock_a),
+    .timing_lock    (timing_ready_a),
     .window_done    (window_done[0]),
     .below_dd       (below_dd[0]),
     .lock           (lock_a),
@@ -300,7 +302,7 @@ module demod_core #(
     .timeout_timing (timeout_timing),
     .timeout_blind  (timeout_blind),
     .timeout_dd     (timeout_dd),
-    .timing_lock    (sts_timing_lock_b),
+    .timing_lock    (timing_ready_b),
     .window_done    (window_done[1]),
     .below_dd       (below_dd[1]),
     .lock           (lock_b),
@@ -459,6 +461,7 @@ module demod_core #(
   logic               tr_ontime;
   logic signed [11:0] tr_i;
   logic signed [11:0] tr_q;
+  logic         [1:0] label_flip;
 
   rrc_filter u_rrc (
     .clk          (clk),
@@ -471,6 +474,7 @@ module demod_core #(
     .cfg_qam256_a (cfg_qam256_a),
     .cfg_qam256_b (cfg_qam256_b),
     .loop_clear   (loop_clear),
+    .label_flip   (label_flip),
     .tr_valid     (tr_valid),
     .tr_chan      (tr_chan),
     .tr_ontime    (tr_ontime),
@@ -494,7 +498,10 @@ module demod_core #(
     .timing_correction_a (timing_correction_a),
     .timing_correction_b (timing_correction_b),
     .sts_timing_lock_a   (sts_timing_lock_a),
-    .sts_timing_lock_b   (sts_timing_lock_b)
+    .sts_timing_lock_b   (sts_timing_lock_b),
+    .timing_ready_a      (timing_ready_a),
+    .timing_ready_b      (timing_ready_b),
+    .label_flip          (label_flip)
   );
 
   // Equalizer

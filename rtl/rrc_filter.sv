@@ -4,7 +4,9 @@
 // symmetric filter at two samples per symbol then shapes the root-raised
 // cosine; its six coefficient pairs are taken one per cycle by the channel's
 // own multiply-add, I first and Q second, so a result takes 12 cycles.
-// Outputs are labelled mid and on-time in turn, starting with mid.
+// Outputs are labelled mid and on-time in turn, starting with mid. A
+// label_flip pulse swaps the labels from the next output on, which moves the
+// timing loop's sampling phase by half a symbol.
 
 module rrc_filter (
   input  logic               clk,
@@ -16,6 +18,7 @@ module rrc_filter (
   input  logic               cfg_qam256_a,
   input  logic               cfg_qam256_b,
   input  logic         [1:0] loop_clear,
+  input  logic         [1:0] label_flip,
   input  logic               scan_en,
   output logic               tr_valid,
   output logic               tr_chan,
@@ -342,8 +345,8 @@ module rrc_filter (
         label <= 1'b0;
       end else if (loop_clear[c]) begin
         label <= 1'b0;
-      end else if (ready && (c == 0 || !chan_ready[0])) begin
-        label <= ~label;
+      end else begin
+        label <= label ^ (ready && (c == 0 || !chan_ready[0])) ^ label_flip[c];
       end
     end
 

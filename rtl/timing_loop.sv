@@ -3,25 +3,25 @@
 // e = mid_i (prev_i - on_i) + mid_q (prev_q - on_q), with the mid sample
 // cut to its top eight bits. A proportional-integral filter turns e into a
 // correction of the interpolator step, limited so that the step never falls
-// under 1.5. The integrator is released once the channel's timing is locked
-// and the proportional path has settled: timing lock can rise while the
-// phase is still being pulled in, and an integrator released then takes that
-// remainder for a rate offset. In a first-order loop the proportional path's
-// mean over a window is the rate offset less the phase's change, so it stays
-// constant once the phase has settled. Until the release the integrator's
-// register sums the proportional path over each lock window, and the
-// integrator is released, from zero, at the end of the first window under
-// lock whose mean is within SETTLE of the window before. It then runs slowly,
-// which keeps the detector's low-frequency noise out of the sampling phase,
-// and holds while the timing lock is low, until loop_clear.
+// under 1.5. Until lock the loop is of first order, and the integrator's
+// register sums the correction over each lock window instead. The mean of a
+// window is the rate offset less the phase's change, so the integrator is
+// released once two changes of it in a row are small, loaded with the mean
+// of the last two windows, which hands it the rate offset without a swing.
+// The channel may leave TIMING (timing_ready_x) once the integrator has held
+// still over two windows, so the equalizer never adapts on a phase that is
+// still being handed over.
 // Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
 // carrier phase is still unknown here and |I| + |Q| of a square constellation
-// loses most of its contrast at 45 degrees. The detector's gain goes with the
-// square of the level, so the same window sum doubles the error of a channel
-// below 0.7 of the nominal level and quadruples it below 0.5. One datapath
-// serves both channels; only the state is per channel.
+// loses most of its contrast at 45 degrees. Two windows in a row whose mid
+// samples are the larger mean the phase sits near the detector's unstable
+// point, half a symbol off, where it gives no pull; until the first lock
+// rrc_filter then swaps its labels (label_flip). The detector's gain goes
+// with the square of the level, so the same window sum doubles the error of
+// a channel below 0.7 of the nominal level and quadruples it below 0.5. One
+// datapath serves both channels; only the state is per channel.
 
 module timing_loop (
   input  logic               clk,
@@ -39,14 +39,17 @@ module timing_loop (
   output logic signed [18:0] timing_correction_a,
   output logic signed [18:0] timing_correction_b,
   output logic               sts_timing_lock_a,
-  output logic               sts_timing_lock_b
+  output logic               sts_timing_lock_b,
+  output logic               timing_ready_a,
+  output logic               timing_ready_b,
+  output logic         [1:0] label_flip
 );
 
   localparam logic signed [17:0] LIMIT = 18'sd131071;
   // Error scale of each path, and the integrator's fraction bits, which
   // keep its slow increments from rounding away
   localparam int PROPORTIONAL_SHIFT = 4;
-  localparam int INTEGRAL_SHIFT = 5;
+  localparam int INTEGRAL_SHIFT = 3;
   localparam int FRACTION = 3;
   localparam logic signed [17+FRACTION:0] INTEGRAL_LIMIT = (18+FRACTION)'(LIMIT) <<< FRACTION;
   // on-time window sums at 0.7 and 0.5 of the nominal level (about 6,400)
@@ -55,9 +58,17 @@ module timing_loop (
   // smallest interpolator step that keeps the matched filter's runs apart
   localparam logic signed [25:0] STEP_MIN = 26'sd3 <<< 21;
   localparam logic signed [25:0] REACH_MAX = 26'sd262143;
-  // largest change of the proportional path's window mean, in units of 64,
-  // that counts as settled: 512, about twice its spread in a locked channel
-  localparam logic signed [13:0] SETTLE = 14'sd8;
+  // largest change of the correction's window mean, in units of 64, that
+  // counts as settled: 768, about three times its spread in a locked channel
+  localparam logic signed [13:0] SETTLE = 14'sd12;
+  // After the release the same registers hold the integrator, whose change
+  // over a window, in units of 32, is the proportional path's mean over 128:
+  // under 3 means the phase lies within about 0.02 of a symbol of where the
+  // loop holds it
+  localparam logic signed [13:0] STILL = 14'sd3;
+  // windows under lock before the integrator is released, or the channel
+  // made ready, unsettled
+  localparam logic [2:0] HELD_MAX = 3'd7;
 
   // detector memory per channel
   logic signed  [7:0] mid_i [2];
@@ -92,6 +103,7 @@ module timing_loop (
   logic signed [18:0] reach [2];
   logic signed [18:0] correction_sum;
   logic signed [18:0] correction_reach;
+  logic signed [18:0] correction_limited;
 
   // lock detector, magnitudes in units of 32 LSB
   logic        [10:0] magnitude_i;
@@ -119,15 +131,26 @@ module timing_loop (
   logic               lock [2];
   logic               lock_next;
 
-  // integrator release: the mean of the proportional path over the window
-  // before, in units of 64, from the sum that the integrator's register
-  // holds until the release
+  // integrator release: the mean of the correction over the window before,
+  // in units of 64, from the sum that the integrator's register holds until
+  // the release
   logic signed [12:0] window_mean [2];
   logic signed [12:0] judge_mean;
   logic signed [13:0] mean_change;
   logic signed [17+FRACTION:0] window_next;
+  logic signed [13:0] settle_limit;
   logic               settled;
+  logic               last_settled [2];
+  logic               release_now;
+  logic signed [17+FRACTION:0] preload;
   logic               released [2];
+  logic         [2:0] windows [2];
+  logic               ready [2];
+
+  // escape from the detector's unstable point
+  logic               reverse;
+  logic               last_reverse [2];
+  logic               acquired [2];
 
   // detector: differences, then products
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,7 +238,7 @@ module timing_loop (
             proportional[c] <= limit(proportional_shifted);
           end
           if (!released[c] && judge_valid && (judge_chan == 1'(c))) begin
-            integral[c] <= '0;
+            integral[c] <= release_now ? preload : '0;
           end else if (released[c] && lock[c] && error_valid && (error_chan == 1'(c))) begin
             integral[c] <= integral_limit(integral_sum);
           end else if (!released[c] && filter_valid && (filter_chan == 1'(c))) begin
@@ -244,8 +267,12 @@ module timing_loop (
 
   assign correction_sum = 19'(proportional[filter_chan])
                           + (released[filter_chan] ? 19'(integral[filter_chan] >>> FRACTION) : 19'sd0);
-  assign window_next = integral[filter_chan] + (18+FRACTION)'(proportional[filter_chan] >>> 6);
   assign correction_reach = reach[filter_chan];
+  assign correction_limited = (correction_sum > correction_reach) ? correction_reach
+                              : (correction_sum < -correction_reach) ? -correction_reach : correction_sum;
+  // the window sums the correction as the interpolator took it, one symbol
+  // behind, which keeps the limit's compare off the integrator's path
+  assign window_next = integral[filter_chan] + (18+FRACTION)'(correction[filter_chan] >>> 6);
 
   // correction = proportional + integral, added to the step by the interpolator
   always_ff @(posedge clk or negedge rst_n) begin
@@ -257,13 +284,7 @@ module timing_loop (
         if (loop_clear[c]) begin
           correction[c] <= '0;
         end else if (filter_valid && (filter_chan == 1'(c))) begin
-          if (correction_sum > correction_reach) begin
-            correction[c] <= correction_reach;
-          end else if (correction_sum < -correction_reach) begin
-            correction[c] <= -correction_reach;
-          end else begin
-            correction[c] <= correction_sum;
-          end
+          correction[c] <= correction_limited;
         end
       end
     end
@@ -325,10 +346,21 @@ module timing_loop (
   assign judge_total = 22'(judge_on) + 22'(judge_mid);
   assign pass = (judge_margin > judge_total);
 
-  assign judge_mean = integral[judge_chan][17+FRACTION:8];
+  assign judge_mean = integral[judge_chan][20:8];
   assign mean_change = 14'(judge_mean) - 14'(window_mean[judge_chan]);
-  assign settled = (mean_change < SETTLE) && (mean_change > -SETTLE);
+  assign settle_limit = released[judge_chan] ? STILL : SETTLE;
+  assign settled = (mean_change < settle_limit) && (mean_change > -settle_limit);
   assign lock_next = (pass && last_pass[judge_chan]) || (lock[judge_chan] && (pass || last_pass[judge_chan]));
+  assign release_now = !released[judge_chan] && lock_next
+                       && ((settled && last_settled[judge_chan]) || (windows[judge_chan] == HELD_MAX));
+  // the two means of the clamped correction sum to under 4,096, so the load
+  // stays inside the integrator's limit
+  assign preload = (18+FRACTION)'(14'(judge_mean) + 14'(window_mean[judge_chan])) <<< (5 + FRACTION);
+  assign reverse = (judge_margin < -judge_total);
+  // a channel has had its first lock once it counts windows under lock
+  for (genvar c = 0; c < 2; c++) begin : g_acquired
+    assign acquired[c] = released[c] || (windows[c] != 3'd0);
+  end
 
   // two windows in a row to lock, two in a row to unlock; the level of each
   // window sets the error's boost for the next
@@ -339,7 +371,12 @@ module timing_loop (
         lock[c] <= 1'b0;
         boost[c] <= 2'd0;
         window_mean[c] <= '0;
+        last_settled[c] <= 1'b0;
         released[c] <= 1'b0;
+        windows[c] <= '0;
+        ready[c] <= 1'b0;
+        last_reverse[c] <= 1'b0;
+        label_flip[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
@@ -348,7 +385,12 @@ module timing_loop (
           lock[c] <= 1'b0;
           boost[c] <= 2'd0;
           window_mean[c] <= '0;
+          last_settled[c] <= 1'b0;
           released[c] <= 1'b0;
+          windows[c] <= '0;
+          ready[c] <= 1'b0;
+          last_reverse[c] <= 1'b0;
+          label_flip[c] <= 1'b0;
         end else if (judge_valid && (judge_chan == 1'(c))) begin
           last_pass[c] <= pass;
           if (judge_on < BOOST_TWO) begin
@@ -359,15 +401,30 @@ module timing_loop (
             boost[c] <= 2'd0;
           end
           lock[c] <= lock_next;
-          if (!released[c]) begin
-            window_mean[c] <= judge_mean;
+          window_mean[c] <= judge_mean;
+          last_settled[c] <= lock_next && settled && !release_now;
+          released[c] <= released[c] || release_now;
+          // windows under lock, first up to the release and then from it
+          if (release_now) begin
+            windows[c] <= '0;
+          end else if (lock_next && !ready[c] && (windows[c] != HELD_MAX)) begin
+            windows[c] <= windows[c] + 3'd1;
           end
-          released[c] <= released[c] || (lock_next && settled);
+          // the first change after the release compares two kinds of mean
+          ready[c] <= ready[c] || (released[c] && lock_next
+                                   && ((settled && last_settled[c] && (windows[c] >= 3'd2))
+                                       || (windows[c] == HELD_MAX)));
+          label_flip[c] <= !acquired[c] && !lock_next && reverse && last_reverse[c];
+          last_reverse[c] <= reverse && !(last_reverse[c] && !acquired[c]);
+        end else begin
+          label_flip[c] <= 1'b0;
         end
       end
     end
   end
 
+  assign timing_ready_a = ready[0];
+  assign timing_ready_b = ready[1];
   assign sts_timing_lock_a = lock[0];
   assign sts_timing_lock_b = lock[1];
 

@@ -11,6 +11,9 @@ The signal is random 64- or 256-QAM with root-raised-cosine shaping at an IF
 of 16 MHz, sampled at 68.5 MS/s by a 10-bit ADC, one case per channel pair.
 """
 
+import concurrent.futures
+import contextlib
+import io
 import math
 import os
 import re
@@ -79,7 +82,26 @@ def sweep_case(name):
         rate, ppm = float(match[1]) * 1e6, 200 if match[2] == "pos" else -200
         CASES[name] = dict(samples=140000, open_loop=False, lock_limit=True, beyond=True,
                            a=(rate, 256, ppm, ()), b=(rate, 64, -ppm, ()))
+    # phase_RATE_pos_K, phase_RATE_neg_K and phase_RATE_zero_K: the same edges,
+    # or no rate offset, with the symbol timing of both signals set to K/4000
+    # of a symbol at the first sample, for sweeps of the start phase
+    match = re.fullmatch(r"phase_(\d+\.\d+)_(pos|neg|zero)_(\d+)", name)
+    if match:
+        rate, ppm = float(match[1]) * 1e6, {"pos": 200, "neg": -200, "zero": 0}[match[2]]
+        CASES[name] = dict(samples=80000, open_loop=False, lock_limit=True, beyond=True,
+                           delay=int(match[3]) / PHASE_STEPS, a=(rate, 256, ppm, ()), b=(rate, 64, -ppm, ()))
+    # weak_K: both channels at 5.60 Msym/s without rate offset, the symbol
+    # timing at K/4000 of a symbol and the proportional gain a quarter of
+    # the usual, so that a start near the detector's unstable point stays
+    # there long enough to show
+    match = re.fullmatch(r"weak_(\d+)", name)
+    if match:
+        CASES[name] = dict(samples=80000, open_loop=False, lock_limit=True, beyond=True, kp=KP + 2, lock_only=True,
+                           delay=int(match[1]) / PHASE_STEPS, a=(5.60e6, 256, 0, ()), b=(5.60e6, 64, 0, ()))
     return name in CASES
+
+
+PHASE_STEPS = 4000
 
 KP = 4
 KI = 10
@@ -111,9 +133,10 @@ def baseband(samples, rate, order, rng, delay, span=24):
     return out
 
 
-def adc_codes(samples, rate, order, ppm, neighbours, rng):
+def adc_codes(samples, rate, order, ppm, neighbours, rng, delay=None):
     true_rate = rate * (1 + ppm * 1e-6)
-    wanted = baseband(samples, true_rate, order, rng, rng.uniform(0, 1 / rate))
+    start = rng.uniform(0, 1 / rate)
+    wanted = baseband(samples, true_rate, order, rng, start if delay is None else delay / true_rate)
     total = wanted.copy()
     n = np.arange(samples)
     for offset in neighbours:
@@ -134,14 +157,14 @@ def settings(case):
         words.append(round(34.25e6 / (4 * rate) * 2 ** 22))
     qam = [int(spec[chan][1] == 256) for chan in ("a", "b")]
     return dict(nco=nco, rate_a=words[0], rate_b=words[1], qam_a=qam[0], qam_b=qam[1],
-                kp=KP, ki=KI, target=AGC_TARGET, open_loop=int(spec["open_loop"]),
+                kp=spec.get("kp", KP), ki=KI, target=AGC_TARGET, open_loop=int(spec["open_loop"]),
                 clear_at=spec.get("clear_at", 0))
 
 
 def write_vectors(case, folder):
     spec = CASES[case]
     rng = np.random.default_rng(sum(map(ord, case)))
-    codes = [adc_codes(spec["samples"], *spec[chan][:2], spec[chan][2], spec[chan][3], rng)
+    codes = [adc_codes(spec["samples"], *spec[chan][:2], spec[chan][2], spec[chan][3], rng, spec.get("delay"))
              for chan in ("a", "b")]
     with open(f"{folder}/{case}.codes", "w") as out:
         for a, b in zip(*codes):
@@ -392,6 +415,9 @@ def check(case, folder):
             measured = len(ontime) / (spec["samples"] / ADC_RATE) / 1e6
             floor = 22.0 if spec[key][3] else 26.0
             good = mer >= floor and abs(unit - 64) <= 4 and lock_end == 1 and abs(measured - expected) < 0.02
+            # at a quarter of the proportional gain only the lock is judged
+            if spec.get("lock_only"):
+                good = lock_end == 1
             print(f"  channel {key}: {order}-QAM at {rate / 1e6:.6f} Msym/s {spec[key][2]:+d} ppm, "
                   f"neighbours {list(spec[key][3])}: MER {mer:.1f} dB (floor {floor}), level unit {unit:.1f}, "
                   f"lock {lock_end}, {measured:.4f} Msym/s out, {'ok' if good else 'FAIL'}")
@@ -425,14 +451,27 @@ def run(names, folder):
     build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--timescale", "1ns/1ps", "--top", "fe_chain_tb", "-Mdir", f"{folder}/obj_chain", "-o", "sim"]
     subprocess.run(build + files, check=True, stdout=subprocess.DEVNULL)
+    jobs = int(os.environ.get("FE_JOBS", "1"))
+    with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
+        outcomes = list(pool.map(run_case, names, [folder] * len(names)))
     results = {}
-    for name in names:
+    for name, (ok, text) in zip(names, outcomes):
+        print(text, end="")
+        results[name] = ok
+    print("summary: " + ", ".join(f"{n} {'pass' if ok else 'FAIL'}" for n, ok in results.items()))
+    return all(results.values())
+
+
+def run_case(name, folder):
+    """One case written, simulated and judged, with its report as text."""
+    sweep_case(name)
+    report = io.StringIO()
+    with contextlib.redirect_stdout(report):
         write_vectors(name, folder)
         sim = subprocess.run([f"{folder}/obj_chain/sim", f"+vectors={folder}/{name}"], capture_output=True, text=True)
         print(sim.stdout.strip().splitlines()[0] if sim.stdout.strip() else "no output")
-        results[name] = sim.returncode == 0 and "UNIT FAIL" not in sim.stdout and check(name, folder)
-    print("summary: " + ", ".join(f"{n} {'pass' if ok else 'FAIL'}" for n, ok in results.items()))
-    return all(results.values())
+        ok = sim.returncode == 0 and "UNIT FAIL" not in sim.stdout and check(name, folder)
+    return ok, report.getvalue()
 
 
 def main():

@@ -50,6 +50,7 @@ module fe_chain_tb;
   logic               agc_b;
   logic               lock_a;
   logic               lock_b;
+  logic         [1:0] label_flip;
 
   adc_capture u_capture (
     .clk(clk),
@@ -134,6 +135,7 @@ module fe_chain_tb;
     .cfg_qam256_a(qam256_a),
     .cfg_qam256_b(qam256_b),
     .loop_clear(loop_clear),
+    .label_flip(open_loop ? 2'b00 : label_flip),
     .scan_en(1'b0),
     .tr_valid(tr_valid),
     .tr_chan(tr_chan),
@@ -158,7 +160,10 @@ module fe_chain_tb;
     .timing_correction_a(loop_correction_a),
     .timing_correction_b(loop_correction_b),
     .sts_timing_lock_a(lock_a),
-    .sts_timing_lock_b(lock_b)
+    .sts_timing_lock_b(lock_b),
+    .timing_ready_a(),
+    .timing_ready_b(),
+    .label_flip(label_flip)
   );
 
   // core clock and the divider state
