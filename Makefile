@@ -445,6 +445,35 @@ kept-starts-short top-starts-short: %-starts-short:
 	! taskset -c $(CPUS) python3 scripts/offset_starts.py $* --jobs $(THREADS) --chips $(CHIP) --samples 20000 \
 	    build/offset_starts/$(CHIP)
 
+# Starts by the hundred on the chip CHIP, every word held to the sent ones
+# (scripts/start_sets.py): 120 blind starts at both ends of the symbol-rate range
+# and both edges of the pull-in range, 100 blind starts at 5.60 Msym/s with the
+# symbol timing stepped over a symbol, and 120 bring-ups from read-back taps. The
+# same starts cut to 20,000 ADC samples must fail.
+.PHONY: edge-starts phase-starts readback-starts edge-starts-short phase-starts-short readback-starts-short
+set_kind = $(patsubst edge,edges,$(patsubst phase,phases,$(1)))
+edge-starts phase-starts readback-starts: %-starts:
+	taskset -c $(CPUS) python3 scripts/start_sets.py $(call set_kind,$*) --jobs $(THREADS) --chips $(CHIP) \
+	    build/start_sets
+edge-starts-short phase-starts-short readback-starts-short: %-starts-short:
+	! taskset -c $(CPUS) python3 scripts/start_sets.py $(call set_kind,$*) --jobs $(THREADS) --chips $(CHIP) \
+	    --starts 8 --samples 20000 build/start_sets
+
+# Timing lock from every start phase: the unit bench's edge starts at 5.00 and
+# 5.60 Msym/s with the symbol timing stepped over 40 points of a symbol
+.PHONY: unit-phase-sweep
+PHASE_CASES := $(foreach rate,5.000 5.600,$(foreach sign,pos neg,$(foreach k,$(shell seq 0 100 3900),phase_$(rate)_$(sign)_$(k))))
+unit-phase-sweep:
+	FE_JOBS=$(THREADS) taskset -c $(CPUS) python3 tb/unit/fe_chain.py run $(call list,$(PHASE_CASES)) build/fe/phase_sweep
+
+# The detector's unstable point: both channels without rate offset at a quarter of
+# the proportional gain, the symbol timing at 20 points of a symbol, so that a
+# start near that point stays there unless the loop leaves it
+.PHONY: unit-unstable-point
+WEAK_CASES := $(foreach k,$(shell seq 0 200 3800),weak_$(k))
+unit-unstable-point:
+	FE_JOBS=$(THREADS) taskset -c $(CPUS) python3 tb/unit/fe_chain.py run $(call list,$(WEAK_CASES)) build/fe/unstable_point
+
 include scripts/figures.mk
 include flow/finish.mk
 include flow/handoff.mk
@@ -491,7 +520,8 @@ SIGNOFF_LAYOUTS := ffe_lane-final $(foreach chip,$(CHIPS),$(chip)-final)
 SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
 # Each step runs with CHIP set to every chip in turn.
 SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
-	decoder-random-start-edge decoder-random-start-edge-flipped kept-starts kept-starts-short top-starts top-starts-short
+	decoder-random-start-edge decoder-random-start-edge-flipped kept-starts kept-starts-short top-starts top-starts-short \
+	edge-starts edge-starts-short phase-starts phase-starts-short readback-starts readback-starts-short
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -518,7 +548,8 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	check-chip-floorplan-flipped,CHIP=demod_chip_2l check-chip-floorplan-turned,CHIP=demod_chip_2l \
 	unit-timing-range unit-timing-range-beyond unit-top-rate unit-top-range unit-top-range-above blind-start-2l \
 	kept-starts,CHIP=demod_chip_2l kept-starts-short,CHIP=demod_chip_2l top-starts,CHIP=demod_chip_2l \
-	top-starts-short,CHIP=demod_chip_2l \
+	top-starts-short,CHIP=demod_chip_2l unit-phase-sweep unit-unstable-point edge-starts,CHIP=demod_chip_2l \
+	phase-starts,CHIP=demod_chip_2l readback-starts,CHIP=demod_chip_2l readback-starts-short,CHIP=demod_chip_2l \
 	unit-false-sync unit-false-sync-unconfirmed unit-tcm-code unit-tcm-code-altered \
 	check-cases check-cases-altered check-cases-altered-rev-b
 .PHONY: ci
@@ -548,6 +579,10 @@ help:
 	@echo "make unit-top-range unit-top-range-above  the same at the top of the symbol-rate range, and above it (must fail)"
 	@echo "make unit-rate-sweep                    the same across the symbol-rate range (not a check)"
 	@echo "make kept-starts top-starts             starts from kept taps, and blind at the top of the range, on CHIP"
+	@echo "make edge-starts phase-starts readback-starts"
+	@echo "                                        starts by the hundred, blind and from read-back taps, on CHIP"
+	@echo "make unit-phase-sweep                   timing lock from 40 start phases at both edges and rates"
+	@echo "make unit-unstable-point                timing lock from 20 start phases at a quarter of the loop gain"
 	@echo "make unit-tcm-code unit-tcm-code-altered  the decoder gives back the words of the J.83 Annex B encoder, and its bad input"
 	@echo "make ffe_lane-picture demod_chip-picture  layout pictures"
 	@echo "make adc-gds                            the ADC macro's GDS abstract"

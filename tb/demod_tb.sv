@@ -312,6 +312,10 @@ module demod_tb;
     return value;
   endfunction
 
+  function automatic int param_or(string key, int default_value);
+    return has_param(key) ? int'(param(key)) : default_value;
+  endfunction
+
   // taps.hex runs by lane, then channel, then index
   function automatic void read_taps(string path);
     int file;
@@ -886,7 +890,7 @@ module demod_tb;
     end
   endtask
 
-  // sustained workload from converged taps
+  // sustained workload from converged taps, 50,000 cycles from both locks
   task automatic test_workload();
     real rate_a;
     real rate_b;
@@ -900,6 +904,9 @@ module demod_tb;
     load_case("workload");
     power_on();
     start_converged(2'b11);
+    // The window starts once both channels hold lock: each leaves TIMING only
+    // when its timing loop has handed the rate offset to the integrator.
+    wait_lock(2'b11, window);
     u_mon_a.start_window();
     u_mon_b.start_window();
     adc_edges = adc_stimulus_pkg::clock_edges;
@@ -1043,10 +1050,35 @@ module demod_tb;
     expect_decoding(1, 2 * minimum_words);
   endtask
 
+  // Lock is granted in DD alone, and a channel can gain trellis sync before
+  // it gets there, so its lock wait counts from the end of the first status
+  // read that finds it in DD or later, the latest time at which it can have
+  // entered DD, and until then from the start of the last read before DD.
+  bit dd_seen [2] = '{0, 0};
+
+  function automatic void note_state(int channel, int state, realtime asked);
+    realtime mark;
+    if (state < STATE_DD)
+      mark = asked;
+    else if (!dd_seen[channel]) begin
+      dd_seen[channel] = 1;
+      mark = $realtime;
+    end
+    else
+      return;
+    if (channel != 0)
+      u_mon_b.enabled_from = mark;
+    else
+      u_mon_a.enabled_from = mark;
+  endfunction
+
   // blind acquisition from the initial taps to lock
   task automatic test_blind();
     bit [1:0] locked;
     bit [1:0] seen_blind;
+    realtime enabled;
+    int poll;
+    int timing_seen [2] = '{-1, -1};
     realtime deadline;
     logic [15:0] value;
     int state;
@@ -1061,26 +1093,25 @@ module demod_tb;
     write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
     locked = 2'b00;
     seen_blind = 2'b00;
+    enabled = $realtime;
+    poll = has_param("poll_cycles") ? int'(param("poll_cycles")) : 200;
     deadline = $realtime + (has_param("blind_cycles") ? param("blind_cycles") : 110000) * period_ns;
-    // A lock wait counts from the start of the last status read that found
-    // the channel in BLIND, so the reads' interval, 200 cycles unless the
-    // case gives its own, bounds how far the wait is overstated
+    // status reads every 200 cycles unless the case gives its own interval
+    dd_seen = '{0, 0};
     while (locked != 2'b11 && $realtime < deadline) begin
-      cycles(has_param("poll_cycles") ? param("poll_cycles") : 200);
+      cycles(poll);
       report_status();
       for (int channel = 0; channel < 2; channel++)
         if (!locked[channel]) begin
           realtime asked;
           asked = $realtime;
-          channel_state(channel, state);
+          read_reg(channel_reg(channel, CH_STATUS), value);
+          state = int'(value[2:0]);
+          if ((value & CH_TIMING_LOCK) != 0 && timing_seen[channel] < 0)
+            timing_seen[channel] = int'(($realtime - enabled) / period_ns);
           if (state == STATE_BLIND)
             seen_blind[channel] = 1;
-          // A lock wait counts from the start of the last read that found
-          // the channel blind, no later than it left BLIND
-          if (state == STATE_BLIND && channel != 0)
-            u_mon_b.enabled_from = asked;
-          else if (state == STATE_BLIND)
-            u_mon_a.enabled_from = asked;
+          note_state(channel, state, asked);
         end
       if (irq === 1'b1) begin
         read_reg(REG_IRQ_STATUS, value);
@@ -1091,7 +1122,11 @@ module demod_tb;
             $display("channel %s locked at %0.0f ns", (channel != 0) ? "b" : "a", $realtime);
             channel_state(channel, state);
             check(state == STATE_LOCKED, $sformatf("channel %s in state %0d at its lock interrupt", (channel != 0) ? "b" : "a", state));
-            check(seen_blind[channel], $sformatf("channel %s locked without being seen in BLIND", (channel != 0) ? "b" : "a"));
+            // A clean channel can leave BLIND at the first window end after
+            // it entered, between two reads, so such a case waives the check
+            if (!has_param("quick_blind"))
+              check(seen_blind[channel], $sformatf("channel %s locked without being seen in BLIND",
+                                                   (channel != 0) ? "b" : "a"));
             watch_channel(channel);
             write_reg(REG_IRQ_STATUS, (channel != 0) ? IRQ_LOCK_GAINED_B : IRQ_LOCK_GAINED_A);
           end
@@ -1099,12 +1134,142 @@ module demod_tb;
               $sformatf("unexpected interrupt causes 0x%04h", value));
       end
     end
+    $display("timing lock first seen %0d and %0d cycles after the enable", timing_seen[0], timing_seen[1]);
     check(locked == 2'b11, $sformatf("blind acquisition: channels locked %b within the case", locked));
+    if (has_param("timing_lock_cycles"))
+      for (int channel = 0; channel < 2; channel++)
+        check(timing_seen[channel] >= 0 && timing_seen[channel] <= param("timing_lock_cycles") + poll,
+              $sformatf("channel %s: timing lock first seen %0d cycles after the enable, allowed %0d and one read interval",
+                        (channel != 0) ? "b" : "a", timing_seen[channel], param("timing_lock_cycles")));
     cycles(4);
     check(irq === 1'b0, "irq still high after clearing every cause");
-    cycles(has_param("hold_cycles") ? param("hold_cycles") : 6000);
+    if (has_param("hold_cycles")) begin
+      lock_seen = '{1, 1};
+      watch_locks(int'(param("hold_cycles")));
+      for (int channel = 0; channel < 2; channel++)
+        check(lock_falls[channel] == 0, $sformatf("channel %s lost its lock %0d times after it locked",
+                                                  (channel != 0) ? "b" : "a", lock_falls[channel]));
+    end
+    else
+      cycles(6000);
     expect_decoding(0, 100);
     expect_decoding(1, 100);
+  endtask
+
+  // Sample both lock flags every 50 cycles for count cycles. A flag that
+  // falls after it rose is counted.
+  int lock_falls [2] = '{0, 0};
+  bit lock_seen [2] = '{0, 0};
+
+  task automatic watch_locks(input int count);
+    logic [1:0] flags;
+    for (int n = 0; n < count; n += 50) begin
+      cycles(50);
+      flags = {sym_b_lock === 1'b1, sym_a_lock === 1'b1};
+      for (int channel = 0; channel < 2; channel++) begin
+        if (flags[channel])
+          lock_seen[channel] = 1;
+        else if (lock_seen[channel]) begin
+          lock_falls[channel]++;
+          lock_seen[channel] = 0;
+          $display("channel %s: lock fell at %0.0f ns", (channel != 0) ? "b" : "a", $realtime);
+        end
+      end
+    end
+  endtask
+
+  // Bring-up from taps that the chip itself converged: both channels blind to
+  // LOCKED, frozen, every tap read back; then rst_n, the settings again, the
+  // taps written back while the channels wait in TIMING, FREEZE cleared, 5,000
+  // cycles, both locks, and the 50,000-cycle workload. Every word with lock
+  // high must be a sent one, no lock may fall, and both channels must decode
+  // at the symbol rate over the workload.
+  task automatic test_readback();
+    logic [31:0] kept [2][LANES][TAPS];
+    realtime released;
+    realtime deadline;
+    real rate;
+    bit [1:0] locked;
+    bit [1:0] entered;
+    int state;
+    load_case("readback", 0);
+    watchdog_ns = (param_or("blind_cycles", 300000) + 200000) * period_ns;
+    power_on();
+    write_settings();
+    for (int channel = 0; channel < 2; channel++)
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, 16'h0));
+    write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
+    deadline = $realtime + param_or("blind_cycles", 300000) * period_ns;
+    while (locked != 2'b11 && $realtime < deadline) begin
+      cycles(200);
+      for (int channel = 0; channel < 2; channel++)
+        if (!locked[channel]) begin
+          realtime asked;
+          asked = $realtime;
+          channel_state(channel, state);
+          note_state(channel, state, asked);
+          locked[channel] = (state == STATE_LOCKED);
+        end
+    end
+    check(locked == 2'b11, $sformatf("blind acquisition: channels locked %b within the case", locked));
+    for (int channel = 0; channel < 2; channel++)
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_FREEZE));
+    for (int channel = 0; channel < 2; channel++)
+      for (int lane = 0; lane < LANES; lane++)
+        read_lane(channel, lane, kept[channel][lane]);
+    $display("taps read back at %0.0f ns", $realtime);
+
+    pulse_rst_n(20);
+    after_release();
+    cycles(10);
+    write_settings();
+    for (int channel = 0; channel < 2; channel++)
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_FREEZE | CH_DD_START));
+    write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
+    for (int channel = 0; channel < 2; channel++) begin
+      wait_state(channel, STATE_TIMING, 20000);
+      for (int lane = 0; lane < LANES; lane++)
+        write_lane(channel, lane, kept[channel][lane]);
+    end
+    for (int channel = 0; channel < 2; channel++)
+      release_channel(channel);
+    released = $realtime;
+    $display("FREEZE cleared at %0.0f ns", released);
+
+    dd_seen = '{0, 0};
+    entered = 2'b00;
+    deadline = $realtime + 100000 * period_ns;
+    while (entered != 2'b11 && $realtime < deadline) begin
+      for (int channel = 0; channel < 2; channel++)
+        if (!entered[channel]) begin
+          realtime asked;
+          asked = $realtime;
+          channel_state(channel, state);
+          note_state(channel, state, asked);
+          entered[channel] = (state >= STATE_DD);
+        end
+      cycles(200);
+    end
+    $display("both channels in DD %0.0f cycles after FREEZE was cleared", ($realtime - released) / period_ns);
+
+    watch_locks(5000);
+    wait_lock(2'b11, 60000);
+    $display("both channels locked %0.0f cycles after FREEZE was cleared", ($realtime - released) / period_ns);
+    lock_seen = '{1, 1};
+    u_mon_a.start_window();
+    u_mon_b.start_window();
+    watch_locks(50000);
+    for (int channel = 0; channel < 2; channel++) begin
+      rate = decoded_rate(channel);
+      $display("channel %s: %0d words in the workload, %0.4f Msym/s", (channel != 0) ? "b" : "a",
+               (channel != 0) ? u_mon_b.window_words : u_mon_a.window_words, rate);
+      check(lock_falls[channel] == 0, $sformatf("channel %s lost its lock %0d times", (channel != 0) ? "b" : "a",
+                                                lock_falls[channel]));
+      check(rate >= 0.99 * param_real({"symbol_rate_", (channel != 0) ? "b" : "a"}) / 1.0e6,
+            $sformatf("channel %s decoded at %0.4f Msym/s over the workload", (channel != 0) ? "b" : "a", rate));
+      expect_decoding(channel, 1000);
+    end
+    check(sym_a_lock === 1'b1 && sym_b_lock === 1'b1, "both channels locked at the end of the workload");
   endtask
 
   // every tap written and read back while the other channel decodes, and
@@ -2190,6 +2355,7 @@ module demod_tb;
       "adjacent": test_decode("adjacent", 10000, 200);
       "kept": test_decode("kept", 50000, 1000);
       "blind": test_blind();
+      "readback": test_readback();
       "taps": test_taps();
       "spi_cut": test_spi_cut();
       "resets": test_resets();

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Random starts by the hundred on both chips, every word held to the sent ones.
+
+  start_sets.py edges FOLDER      blind starts at both ends of the symbol-rate
+                                  range (5.00 and 5.60 Msym/s), channel A
+                                  256-QAM at one edge of the pull-in range and
+                                  channel B 64-QAM at the other
+  start_sets.py phases FOLDER     blind starts at 5.60 Msym/s, channel A
+                                  256-QAM 200 ppm slow and B 64-QAM 200 ppm
+                                  fast, with the symbol timing stepped over
+                                  100 points of a symbol
+  start_sets.py readback FOLDER   bring-up from taps that the chip converged
+                                  and the host read back (the bench's
+                                  readback run): both channels 256-QAM, half
+                                  the starts at 5.360537 Msym/s with 150 to
+                                  200 ppm either way, half at 5.45 Msym/s
+                                  within 50 ppm
+
+Each start draws its rate offsets, carrier offsets, carrier phases and
+symbol timing from its own seed. The cases do not depend on the chip, so one
+case serves both benches. An edges run must raise timing lock within 0.5 ms
+(68,500 cycles) of the enable, lock both channels, keep both locks for
+50,000 cycles and send no wrong word. A readback run must keep both locks
+through its 55,000 cycles after FREEZE is cleared, decode at the symbol rate
+and send no wrong word. The check passes when every run passes. With
+--samples the cases are cut short, and a cut of 20,000 ADC samples must fail
+the check.
+"""
+
+import argparse
+import concurrent.futures
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import decoder_check  # noqa: E402
+import gen_cases  # noqa: E402
+
+CHIPS = {"demod_chip": 1, "demod_chip_2l": 2}
+STARTS = 120
+FIRST_SEED = {"edges": 1000, "phases": 3000, "readback": 2000}
+SAMPLES = {"edges": 200000, "phases": 200000, "readback": 260000}
+# the bench's run of each set, which reads the case of the same name
+TESTS = {"edges": "blind", "phases": "blind", "readback": "readback"}
+
+# the host's settings for every start (integration notes)
+BENCH = {
+    "edges": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000, "hold_cycles": 50000,
+              "poll_cycles": 200, "timing_lock_cycles": 68500, "quick_blind": 1},
+    "phases": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000, "hold_cycles": 50000,
+               "poll_cycles": 200, "timing_lock_cycles": 68500, "quick_blind": 1},
+    "readback": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000},
+}
+
+
+def draw(kind, seed):
+    """Symbol rate and per channel (QAM order, rate offset in ppm, carrier offset
+    in Hz, intermediate frequency, carrier phase, symbol timing) of one start."""
+    rng = np.random.default_rng(seed)
+    index = seed - FIRST_SEED[kind]
+    if kind != "readback":
+        rate = 5.00e6 if index % 2 == 0 else 5.60e6
+        sign = 1 if (index // 2) % 2 == 0 else -1
+        orders, ppms, frequencies = (256, 64), (200 * sign, -200 * sign), (16e6, 16e6)
+    else:
+        frequencies = (16e6, 15.6e6)
+        orders = (256, 256)
+        if index % 2 == 0:
+            rate = 5.360537e6
+            sign = 1 if (index // 2) % 2 == 0 else -1
+            ppms = (round(sign * rng.uniform(150, 200)), round(-sign * rng.uniform(150, 200)))
+        else:
+            rate = 5.45e6
+            ppms = tuple(round(rng.uniform(-50, 50)) for _ in range(2))
+    carriers = tuple(round(rng.uniform(-3000, 3000)) for _ in range(2))
+    phases = tuple(round(rng.uniform(0, 2 * np.pi), 3) for _ in range(2))
+    timings = tuple(round(rng.uniform(0, 1), 3) for _ in range(2))
+    if kind == "phases":
+        rate, orders, ppms, frequencies = 5.60e6, (256, 64), (-200, 200), (16e6, 16e6)
+        carriers = (-444, -306)
+        timings = (index / 100, (index / 100 + 0.5) % 1.0)
+    return rate, tuple(zip(orders, ppms, carriers, frequencies, phases, timings))
+
+
+def describe(kind, seed):
+    rate, specs = draw(kind, seed)
+    return (f"{rate / 1e6:.6f} Msym/s, "
+            + ", ".join(f"{name} {qam}-QAM {ppm:+d} ppm {carrier:+d} Hz timing {timing:.3f}"
+                        for name, (qam, ppm, carrier, _, _, timing) in zip("AB", specs)))
+
+
+def write_case(folder, kind, seed, samples):
+    output = os.path.join(folder, "cases", f"{kind}_{seed}_{samples}")
+    name = TESTS[kind]
+    if os.path.exists(os.path.join(output, name, "params.txt")):
+        return output
+    rate, specs = draw(kind, seed)
+    channels = [gen_cases.channel(qam, seed * 2 + n, rate, blind=True, intermediate_frequency=frequency,
+                                  carrier_offset=carrier, carrier_phase=phase, start_phase=timing,
+                                  rate_offset_ppm=ppm, es_n0_db=37)
+                for n, (qam, ppm, carrier, frequency, phase, timing) in enumerate(specs)]
+    purpose = ("bring-up from read-back taps, " if kind == "readback"
+               else "blind start at an edge of the pull-in range, ") + describe(kind, seed)
+    case = gen_cases.Case(samples, channels[0], channels[1], False, purpose, bench=BENCH[kind])
+    gen_cases.generate(name, with_taps=False, output=output, table={name: case})
+    return output
+
+
+def run(folder, kind, chip, binary, seed, samples):
+    cases = os.path.join(folder, "cases", f"{kind}_{seed}_{samples}")
+    test = TESTS[kind]
+    log = os.path.join(folder, chip, f"{kind}_{seed}_{samples}.log")
+    with open(log, "w") as handle:
+        status = subprocess.call([binary, "+verilator+seed+1", f"+test={test}", "+period_ns=7.3",
+                                  f"+cases={cases}", "+sent_words_only"],
+                                 cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+    lines = open(log).read().splitlines()
+    passed = status == 0 and "BENCH PASS" in lines
+    failures = [line for line in lines if line.startswith(("FAIL", "%Error", "ERROR"))]
+    text = (f"{chip} {kind} seed {seed} ({describe(kind, seed)}): "
+            + ("BENCH PASS" if passed else f"bench fails: {failures[0] if failures else 'no verdict'}")
+            + f", see {log}")
+    return passed, text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("kind", choices=sorted(FIRST_SEED))
+    parser.add_argument("folder")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--chips", default=",".join(CHIPS))
+    parser.add_argument("--starts", type=int, help=f"starts of the set (default {STARTS}, 100 for phases)")
+    parser.add_argument("--seeds", help="comma-separated seeds to run instead")
+    parser.add_argument("--samples", type=int, help="cut every case to so many ADC samples")
+    args = parser.parse_args()
+
+    folder = os.path.abspath(args.folder)
+    chips = args.chips.split(",")
+    if any(chip not in CHIPS for chip in chips):
+        parser.error(f"chips are {', '.join(CHIPS)}")
+    samples = args.samples or SAMPLES[args.kind]
+    seeds = ([int(seed) for seed in args.seeds.split(",")] if args.seeds
+             else list(range(FIRST_SEED[args.kind],
+                             FIRST_SEED[args.kind] + (args.starts or (100 if args.kind == "phases" else STARTS)))))
+    binaries = {}
+    for chip in chips:
+        os.makedirs(os.path.join(folder, chip), exist_ok=True)
+        binaries[chip] = decoder_check.build(os.path.join(folder, chip), args.jobs, chip)
+    with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
+        list(pool.map(write_case, [folder] * len(seeds), [args.kind] * len(seeds), seeds,
+                      [samples] * len(seeds)))
+    jobs = [(chip, seed) for seed in seeds for chip in chips]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda job: run(folder, args.kind, job[0], binaries[job[0]], job[1], samples),
+                                jobs))
+    for _, text in results:
+        print(text)
+    for chip in chips:
+        runs = [passed for (name, _), (passed, _) in zip(jobs, results) if name == chip]
+        print(f"{chip}: {sum(runs)} of {len(runs)} {args.kind} starts pass")
+    misses = sum(1 for passed, _ in results if not passed)
+    if misses:
+        print(f"FAIL {args.kind} starts: {len(results) - misses} of {len(results)} runs pass")
+        return 1
+    print(f"PASS {args.kind} starts: all {len(results)} runs pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
