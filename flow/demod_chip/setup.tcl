@@ -20,7 +20,7 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 # to tie_group neighbouring pins of one SRAM and one level within tie_span um;
 # a group of one keeps a tie cell on every pin
 set tie_group 8
-set tie_span 20.0
+set tie_span 40.0
 set adc_master demod_adc
 set lane_master ffe_lane
 

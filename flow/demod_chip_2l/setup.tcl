@@ -12,8 +12,6 @@ set top demod_chip_2l
 # netlist measured 54.0% on 562 rows, so the core has four more.
 set core_rows 566
 
-# The derivative keeps a tie cell on every tied SRAM pin: with shared tie
-# cells its revision C netlist filled 52.4% of the free core after the
-# clock tree, under the 53% within 0.5 point of the plan, and with one on
-# every pin it fills the band
-set tie_group 1
+# Tied SRAM pins share tie cells as on the one-lane chip
+set tie_group 8
+set tie_span 20.0
