@@ -262,8 +262,8 @@ cycles (7.48 us) in TIMING, BLIND and DD. When it reaches that state's
 ``TIMEOUT_x`` is set in ``IRQ_STATUS``. The reset values give 1.9 ms for
 timing lock, 31 ms for blind acquisition (about 170,000 symbols at
 5.36 Msym/s) and 7.7 ms from decision-directed mode to lock.
-A channel reaches ``timing_ready_x`` four to fifteen lock windows of 256
-symbols (about 0.2 to 0.8 ms) after timing lock rises, inside the timing
+A channel reaches ``timing_ready_x`` three to thirteen lock windows of 256
+symbols (about 0.15 to 0.7 ms) after timing lock rises, inside the timing
 timeout. A blind start
 can time out, and lock after the restart that follows.
 

@@ -312,13 +312,12 @@ channel of the unit bench the change has a spread of 150 to 300 (730 for a
 correction, so that the mean is right at the top of the range too.
 
 After the release the same registers hold the integrator, whose change over
-a window is a quarter of the proportional path's sum over it. The loop raises
-``timing_ready_x`` at the end of the second window in a row under lock in
-which the integrator moved by less than 96 (``STILL``, 3 in units of 32), which
-puts the phase within about 0.02 of a symbol of where the loop holds it, and
-at the seventh window after the release at the latest. The first window after
-the release does not count, since it compares the last mean with the loaded
-integrator. Only then does the sequencer leave TIMING for BLIND or DD
+a window is a quarter of the proportional path's sum over it, and the first
+change is counted from the loaded value. The loop raises ``timing_ready_x``
+at the end of the second window in a row under lock in which the integrator
+moved by less than 96 (``STILL``, 3 in units of 32), which puts the phase
+within about 0.02 of a symbol of where the loop holds it, and at the sixth
+window after the release at the latest. Only then does the sequencer leave TIMING for BLIND or DD
 (:doc:`control`), so neither blind nor decision-directed adaptation starts on
 a phase that is still moving. A channel started from kept taps depends on
 this most: the taps that the chip converged assume the phase that the loop

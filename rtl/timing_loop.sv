@@ -9,8 +9,8 @@
 // released once two changes of it in a row are small, loaded with the mean
 // of the last two windows, which hands it the rate offset without a swing.
 // The channel may leave TIMING (timing_ready_x) once the integrator has held
-// still over two windows, so the equalizer never adapts on a phase that is
-// still being handed over.
+// still over two windows, or six windows after the release, so the equalizer
+// never adapts on a phase that is still being handed over.
 // Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
@@ -66,9 +66,10 @@ module timing_loop (
   // under 3 means the phase lies within about 0.02 of a symbol of where the
   // loop holds it
   localparam logic signed [13:0] STILL = 14'sd3;
-  // windows under lock before the integrator is released, or the channel
-  // made ready, unsettled
+  // windows under lock before the integrator is released unsettled, and
+  // after the release before the channel is made ready unsettled
   localparam logic [2:0] HELD_MAX = 3'd7;
+  localparam logic [2:0] READY_MAX = 3'd5;
 
   // detector memory per channel
   logic signed  [7:0] mid_i [2];
@@ -142,6 +143,7 @@ module timing_loop (
   logic               settled;
   logic               last_settled [2];
   logic               release_now;
+  logic signed [13:0] preload_sum;
   logic signed [17+FRACTION:0] preload;
   logic               released [2];
   logic         [2:0] windows [2];
@@ -355,7 +357,8 @@ module timing_loop (
                        && ((settled && last_settled[judge_chan]) || (windows[judge_chan] == HELD_MAX));
   // the two means of the clamped correction sum to under 4,096, so the load
   // stays inside the integrator's limit
-  assign preload = (18+FRACTION)'(14'(judge_mean) + 14'(window_mean[judge_chan])) <<< (5 + FRACTION);
+  assign preload_sum = 14'(judge_mean) + 14'(window_mean[judge_chan]);
+  assign preload = (18+FRACTION)'(preload_sum) <<< (5 + FRACTION);
   assign reverse = (judge_margin < -judge_total);
   // a channel has had its first lock once it counts windows under lock
   for (genvar c = 0; c < 2; c++) begin : g_acquired
@@ -401,7 +404,9 @@ module timing_loop (
             boost[c] <= 2'd0;
           end
           lock[c] <= lock_next;
-          window_mean[c] <= judge_mean;
+          // at the release the loaded integrator, in the units it is read in
+          // afterwards, so that the next window's change is its own
+          window_mean[c] <= release_now ? 13'(preload_sum) : judge_mean;
           last_settled[c] <= lock_next && settled && !release_now;
           released[c] <= released[c] || release_now;
           // windows under lock, first up to the release and then from it
@@ -410,10 +415,8 @@ module timing_loop (
           end else if (lock_next && !ready[c] && (windows[c] != HELD_MAX)) begin
             windows[c] <= windows[c] + 3'd1;
           end
-          // the first change after the release compares two kinds of mean
           ready[c] <= ready[c] || (released[c] && lock_next
-                                   && ((settled && last_settled[c] && (windows[c] >= 3'd2))
-                                       || (windows[c] == HELD_MAX)));
+                                   && ((settled && last_settled[c]) || (windows[c] == READY_MAX)));
           label_flip[c] <= !acquired[c] && !lock_next && reverse && last_reverse[c];
           last_reverse[c] <= reverse && !(last_reverse[c] && !acquired[c]);
         end else begin
