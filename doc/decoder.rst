@@ -1024,6 +1024,16 @@ restarted codes there, and the run stopped on ``interrupt causes 0x0022
 after channel a lost its signal``. Release 1.1 ran 35 us past the restart in
 the same runs and passed only because channel B's lock outlasted it.
 
+Since a channel leaves TIMING only once its timing loop holds the rate offset
+in the integrator (:doc:`frontend`, Timing loop), channels lock up to a few
+lock windows later, and four more records are longer for it, each a new
+record of the released case's settings from ``scripts/rev_b_designs.py``:
+adjacent (45,000 samples) and plain (90,000, dp_reset's) on both chips, and
+carrier_echo on the one-lane chip (60,000, was 45,000) and on the derivative
+(60,000). On the former records adjacent locked about 20 us before its
+samples ended, and dp_reset's channel A did not lock again after its resets
+before the codes ran out.
+
 The check must see the reference with 7-bit metrics differ on some run, and
 that rests on single compares of two costs that are 64 or more apart, where
 the wrong choice changes a word. Of the records written from the code of

@@ -32,8 +32,14 @@ REFERENCES = {'demod_chip': 'tests/cases_revb', 'demod_chip_2l': 'tests/cases_re
 # fault: from zeros its signal loss ends 7 us after the codes start over, and
 # from the random starts of seeds 1 and 3, whose trellis sync comes 80 us
 # later in both releases, channel B loses its lock on the restarted codes.
-# The derivative's echo record is already 45,000 samples long.
-LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 45000}, 'demod_chip_2l': {'qam64': 45000}}
+# Since a channel leaves TIMING only once its timing loop holds the rate
+# offset in the integrator, channels lock up to a few lock windows later:
+# adjacent then locks about 20 us before its 30,500 samples end, in dp_reset's
+# plain record channel A does not lock again after the reset before the codes
+# run out, and the echo records of 45,000 samples end before channel A locks
+# after dp_reset's reset or on the derivative.
+LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000},
+                'demod_chip_2l': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000}}
 # Longer records that continue the released one, whose samples they repeat
 # before their own. A new record of the whole length has other noise, and the
 # released qam64 holds the only stretch of the bench's records where a 7-bit

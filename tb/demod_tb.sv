@@ -554,6 +554,7 @@ module demod_tb;
     for (int channel = 0; channel < 2; channel++)
       if (mask[channel])
         release_channel(channel);
+    wait_dd(mask);
   endtask
 
   task automatic release_channel(input int channel);
@@ -980,6 +981,7 @@ module demod_tb;
     realtime rise [2];
     realtime fall [2];
     realtime deadline;
+    bit [1:0] entered;
     write_reg(REG_UNLOCK_LEVEL, 16'h0);
     for (int channel = 0; channel < 2; channel++) begin
       unwatch_channel(channel);
@@ -994,11 +996,18 @@ module demod_tb;
     for (int channel = 0; channel < 2; channel++)
       write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_DD_START));
 
+    // the lock waits count from DD, so the channels' states are read until
+    // both are there, one read between pin samples
     rise = '{0.0, 0.0};
     fall = '{0.0, 0.0};
+    entered = 2'b00;
+    dd_seen = '{0, 0};
     deadline = $realtime + stream_cycles_left(2'b11) * period_ns;
     while ((fall[0] == 0.0 || fall[1] == 0.0) && $realtime < deadline) begin
-      @(negedge fwd_clk);
+      if (entered != 2'b11)
+        read_dd_once(entered);
+      else
+        @(negedge fwd_clk);
       if (rise[0] == 0.0 && sym_a_lock === 1'b1)
         rise[0] = $realtime;
       if (rise[0] != 0.0 && fall[0] == 0.0 && sym_a_lock !== 1'b1)
@@ -1071,6 +1080,36 @@ module demod_tb;
     else
       u_mon_a.enabled_from = mark;
   endfunction
+
+  // After FREEZE is cleared: poll the channels in mask until they reach DD,
+  // which they do once their timing loops are ready, so that their lock
+  // waits count from there.
+  task automatic read_dd_once(inout bit [1:0] entered);
+    int state;
+    for (int channel = 0; channel < 2; channel++)
+      if (!entered[channel]) begin
+        realtime asked;
+        asked = $realtime;
+        channel_state(channel, state);
+        note_state(channel, state, asked);
+        entered[channel] = (state >= STATE_DD);
+      end
+  endtask
+
+  task automatic wait_dd(input bit [1:0] mask, input int limit_cycles = 150000);
+    bit [1:0] entered;
+    realtime deadline;
+    entered = ~mask;
+    dd_seen = '{!mask[0] && dd_seen[0], !mask[1] && dd_seen[1]};
+    deadline = $realtime + limit_cycles * period_ns;
+    while (entered != 2'b11 && $realtime < deadline) begin
+      read_dd_once(entered);
+      if (entered != 2'b11)
+        cycles(200);
+    end
+    check(entered == 2'b11, $sformatf("channels %b not in DD within %0d cycles of the release", ~entered & mask,
+                                      limit_cycles));
+  endtask
 
   // blind acquisition from the initial taps to lock
   task automatic test_blind();
@@ -1190,7 +1229,6 @@ module demod_tb;
     realtime deadline;
     real rate;
     bit [1:0] locked;
-    bit [1:0] entered;
     int state;
     load_case("readback", 0);
     watchdog_ns = (param_or("blind_cycles", 300000) + 200000) * period_ns;
@@ -1236,20 +1274,7 @@ module demod_tb;
     released = $realtime;
     $display("FREEZE cleared at %0.0f ns", released);
 
-    dd_seen = '{0, 0};
-    entered = 2'b00;
-    deadline = $realtime + 100000 * period_ns;
-    while (entered != 2'b11 && $realtime < deadline) begin
-      for (int channel = 0; channel < 2; channel++)
-        if (!entered[channel]) begin
-          realtime asked;
-          asked = $realtime;
-          channel_state(channel, state);
-          note_state(channel, state, asked);
-          entered[channel] = (state >= STATE_DD);
-        end
-      cycles(200);
-    end
+    wait_dd(2'b11);
     $display("both channels in DD %0.0f cycles after FREEZE was cleared", ($realtime - released) / period_ns);
 
     watch_locks(5000);
@@ -1293,7 +1318,7 @@ module demod_tb;
     // full scale that got through would stop it decoding.
     load_channel_taps(1);
     release_channel(1);
-    wait_state(1, STATE_DD, 20000);
+    wait_dd(2'b10);
     for (int lane = 0; lane < LANES; lane++)
       check_lane_access(0, lane);
     expect_refused_read(1, FFE_LANES + 1, 5, "channel adapting");
@@ -1311,6 +1336,7 @@ module demod_tb;
     wait_state(0, STATE_TIMING, 20000);
     load_channel_taps(0);
     release_channel(0);
+    wait_dd(2'b01);
     wait_lock(2'b01, DECODE_CYCLES);
     write_reg(channel_reg(1, CH_CTRL), channel_mode(1, CH_FREEZE | CH_DD_START));
     read_tap(1, CENTRE_LANE, CENTRE_INDEX, tap);
@@ -1512,7 +1538,7 @@ module demod_tb;
     logic [15:0] value;
     logic [31:0] tap;
     logic [31:0] kept;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 4.0e6;
     load_case("plain");
     power_on();
     note_start();
@@ -1763,6 +1789,7 @@ module demod_tb;
       end
     for (int channel = 0; channel < 2; channel++)
       release_channel(channel);
+    wait_dd(2'b11);
   endtask
 
   function automatic void fwd_check_running(string what);
@@ -1821,6 +1848,7 @@ module demod_tb;
     wait_state(0, STATE_TIMING, 20000);
     load_channel_taps(0);
     release_channel(0);
+    wait_dd(2'b01);
     wait_lock(2'b01, DECODE_CYCLES);
     cycles(5000);
     expect_decoding(0, 100);
@@ -1860,6 +1888,7 @@ module demod_tb;
     wait_state(1, STATE_TIMING, 20000);
     load_channel_taps(1);
     release_channel(1);
+    wait_dd(2'b10);
     wait_lock(2'b10, DECODE_CYCLES);
     cycles(5000);
     expect_decoding(1, 400);
