@@ -296,7 +296,7 @@ be mixed without a failure. Both GDS files take the lane in as the one cell
    * - ``demod_chip_2l``
      - the two-lane derivative
      - 2
-     - 2,400.00 x 2,865.24 um
+     - 2,400.00 x 2,876.58 um
 
 The derivative's scan chains hold 2,761, 2,762, 2,761 and 2,762 flops. Chain 0
 holds the segment of the east lane and chain 1 that of the west lane, 1,155

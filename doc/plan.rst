@@ -453,15 +453,13 @@ um2 of standard cells in 1,915,012 um2 of free core, where its keep-outs'
 overlap of 4,468 um2 counts once.
 
 Revision C's netlist (the clause's trellis code, the interpolator step limit)
-filled 54.0% of the free core on 562 rows. Four more rows (566, 2,139.48 um)
-make the die 2,400.00 x 2,865.24 um (6,876,576 um2, under the goal of
-7,050,000 um2); 568 rows gave 52.4% after the clock tree, under the band.
-The derivative keeps a tie cell on every tied SRAM pin (1,293 tie cells):
-with the one-lane chip's sharing its netlist of revision C's fourth run
-filled 52.4% after the clock tree. ``make utilization CHIP=demod_chip_2l``
-measures 53.5% on the routed layout (1,035,612 um2 of cells in 1,935,945
-um2, 0.006 point inside the band) and the floorplan check 52.9% after the
-clock tree (1,023,432 um2).
+filled 54.0% of the free core on 562 rows, and four more rows (566) took it
+into the band. The netlist of the timing loop's settled hand-over filled
+53.6% on 566 rows with shared tie cells, so the core has three more: 569
+rows (2,150.82 um) make the die 2,400.00 x 2,876.58 um (6,903,792 um2, under
+the goal of 7,050,000 um2). Tied SRAM pins share tie cells as on the
+one-lane chip (up to eight within 20 um). The routed figures are in the
+README and run record ``revision-c-5``.
 
 The second lane takes the east half of the lane band, flush with the core's
 east edge. Each lane has its sample, clock, reset and scan pins in one field

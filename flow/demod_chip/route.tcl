@@ -117,11 +117,11 @@ set stage route
 # test_mode pad's wide net and the SRAMs' outputs sat within 3% of their limits).
 # Sign-off read the longest wires (the scan inputs' run across the die to
 # their chains' first flops) up to 0.06 ns slower than the global routes, so
-# setup is repaired with a margin of 0.10 ns; 0.15 ns added 215 buffers and
+# setup is repaired with a margin of 0.08 ns; 0.15 ns added 215 buffers and
 # 1,547 upsized cells to the one-lane chip for slack that sign-off never needs.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.10
+repair_timing -setup -setup_margin 0.08
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
