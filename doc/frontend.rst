@@ -308,8 +308,9 @@ in units of 64), where the window before did the same, the integrator is
 loaded with the mean of the two windows and released. A channel whose means
 never settle is released so at its eighth window under lock. In a locked
 channel of the unit bench the change has a spread of 150 to 300 (730 for a
-64-QAM channel with equal-level neighbours). The sums take the limited
-correction, so that the mean is right at the top of the range too.
+64-QAM channel with equal-level neighbours). The sums take the correction
+as the interpolator took it, after the headroom limit, so that the mean is
+right at the top of the range too.
 
 After the release the same registers hold the integrator, whose change over
 a window is a quarter of the proportional path's sum over it, and the first
@@ -317,9 +318,9 @@ change is counted from the loaded value. The loop raises ``timing_ready_x``
 at the end of the second window in a row under lock in which the integrator
 moved by less than 96 (``STILL``, 3 in units of 32), which puts the phase
 within about 0.02 of a symbol of where the loop holds it, and at the sixth
-window after the release at the latest. Only then does the sequencer leave TIMING for BLIND or DD
-(:doc:`control`), so neither blind nor decision-directed adaptation starts on
-a phase that is still moving. A channel started from kept taps depends on
+window after the release at the latest. Only then does the sequencer leave
+TIMING for BLIND or DD (:doc:`control`), so neither blind nor
+decision-directed adaptation starts on a phase that is still moving. A channel started from kept taps depends on
 this most: the taps that the chip converged assume the phase that the loop
 holds with the rate offset in the integrator, and decision-directed adaptation
 from them does not recover once that phase has moved by a few hundredths of
@@ -332,8 +333,9 @@ proportional path corrects 0.0029 of the offset per symbol and the released
 integrator 2.8e-6. That is a natural period of about 3,800 symbols, a
 damping of about 0.87 and a noise bandwidth of 0.001 of the symbol rate,
 so the integrator takes over what the loaded mean left without an overshoot
-that would move the sampling phase under lock. The first design cut the mid sample to six bits and ran its integrator sixteen
-times as fast as this one from the start: a period of 940 symbols, a damping
+that would move the sampling phase under lock. The first design cut the mid
+sample to six bits and ran its integrator sixteen times as fast as this one
+from the start: a period of 940 symbols, a damping
 of 0.2 and a noise bandwidth of 0.0046. That loop raised the detector's
 low-frequency noise near its natural period, and the sampling phase wandered
 by up to 0.08 of a symbol within 480 symbols, more than the equalizer
@@ -950,10 +952,12 @@ Open points
   with the bench's seeds 2 and 3 as well, and the workload test from 16
   points of its record (the eight above and 500, 4,000, 6,000, 7,000,
   10,000, 11,000, 12,000 and 13,000), each with the sampling phase within
-  0.031 to 0.084 of a symbol over any 480 symbols. Its damping of 0.43 is
-  still below the 0.7 we aimed at: the integrator 8 times slower gives 0.61
-  but failed blind (channel A stayed in BLIND until cycle 108,000), and more
-  proportional gain raised the wander.
+  0.031 to 0.084 of a symbol over any 480 symbols. Its damping was 0.43:
+  the integrator 8 times slower gave 0.61 but failed blind (channel A stayed
+  in BLIND until cycle 108,000), and more proportional gain raised the
+  wander. The present loop loads its integrator with the settled offset
+  before it runs four times slower (damping 0.87), which the held-integrator
+  variants above did not.
 * A second line of changes kept acquisition exactly as it was and changed
   only the tracking of a locked channel. At lock the integrator restarted
   from its running mean over about 1,024 symbols and then ran four times
