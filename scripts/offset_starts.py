@@ -57,8 +57,7 @@ STARTS = {
 }
 
 # Echoes of each channel, as (delay in symbols, gain): the blind starts' 64-QAM
-# channel B takes the echo of the chip's blind case, without which it can pass
-# BLIND between two of the bench's status reads
+# channel B takes the echo of the chip's blind case
 ECHOES = {"kept": ([], []), "top": ([], [(2, 0.04 - 0.02j)])}
 
 # ADC samples per case, and for the blind run the cycles that the bench waits
@@ -82,8 +81,11 @@ def write_case(folder, kind, seed, ffe_lanes, samples):
                + ", ".join(f"{name} {qam}-QAM {ppm:+d} ppm {carrier:+d} Hz"
                            for name, (qam, ppm, carrier, _) in zip("AB", specs)))
     name = "kept" if kind == "kept" else "blind"
+    # Channel B leaves BLIND at its first window end once the timing loop is
+    # ready, which can fall between two status reads, so the blind run waives
+    # the check that a read finds it there
     bench = {} if kind == "kept" else {"blind_cycles": BLIND_CYCLES, "hold_cycles": HOLD_CYCLES,
-                                         "poll_cycles": POLL_CYCLES}
+                                         "poll_cycles": POLL_CYCLES, "quick_blind": 1}
     case = gen_cases.Case(samples, channels[0], channels[1], kind == "kept", purpose, bench=bench)
     gen_cases.generate(name, with_taps=kind == "kept", output=output, ffe_lanes=ffe_lanes, table={name: case})
     return output, name
