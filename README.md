@@ -20,17 +20,19 @@ The sources are revision C: release 1.2's lock confirmation and revision
 field, with these repairs. The trellis code is that of ITU-T J.83 Annex B,
 clause B.5.5. The symbol rate may lie between 5.00 and 5.60 Msym/s, and the
 interpolator step stays at 1.5 or more at every rate. The timing integrator
-is released once the loop has settled under timing lock, on every start of
-both chips. The word ports change only on the edge that raises `fwd_clk`
+is loaded with the rate offset once the loop has settled under timing lock,
+the channel leaves TIMING only once the integrator holds still, and a
+half-symbol label flip takes the sampling phase off the timing detector's
+unstable point, on every start of both chips. The word ports change only on the edge that raises `fwd_clk`
 through a datapath reset. The ADC clock and `fwd_clk` end their phases on
 core edges at `rst_n`. In blind mode the carrier loop keeps the fourth-power
 detector until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
 derivative). Revision C is a new run of the flow on all three levels
 (`doc/plan.rst`, Revisions).
 
-![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 9d91ac9](runs/demod_chip-final-7.png)
+![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 27594e6](runs/demod_chip-final-8.png)
 
-The derivative's GDS from the same run is `runs/demod_chip_2l-final-6.png`.
+The derivative's GDS from the same run is `runs/demod_chip_2l-final-7.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -39,34 +41,42 @@ interface, unit and ADC chapters, the timing constraints
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
 runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
-to `runs/revision-c-4.rst`.
+to `runs/revision-c-5.rst`.
 
-**Status: signed off by the project's rule.** One `make signoff` at the
-release bar, from a clean clone of `9d91ac9` with an empty build folder,
-gave SIGNOFF PASS on every level of revision C (`ffe_lane` 30 checks,
-`demod_chip` 31, `demod_chip_2l` 31), and every own check of that run passed
-on both chips (`runs/revision-c-4.rst`). Gate simulation passes from every
-random start on both chips. `signoff/pending` lists no item. `make ci
-THREADS=7 CPUS=8-14`, the test command of `.ci/run` on CPUs beside the
-release run, passed 39 of 39 steps in 33 minutes on a clean clone of
-`9d91ac9` with an empty HOME. The last release, 1.2, is `7c947b6`.
+**Status: not signed off by the project's rule; the release run of
+`27594e6` is in progress.** One `make signoff` at the release bar, from a
+clean clone of `27594e6` with an empty build folder, has given SIGNOFF PASS
+on `ffe_lane` (30 checks) and `demod_chip` (31 checks); the derivative's
+sign-off and the own checks of that run are still running. Two own checks
+miss on the one-lane chip and stand in `signoff/pending`: its routed
+utilization is 53.54%, 770 um2 over 53% within 0.5 point, and 118 of its
+120 bring-ups from read-back taps pass. On the same sources the other own
+checks that simulate (`make decoder-check`, `decoder-random-start-edge`,
+the kept, edge, phase and read-back starts on both chips and their
+`-short` variants) pass at `d3557d8`, which also mends `make top-starts`
+(`runs/revision-c-5.rst`). `make ci THREADS=7 CPUS=8-14` on a clean clone
+of `27594e6` with an empty HOME passed 44 of 45 steps in 52 minutes, the
+miss being that `top-starts` case. The last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's fourth run, one `make signoff`
-at `9d91ac9` (`runs/revision-c-4.rst`): sign-off at the release bar and the
-project's own checks with `CHIP=demod_chip`. Timing is with 5% OCV and the specification's
+Every figure below comes from revision C's fifth run, one `make signoff`
+at `27594e6` (`runs/revision-c-5.rst`): sign-off at the release bar and the
+project's own checks with `CHIP=demod_chip`. Until that run's own checks
+end, the rows of flat timing, fill timing, interface timing, ADC skew, scan
+shift, reset states, pads, decoded words and hand-off give the fourth run's
+figures (`9d91ac9`, `runs/revision-c-4.rst`). Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.523 ns worst (func, slow), the slicer's valid flag into the Viterbi decoder's survivors | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.064 ns worst (func, fast), a traceback address into its survivor SRAM | sign-off slack |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.462 ns worst (func, slow), the slicer's error into the carrier loop's rotor | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.056 ns worst (func, fast), a DFE lane's write enable into its tap SRAM | sign-off slack |
 | Flat timing across the lane's edge | met in both modes, both corners | setup +0.586 ns, hold +0.061 ns | `make flat-timing` |
 | Timing with the fill in | met | setup +0.505 ns, hold +0.069 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
 | Die area | at most 6,232,500 um2 | 6,232,464 um2, release 1.1's outline | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.3% routed (53.0% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
+| Utilization of the free core | 53% within 0.5 point | missed: chip 53.54% routed (53.3% after the tree), 770 um2 over; lane 52.9% | `make utilization`, `make check-chip-floorplan` |
 | Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.307 / +0.640 ns (slow), -0.831 / +0.395 ns (fast) | `make interface-timing` |
 | SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.644 ns (slow), hold slack +25.5 ns | `make interface-timing` |
 | spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.225 ns latest (slow), slack +21.555 ns | `make interface-timing` |
@@ -75,22 +85,25 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 | Scan shift at 25 MHz | every chain | 4 chains of 2,479/2,480/2,479/2,480 flops (lane segment 1,155) flushed intact | `make scan-shift` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample of 2,000 cycles | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
-| Sustained workload, both channels | at least 5.36 Msym/s | 5.4461 Msym/s (run `workload`) | sign-off bench |
-| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.62% (7.41 mV) | sign-off ir |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4388 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
+| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.62% (7.45 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 27 of 27 items | sign-off drc, lvs |
-| Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.26% of lines, 99.33% of branches | sign-off |
+| Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,763 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,281 of 8,765 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,777 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,297 of 8,775 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
 | Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 40,029 words of thirteen runs, the twelve and the derivative's blind record, and 104,077 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
-| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts` and their `-short` variants |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes (at `d3557d8`) | `make kept-starts top-starts` and their `-short` variants |
+| Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes (at `d3557d8`) | `make edge-starts phase-starts` and their `-short` variants |
+| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | lock kept over the workload, every word right, the symbol rate | missed: 118 of 120 pass (at `d3557d8`, `signoff/pending`) | `make readback-starts` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
-| Power | | 117.47 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
-| Cells | about 32,000 (estimate) | 50,636 at synthesis at the top, 6,078 in the lane | sign-off size |
+| Power | | 125.6 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
+| Cells | about 32,000 (estimate) | 50,958 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
-Every figure below comes from the same run on the derivative
-(`runs/revision-c-4.rst`), with `CHIP=demod_chip_2l`. Its locked
+Until the fifth run's sign-off of the derivative ends, every figure below
+comes from the fourth run (`9d91ac9`, `runs/revision-c-4.rst`), with
+`CHIP=demod_chip_2l`, and the new starts from the fifth run's sources. Its locked
 limits are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
@@ -111,7 +124,8 @@ limits are the one-lane chip's with its own outline goal.
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4466 Msym/s (run `workload`) | sign-off bench |
 | Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 499 us (in the CI run at `9d91ac9`) | `make blind-start-2l` |
-| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes (at `d3557d8`) | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
+| Blind starts at both ends of the range and both edges of the pull-in range, over every start phase, and bring-ups from read-back taps | timing lock within 0.5 ms, lock kept, every word right | 120 of 120, 100 of 100 and 120 of 120 pass; cut short, none passes (at `d3557d8`) | `make edge-starts phase-starts readback-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.19 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 28 of 28 items | sign-off drc, lvs |
 | Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.4 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.19% of lines, 99.25% of branches | sign-off |
@@ -133,7 +147,9 @@ our own and not those of clause B.5.5, so they do not decode a headend's
 signal. Revision B's ECO scripts and patches stay in the tree (`eco/`,
 `flow/rev_b/`, `tools/rev_b.mk`, `signoff/*_eco1*.toml`, `designs/*_eco1.json`)
 outside the build and CI; they run at `7c947b6`, as do the checks that held
-release 1.2's rebuilt levels to release 1.1's files.
+release 1.2's rebuilt levels to release 1.1's files. The cells that the ECO
+stage listed for revision C's fourth layouts, which the present layouts do
+not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
 
 ## What is closed
 
@@ -147,14 +163,23 @@ release 1.2's rebuilt levels to release 1.1's files.
   `runs/demod_chip_2l-blind-1.rst`), the word ports at a datapath reset and
   the divided clocks at `rst_n` (bench runs `dp_reset` and `reset_transfer`).
   Each test failed on the former RTL and passes now.
-- The timing integrator's release: it waits until the proportional path's
-  mean over a lock window has stopped moving, on every start of both chips,
-  so that it never takes the rest of a pull-in for a rate offset and never
-  waits for a carrier lock that a held integrator keeps from coming. `make
-  kept-starts`, the bring-up from kept taps at up to 200 ppm either way,
-  failed 3 of 5 starts on the derivative with the former RTL (neither
-  channel locked) and passes all five on both chips now
-  (`runs/revision-c-4.rst`).
+- The timing integrator's hand-over of the rate offset: it is loaded with
+  the settled mean of the correction instead of released from zero, runs
+  four times slower (damping 0.87), and the channel leaves TIMING only once
+  it holds still. Blind starts at both ends of the symbol-rate range and
+  both edges of the pull-in range (`make edge-starts`), blind starts at
+  5.60 Msym/s over every start phase (`make phase-starts`) and bring-ups
+  from read-back taps (`make readback-starts`) failed 13, 2 and 19 of their
+  240, 200 and 240 runs on the former RTL; on this RTL they give
+  120 of 120 and 100 of 100 on both chips, and 118 of 120 on the one-lane chip
+  and 120 of 120 on the derivative (`make` at `d3557d8`, the sources of
+  `27594e6`) (`runs/revision-c-5.rst`).
+- The timing detector's unstable point: two lock windows whose mid samples
+  are the larger flip the matched filter's labels, half a symbol. `make
+  unit-unstable-point` (a quarter of the loop gain, 20 start phases) had six
+  channels lock after 0.5 ms on the former RTL and `make unit-phase-sweep`
+  one (84,228 cycles at 5.00 Msym/s); on this RTL every channel of both
+  locks in time.
 - The symbol-rate range is 5.00 to 5.60 Msym/s. At its top the step's
   headroom limit stays four times the timing loop's self-noise, and the unit
   bench's six starts at +-200 ppm there lock within 0.5 ms and hold for
@@ -175,18 +200,13 @@ release 1.2's rebuilt levels to release 1.1's files.
 - A new layout of every level from the sources: the lane equals release
   1.1's lane byte for byte, and both chips keep release 1.1's pins, pad
   order and one-lane outline; the derivative's core has 566 rows.
-- Utilization: on the one-lane chip placement lets up to eight
-  neighbouring tied pins of one SRAM share a tie cell, which takes 1,022 of
-  the 1,285 tie cells that repair places, and `make utilization` measures
-  53.3% (53.0% after the tree); the derivative keeps a tie cell on every
-  pin, since with shared ones its netlist with the settled timing release
-  filled 52.4% after the tree, and measures 53.5% (52.9% after the tree;
-  `runs/revision-c-4.rst`).
-- The blind run's lock wait: the bench reads the channels' state every 200
-  cycles instead of 1,500, so the wait that it counts from the last read in
-  BLIND no longer overstates the lock's wait past the bound; `make
-  blind-offsets` (not a sign-off step), which failed 6 to 9 of its 32
-  one-lane runs that way, passes all 32 (`doc/decoder.rst`, Open points).
+- Utilization of the derivative: its core took three more rows (569, die
+  2,400.00 x 2,876.58 um, under the goal of 7,050,000 um2) and its tied
+  SRAM pins share tie cells; `make utilization CHIP=demod_chip_2l` measures
+  53.2% routed (layout of `0cde9a2`, the flow of `27594e6`).
+- Lock waits: every bench run counts a lock's wait from the first status
+  read that finds the channel in DD, since a channel can gain trellis sync
+  while it waits in TIMING; the blind run reads every 200 cycles.
 - The one-lane decoder check's own test of the 7-bit path metric: the check
   also plays the derivative's longer blind record, the only one that holds a
   compare that 7-bit metrics decide otherwise, and every word of its
@@ -223,11 +243,22 @@ release 1.2's rebuilt levels to release 1.1's files.
   5.36 Msym/s from 0 to +-200 ppm and at 5.60 Msym/s at +-200 ppm; the
   former RTL failed the same way. Without the echo the same starts lock
   (`runs/revision-c-4.rst`, Probes).
-- Timing lock at the edges of the pull-in range can come later than the
-  specified 0.5 ms from a start whose sampling phase sits near the
-  detector's unstable point: of 24 exploratory starts at 5.00 Msym/s one
-  256-QAM channel at -200 ppm locked after 0.56 ms. The loop has no escape
-  from that point (`doc/frontend.rst`, Open points).
+- Two of the one-lane chip's 120 bring-ups from read-back taps fail (`make
+  readback-starts`, `signoff/pending`): in one (seed 2103) channel A,
+  decision-directed from its kept taps, never locks, as on the former RTL;
+  in the other (seed 2055) channel B locks 396 symbols after its trellis
+  sync, 11 past the bench's bound, with every word right. A ready rule that
+  held the channel until the third window after the integrator's release
+  passed all 240 such bring-ups, but its later locks ran past the chip
+  bench's records (`runs/revision-c-5.rst`).
+- The one-lane chip's utilization: its routed layout fills 53.54% of the
+  free core (53.3% after the clock tree), 770 um2 over 53% within 0.5
+  point. Its outline is release 1.1's at the die goal, so no rows can be
+  added, and the route stage's repairs of successive netlists of the new
+  timing loop moved the figure between 53.1% and 53.9% (`signoff/pending`,
+  `runs/revision-c-5.rst`, Layout).
+- The model's timing loop is the chip's before the settled hand-over
+  (`doc/model.rst`); the benches' starts by the hundred need no model.
 - `make top-starts` gives its 64-QAM channel an echo: without one, a clean
   channel can pass BLIND between two of the bench's status reads, and the
   bench, which asks to see BLIND, fails the run.
@@ -241,8 +272,7 @@ release 1.2's rebuilt levels to release 1.1's files.
 - In the two-state simulator the decoded words depend on the start state
   (`make decoder-random-start` fails as a listed miss; `doc/decoder.rst`,
   Open points).
-- The timing loop's damping is 0.43, not 0.7 (`doc/frontend.rst`, Open
-  points). The ADC's views and every figure behind them are our estimates.
+- The ADC's views and every figure behind them are our estimates.
   `make fill-timing` counts fill as grounded metal. The one-lane chip is
   1.7 times its planned size of about 32,000 cells. Supply sequencing and
   the power split between supplies are not simulated, and scan capture has
@@ -257,8 +287,8 @@ check-handoff` holds the chip's timing model to the timer at its ports (on
 each chip with `CHIP=`), and `make signoff` runs it on every chip. `make
 handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
-abstract. In revision C's fourth run `make signoff` wrote the hand-off
-with its manifest from the clean tree of `9d91ac9`.
+abstract. In revision C's fifth run `make signoff` wrote the hand-off
+with its manifest from the clean tree of `27594e6`.
 
 | Level | Views |
 | --- | --- |
@@ -272,13 +302,13 @@ the steps to swap them in.
 
 ## RTL and outline
 
-The RTL of revision C is the sources at `3715252`; `9d91ac9` adds the
-derivative's layout settings, the record, the bench's blind-run reads and
-documents. The floorplan scripts
+The RTL of revision C is the sources at `6459ae9`; `27594e6` adds the
+bench's longer records and reference words, the layout settings, the
+record and documents. The floorplan scripts
 hold the outline as fixed numbers: a core of 1,680.00 x 1,871.10 um (495
 rows) inside a die of 2,400.00 x 2,596.86 um, the lane at 760.32 x 502.74 um,
-and the derivative's core of 566 rows (2,139.48 um) in a die of 2,400.00 x
-2,865.24 um (6,876,576 um2). `doc/plan.rst` (Floorplan, Two-lane derivative)
+and the derivative's core of 569 rows (2,150.82 um) in a die of 2,400.00 x
+2,876.58 um (6,903,792 um2). `doc/plan.rst` (Floorplan, Two-lane derivative)
 keeps the arithmetic. An RTL change needs a reason from a report, a review
 or a failing test.
 
@@ -298,6 +328,8 @@ command, which is the project's sign-off.
     make unit-tcm-code unit-top-rate blind-start-2l unit-false-sync   # the unit benches of revision C's repairs
     make unit-top-range unit-top-range-above unit-rate-sweep   # timing lock at the top of the range, above it, and across rates
     make kept-starts top-starts CHIP=demod_chip_2l   # starts from kept taps, and blind at the top of the range
+    make edge-starts phase-starts readback-starts CHIP=demod_chip   # starts by the hundred, blind and from read-back taps
+    make unit-phase-sweep unit-unstable-point   # timing lock from every start phase
     make check-cases                 # the model writes every committed case again
     make handoff                     # the hand-off views of both chips and the lane, with a manifest
     signoff run signoff/ffe_lane.toml
@@ -314,6 +346,7 @@ takes up to 38 GB of memory, so the chips are signed off one after the
 other, and nothing large runs beside them on a machine of 48 GB. In the
 release 1.1 run the one-lane chip's sign-off took 66 minutes and the
 derivative's 72, most of it in DRC and LVS; the whole `make signoff` took
-177 minutes; in revision C's fourth run it took 179.
+177 minutes; in revision C's fourth run it took 179 and in its fifth
+@@RELEASE_MIN@@.
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
