@@ -83,7 +83,8 @@ Tests
 ``scripts/start_sets.py`` writes each start's case from its own seed and
 runs each chip's bench on it, every word held to the sent ones. The former
 RTL was run at ``c58e73b`` with the bench and scripts of ``1bf5759``; the
-new RTL is the release run's own checks at ``27594e6``.
+new RTL was run at ``d3557d8`` (the sources of ``27594e6``, with the top
+starts mended) on the layouts of the same flow.
 
 .. list-table::
    :header-rows: 1
@@ -94,15 +95,15 @@ new RTL is the release run's own checks at ``27594e6``.
    * - ``edge-starts``: 120 blind starts, 5.00 and 5.60 Msym/s, A 256-QAM
        and B 64-QAM at opposite edges of +-200 ppm
      - 113 and 114 of 120 pass
-     - @@EDGE@@
+     - 120 and 120 of 120 pass
    * - ``phase-starts``: 100 blind starts, 5.60 Msym/s, A 200 ppm slow and
        B 200 ppm fast, timing stepped over a symbol
      - 98 and 100 of 100 pass
-     - @@PHASE@@
+     - 100 and 100 of 100 pass
    * - ``readback-starts``: 120 bring-ups from read-back taps, 150 to
        200 ppm at 5.360537 Msym/s or within 50 ppm at 5.45 Msym/s
      - 109 and 112 of 120 pass
-     - @@READBACK@@
+     - 118 and 120 of 120 pass
 
 The former RTL's misses were words that left wrong with lock high, channels
 that never locked within the record, a lock that fell, and locks that came
@@ -172,8 +173,8 @@ Release run
 -----------
 
 One ``make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release -j 8"`` from a
-clean clone of ``27594e6`` with an empty build folder (@@RELEASE_MIN@@
-minutes):
+clean clone of ``27594e6`` with an empty build folder, still running when
+this was written:
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +194,15 @@ minutes):
        rules), LVS 27 of 27, gate simulation 24 of 24, mutants 26 of 30 and
        18 of 20, coverage 99.12% of lines and 98.81% of branches
    * - demod_chip_2l
-     - @@C2_VERDICT@@
-     - @@C2_FIGURES@@
+     - running
+     - 
 
-@@OWN_CHECKS@@
+The own checks of the release run follow the derivative's sign-off. On the
+same sources at ``d3557d8``: ``make decoder-check`` holds every word of the
+twelve runs to the reference on both chips, ``decoder-random-start-edge``
+166,117 words of 36 runs on the one-lane chip and 170,656 on the
+derivative, the kept, edge, phase and read-back starts give the figures
+above, and every ``-short`` variant fails, as it must.
 
 CI: ``make ci THREADS=7 CPUS=8-14``, with an empty HOME on a clean clone of
 ``27594e6`` beside the release run (not literally ``.ci/run``, which pins

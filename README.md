@@ -32,7 +32,7 @@ derivative). Revision C is a new run of the flow on all three levels
 
 ![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 27594e6](runs/demod_chip-final-8.png)
 
-The derivative's GDS from the same run is `runs/demod_chip_2l-final-7.png`.
+The derivative's GDS of the fourth run is `runs/demod_chip_2l-final-6.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -346,7 +346,6 @@ takes up to 38 GB of memory, so the chips are signed off one after the
 other, and nothing large runs beside them on a machine of 48 GB. In the
 release 1.1 run the one-lane chip's sign-off took 66 minutes and the
 derivative's 72, most of it in DRC and LVS; the whole `make signoff` took
-177 minutes; in revision C's fourth run it took 179 and in its fifth
-@@RELEASE_MIN@@.
+177 minutes; in revision C's fourth run it took 179.
 `build/` holds every result and is never committed. The run records and the
 runs table are in `runs/`.
