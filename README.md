@@ -32,7 +32,7 @@ derivative). Revision C is a new run of the flow on all three levels
 
 ![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 27594e6](runs/demod_chip-final-8.png)
 
-The derivative's GDS of the fourth run is `runs/demod_chip_2l-final-6.png`.
+The derivative's GDS from the same run is `runs/demod_chip_2l-final-7.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -43,20 +43,21 @@ step and their versions are in `tools/README.rst`. The run records and the
 runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
 to `runs/revision-c-5.rst`.
 
-**Status: not signed off by the project's rule; the release run of
-`27594e6` is in progress.** One `make signoff` at the release bar, from a
-clean clone of `27594e6` with an empty build folder, has given SIGNOFF PASS
-on `ffe_lane` (30 checks) and `demod_chip` (31 checks); the derivative's
-sign-off and the own checks of that run are still running. Two own checks
-miss on the one-lane chip and stand in `signoff/pending`: its routed
-utilization is 53.54%, 770 um2 over 53% within 0.5 point, and 118 of its
-120 bring-ups from read-back taps pass. On the same sources the other own
-checks that simulate (`make decoder-check`, `decoder-random-start-edge`,
-the kept, edge, phase and read-back starts on both chips and their
-`-short` variants) pass at `d3557d8`, which also mends `make top-starts`
-(`runs/revision-c-5.rst`). `make ci THREADS=7 CPUS=8-14` on a clean clone
-of `27594e6` with an empty HOME passed 44 of 45 steps in 52 minutes, the
-miss being that `top-starts` case. The last release, 1.2, is `7c947b6`.
+**Status: SIGNOFF PASS on every level, not signed off by the project's
+rule.** One `make signoff` at the release bar, from a clean clone of
+`27594e6` with an empty build folder, gave SIGNOFF PASS on `ffe_lane` (30
+checks), `demod_chip` (31) and `demod_chip_2l` (31). Two of the project's
+own checks miss on the one-lane chip and stand in `signoff/pending`: its
+routed utilization is 53.54%, 770 um2 over 53% within 0.5 point, and 118 of
+its 120 bring-ups from read-back taps pass. The run's own checks were still
+going when this was written; on the same sources the own checks that
+simulate (`make decoder-check`, `decoder-random-start-edge`, the kept, edge,
+phase and read-back starts on both chips and their `-short` variants) pass
+at `d3557d8`, but for the one-lane read-back set, and `d3557d8` mends `make
+top-starts`, which failed in CI (`runs/revision-c-5.rst`). `make ci
+THREADS=7 CPUS=8-14` on a clean clone of `27594e6` with an empty HOME passed
+44 of 45 steps in 52 minutes, the miss being that `top-starts` case. The
+last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
@@ -101,19 +102,22 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 ## Targets and results: demod_chip_2l
 
-Until the fifth run's sign-off of the derivative ends, every figure below
-comes from the fourth run (`9d91ac9`, `runs/revision-c-4.rst`), with
-`CHIP=demod_chip_2l`, and the new starts from the fifth run's sources. Its locked
-limits are the one-lane chip's with its own outline goal.
+The sign-off figures below come from the fifth run at `27594e6`
+(`runs/revision-c-5.rst`), the new starts from `d3557d8`. Until that run's
+own checks end, the rows of flat timing, fill timing, interface timing, ADC
+skew, scan shift, reset states, pads, decoded words and hand-off give the
+fourth run's figures (`9d91ac9`, `runs/revision-c-4.rst`), on its outline of
+566 rows. Its locked limits are the one-lane chip's with its own outline
+goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.177 ns worst (func, slow), the equalizer's channel flag into the derotator's sine table | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.003 ns worst (shift, fast), an SPI shift flop into a DFE lane flop's scan input; +0.047 ns in func | sign-off slack |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.362 ns worst (func, slow), a DFE lane's product stage into its accumulator | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.041 ns worst (func and shift, fast), a DFE lane's SRAM enable into its tap SRAM | sign-off slack |
 | Flat timing across both lanes' edges | met in both modes, both corners | setup +0.294 ns, hold +0.056 ns | `make flat-timing CHIP=demod_chip_2l` |
 | Timing with the fill in | met | setup +0.234 ns, hold +0.061 ns | `make fill-timing CHIP=demod_chip_2l` |
-| Die area | at most 7,050,000 um2 | 6,876,576 um2 (2,400.00 x 2,865.24 um, 566 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.5% routed (52.9% after the tree; a tie cell on every tied SRAM pin), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| Die area | at most 7,050,000 um2 | 6,903,792 um2 (2,400.00 x 2,876.58 um, 569 rows) | sign-off goals |
+| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed (layout of `0cde9a2`, the flow of `27594e6`), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
 | Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.606 / +0.813 ns (slow), -0.886 / +0.494 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
 | SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +0.687 ns (slow), hold slack +25.7 ns | `make interface-timing CHIP=demod_chip_2l` |
 | spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.777 ns latest (slow), slack +22.003 ns | `make interface-timing CHIP=demod_chip_2l` |
@@ -122,18 +126,18 @@ limits are the one-lane chip's with its own outline goal.
 | Scan shift at 25 MHz | every chain | 4 chains of 2,768/2,769/2,768/2,769 flops, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
-| Sustained workload, both channels | at least 5.36 Msym/s | 5.4466 Msym/s (run `workload`) | sign-off bench |
-| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 499 us (in the CI run at `9d91ac9`) | `make blind-start-2l` |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4440 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
+| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 882 us (in the CI run at `27594e6`) | `make blind-start-2l` |
 | Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes (at `d3557d8`) | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Blind starts at both ends of the range and both edges of the pull-in range, over every start phase, and bring-ups from read-back taps | timing lock within 0.5 ms, lock kept, every word right | 120 of 120, 100 of 100 and 120 of 120 pass; cut short, none passes (at `d3557d8`) | `make edge-starts phase-starts readback-starts CHIP=demod_chip_2l` and their `-short` variants |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.19 mV) | sign-off ir |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.28 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean, 591 rules; LVS 28 of 28 items | sign-off drc, lvs |
-| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.4 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.19% of lines, 99.25% of branches | sign-off |
+| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 31.2 dB MER; 26 of 30 mutants and 18 of 20 in control logic; 99.05% of lines, 98.74% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
 | Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 36,220 words of the twelve runs; 106,650 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | 138.22 mW on the bench's workload, typical corner, both lanes included | sign-off power |
-| Cells | | 50,305 at synthesis at the top, 6,078 in each lane | sign-off size |
+| Power | | 136.8 mW on the bench's workload, typical corner, both lanes included | sign-off power |
+| Cells | | 50,960 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
 
