@@ -173,8 +173,8 @@ Release run
 -----------
 
 One ``make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release -j 8"`` from a
-clean clone of ``27594e6`` with an empty build folder, still running when
-this was written:
+clean clone of ``27594e6`` with an empty build folder; its own checks were
+still running when this was written:
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +194,12 @@ this was written:
        rules), LVS 27 of 27, gate simulation 24 of 24, mutants 26 of 30 and
        18 of 20, coverage 99.12% of lines and 98.81% of branches
    * - demod_chip_2l
-     - running
-     - 
+     - SIGNOFF PASS, 31 checks
+     - setup +0.362 ns (a DFE lane's product stage into its accumulator),
+       hold +0.041 ns (func and shift, fast: a DFE lane's SRAM enable into
+       its tap SRAM), 136.8 mW, IR 0.77%, DRC clean, LVS 28 of 28, gate
+       simulation 24 of 24, mutants 26 of 30 and 18 of 20, coverage 99.05%
+       of lines and 98.74% of branches, die 6,903,792 um2
 
 The own checks of the release run follow the derivative's sign-off. On the
 same sources at ``d3557d8``: ``make decoder-check`` holds every word of the

@@ -220,18 +220,19 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   blind-starts`, not a sign-off step, run at `84f1ce6`), in 463 to 835 us at
   5.36 Msym/s and in 2.1 to 2.5 ms at 2.15 Msym/s, a rate now below the
   range.
-- One `make signoff` from a clean clone of `9d91ac9` with an empty build
+- One `make signoff` from a clean clone of `27594e6` with an empty build
   folder: SIGNOFF PASS at the release bar on the lane (30 checks) and on
-  both chips (31 checks each), with gate simulation from every random start,
-  and every own check passed on both chips, the new starts among them
-  (`runs/revision-c-4.rst`). The record of `runs/signoff.csv` was written
+  both chips (31 checks each), with gate simulation from every random start
+  (`runs/revision-c-5.rst`). The record of `runs/signoff.csv` was written
   from the same layouts in runs of their own first.
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches with the top of
-  the range, the derivative's starts from kept taps and at the top of the
-  range, and the case check. `make ci THREADS=7 CPUS=8-14` passed 39 of 39
-  steps on a clean clone of `9d91ac9` in 33 minutes.
+  the range and the timing-lock sweeps, the derivative's starts from kept
+  taps, at the top of the range, at the edges, over every start phase and
+  from read-back taps, and the case check. `make ci THREADS=7 CPUS=8-14`
+  passed 44 of 45 steps on a clean clone of `27594e6` in 52 minutes; the
+  miss, `top-starts` on the derivative, is mended at `d3557d8`.
 
 ## What is open
 
