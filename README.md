@@ -63,18 +63,18 @@ last release, 1.2, is `7c947b6`.
 
 Every figure below comes from revision C's fifth run, one `make signoff`
 at `27594e6` (`runs/revision-c-5.rst`): sign-off at the release bar and the
-project's own checks with `CHIP=demod_chip`. Until that run's own checks
-end, the rows of flat timing, fill timing, interface timing, ADC skew, scan
-shift, reset states, pads, decoded words and hand-off give the fourth run's
-figures (`9d91ac9`, `runs/revision-c-4.rst`). Timing is with 5% OCV and the specification's
+project's own checks with `CHIP=demod_chip`. The interface timing rows and
+the decoded words give the fourth run's figures (`9d91ac9`,
+`runs/revision-c-4.rst`), since `doc/interface_timing.rst` was not written
+again and the run's decoder checks were still going when this was written. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | clk_core setup, func and shift | 7.30 ns at every corner | met, +0.462 ns worst (func, slow), the slicer's error into the carrier loop's rotor | sign-off slack |
 | Hold, func and shift | 50 ps uncertainty, every corner | met, +0.056 ns worst (func, fast), a DFE lane's write enable into its tap SRAM | sign-off slack |
-| Flat timing across the lane's edge | met in both modes, both corners | setup +0.586 ns, hold +0.061 ns | `make flat-timing` |
-| Timing with the fill in | met | setup +0.505 ns, hold +0.069 ns | `make fill-timing` |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.507 ns, hold +0.061 ns | `make flat-timing` |
+| Timing with the fill in | met | setup +0.410 ns, hold +0.069 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
 | Die area | at most 6,232,500 um2 | 6,232,464 um2, release 1.1's outline | sign-off goals |
 | Utilization of the free core | 53% within 0.5 point | missed: chip 53.54% routed (53.3% after the tree), 770 um2 over; lane 52.9% | `make utilization`, `make check-chip-floorplan` |
@@ -82,8 +82,8 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 | SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.644 ns (slow), hold slack +25.5 ns | `make interface-timing` |
 | spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.225 ns latest (slow), slack +21.555 ns | `make interface-timing` |
 | ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.647 ns, hold slack +6.774 ns | `make interface-timing` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.022 ns | `make adc-skew` |
-| Scan shift at 25 MHz | every chain | 4 chains of 2,479/2,480/2,479/2,480 flops (lane segment 1,155) flushed intact | `make scan-shift` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.044 ns | `make adc-skew` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,483 flops each (lane segment 1,155) flushed intact | `make scan-shift` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample of 2,000 cycles | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4388 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
