@@ -63,10 +63,9 @@ last release, 1.2, is `7c947b6`.
 
 Every figure below comes from revision C's fifth run, one `make signoff`
 at `27594e6` (`runs/revision-c-5.rst`): sign-off at the release bar and the
-project's own checks with `CHIP=demod_chip`. The interface timing rows and
-the decoded words give the fourth run's figures (`9d91ac9`,
-`runs/revision-c-4.rst`), since `doc/interface_timing.rst` was not written
-again and the run's decoder checks were still going when this was written. Timing is with 5% OCV and the specification's
+project's own checks with `CHIP=demod_chip`. The interface timing rows give
+the fourth run's figures (`9d91ac9`, `runs/revision-c-4.rst`), since
+`doc/interface_timing.rst` was not written again. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
@@ -92,7 +91,7 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 | Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,777 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,297 of 8,775 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 40,029 words of thirteen runs, the twelve and the derivative's blind record, and 104,077 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 61,963 words of thirteen runs, the twelve and the derivative's blind record, and 166,117 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
 | Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes (at `d3557d8`) | `make kept-starts top-starts` and their `-short` variants |
 | Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes (at `d3557d8`) | `make edge-starts phase-starts` and their `-short` variants |
 | Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | lock kept over the workload, every word right, the symbol rate | missed: 118 of 120 pass (at `d3557d8`, `signoff/pending`) | `make readback-starts` |
