@@ -201,8 +201,16 @@ still running when this was written:
        simulation 24 of 24, mutants 26 of 30 and 18 of 20, coverage 99.05%
        of lines and 98.74% of branches, die 6,903,792 um2
 
-The own checks of the release run follow the derivative's sign-off. On the
-same sources at ``d3557d8``: ``make decoder-check`` holds every word of the
+Of the release run's own checks on the one-lane chip three failed:
+``figures`` (routed utilization 53.54%), ``readback-starts`` (118 of 120)
+and ``top-starts`` (2 of 4, "channel b locked without being seen in BLIND",
+mended at ``d3557d8``). Every other one passed: scan shift, reset states,
+flat timing (+0.507 / +0.061 ns), fill timing (+0.410 / +0.069 ns), pads,
+analog nets, the hand-off model (84 arcs), the decoder checks (61,963 words
+of thirteen runs, 166,117 of 36 runs from random starts), the kept, edge and
+phase starts, and every must-fail variant failed. The derivative's own
+checks were still running when this was written. On the same sources at
+``d3557d8``: ``make decoder-check`` holds every word of the
 twelve runs to the reference on both chips, ``decoder-random-start-edge``
 166,117 words of 36 runs on the one-lane chip and 170,656 on the
 derivative, the kept, edge, phase and read-back starts give the figures

@@ -46,18 +46,18 @@ to `runs/revision-c-5.rst`.
 **Status: SIGNOFF PASS on every level, not signed off by the project's
 rule.** One `make signoff` at the release bar, from a clean clone of
 `27594e6` with an empty build folder, gave SIGNOFF PASS on `ffe_lane` (30
-checks), `demod_chip` (31) and `demod_chip_2l` (31). Two of the project's
-own checks miss on the one-lane chip and stand in `signoff/pending`: its
-routed utilization is 53.54%, 770 um2 over 53% within 0.5 point, and 118 of
-its 120 bring-ups from read-back taps pass. The run's own checks were still
-going when this was written; on the same sources the own checks that
-simulate (`make decoder-check`, `decoder-random-start-edge`, the kept, edge,
-phase and read-back starts on both chips and their `-short` variants) pass
-at `d3557d8`, but for the one-lane read-back set, and `d3557d8` mends `make
-top-starts`, which failed in CI (`runs/revision-c-5.rst`). `make ci
+checks), `demod_chip` (31) and `demod_chip_2l` (31). Of that run's own
+checks on the one-lane chip three failed: `figures` (routed utilization
+53.54%, 770 um2 over 53% within 0.5 point), `readback-starts` (118 of 120
+bring-ups from read-back taps pass) and `top-starts` (2 of 4, a bench check
+that `d3557d8` mends; all four pass there on both chips). The first two
+stand in `signoff/pending`; every other own check of the one-lane chip
+passed, the `-short` variants failing as they must. The derivative's own
+checks were still running when this was written; at `d3557d8` its decoder
+checks and all its start sets pass (`runs/revision-c-5.rst`). `make ci
 THREADS=7 CPUS=8-14` on a clean clone of `27594e6` with an empty HOME passed
-44 of 45 steps in 52 minutes, the miss being that `top-starts` case. The
-last release, 1.2, is `7c947b6`.
+44 of 45 steps in 52 minutes, the miss being the same `top-starts` case on
+the derivative. The last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
@@ -92,9 +92,9 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,777 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,297 of 8,775 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
 | Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 61,963 words of thirteen runs, the twelve and the derivative's blind record, and 166,117 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
-| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes (at `d3557d8`) | `make kept-starts top-starts` and their `-short` variants |
-| Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes (at `d3557d8`) | `make edge-starts phase-starts` and their `-short` variants |
-| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | lock kept over the workload, every word right, the symbol rate | missed: 118 of 120 pass (at `d3557d8`, `signoff/pending`) | `make readback-starts` |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 2 of 4 starts pass, 4 of 4 at `d3557d8`; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts` and their `-short` variants |
+| Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts` and their `-short` variants |
+| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | lock kept over the workload, every word right, the symbol rate | missed: 118 of 120 pass (`signoff/pending`); cut short, none passes | `make readback-starts` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
 | Power | | 125.6 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
 | Cells | about 32,000 (estimate) | 50,958 at synthesis at the top, 6,078 in the lane | sign-off size |
