@@ -101,28 +101,28 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 ## Targets and results: demod_chip_2l
 
-The sign-off figures below come from the fifth run at `27594e6`
-(`runs/revision-c-5.rst`), the new starts from `d3557d8`. Until that run's
-own checks end, the rows of flat timing, fill timing, interface timing, ADC
-skew, scan shift, reset states, pads, decoded words and hand-off give the
-fourth run's figures (`9d91ac9`, `runs/revision-c-4.rst`), on its outline of
-566 rows. Its locked limits are the one-lane chip's with its own outline
+The figures below come from the fifth run at `27594e6`
+(`runs/revision-c-5.rst`), whose own checks on the derivative had passed up
+to the hand-off model when this was written; the start sets and decoder
+checks come from `d3557d8` on the same sources. The interface timing rows
+and the decoded words give the fourth run's figures (`9d91ac9`,
+`runs/revision-c-4.rst`, on its outline of 566 rows). Its locked limits are the one-lane chip's with its own outline
 goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | clk_core setup, func and shift | 7.30 ns at every corner | met, +0.362 ns worst (func, slow), a DFE lane's product stage into its accumulator | sign-off slack |
 | Hold, func and shift | 50 ps uncertainty, every corner | met, +0.041 ns worst (func and shift, fast), a DFE lane's SRAM enable into its tap SRAM | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.294 ns, hold +0.056 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.234 ns, hold +0.061 ns | `make fill-timing CHIP=demod_chip_2l` |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.372 ns, hold +0.047 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.348 ns, hold +0.053 ns | `make fill-timing CHIP=demod_chip_2l` |
 | Die area | at most 7,050,000 um2 | 6,903,792 um2 (2,400.00 x 2,876.58 um, 569 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed (layout of `0cde9a2`, the flow of `27594e6`), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
 | Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.606 / +0.813 ns (slow), -0.886 / +0.494 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
 | SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +0.687 ns (slow), hold slack +25.7 ns | `make interface-timing CHIP=demod_chip_2l` |
 | spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.777 ns latest (slow), slack +22.003 ns | `make interface-timing CHIP=demod_chip_2l` |
 | ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.816 ns, hold slack +6.795 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.022 ns | `make adc-skew CHIP=demod_chip_2l` |
-| Scan shift at 25 MHz | every chain | 4 chains of 2,768/2,769/2,768/2,769 flops, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.063 ns | `make adc-skew CHIP=demod_chip_2l` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,772 flops each, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4440 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
