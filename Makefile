@@ -448,14 +448,16 @@ kept-starts-short top-starts-short: %-starts-short:
 # Starts by the hundred on the chip CHIP, every word held to the sent ones
 # (scripts/start_sets.py): 120 blind starts at both ends of the symbol-rate range
 # and both edges of the pull-in range, 100 blind starts at 5.60 Msym/s with the
-# symbol timing stepped over a symbol, and 120 bring-ups from read-back taps. The
-# same starts cut to 20,000 ADC samples must fail.
-.PHONY: edge-starts phase-starts readback-starts edge-starts-short phase-starts-short readback-starts-short
+# symbol timing stepped over a symbol, 120 bring-ups from read-back taps, and
+# 120 more at 5.45 Msym/s within 50 ppm. The same starts cut to 20,000 ADC
+# samples must fail.
+.PHONY: edge-starts phase-starts readback-starts nearby-starts edge-starts-short phase-starts-short \
+	readback-starts-short nearby-starts-short
 set_kind = $(patsubst edge,edges,$(patsubst phase,phases,$(1)))
-edge-starts phase-starts readback-starts: %-starts:
+edge-starts phase-starts readback-starts nearby-starts: %-starts:
 	taskset -c $(CPUS) python3 scripts/start_sets.py $(call set_kind,$*) --jobs $(THREADS) --chips $(CHIP) \
 	    build/start_sets
-edge-starts-short phase-starts-short readback-starts-short: %-starts-short:
+edge-starts-short phase-starts-short readback-starts-short nearby-starts-short: %-starts-short:
 	! taskset -c $(CPUS) python3 scripts/start_sets.py $(call set_kind,$*) --jobs $(THREADS) --chips $(CHIP) \
 	    --starts 8 --samples 20000 build/start_sets
 
@@ -521,7 +523,8 @@ SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
 # Each step runs with CHIP set to every chip in turn.
 SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
 	decoder-random-start-edge decoder-random-start-edge-flipped kept-starts kept-starts-short top-starts top-starts-short \
-	edge-starts edge-starts-short phase-starts phase-starts-short readback-starts readback-starts-short
+	edge-starts edge-starts-short phase-starts phase-starts-short readback-starts readback-starts-short \
+	nearby-starts nearby-starts-short
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -550,6 +553,7 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	kept-starts,CHIP=demod_chip_2l kept-starts-short,CHIP=demod_chip_2l top-starts,CHIP=demod_chip_2l \
 	top-starts-short,CHIP=demod_chip_2l unit-phase-sweep unit-unstable-point edge-starts,CHIP=demod_chip_2l \
 	phase-starts,CHIP=demod_chip_2l readback-starts,CHIP=demod_chip_2l readback-starts-short,CHIP=demod_chip_2l \
+	nearby-starts,CHIP=demod_chip_2l nearby-starts-short,CHIP=demod_chip_2l \
 	unit-false-sync unit-false-sync-unconfirmed unit-tcm-code unit-tcm-code-altered \
 	check-cases check-cases-altered check-cases-altered-rev-b
 .PHONY: ci
@@ -579,7 +583,7 @@ help:
 	@echo "make unit-top-range unit-top-range-above  the same at the top of the symbol-rate range, and above it (must fail)"
 	@echo "make unit-rate-sweep                    the same across the symbol-rate range (not a check)"
 	@echo "make kept-starts top-starts             starts from kept taps, and blind at the top of the range, on CHIP"
-	@echo "make edge-starts phase-starts readback-starts"
+	@echo "make edge-starts phase-starts readback-starts nearby-starts"
 	@echo "                                        starts by the hundred, blind and from read-back taps, on CHIP"
 	@echo "make unit-phase-sweep                   timing lock from 40 start phases at both edges and rates"
 	@echo "make unit-unstable-point                timing lock from 20 start phases at a quarter of the loop gain"

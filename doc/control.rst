@@ -262,9 +262,9 @@ cycles (7.48 us) in TIMING, BLIND and DD. When it reaches that state's
 ``TIMEOUT_x`` is set in ``IRQ_STATUS``. The reset values give 1.9 ms for
 timing lock, 31 ms for blind acquisition (about 170,000 symbols at
 5.36 Msym/s) and 7.7 ms from decision-directed mode to lock.
-A channel reaches ``timing_ready_x`` three to thirteen lock windows of 256
-symbols (about 0.15 to 0.7 ms) after timing lock rises, inside the timing
-timeout. A blind start
+A channel reaches ``timing_ready_x`` eight lock windows of 256 symbols
+(about 0.38 ms) after timing lock rises, later if the lock drops in between,
+inside the timing timeout. A blind start
 can time out, and lock after the restart that follows.
 
 A restart in INIT drops ``seq_init_req`` for one cycle and raises it again.

@@ -357,11 +357,12 @@ every level.
        phase moved under lock. Blind starts at the edges and starts from
        read-back taps sent wrong words with lock high or lost their lock.
      - high
-     - The integrator is loaded with the mean of the last two windows once
-       two changes in a row are under 768, runs four times slower, and the
-       sequencer leaves TIMING once the integrator has held still over two
-       windows.
-     - ``make edge-starts`` and ``readback-starts`` on both chips
+     - The integrator is loaded with the mean of the third to sixth windows
+       under lock and runs 16 times slower than at first. The sequencer
+       leaves TIMING two windows after the load, when the proportional gain
+       halves.
+     - ``make edge-starts``, ``readback-starts`` and ``nearby-starts`` on
+       both chips
    * - DR-39
      - A start whose phase began near the Gardner detector's unstable
        point, half a symbol from the best, could stay there for several
@@ -370,3 +371,17 @@ every level.
      - Two windows in a row with the larger mid sum before the first lock
        flip the matched filter's labels, a half-symbol step.
      - ``make phase-starts`` on both chips, ``make unit-phase-sweep``
+   * - DR-40
+     - Bring-ups from read-back taps within 50 ppm sent wrong words with
+       lock high, also while the host still wrote taps with FREEZE set, in
+       1 to 3 of 100 starts. The release test passed on two small changes
+       of the window mean while the mean still moved, which loaded the
+       integrator 30 to 55 ppm off, and at the acquisition gain the
+       detector's self-noise moved the sampling phase by about a hundredth
+       of a symbol from window to window.
+     - high
+     - The integrator is loaded with the mean of the third to sixth
+       windows under lock, and the proportional gain halves once the
+       channel is ready (DR-38).
+     - ``make nearby-starts`` and ``readback-starts`` on both chips, every
+       word with lock high held from the enable on

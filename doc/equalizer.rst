@@ -872,10 +872,11 @@ full gain by that lock, takes this remainder for a rate offset. It reached
 phase against the integrator's excess all that time, which moves the
 sampling phase after the channel has locked.
 
-The timing loop therefore loads its integrator with the rate offset once
-the mean of its correction has settled under timing lock, and the sequencer
-leaves TIMING only once the integrator has held still, the same for every
-start on both chips (:doc:`frontend`, Timing loop). An integrator that waits for
+The timing loop therefore loads its integrator with the mean of its
+correction over four lock windows, from the third window under timing lock
+on, and the sequencer leaves TIMING two windows after that load, when the
+loop also halves its proportional gain. This is the same for every start on
+both chips (:doc:`frontend`, Timing loop). An integrator that waits for
 carrier lock leaves the rate offset to the proportional path with a phase
 offset: a channel started from kept taps 150 ppm or more off then stays in
 DD without carrier lock, and a blind 256-QAM channel with a rate offset in

@@ -257,11 +257,12 @@ At every on-time sample of a channel, ``timing_loop`` forms the Gardner error
 where ``y`` is the on-time sample, ``p`` the previous on-time sample and ``m``
 the mid sample between them cut to its top eight bits, which turns the
 products into 8 x 13 multipliers. The error is scaled by 2^4 and shifted
-right by ``cfg_timing_kp`` for the proportional path, and scaled by 2^5 and
-shifted right by ``cfg_timing_ki`` for the increment of the integrator (each
-scale doubled or quadrupled with the boost below). The integrator keeps five
-fraction bits below the correction's LSB, so that its small increments are
-not rounded away. Both paths are clamped to +-131071, about 2% of the step.
+right by ``cfg_timing_kp`` for the proportional path, one place further once
+the channel is ready (below), and scaled by 2^3 and shifted right by
+``cfg_timing_ki`` for the increment of the integrator (each scale doubled or
+quadrupled with the boost below). The integrator keeps five fraction bits
+below the correction's LSB, so that its small increments are not rounded
+away. Both paths are clamped to +-131071, about 2% of the step.
 Their sum is the correction that the interpolator adds to
 ``cfg_timing_rate_x`` at its next outputs.
 
@@ -300,46 +301,45 @@ still being pulled in takes the rest of the pull-in for a rate offset.
 
 ``timing_loop`` therefore hands the offset over in one step. Until the
 release the integrator's register sums each channel's correction over every
-lock window of 256 symbols, from zero at each window's start. The mean of a
-window is the rate offset less the phase's change over the window, so it
-stays constant once the phase has settled. At the end of a window under
-lock whose mean differs from the window before by less than 768 (``SETTLE``,
-in units of 64), where the window before did the same, the integrator is
-loaded with the mean of the two windows and released. A channel whose means
-never settle is released so at its eighth window under lock. In a locked
-channel of the unit bench the change has a spread of 150 to 300 (730 for a
-64-QAM channel with equal-level neighbours). The sums take the correction
-as the interpolator took it, after the headroom limit, so that the mean is
-right at the top of the range too.
+lock window of 256 symbols, from half a unit of the mean at each window's
+start, so that the mean is rounded. The mean of a window is the rate offset
+less the phase's change over the window. The first two windows under lock
+still carry the end of the pull-in, and in a locked 256-QAM channel the
+detector's self-noise moves a single window's mean by about 3 units of 64
+either way. At the end of the sixth window under lock the integrator is
+therefore loaded with the mean of the third to the sixth and released, which
+takes about 0.3 ms from timing lock. The sums take the correction as the
+interpolator took it, after the headroom limit, so that the mean is right at
+the top of the range too.
 
-After the release the same registers hold the integrator, whose change over
-a window is a quarter of the proportional path's sum over it, and the first
-change is counted from the loaded value. The loop raises ``timing_ready_x``
-at the end of the second window in a row under lock in which the integrator
-moved by less than 96 (``STILL``, 3 in units of 32), which puts the phase
-within about 0.02 of a symbol of where the loop holds it, and at the sixth
-window after the release at the latest. Only then does the sequencer leave
-TIMING for BLIND or DD (:doc:`control`), so neither blind nor
-decision-directed adaptation starts on a phase that is still moving. A channel started from kept taps depends on
-this most: the taps that the chip converged assume the phase that the loop
-holds with the rate offset in the integrator, and decision-directed adaptation
-from them does not recover once that phase has moved by a few hundredths of
-a symbol. The release and ``timing_ready_x`` hold until ``loop_clear``, and
-the integrator holds its value while the timing lock is low.
+The loop raises ``timing_ready_x`` at the end of the second window under lock
+after the release. By then the proportional path, whose time constant is
+about 350 symbols, has given up to the integrator the offset it held. Only
+then does the sequencer leave TIMING for BLIND or DD (:doc:`control`), so
+neither blind nor decision-directed adaptation starts on a phase that is
+still moving. From the same cycle the proportional path is shifted one
+place further, which halves the loop's noise bandwidth. At the acquisition
+gain the detector's self-noise moves the sampling phase by about a hundredth
+of a symbol from one window to the next. A channel started from kept taps
+depends on this most: the taps that the chip converged assume the phase that
+the loop holds, and neither frozen taps nor decision-directed adaptation
+from them follow a step of that size in 256-QAM at a roll-off of 0.12. The
+release, ``timing_ready_x`` and the narrower gain hold until ``loop_clear``,
+and the integrator holds its value while the timing lock is low.
 
 At the nominal level of a 256-QAM channel the detector gives about 18,800
 error units per symbol of timing offset, so with the gains of 4 and 10 the
 proportional path corrects 0.0029 of the offset per symbol and the released
-integrator 2.8e-6. That is a natural period of about 3,800 symbols, a
-damping of about 0.87 and a noise bandwidth of 0.001 of the symbol rate,
-so the integrator takes over what the loaded mean left without an overshoot
-that would move the sampling phase under lock. The first design cut the mid
-sample to six bits and ran its integrator sixteen times as fast as this one
-from the start: a period of 940 symbols, a damping
-of 0.2 and a noise bandwidth of 0.0046. That loop raised the detector's
-low-frequency noise near its natural period, and the sampling phase wandered
-by up to 0.08 of a symbol within 480 symbols, more than the equalizer
-followed (see the open points).
+integrator 7e-7. Until ready that is a damping of about 1.7, so the
+integrator takes over what the loaded mean left without an overshoot. Once
+ready the proportional path corrects 0.00145 per symbol: a natural period of
+about 7,500 symbols, a damping of about 0.87 and a noise bandwidth of 0.0005
+of the symbol rate. The first design cut the mid sample to six bits and ran
+its integrator 64 times as fast as this one from the start: a period of 940
+symbols, a damping of 0.2 and a noise bandwidth of 0.0046. That loop raised
+the detector's low-frequency noise near its natural period, and the sampling
+phase wandered by up to 0.08 of a symbol within 480 symbols, more than the
+equalizer followed (see the open points).
 
 The detector's unstable point
 -----------------------------
@@ -955,9 +955,10 @@ Open points
   0.031 to 0.084 of a symbol over any 480 symbols. Its damping was 0.43:
   the integrator 8 times slower gave 0.61 but failed blind (channel A stayed
   in BLIND until cycle 108,000), and more proportional gain raised the
-  wander. The present loop loads its integrator with the settled offset
-  before it runs four times slower (damping 0.87), which the held-integrator
-  variants above did not.
+  wander. The present loop instead loads its integrator with the mean of
+  four lock windows, runs it 16 times slower than that loop, and halves its
+  proportional gain once the channel is ready (Handing the rate offset to
+  the integrator), which none of the variants above did.
 * A second line of changes kept acquisition exactly as it was and changed
   only the tracking of a locked channel. At lock the integrator restarted
   from its running mean over about 1,024 symbols and then ran four times

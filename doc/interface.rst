@@ -594,7 +594,7 @@ Global registers
      - 4
      - RW
      - ``cfg_timing_kp``: proportional gain of the timing loops as a right
-       shift
+       shift, one place more once a channel leaves TIMING
    * -
      -
      - 11:8

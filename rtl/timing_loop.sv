@@ -5,12 +5,12 @@
 // correction of the interpolator step, limited so that the step never falls
 // under 1.5. Until lock the loop is of first order, and the integrator's
 // register sums the correction over each lock window instead. The mean of a
-// window is the rate offset less the phase's change, so the integrator is
-// released once two changes of it in a row are small, loaded with the mean
-// of the last two windows, which hands it the rate offset without a swing.
-// The channel may leave TIMING (timing_ready_x) once the integrator has held
-// still over two windows, or six windows after the release, so the equalizer
-// never adapts on a phase that is still being handed over.
+// window is the rate offset less the phase's change, so at the sixth window
+// under lock the integrator is loaded with the mean of the third to the
+// sixth and released. Two windows later the channel may leave TIMING
+// (timing_ready_x), and the proportional gain halves: at the acquisition gain
+// the detector's self-noise moves the phase by about a hundredth of a symbol
+// from window to window, more than decision-directed taps follow.
 // Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
@@ -50,7 +50,7 @@ module timing_loop (
   // keep its slow increments from rounding away
   localparam int PROPORTIONAL_SHIFT = 4;
   localparam int INTEGRAL_SHIFT = 3;
-  localparam int FRACTION = 3;
+  localparam int FRACTION = 5;
   localparam logic signed [17+FRACTION:0] INTEGRAL_LIMIT = (18+FRACTION)'(LIMIT) <<< FRACTION;
   // on-time window sums at 0.7 and 0.5 of the nominal level (about 6,400)
   localparam logic [14:0] BOOST_ONE = 15'd4608;
@@ -58,18 +58,16 @@ module timing_loop (
   // smallest interpolator step that keeps the matched filter's runs apart
   localparam logic signed [25:0] STEP_MIN = 26'sd3 <<< 21;
   localparam logic signed [25:0] REACH_MAX = 26'sd262143;
-  // largest change of the correction's window mean, in units of 64, that
-  // counts as settled: 768, about three times its spread in a locked channel
-  localparam logic signed [13:0] SETTLE = 14'sd12;
-  // After the release the same registers hold the integrator, whose change
-  // over a window, in units of 32, is the proportional path's mean over 128:
-  // under 3 means the phase lies within about 0.02 of a symbol of where the
-  // loop holds it
-  localparam logic signed [13:0] STILL = 14'sd3;
-  // windows under lock before the integrator is released unsettled, and
-  // after the release before the channel is made ready unsettled
-  localparam logic [2:0] HELD_MAX = 3'd7;
-  localparam logic [2:0] READY_MAX = 3'd5;
+  // Lock windows, counted from 0, whose means load the integrator: the first
+  // two carry the end of the pull-in. The last one releases it, and the
+  // channel is ready at the second window after the release.
+  localparam logic [2:0] SPAN_FIRST = 3'd2;
+  localparam int SPAN_SHIFT = 2;
+  localparam logic [2:0] SPAN_LAST = SPAN_FIRST + 3'((1 << SPAN_SHIFT) - 1);
+  localparam logic [2:0] READY_AFTER = 3'd2;
+  // A window's sum starts at half a unit of the mean, which rounds the mean
+  // and makes up for the floor of each term.
+  localparam logic signed [17+FRACTION:0] WINDOW_START = (18+FRACTION)'(256);
 
   // detector memory per channel
   logic signed  [7:0] mid_i [2];
@@ -132,18 +130,14 @@ module timing_loop (
   logic               lock [2];
   logic               lock_next;
 
-  // integrator release: the mean of the correction over the window before,
-  // in units of 64, from the sum that the integrator's register holds until
-  // the release
-  logic signed [12:0] window_mean [2];
-  logic signed [12:0] judge_mean;
-  logic signed [13:0] mean_change;
+  // integrator release: the mean of the correction over a window, in units
+  // of 64, from the sum that the integrator's register holds until the
+  // release
+  logic signed [13:0] judge_mean;
+  logic signed [15:0] span_sum [2];
   logic signed [17+FRACTION:0] window_next;
-  logic signed [13:0] settle_limit;
-  logic               settled;
-  logic               last_settled [2];
   logic               release_now;
-  logic signed [13:0] preload_sum;
+  logic signed [15:0] preload_sum;
   logic signed [17+FRACTION:0] preload;
   logic               released [2];
   logic         [2:0] windows [2];
@@ -218,7 +212,7 @@ module timing_loop (
   // proportional and integral paths, shifts set by cfg_timing_kp and _ki
   assign proportional_scaled = 32'(error) <<< (PROPORTIONAL_SHIFT + 32'(boost[error_chan]));
   assign integral_scaled = 32'(error) <<< (INTEGRAL_SHIFT + 32'(boost[error_chan]));
-  assign proportional_shifted = proportional_scaled >>> cfg_timing_kp;
+  assign proportional_shifted = proportional_scaled >>> (32'(cfg_timing_kp) + 32'(ready[error_chan]));
   assign integral_step = integral_scaled >>> cfg_timing_ki;
   assign integral_sum = 32'(integral[error_chan]) + integral_step;
 
@@ -240,7 +234,7 @@ module timing_loop (
             proportional[c] <= limit(proportional_shifted);
           end
           if (!released[c] && judge_valid && (judge_chan == 1'(c))) begin
-            integral[c] <= release_now ? preload : '0;
+            integral[c] <= release_now ? preload : WINDOW_START;
           end else if (released[c] && lock[c] && error_valid && (error_chan == 1'(c))) begin
             integral[c] <= integral_limit(integral_sum);
           end else if (!released[c] && filter_valid && (filter_chan == 1'(c))) begin
@@ -348,17 +342,11 @@ module timing_loop (
   assign judge_total = 22'(judge_on) + 22'(judge_mid);
   assign pass = (judge_margin > judge_total);
 
-  assign judge_mean = integral[judge_chan][20:8];
-  assign mean_change = 14'(judge_mean) - 14'(window_mean[judge_chan]);
-  assign settle_limit = released[judge_chan] ? STILL : SETTLE;
-  assign settled = (mean_change < settle_limit) && (mean_change > -settle_limit);
+  assign judge_mean = integral[judge_chan][21:8];
   assign lock_next = (pass && last_pass[judge_chan]) || (lock[judge_chan] && (pass || last_pass[judge_chan]));
-  assign release_now = !released[judge_chan] && lock_next
-                       && ((settled && last_settled[judge_chan]) || (windows[judge_chan] == HELD_MAX));
-  // the two means of the clamped correction sum to under 4,096, so the load
-  // stays inside the integrator's limit
-  assign preload_sum = 14'(judge_mean) + 14'(window_mean[judge_chan]);
-  assign preload = (18+FRACTION)'(preload_sum) <<< (5 + FRACTION);
+  assign release_now = !released[judge_chan] && lock_next && (windows[judge_chan] == SPAN_LAST);
+  assign preload_sum = span_sum[judge_chan] + 16'(judge_mean);
+  assign preload = integral_limit(32'(preload_sum) <<< (6 - SPAN_SHIFT + FRACTION));
   assign reverse = (judge_margin < -judge_total);
   // a channel has had its first lock once it counts windows under lock
   for (genvar c = 0; c < 2; c++) begin : g_acquired
@@ -373,8 +361,7 @@ module timing_loop (
         last_pass[c] <= 1'b0;
         lock[c] <= 1'b0;
         boost[c] <= 2'd0;
-        window_mean[c] <= '0;
-        last_settled[c] <= 1'b0;
+        span_sum[c] <= '0;
         released[c] <= 1'b0;
         windows[c] <= '0;
         ready[c] <= 1'b0;
@@ -387,8 +374,7 @@ module timing_loop (
           last_pass[c] <= 1'b0;
           lock[c] <= 1'b0;
           boost[c] <= 2'd0;
-          window_mean[c] <= '0;
-          last_settled[c] <= 1'b0;
+          span_sum[c] <= '0;
           released[c] <= 1'b0;
           windows[c] <= '0;
           ready[c] <= 1'b0;
@@ -404,19 +390,17 @@ module timing_loop (
             boost[c] <= 2'd0;
           end
           lock[c] <= lock_next;
-          // at the release the loaded integrator, in the units it is read in
-          // afterwards, so that the next window's change is its own
-          window_mean[c] <= release_now ? 13'(preload_sum) : judge_mean;
-          last_settled[c] <= lock_next && settled && !release_now;
+          if (!released[c] && lock_next && (windows[c] >= SPAN_FIRST)) begin
+            span_sum[c] <= preload_sum;
+          end
           released[c] <= released[c] || release_now;
           // windows under lock, first up to the release and then from it
           if (release_now) begin
             windows[c] <= '0;
-          end else if (lock_next && !ready[c] && (windows[c] != HELD_MAX)) begin
+          end else if (lock_next && !ready[c]) begin
             windows[c] <= windows[c] + 3'd1;
           end
-          ready[c] <= ready[c] || (released[c] && lock_next
-                                   && ((settled && last_settled[c]) || (windows[c] == READY_MAX)));
+          ready[c] <= ready[c] || (released[c] && lock_next && (windows[c] == READY_AFTER - 3'd1));
           label_flip[c] <= !acquired[c] && !lock_next && reverse && last_reverse[c];
           last_reverse[c] <= reverse && !(last_reverse[c] && !acquired[c]);
         end else begin

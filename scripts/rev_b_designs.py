@@ -37,9 +37,15 @@ REFERENCES = {'demod_chip': 'tests/cases_revb', 'demod_chip_2l': 'tests/cases_re
 # adjacent then locks about 20 us before its 30,500 samples end, in dp_reset's
 # plain record channel A does not lock again after the reset before the codes
 # run out, and the echo records of 45,000 samples end before channel A locks
-# after dp_reset's reset or on the derivative.
-LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000},
+# after dp_reset's reset or on the derivative. A channel leaves TIMING eight
+# lock windows after timing lock, so the one-lane chip's blind record of
+# 60,500 samples ends before either channel locks: it takes the derivative's
+# length and lock wait.
+LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000,
+                               'blind': 100000},
                 'demod_chip_2l': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000}}
+# bench settings that a longer record changes
+LONGER_BENCH = {'demod_chip': {'blind': {'blind_cycles': 190000}}}
 # Longer records that continue the released one, whose samples they repeat
 # before their own. A new record of the whole length has other noise, and the
 # released qam64 holds the only stretch of the bench's records where a 7-bit
@@ -124,7 +130,9 @@ def case_table(chip):
     import gen_cases
     lanes = 1 if chip == 'demod_chip' else 2
     released = gen_cases.cases_for(lanes)
-    return {name: replace(released[name], samples=samples) for name, samples in LONGER_CASES[chip].items()}
+    return {name: replace(released[name], samples=samples,
+                          bench=LONGER_BENCH.get(chip, {}).get(name, released[name].bench))
+            for name, samples in LONGER_CASES[chip].items()}
 
 
 def generate_case(chip, name, output):

@@ -15,14 +15,18 @@
                                   the starts at 5.360537 Msym/s with 150 to
                                   200 ppm either way, half at 5.45 Msym/s
                                   within 50 ppm
+  start_sets.py nearby FOLDER     the same bring-up at 5.45 Msym/s, each
+                                  channel's rate offset within 50 ppm and
+                                  its carrier offset within 3 kHz
 
 Each start draws its rate offsets, carrier offsets, carrier phases and
 symbol timing from its own seed. The cases do not depend on the chip, so one
 case serves both benches. An edges run must raise timing lock within 0.5 ms
 (68,500 cycles) of the enable, lock both channels, keep both locks for
-50,000 cycles and send no wrong word. A readback run must keep both locks
-through its 55,000 cycles after FREEZE is cleared, decode at the symbol rate
-and send no wrong word. The check passes when every run passes. With
+50,000 cycles and send no wrong word. A readback or nearby run must keep
+both locks from their rise through its 55,000 cycles after FREEZE is
+cleared, decode at the symbol rate and send no wrong word with lock high
+from the enable on. The check passes when every run passes. With
 --samples the cases are cut short, and a cut of 20,000 ADC samples must fail
 the check.
 """
@@ -44,10 +48,10 @@ import gen_cases  # noqa: E402
 
 CHIPS = {"demod_chip": 1, "demod_chip_2l": 2}
 STARTS = 120
-FIRST_SEED = {"edges": 1000, "phases": 3000, "readback": 2000}
-SAMPLES = {"edges": 200000, "phases": 200000, "readback": 260000}
+FIRST_SEED = {"edges": 1000, "phases": 3000, "readback": 2000, "nearby": 4000}
+SAMPLES = {"edges": 200000, "phases": 200000, "readback": 260000, "nearby": 260000}
 # the bench's run of each set, which reads the case of the same name
-TESTS = {"edges": "blind", "phases": "blind", "readback": "readback"}
+TESTS = {"edges": "blind", "phases": "blind", "readback": "readback", "nearby": "readback"}
 
 # the host's settings for every start (integration notes)
 BENCH = {
@@ -56,6 +60,7 @@ BENCH = {
     "phases": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000, "hold_cycles": 50000,
                "poll_cycles": 200, "timing_lock_cycles": 68500, "quick_blind": 1},
     "readback": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000},
+    "nearby": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000},
 }
 
 
@@ -64,7 +69,10 @@ def draw(kind, seed):
     in Hz, intermediate frequency, carrier phase, symbol timing) of one start."""
     rng = np.random.default_rng(seed)
     index = seed - FIRST_SEED[kind]
-    if kind != "readback":
+    if kind == "nearby":
+        rate, frequencies, orders = 5.45e6, (16e6, 15.6e6), (256, 256)
+        ppms = tuple(round(rng.uniform(-50, 50)) for _ in range(2))
+    elif kind != "readback":
         rate = 5.00e6 if index % 2 == 0 else 5.60e6
         sign = 1 if (index // 2) % 2 == 0 else -1
         orders, ppms, frequencies = (256, 64), (200 * sign, -200 * sign), (16e6, 16e6)
@@ -105,7 +113,7 @@ def write_case(folder, kind, seed, samples):
                                   carrier_offset=carrier, carrier_phase=phase, start_phase=timing,
                                   rate_offset_ppm=ppm, es_n0_db=37)
                 for n, (qam, ppm, carrier, frequency, phase, timing) in enumerate(specs)]
-    purpose = ("bring-up from read-back taps, " if kind == "readback"
+    purpose = ("bring-up from read-back taps, " if TESTS[kind] == "readback"
                else "blind start at an edge of the pull-in range, ") + describe(kind, seed)
     case = gen_cases.Case(samples, channels[0], channels[1], False, purpose, bench=BENCH[kind])
     gen_cases.generate(name, with_taps=False, output=output, table={name: case})

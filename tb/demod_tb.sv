@@ -1221,8 +1221,8 @@ module demod_tb;
   // LOCKED, frozen, every tap read back; then rst_n, the settings again, the
   // taps written back while the channels wait in TIMING, FREEZE cleared, 5,000
   // cycles, both locks, and the 50,000-cycle workload. Every word with lock
-  // high must be a sent one, no lock may fall, and both channels must decode
-  // at the symbol rate over the workload.
+  // high from the enable on must be a sent one, no lock may fall once risen,
+  // and both channels must decode at the symbol rate over the workload.
   task automatic test_readback();
     logic [31:0] kept [2][LANES][TAPS];
     realtime released;
@@ -1263,6 +1263,10 @@ module demod_tb;
     write_settings();
     for (int channel = 0; channel < 2; channel++)
       write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_FREEZE | CH_DD_START));
+    // a channel may lock while frozen, as soon as the taps in place give
+    // lock, so words are held to the sent ones from the enable on
+    for (int channel = 0; channel < 2; channel++)
+      watch_channel(channel);
     write_reg(REG_CTRL, CTRL_ENABLE_A | CTRL_ENABLE_B);
     for (int channel = 0; channel < 2; channel++) begin
       wait_state(channel, STATE_TIMING, 20000);
@@ -1270,7 +1274,7 @@ module demod_tb;
         write_lane(channel, lane, kept[channel][lane]);
     end
     for (int channel = 0; channel < 2; channel++)
-      release_channel(channel);
+      write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_DD_START));
     released = $realtime;
     $display("FREEZE cleared at %0.0f ns", released);
 
@@ -1799,7 +1803,7 @@ module demod_tb;
   // channel restart in mid-traffic: the other channel goes on untouched
   task automatic test_restart();
     logic [15:0] value;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 3.5e6;
     load_case("workload");
     power_on();
 
