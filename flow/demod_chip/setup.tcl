@@ -11,10 +11,10 @@ source flow/demod_chip/fwd_clock.tcl
 set top demod_chip
 
 # Core height
-# Fixed at RTL freeze, so that no later netlist moves the die or the rows:
-# 495 rows give 53% of the free core to the frozen netlist's cells after
-# scan, tree and repair (doc/plan.rst, Floorplan).
-set core_rows 495
+# Sized at RTL freeze to give 53% of the free core to the netlist's cells
+# after scan, tree and repair (doc/plan.rst, Floorplan), and four rows taller
+# since for the cells that later repairs added, within the outline goal.
+set core_rows 499
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 # Tied SRAM pins that share a tie cell after placement repair (place.tcl): up
 # to tie_group neighbouring pins of one SRAM and one level within tie_span um;

@@ -8,10 +8,9 @@ set top demod_chip_2l
 # Core height
 # From the derivative's netlist by the plan's arithmetic (doc/plan.rst,
 # Two-lane derivative): 53% of the free core once scan, tree and repair are
-# in, the second lane and its halo taken out of the core. Revision C's
-# netlist measured 54.0% on 562 rows, so the core took four more, and the
-# netlist of the timing loop's settled hand-over 53.6% on 566, so three more.
-set core_rows 569
+# in, the second lane and its halo taken out of the core, measured on the
+# routed layout (make utilization).
+set core_rows 565
 
 # Tied SRAM pins share tie cells as on the one-lane chip
 set tie_group 8
