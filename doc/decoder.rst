@@ -1032,19 +1032,22 @@ adjacent (45,000 samples) and plain (90,000, dp_reset's) on both chips, and
 carrier_echo on the one-lane chip (60,000, was 45,000) and on the derivative
 (60,000). On the former records adjacent locked about 20 us before its
 samples ended, and dp_reset's channel A did not lock again after its resets
-before the codes ran out.
+before the codes ran out. A channel leaves TIMING eight lock windows after
+timing lock, so the one-lane chip's blind record is the derivative's
+(100,000 samples, with a lock wait of 190,000 cycles).
 
 The check must see the reference with 7-bit metrics differ on some run, and
 that rests on single compares of two costs that are 64 or more apart, where
-the wrong choice changes a word. Of the records written from the code of
-clause B.5.5, only the derivative's blind record (100,000 codes) holds such a
-compare, on channel B, and the one-lane chip's twelve records hold none. The
-one-lane chip's check therefore also plays that record (run ``blind_long``:
-the bench's blind test with ``+cases=tests/cases_2l``, the words at the pins
-held to the sent words alone) and holds every word of it to the reference:
-2,064 and 1,868 words equal it, and the reference with 7-bit metrics differs
-on 10 of channel B's. The earlier records held
-such a compare in qam64's channel A about 310 us in, on both chips.
+the wrong choice changes a word. None of the bench's records written from
+the code of clause B.5.5 holds such a compare with the present timing loop. The check of each chip therefore
+also plays the blind start of seed 1002 of the edge set of
+``scripts/start_sets.py`` (run ``edges_1002``: 5.00 Msym/s, channel A
+256-QAM 200 ppm slow and channel B 64-QAM 200 ppm fast, the words at the
+pins held to the sent words alone), which the script writes into the
+check's folder, and holds every word of it to the reference. The reference
+with 7-bit metrics differs from it on five words on each chip. The
+derivative's blind record held such a compare with the timing loop of
+``27594e6``, and the earlier records in qam64's channel A about 310 us in.
 
 Size and timing
 ---------------

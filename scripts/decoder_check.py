@@ -32,12 +32,14 @@ LOSS_CYCLES = 12
 # the bench's seed, and the bench does not hold them to the reference
 UNCHECKED = {("taps", 0)}
 
-# Runs of other records, each with the bench's options. The one-lane chip also plays the
-# derivative's longer blind record, the only one that shows the 7-bit metric; its bench holds the
-# words at the pins to the sent words alone, and this check holds every word to the reference.
-EXTRA_RUNS = {
-    "demod_chip": {"blind_long": ["+test=blind", "+cases=tests/cases_2l", "+sent_words_only"]},
-}
+# Runs of other records, each with the bench's options. Both chips also play the blind start of
+# seed 1002 of scripts/start_sets.py's edge set (5.00 Msym/s, A 256-QAM 200 ppm slow, B 64-QAM
+# 200 ppm fast), which that script writes into the check's folder: the only record that shows
+# the 7-bit metric. Its bench holds the words at the pins to the sent words alone, and this check
+# holds every word to the reference.
+EXTRA_RUNS = {chip: {"edges_1002": ["+test=blind", "+sent_words_only"]} for chip in ("demod_chip", "demod_chip_2l")}
+# Extra runs whose case a start set writes: the set and the seed
+SET_CASES = {"edges_1002": ("edges", 1002)}
 
 # Runs with a warm start, whose ERR_MEAN afterwards the bench holds to the recorded values
 WARM_RUNS = {"dp_reset"}
@@ -47,8 +49,8 @@ WARM_RUNS = {"dp_reset"}
 START_CYCLES = 2
 
 # Changes that the comparison must see, each on at least one run. The 7-bit metric shows where a
-# compare of two costs 64 or more apart wraps: in the derivative's blind record (100,000 codes), on
-# ten words of channel b, and in none of the one-lane chip's own records.
+# compare of two costs 64 or more apart wraps: in the edge start of seed 1002, on five words on
+# both chips, and in none of the bench's own records.
 VARIANTS = {
     "metric width 7": trellis_decoder.Rules(metric_bits=7),
     "ties to the odd predecessor": trellis_decoder.Rules(odd_ties=True),
@@ -327,7 +329,14 @@ def main():
 
     for run in args.runs + list(extra):
         if run in extra:
-            events, passed = record(binary, args.out, run, extra[run])
+            options = list(extra[run])
+            if run in SET_CASES:
+                import start_sets
+                kind, seed = SET_CASES[run]
+                folder = start_sets.write_case(os.path.join(args.out, "start_sets"), kind, seed,
+                                               start_sets.SAMPLES[kind])
+                options.append(f"+cases={folder}")
+            events, passed = record(binary, args.out, run, options)
             if not passed:
                 failures.append(f"bench run {run} did not pass")
         else:

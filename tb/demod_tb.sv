@@ -345,7 +345,10 @@ module demod_tb;
     int file;
     case_name = name;
     case_dir = {cases_root, "/", name};
-    file = $fopen({revision_root, "/", name, "/params.txt"}, "r");
+    // a folder given with +cases is read as it stands
+    file = 0;
+    if (!$test$plusargs("cases="))
+      file = $fopen({revision_root, "/", name, "/params.txt"}, "r");
     if (file != 0) begin
       $fclose(file);
       case_dir = {revision_root, "/", name};
