@@ -348,7 +348,7 @@ cycle.
 Floorplan
 ---------
 
-The die is 2,400.00 x 2,596.86 um. From each die edge inwards there are 70 um
+The die is 2,400.00 x 2,611.98 um. From each die edge inwards there are 70 um
 to the seal ring's inner edge, a 70 um bond pad, a 180 um pad cell and 40 um
 for the core ring and its gap, so the pad frame takes 360 um at the sides and
 362.88 um at the top and bottom (the core starts on a whole row). The core is
@@ -359,8 +359,10 @@ The core's height was sized from the netlist of the RTL freeze (commit
 0c7b8ac) so that the free core, the core less the ADC with its 40 um keep-out
 and the lane and SRAMs with their 20 um halos, is 53% used once scan, the
 clock tree and repair are in. The arithmetic is below. The floorplan scripts
-now hold the result as fixed numbers (495 rows for the chip, 760.32 x 502.74
-um for the lane), so that an ECO netlist cannot move the die or the rows.
+hold the result as fixed numbers (760.32 x 502.74 um for the lane), so that
+an ECO netlist cannot move the die or the rows. The freeze gave the chip 495
+rows. The repairs since added cells, and the chip has four rows more (499),
+which the outline goal leaves room for.
 
 .. list-table::
    :header-rows: 1
@@ -380,10 +382,11 @@ um for the lane), so that an ECO netlist cannot move the die or the rows.
      - about 1,234,900 um2
    * - Core height (495 rows of 3.78 um, with the lane at 133 rows)
      - 1,871.10 um
+   * - Core height now (499 rows)
+     - 1,886.22 um
    * - Utilization of the free core, measured
-     - 53.3% routed (1,016,973 um2 of cells in 1,908,578 um2, make
-       utilization), 53.0% after the clock tree (make check-chip-floorplan),
-       revision C's fourth run
+     - 52.6% routed (1,017,104 um2 of cells in 1,933,979 um2, make
+       utilization), revision C's sixth run
 
 Placement repair gives each of the SRAMs' 1,285 tied pins (BIST port,
 masks, delay pins, unused address and data bits) a tie cell of its own, about
@@ -454,12 +457,12 @@ overlap of 4,468 um2 counts once.
 
 Revision C's netlist (the clause's trellis code, the interpolator step limit)
 filled 54.0% of the free core on 562 rows, and four more rows (566) took it
-into the band. The netlist of the timing loop's settled hand-over filled
-53.6% on 566 rows with shared tie cells, so the core has three more: 569
-rows (2,150.82 um) make the die 2,400.00 x 2,876.58 um (6,903,792 um2, under
-the goal of 7,050,000 um2). Tied SRAM pins share tie cells as on the
-one-lane chip (up to eight within 20 um). The routed figures are in the
-README and run record ``revision-c-5``.
+into the band. The netlist of the timing loop's averaged hand-over fills
+53.3% of the free core on 565 rows (2,135.70 um, make utilization), which
+make the die 2,400.00 x 2,861.46 um (6,867,504 um2, under the goal of
+7,050,000 um2). Tied SRAM pins share tie cells as on the one-lane chip (up
+to eight within 20 um). The routed figures are in the README and run record
+``revision-c-6``.
 
 The second lane takes the east half of the lane band, flush with the core's
 east edge. Each lane has its sample, clock, reset and scan pins in one field
