@@ -12,9 +12,9 @@ set top demod_chip
 
 # Core height
 # Sized at RTL freeze to give 53% of the free core to the netlist's cells
-# after scan, tree and repair (doc/plan.rst, Floorplan), and four rows taller
+# after scan, tree and repair (doc/plan.rst, Floorplan), and two rows taller
 # since for the cells that later repairs added, within the outline goal.
-set core_rows 499
+set core_rows 497
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 # Tied SRAM pins that share a tie cell after placement repair (place.tcl): up
 # to tie_group neighbouring pins of one SRAM and one level within tie_span um;
