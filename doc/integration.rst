@@ -292,7 +292,7 @@ be mixed without a failure. Both GDS files take the lane in as the one cell
    * - ``demod_chip``
      - release 1.0
      - 1
-     - 2,400.00 x 2,611.98 um
+     - 2,400.00 x 2,604.42 um
    * - ``demod_chip_2l``
      - the two-lane derivative
      - 2
@@ -429,7 +429,7 @@ project with their runs, and the last two are not covered by any run.
        Every run still decodes the sent words.
    * - Size
      - The chip is 1.7 times its planned size (55,342 cells against about
-       32,000), and its die of 2,400.00 x 2,611.98 um must fit the package.
+       32,000), and its die of 2,400.00 x 2,604.42 um must fit the package.
    * - Supply sequencing and split
      - Not simulated. The power figure has no split between the supplies.
    * - Scan capture

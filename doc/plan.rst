@@ -348,7 +348,7 @@ cycle.
 Floorplan
 ---------
 
-The die is 2,400.00 x 2,611.98 um. From each die edge inwards there are 70 um
+The die is 2,400.00 x 2,604.42 um. From each die edge inwards there are 70 um
 to the seal ring's inner edge, a 70 um bond pad, a 180 um pad cell and 40 um
 for the core ring and its gap, so the pad frame takes 360 um at the sides and
 362.88 um at the top and bottom (the core starts on a whole row). The core is
@@ -361,7 +361,7 @@ and the lane and SRAMs with their 20 um halos, is 53% used once scan, the
 clock tree and repair are in. The arithmetic is below. The floorplan scripts
 hold the result as fixed numbers (760.32 x 502.74 um for the lane), so that
 an ECO netlist cannot move the die or the rows. The freeze gave the chip 495
-rows. The repairs since added cells, and the chip has four rows more (499),
+rows. The repairs since added cells, and the chip has two rows more (497),
 which the outline goal leaves room for.
 
 .. list-table::
@@ -382,11 +382,12 @@ which the outline goal leaves room for.
      - about 1,234,900 um2
    * - Core height (495 rows of 3.78 um, with the lane at 133 rows)
      - 1,871.10 um
-   * - Core height now (499 rows)
-     - 1,886.22 um
+   * - Core height now (497 rows)
+     - 1,878.66 um
    * - Utilization of the free core, measured
-     - 52.6% routed (1,017,104 um2 of cells in 1,933,979 um2, make
-       utilization), revision C's sixth run
+     - 52.9% routed (1,018,668 um2 of cells in 1,925,747 um2, make
+       utilization), 52.6% after the clock tree (make
+       check-chip-floorplan), revision C's sixth run
 
 Placement repair gives each of the SRAMs' 1,285 tied pins (BIST port,
 masks, delay pins, unused address and data bits) a tie cell of its own, about
