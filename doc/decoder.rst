@@ -1034,7 +1034,9 @@ carrier_echo on the one-lane chip (60,000, was 45,000) and on the derivative
 samples ended, and dp_reset's channel A did not lock again after its resets
 before the codes ran out. A channel leaves TIMING eight lock windows after
 timing lock, so the one-lane chip's blind record is the derivative's
-(100,000 samples, with a lock wait of 190,000 cycles).
+(100,000 samples, with a lock wait of 190,000 cycles), and the derivative's
+qam64 record has 60,000 samples, since from the random starts of seeds 1
+and 3 its 45,000 ended in the signal-loss step.
 
 The check must see the reference with 7-bit metrics differ on some run, and
 that rests on single compares of two costs that are 64 or more apart, where

@@ -40,10 +40,12 @@ REFERENCES = {'demod_chip': 'tests/cases_revb', 'demod_chip_2l': 'tests/cases_re
 # after dp_reset's reset or on the derivative. A channel leaves TIMING eight
 # lock windows after timing lock, so the one-lane chip's blind record of
 # 60,500 samples ends before either channel locks: it takes the derivative's
-# length and lock wait.
+# length and lock wait. The derivative's qam64 record of 45,000 samples then
+# ended in its signal-loss step from the random starts of seeds 1 and 3, so
+# it has 60,000.
 LONGER_CASES = {'demod_chip': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000,
                                'blind': 100000},
-                'demod_chip_2l': {'qam64': 45000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000}}
+                'demod_chip_2l': {'qam64': 60000, 'carrier_echo': 60000, 'adjacent': 45000, 'plain': 90000}}
 # bench settings that a longer record changes
 LONGER_BENCH = {'demod_chip': {'blind': {'blind_cycles': 190000}}}
 # Longer records that continue the released one, whose samples they repeat
