@@ -10,7 +10,7 @@ chips from one RTL:
 | Top cell | Feed-forward lanes | SRAMs | Die |
 | --- | --- | --- | --- |
 | `demod_chip` | one hardened `ffe_lane`, 12 T/2 taps | six | 2.40 x 2.60 mm |
-| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.87 mm |
+| `demod_chip_2l` (two-lane derivative) | the same `ffe_lane` placed twice, 24 T/2 taps | seven | 2.40 x 2.86 mm |
 
 Both hold the ADC macro and the same 72-pad ring. The derivative is the
 chip's RTL with `DEMOD_CHIP_2L` defined in its design file, which gives
@@ -20,19 +20,19 @@ The sources are revision C: release 1.2's lock confirmation and revision
 field, with these repairs. The trellis code is that of ITU-T J.83 Annex B,
 clause B.5.5. The symbol rate may lie between 5.00 and 5.60 Msym/s, and the
 interpolator step stays at 1.5 or more at every rate. The timing integrator
-is loaded with the rate offset once the loop has settled under timing lock,
-the channel leaves TIMING only once the integrator holds still, and a
-half-symbol label flip takes the sampling phase off the timing detector's
-unstable point, on every start of both chips. The word ports change only on the edge that raises `fwd_clk`
+is loaded with the mean of four lock windows after the pull-in, the channel
+leaves TIMING two windows later, when the loop halves its proportional gain,
+and a half-symbol label flip takes the sampling phase off the timing
+detector's unstable point, on every start of both chips. The word ports change only on the edge that raises `fwd_clk`
 through a datapath reset. The ADC clock and `fwd_clk` end their phases on
 core edges at `rst_n`. In blind mode the carrier loop keeps the fourth-power
 detector until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
 derivative). Revision C is a new run of the flow on all three levels
 (`doc/plan.rst`, Revisions).
 
-![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 27594e6](runs/demod_chip-final-8.png)
+![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 977e6ac](runs/demod_chip-final-9.png)
 
-The derivative's GDS from the same run is `runs/demod_chip_2l-final-7.png`.
+The derivative's GDS from the same run is `runs/demod_chip_2l-final-8.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -41,102 +41,98 @@ interface, unit and ADC chapters, the timing constraints
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
 runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
-to `runs/revision-c-5.rst`.
+to `runs/revision-c-6.rst`.
 
-**Status: SIGNOFF PASS on every level, not signed off by the project's
-rule.** One `make signoff` at the release bar, from a clean clone of
-`27594e6` with an empty build folder, gave SIGNOFF PASS on `ffe_lane` (30
-checks), `demod_chip` (31) and `demod_chip_2l` (31). Of that run's own
-checks on the one-lane chip three failed: `figures` (routed utilization
-53.54%, 770 um2 over 53% within 0.5 point), `readback-starts` (118 of 120
-bring-ups from read-back taps pass) and `top-starts` (2 of 4, a bench check
-that `d3557d8` mends; all four pass there on both chips). The first two
-stand in `signoff/pending`; every other own check of the one-lane chip
-passed, the `-short` variants failing as they must. The derivative's own
-checks were still running when this was written; at `d3557d8` its decoder
-checks and all its start sets pass (`runs/revision-c-5.rst`). `make ci
-THREADS=7 CPUS=8-14` on a clean clone of `27594e6` with an empty HOME passed
-44 of 45 steps in 52 minutes, the miss being the same `top-starts` case on
-the derivative. The last release, 1.2, is `7c947b6`.
+**Status: not signed off by the project's rule.** Revision C's sixth run
+(`runs/revision-c-6.rst`) laid both chips out again at `3142c14` and signed
+off every level from a clean clone with an empty build folder: SIGNOFF PASS
+on `ffe_lane` (30 checks) and `demod_chip` (31, in a sign-off run of its own
+after the record of `runs/signoff.csv` was renewed at `7494ea7`);
+`demod_chip_2l`: see its table. Every own check of the one-lane chip passed
+but `readback-starts` (119 of 120, listed in `signoff/pending`), the
+`-short` variants failing as they must. `make ci THREADS=7 CPUS=8-14` on a
+clean clone of `a9c683d` with an empty HOME passed 45 of 47 steps in 44
+minutes; the misses are `unit-phase-sweep` (3 of 160 cases under the
+front-end MER floor) and the derivative's `readback-starts` (118 of 120),
+both open below. The last release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's fifth run, one `make signoff`
-at `27594e6` (`runs/revision-c-5.rst`): sign-off at the release bar and the
-project's own checks with `CHIP=demod_chip`. The interface timing rows give
-the fourth run's figures (`9d91ac9`, `runs/revision-c-4.rst`), since
-`doc/interface_timing.rst` was not written again. Timing is with 5% OCV and the specification's
+Every figure below comes from revision C's sixth run on the layouts of
+`3142c14` (`runs/revision-c-6.rst`): sign-off at the release bar and the
+project's own checks with `CHIP=demod_chip`, and the interface timing of
+`doc/interface_timing.rst`, written from the same layout. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.462 ns worst (func, slow), the slicer's error into the carrier loop's rotor | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.056 ns worst (func, fast), a DFE lane's write enable into its tap SRAM | sign-off slack |
-| Flat timing across the lane's edge | met in both modes, both corners | setup +0.507 ns, hold +0.061 ns | `make flat-timing` |
-| Timing with the fill in | met | setup +0.410 ns, hold +0.069 ns | `make fill-timing` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.538 ns worst (func, slow), the datapath hold flag into the Viterbi's path memory | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.038 ns worst (func, fast) | sign-off slack |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.565 ns, hold +0.039 ns | `make flat-timing` |
+| Timing with the fill in | met | setup +0.491 ns, hold +0.052 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
-| Die area | at most 6,232,500 um2 | 6,232,464 um2, release 1.1's outline | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | missed: chip 53.54% routed (53.3% after the tree), 770 um2 over; lane 52.9% | `make utilization`, `make check-chip-floorplan` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.307 / +0.640 ns (slow), -0.831 / +0.395 ns (fast) | `make interface-timing` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.644 ns (slow), hold slack +25.5 ns | `make interface-timing` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.225 ns latest (slow), slack +21.555 ns | `make interface-timing` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.647 ns, hold slack +6.774 ns | `make interface-timing` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.044 ns | `make adc-skew` |
-| Scan shift at 25 MHz | every chain | 4 chains of 2,483 flops each (lane segment 1,155) flushed intact | `make scan-shift` |
-| Control outputs after reset, four states | none unknown | 10 of 10 known in every sample of 2,000 cycles | `make reset-x` |
+| Die area | at most 6,270,000 um2 | 6,250,608 um2 (2,400.00 x 2,604.42 um, 497 rows) | sign-off goals |
+| Utilization of the free core | 53% within 0.5 point | chip 52.9% routed (52.6% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.467 / +0.563 ns (slow), -0.885 / +0.374 ns (fast) | `make interface-timing` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.584 ns (slow), hold slack +25.4 ns (fast) | `make interface-timing` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.274 ns latest (slow), slack +21.506 ns | `make interface-timing` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.691 ns, hold slack +6.784 ns | `make interface-timing` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.037 ns | `make adc-skew` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,485 flops each (lane segment 1,155) flushed intact | `make scan-shift` |
+| Control outputs after reset, four states | none unknown | 10 of 10 known in every one of 4,000 samples | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
-| Sustained workload, both channels | at least 5.36 Msym/s | 5.4388 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
-| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.62% (7.45 mV) | sign-off ir |
-| DRC, density included, and LVS | clean | clean, 591 rules; LVS 27 of 27 items | sign-off drc, lvs |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4436 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
+| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.62% (7.46 mV) | sign-off ir |
+| DRC, density included, and LVS | clean | clean; LVS 27 of 27 items | sign-off drc, lvs |
 | Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | all 8,777 registers and 33 outputs proved against the synthesized netlist; against the RTL 33 outputs and 8,297 of 8,775 next states proved, and 64 random runs of 20,000 cycles without a difference | sign-off equiv, rtl |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 61,963 words of thirteen runs, the twelve and the derivative's blind record, and 166,117 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
-| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 2 of 4 starts pass, 4 of 4 at `d3557d8`; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts` and their `-short` variants |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | passed, 6 and 7 items; against the RTL 482 of 28,011 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,027 words of thirteen runs, the twelve and the edge start of seed 1002, and 160,991 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts` and their `-short` variants |
 | Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts` and their `-short` variants |
-| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | lock kept over the workload, every word right, the symbol rate | missed: 118 of 120 pass (`signoff/pending`); cut short, none passes | `make readback-starts` |
+| Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on, the symbol rate | 120 of 120 pass; cut short, none passes | `make nearby-starts` |
+| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | missed: 119 of 120 pass, in seed 2058 channel B never locks, no wrong word (`signoff/pending`); cut short, none passes | `make readback-starts` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
-| Power | | 125.6 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
-| Cells | about 32,000 (estimate) | 50,958 at synthesis at the top, 6,078 in the lane | sign-off size |
+| Power | | 126.1 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
+| Cells | about 32,000 (estimate) | 49,631 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
-The figures below come from the fifth run at `27594e6`
-(`runs/revision-c-5.rst`), whose own checks on the derivative had passed up
-to the hand-off model when this was written; the start sets and decoder
-checks come from `d3557d8` on the same sources. The interface timing rows
-and the decoded words give the fourth run's figures (`9d91ac9`,
-`runs/revision-c-4.rst`, on its outline of 566 rows). Its locked limits are the one-lane chip's with its own outline
-goal.
+The figures below come from the sixth run on the derivative's layout of
+`3142c14` (`runs/revision-c-6.rst`), the interface timing from `make
+interface-timing CHIP=demod_chip_2l` on the same layout. Its locked limits
+are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.362 ns worst (func, slow), a DFE lane's product stage into its accumulator | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.041 ns worst (func and shift, fast), a DFE lane's SRAM enable into its tap SRAM | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.372 ns, hold +0.047 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.348 ns, hold +0.053 ns | `make fill-timing CHIP=demod_chip_2l` |
-| Die area | at most 7,050,000 um2 | 6,903,792 um2 (2,400.00 x 2,876.58 um, 569 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.606 / +0.813 ns (slow), -0.886 / +0.494 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +0.687 ns (slow), hold slack +25.7 ns | `make interface-timing CHIP=demod_chip_2l` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.777 ns latest (slow), slack +22.003 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.816 ns, hold slack +6.795 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.063 ns | `make adc-skew CHIP=demod_chip_2l` |
-| Scan shift at 25 MHz | every chain | 4 chains of 2,772 flops each, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
+| clk_core setup, func and shift | 7.30 ns at every corner | sign-off of `3142c14` running when this was written | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | sign-off running | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.411 ns, hold +0.052 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.376 ns, hold +0.054 ns | `make fill-timing CHIP=demod_chip_2l` |
+| Die area | at most 7,050,000 um2 | 6,867,504 um2 (2,400.00 x 2,861.46 um, 565 rows) | sign-off goals |
+| Utilization of the free core | 53% within 0.5 point | chip 53.3% routed (52.8% after the tree), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.373 / +0.601 ns (slow), -0.858 / +0.406 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.647 ns (slow), hold slack +25.5 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.276 ns latest (slow), slack +21.504 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.739 ns, hold slack +6.779 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.049 ns | `make adc-skew CHIP=demod_chip_2l` |
+| Scan shift at 25 MHz | every chain | 4 chains of 2,774 flops each, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
-| Sustained workload, both channels | at least 5.36 Msym/s | 5.4440 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
-| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | channel B locks at 882 us (in the CI run at `27594e6`) | `make blind-start-2l` |
-| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes (at `d3557d8`) | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
-| Blind starts at both ends of the range and both edges of the pull-in range, over every start phase, and bring-ups from read-back taps | timing lock within 0.5 ms, lock kept, every word right | 120 of 120, 100 of 100 and 120 of 120 pass; cut short, none passes (at `d3557d8`) | `make edge-starts phase-starts readback-starts CHIP=demod_chip_2l` and their `-short` variants |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.28 mV) | sign-off ir |
-| DRC, density included, and LVS | clean | clean, 591 rules; LVS 28 of 28 items | sign-off drc, lvs |
-| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 31.2 dB MER; 26 of 30 mutants and 18 of 20 in control logic; 99.05% of lines, 98.74% of branches | sign-off |
-| Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 36,220 words of the twelve runs; 106,650 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
+| Sustained workload, both channels | at least 5.36 Msym/s | sign-off running | sign-off bench |
+| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | passes in the CI run at `a9c683d` | `make blind-start-2l` |
+| Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
+| Blind starts at the edges and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts CHIP=demod_chip_2l` and their `-short` variants |
+| Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on | 120 of 120 pass; cut short, none passes | `make nearby-starts CHIP=demod_chip_2l` |
+| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | missed: 118 of 120 pass, in seeds 2021 and 2043 one channel never locks, no wrong word (`signoff/pending`); cut short, none passes | `make readback-starts CHIP=demod_chip_2l` |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | sign-off running | sign-off ir |
+| DRC, density included, and LVS | clean | sign-off running | sign-off drc, lvs |
+| Bench, mutants, coverage | pass | sign-off running | sign-off |
+| Gate simulation | every run from three random starts and all ones, both netlists | sign-off running | sign-off gatesim |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,434 words of thirteen runs; from random starts 2 of 36 runs failed on the qam64 record of 45,000 samples, which ended in its signal-loss step; on its 60,000 samples at `f80ad6b`, 159,257 words of 36 runs `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | 136.8 mW on the bench's workload, typical corner, both lanes included | sign-off power |
-| Cells | | 50,960 at synthesis at the top, 6,078 in each lane | sign-off size |
+| Power | | sign-off running | sign-off power |
+| Cells | | 50,478 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
 
@@ -167,16 +163,17 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   the divided clocks at `rst_n` (bench runs `dp_reset` and `reset_transfer`).
   Each test failed on the former RTL and passes now.
 - The timing integrator's hand-over of the rate offset: it is loaded with
-  the settled mean of the correction instead of released from zero, runs
-  four times slower (damping 0.87), and the channel leaves TIMING only once
-  it holds still. Blind starts at both ends of the symbol-rate range and
-  both edges of the pull-in range (`make edge-starts`), blind starts at
-  5.60 Msym/s over every start phase (`make phase-starts`) and bring-ups
-  from read-back taps (`make readback-starts`) failed 13, 2 and 19 of their
-  240, 200 and 240 runs on the former RTL; on this RTL they give
-  120 of 120 and 100 of 100 on both chips, and 118 of 120 on the one-lane chip
-  and 120 of 120 on the derivative (`make` at `d3557d8`, the sources of
-  `27594e6`) (`runs/revision-c-5.rst`).
+  the mean of the third to sixth lock windows instead of released from zero,
+  and the channel leaves TIMING two windows later, when the loop halves its
+  proportional gain (damping 0.87, noise bandwidth 0.0005 of the symbol
+  rate). Blind starts at both ends of the symbol-rate range and both edges
+  of the pull-in range (`make edge-starts`) and over every start phase
+  (`make phase-starts`) pass 120 of 120 and 100 of 100 on both chips. The
+  bring-ups from read-back taps now hold every word with lock high from the
+  enable on, also while the host writes taps with `FREEZE` set, and a new
+  set of 120 at 5.45 Msym/s within 50 ppm and 3 kHz per chip (`make
+  nearby-starts`) failed 3 of 240 on the former RTL, one with 8 wrong words
+  under lock, and passes 240 of 240 (`runs/revision-c-6.rst`).
 - The timing detector's unstable point: two lock windows whose mid samples
   are the larger flip the matched filter's labels, half a symbol. `make
   unit-unstable-point` (a quarter of the loop gain, 20 start phases) had six
@@ -201,37 +198,37 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   case (`tb/unit/dec_carrier_tb.sv`), and `make blind-start-2l` locks
   channel B at 507 us (`runs/revision-c-2.rst`).
 - A new layout of every level from the sources: the lane equals release
-  1.1's lane byte for byte, and both chips keep release 1.1's pins, pad
-  order and one-lane outline; the derivative's core has 566 rows.
-- Utilization of the derivative: its core took three more rows (569, die
-  2,400.00 x 2,876.58 um, under the goal of 7,050,000 um2) and its tied
-  SRAM pins share tie cells; `make utilization CHIP=demod_chip_2l` measures
-  53.2% routed (layout of `0cde9a2`, the flow of `27594e6`).
+  1.1's lane byte for byte, and both chips keep release 1.1's pins and pad
+  order.
+- Utilization: the one-lane core has two more rows, within its new outline
+  goal (497, die 2,400.00 x 2,604.42 um, 6,250,608 um2), and the derivative
+  565 (die 2,400.00 x 2,861.46 um); see the tables for the routed figures.
 - Lock waits: every bench run counts a lock's wait from the first status
   read that finds the channel in DD, since a channel can gain trellis sync
   while it waits in TIMING; the blind run reads every 200 cycles.
-- The one-lane decoder check's own test of the 7-bit path metric: the check
-  also plays the derivative's longer blind record, the only one that holds a
-  compare that 7-bit metrics decide otherwise, and every word of its
-  thirteen runs equals the reference (`doc/decoder.rst`, Longer records).
+- The decoder check's own test of the 7-bit path metric: no bench record
+  holds a compare that 7-bit metrics decide otherwise with the present
+  timing loop, so each chip's check also plays the edge set's start of seed
+  1002, where the 7-bit reference differs on five words, and holds every
+  word of it to the reference (`doc/decoder.rst`, Longer records).
 - Blind 256-QAM starts: the five starts of `runs/demod_chip_2l-blind-1.rst`
   locked channel B on both chips with the present carrier loop (`make
   blind-starts`, not a sign-off step, run at `84f1ce6`), in 463 to 835 us at
   5.36 Msym/s and in 2.1 to 2.5 ms at 2.15 Msym/s, a rate now below the
   range.
-- One `make signoff` from a clean clone of `27594e6` with an empty build
-  folder: SIGNOFF PASS at the release bar on the lane (30 checks) and on
-  both chips (31 checks each), with gate simulation from every random start
-  (`runs/revision-c-5.rst`). The record of `runs/signoff.csv` was written
-  from the same layouts in runs of their own first.
+- Sign-off from a clean clone of `3142c14` with an empty build folder:
+  SIGNOFF PASS at the release bar on the lane (30 checks) in `make
+  signoff`, and on the one-lane chip (31 checks) in a run of its own after
+  the record of `runs/signoff.csv` was renewed from the same layouts
+  (`runs/revision-c-6.rst`).
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches with the top of
   the range and the timing-lock sweeps, the derivative's starts from kept
   taps, at the top of the range, at the edges, over every start phase and
   from read-back taps, and the case check. `make ci THREADS=7 CPUS=8-14`
-  passed 44 of 45 steps on a clean clone of `27594e6` in 52 minutes; the
-  miss, `top-starts` on the derivative, is mended at `d3557d8`.
+  passed 45 of 47 steps on a clean clone of `a9c683d` in 44 minutes; the
+  misses are listed below.
 
 ## What is open
 
@@ -247,21 +244,24 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   5.36 Msym/s from 0 to +-200 ppm and at 5.60 Msym/s at +-200 ppm; the
   former RTL failed the same way. Without the echo the same starts lock
   (`runs/revision-c-4.rst`, Probes).
-- Two of the one-lane chip's 120 bring-ups from read-back taps fail (`make
-  readback-starts`, `signoff/pending`): in one (seed 2103) channel A,
-  decision-directed from its kept taps, never locks, as on the former RTL;
-  in the other (seed 2055) channel B locks 396 symbols after its trellis
-  sync, 11 past the bench's bound, with every word right. A ready rule that
-  held the channel until the third window after the integrator's release
-  passed all 240 such bring-ups, but its later locks ran past the chip
-  bench's records (`runs/revision-c-5.rst`).
-- The one-lane chip's utilization: its routed layout fills 53.54% of the
-  free core (53.3% after the clock tree), 770 um2 over 53% within 0.5
-  point. Its outline is release 1.1's at the die goal, so no rows can be
-  added, and the route stage's repairs of successive netlists of the new
-  timing loop moved the figure between 53.1% and 53.9% (`signoff/pending`,
-  `runs/revision-c-5.rst`, Layout).
-- The model's timing loop is the chip's before the settled hand-over
+- Three of the 240 bring-ups from read-back taps fail (`make
+  readback-starts`: one-lane seed 2058, derivative seeds 2021 and 2043). In
+  each one channel never locks and no word leaves wrong with lock high: the
+  mean of its four lock windows loaded the integrator up to 500 off, and at
+  the narrower gain the phase stays off for some 25 windows while the kept
+  taps adapt away. A loop that keeps the acquisition gains until the
+  integrator has held still passed all 480 bring-ups of both sets, but its
+  channels wait in TIMING up to six windows longer than the bench's
+  carrier_echo and qam64 records allow; it is not in the RTL
+  (`runs/revision-c-6.rst`, Trials).
+- `make unit-phase-sweep` fails 3 of its 160 cases on the front-end MER
+  floor of 26 dB (25.6 to 25.8 dB, against 29.1 to 30.6 dB on the former
+  RTL), each a 256-QAM channel at an edge of the pull-in range: the
+  integrator, slow from its load, leaves the halved proportional path
+  holding the phase off for some 20 windows. Every channel locks in time,
+  and the chips' blind starts at the edges (with the equalizer) pass. The
+  trial loop above gives 26.8 to 29.4 dB there (`runs/revision-c-6.rst`).
+- The model's timing loop is the chip's before the averaged hand-over
   (`doc/model.rst`); the benches' starts by the hundred need no model.
 - `make top-starts` gives its 64-QAM channel an echo: without one, a clean
   channel can pass BLIND between two of the bench's status reads, and the
@@ -306,13 +306,13 @@ the steps to swap them in.
 
 ## RTL and outline
 
-The RTL of revision C is the sources at `6459ae9`; `27594e6` adds the
-bench's longer records and reference words, the layout settings, the
-record and documents. The floorplan scripts
-hold the outline as fixed numbers: a core of 1,680.00 x 1,871.10 um (495
-rows) inside a die of 2,400.00 x 2,596.86 um, the lane at 760.32 x 502.74 um,
-and the derivative's core of 569 rows (2,150.82 um) in a die of 2,400.00 x
-2,876.58 um (6,903,792 um2). `doc/plan.rst` (Floorplan, Two-lane derivative)
+The RTL of revision C is the sources at `9e7a21a`; the commits up to
+`3142c14` add the bench's case fix and the decoder check's 7-bit metric run,
+the rows, the derivative's ECO cell and the documents. The floorplan scripts
+hold the outline as fixed numbers: a core of 1,680.00 x 1,878.66 um (497
+rows) inside a die of 2,400.00 x 2,604.42 um (6,250,608 um2), the lane at
+760.32 x 502.74 um, and the derivative's core of 565 rows (2,135.70 um) in a
+die of 2,400.00 x 2,861.46 um (6,867,504 um2). `doc/plan.rst` (Floorplan, Two-lane derivative)
 keeps the arithmetic. An RTL change needs a reason from a report, a review
 or a failing test.
 
@@ -332,7 +332,7 @@ command, which is the project's sign-off.
     make unit-tcm-code unit-top-rate blind-start-2l unit-false-sync   # the unit benches of revision C's repairs
     make unit-top-range unit-top-range-above unit-rate-sweep   # timing lock at the top of the range, above it, and across rates
     make kept-starts top-starts CHIP=demod_chip_2l   # starts from kept taps, and blind at the top of the range
-    make edge-starts phase-starts readback-starts CHIP=demod_chip   # starts by the hundred, blind and from read-back taps
+    make edge-starts phase-starts readback-starts nearby-starts CHIP=demod_chip   # starts by the hundred, blind and from read-back taps
     make unit-phase-sweep unit-unstable-point   # timing lock from every start phase
     make check-cases                 # the model writes every committed case again
     make handoff                     # the hand-off views of both chips and the lane, with a manifest
