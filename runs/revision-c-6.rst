@@ -258,8 +258,13 @@ chip was signed off again in the same clone, one after the other
        of lines and 98.81% of branches, die 6,250,608 um2, 49,631 cells at
        synthesis
    * - demod_chip_2l
-     - running when this was written
-     - 
+     - SIGNOFF PASS, 31 checks
+     - setup +0.356 ns (func, slow: the datapath hold flag into a DFE
+       lane's tap sequencer), hold +0.016 ns (shift, slow: ``spi_mosi``
+       into the SPI's first shift flop behind the ECO stage's delay cell),
+       133.6 mW, IR 0.79% (9.49 mV), DRC clean, LVS 28 of 28, gate
+       simulation 24 of 24, mutants 27 of 30 and 18 of 20, coverage 99.12%
+       of lines and 98.81% of branches, die 6,867,504 um2, 50,478 cells
 
 The project's own checks ran in the same clone on the same layouts
 (``make STEP CHIP=...`` for every step of the sign-off list, ``THREADS=8

@@ -64,3 +64,4 @@ revision-c-5,demod_chip,release,0.000,0.000,0.056,0,0,6232464,50958,53.5
 revision-c-5,demod_chip_2l,release,0.000,0.000,0.041,0,0,6903792,50960,53.2
 revision-c-6,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
 revision-c-6,demod_chip,release,0.000,0.000,0.038,0,0,6250608,49631,52.9
+revision-c-6,demod_chip_2l,release,0.000,0.000,0.016,0,0,6867504,50478,53.3

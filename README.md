@@ -46,11 +46,13 @@ to `runs/revision-c-6.rst`.
 **Status: not signed off by the project's rule.** Revision C's sixth run
 (`runs/revision-c-6.rst`) laid both chips out again at `3142c14` and signed
 off every level from a clean clone with an empty build folder: SIGNOFF PASS
-on `ffe_lane` (30 checks) and `demod_chip` (31, in a sign-off run of its own
-after the record of `runs/signoff.csv` was renewed at `7494ea7`);
-`demod_chip_2l`: see its table. Every own check of the one-lane chip passed
-but `readback-starts` (119 of 120, listed in `signoff/pending`), the
-`-short` variants failing as they must. `make ci THREADS=7 CPUS=8-14` on a
+on `ffe_lane` (30 checks), `demod_chip` (31) and `demod_chip_2l` (31), the
+chips in sign-off runs of their own after the record of `runs/signoff.csv`
+was renewed at `7494ea7`. Every own check of both chips passed but
+`readback-starts` (119 and 118 of 120, listed in `signoff/pending`) and the
+derivative's `decoder-random-start-edge`, whose qam64 record `f80ad6b`
+lengthens (the check then passes; sign-off's bench was not run again on the
+longer record). The `-short` variants fail as they must. `make ci THREADS=7 CPUS=8-14` on a
 clean clone of `a9c683d` with an empty HOME passed 45 of 47 steps in 44
 minutes; the misses are `unit-phase-sweep` (3 of 160 cases under the
 front-end MER floor) and the derivative's `readback-starts` (118 of 120),
@@ -105,8 +107,8 @@ are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | sign-off of `3142c14` running when this was written | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | sign-off running | sign-off slack |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.356 ns worst (func, slow), the datapath hold flag into a DFE lane's tap sequencer | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.016 ns worst (shift, slow), `spi_mosi` into the SPI's first shift flop behind the ECO stage's delay cell | sign-off slack |
 | Flat timing across both lanes' edges | met in both modes, both corners | setup +0.411 ns, hold +0.052 ns | `make flat-timing CHIP=demod_chip_2l` |
 | Timing with the fill in | met | setup +0.376 ns, hold +0.054 ns | `make fill-timing CHIP=demod_chip_2l` |
 | Die area | at most 7,050,000 um2 | 6,867,504 um2 (2,400.00 x 2,861.46 um, 565 rows) | sign-off goals |
@@ -119,19 +121,19 @@ are the one-lane chip's with its own outline goal.
 | Scan shift at 25 MHz | every chain | 4 chains of 2,774 flops each, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
-| Sustained workload, both channels | at least 5.36 Msym/s | sign-off running | sign-off bench |
+| Sustained workload, both channels | at least 5.36 Msym/s | 5.4458 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
 | Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | passes in the CI run at `a9c683d` | `make blind-start-2l` |
 | Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Blind starts at the edges and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on | 120 of 120 pass; cut short, none passes | `make nearby-starts CHIP=demod_chip_2l` |
 | Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | missed: 118 of 120 pass, in seeds 2021 and 2043 one channel never locks, no wrong word (`signoff/pending`); cut short, none passes | `make readback-starts CHIP=demod_chip_2l` |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | sign-off running | sign-off ir |
-| DRC, density included, and LVS | clean | sign-off running | sign-off drc, lvs |
-| Bench, mutants, coverage | pass | sign-off running | sign-off |
-| Gate simulation | every run from three random starts and all ones, both netlists | sign-off running | sign-off gatesim |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.79% (9.49 mV) | sign-off ir |
+| DRC, density included, and LVS | clean | clean; LVS 28 of 28 items | sign-off drc, lvs |
+| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.8 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
+| Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
 | Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,434 words of thirteen runs; from random starts 2 of 36 runs failed on the qam64 record of 45,000 samples, which ended in its signal-loss step; on its 60,000 samples at `f80ad6b`, 159,257 words of 36 runs `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | sign-off running | sign-off power |
+| Power | | 133.6 mW on the bench's workload, typical corner, both lanes included | sign-off power |
 | Cells | | 50,478 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
@@ -218,7 +220,7 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   range.
 - Sign-off from a clean clone of `3142c14` with an empty build folder:
   SIGNOFF PASS at the release bar on the lane (30 checks) in `make
-  signoff`, and on the one-lane chip (31 checks) in a run of its own after
+  signoff`, and on both chips (31 checks each) in runs of their own after
   the record of `runs/signoff.csv` was renewed from the same layouts
   (`runs/revision-c-6.rst`).
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
