@@ -293,8 +293,9 @@ check-handoff` holds the chip's timing model to the timer at its ports (on
 each chip with `CHIP=`), and `make signoff` runs it on every chip. `make
 handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
-abstract. In revision C's fifth run `make signoff` wrote the hand-off
-with its manifest from the clean tree of `27594e6`.
+abstract. In revision C's sixth run `make check-handoff` wrote the
+hand-off with its manifest from the clean tree of `7494ea7`, on the layouts
+of `3142c14`.
 
 | Level | Views |
 | --- | --- |
