@@ -740,7 +740,9 @@ offset and with ``cfg_timing_kp`` = 6, a quarter of the usual proportional
 gain, at 20 points of a symbol, so that a start near the unstable point
 stays there unless the loop leaves it. Every channel must raise timing lock
 within 0.5 ms and keep it, and in the first sweep also meet the MER and
-level limits; at a quarter of the gain MER is not judged.
+level limits; at a quarter of the gain MER is not judged. Every channel
+locks in time, but three cases of the first sweep miss the MER floor (see
+the open points).
 
 ``make unit-rate-sweep`` (not a check) runs eight starts each way at
 +-200 ppm, as the top cases, at rates across and below the range:
@@ -793,6 +795,14 @@ several windows. The figures of this section are from run record
 Open points
 -----------
 
+* Three cases of ``make unit-phase-sweep`` (phase_5.000_pos_1800,
+  phase_5.600_neg_0 and phase_5.600_neg_3800) give channel A 25.6 to 25.8 dB
+  of MER against the floor of 26 dB. At 200 ppm the loaded mean leaves more
+  to the integrator, which at its tracking gain removes it over some 20
+  windows while the halved proportional path holds the phase off (run
+  record ``revision-c-6``). A loop that keeps the acquisition gains until
+  the integrator has held still gave 26.8 to 29.4 dB there, but keeps
+  channels in TIMING longer than the chip bench's records allow.
 * The units take about 13,500 cells, far above the 8,000 planned for them.
   The multipliers and the delay lines dominate, and no further saving of
   that size is possible without a cheaper interpolator or a shorter matched
