@@ -358,9 +358,9 @@ every level.
        read-back taps sent wrong words with lock high or lost their lock.
      - high
      - The integrator is loaded with the mean of the third to sixth windows
-       under lock and runs 16 times slower than at first. The sequencer
-       leaves TIMING two windows after the load, when the proportional gain
-       halves.
+       under lock and holds for two windows while the phase settles. The
+       sequencer then leaves TIMING, the integrator runs, 16 times slower
+       than at first, and the proportional gain halves.
      - ``make edge-starts``, ``readback-starts`` and ``nearby-starts`` on
        both chips
    * - DR-39
@@ -381,7 +381,7 @@ every level.
        of a symbol from window to window.
      - high
      - The integrator is loaded with the mean of the third to sixth
-       windows under lock, and the proportional gain halves once the
-       channel is ready (DR-38).
+       windows under lock and holds until the channel is ready, when the
+       proportional gain halves (DR-38).
      - ``make nearby-starts`` and ``readback-starts`` on both chips, every
        word with lock high held from the enable on

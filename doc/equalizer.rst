@@ -875,7 +875,7 @@ sampling phase after the channel has locked.
 The timing loop therefore loads its integrator with the mean of its
 correction over four lock windows, from the third window under timing lock
 on, and the sequencer leaves TIMING two windows after that load, when the
-loop also halves its proportional gain. This is the same for every start on
+loop also halves its proportional gain and its integrator starts to run. This is the same for every start on
 both chips (:doc:`frontend`, Timing loop). An integrator that waits for
 carrier lock leaves the rate offset to the proportional path with a phase
 offset: a channel started from kept taps 150 ppm or more off then stays in

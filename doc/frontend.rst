@@ -299,12 +299,12 @@ loop of damping below one does, with an overshoot that swings the sampling
 phase for about a natural period, and one released while the phase is
 still being pulled in takes the rest of the pull-in for a rate offset.
 
-``timing_loop`` therefore hands the offset over in one step. Until the
-release the integrator's register sums each channel's correction over every
-lock window of 256 symbols, from half a unit of the mean at each window's
-start, so that the mean is rounded. The mean of a window is the rate offset
-less the phase's change over the window. The first two windows under lock
-still carry the end of the pull-in, and in a locked 256-QAM channel the
+``timing_loop`` therefore loads the offset in one step. Until the release
+the integrator's register sums each channel's correction over every lock
+window of 256 symbols, from half a unit of the mean at each window's start,
+so that the mean is rounded. The mean of a window is the rate offset less
+the phase's change over the window. The first two windows under lock still
+carry the end of the pull-in, and in a locked 256-QAM channel the
 detector's self-noise moves a single window's mean by about 3 units of 64
 either way. At the end of the sixth window under lock the integrator is
 therefore loaded with the mean of the third to the sixth and released, which
@@ -312,29 +312,41 @@ takes about 0.3 ms from timing lock. The sums take the correction as the
 interpolator took it, after the headroom limit, so that the mean is right at
 the top of the range too.
 
+The released integrator then holds its value for two windows. In them the
+proportional path, whose time constant is about 350 symbols, moves the
+phase from the offset that it held to the balance of the loaded integrator.
+An integrator that ran during that move would take it for a rate offset: at
+four times the tracking rate below it climbed to twice the load and came
+back only over some 25 windows, with the channel decision-directed and the
+phase moving under its taps (run record ``revision-c-7``).
+
 The loop raises ``timing_ready_x`` at the end of the second window under lock
-after the release. By then the proportional path, whose time constant is
-about 350 symbols, has given up to the integrator the offset it held. Only
-then does the sequencer leave TIMING for BLIND or DD (:doc:`control`), so
-neither blind nor decision-directed adaptation starts on a phase that is
-still moving. From the same cycle the proportional path is shifted one
-place further, which halves the loop's noise bandwidth. At the acquisition
-gain the detector's self-noise moves the sampling phase by about a hundredth
-of a symbol from one window to the next. A channel started from kept taps
-depends on this most: the taps that the chip converged assume the phase that
-the loop holds, and neither frozen taps nor decision-directed adaptation
-from them follow a step of that size in 256-QAM at a roll-off of 0.12. The
-release, ``timing_ready_x`` and the narrower gain hold until ``loop_clear``,
-and the integrator holds its value while the timing lock is low.
+after the release. Only then does the sequencer leave TIMING for BLIND or DD
+(:doc:`control`), so neither blind nor decision-directed adaptation starts
+on a phase that is still moving. From the same cycle the integrator runs and
+the proportional path is shifted one place further, which halves the loop's
+noise bandwidth. At the acquisition gain the detector's self-noise moves the
+sampling phase by about a hundredth of a symbol from one window to the next.
+A channel started from kept taps depends on this most: the taps that the
+chip converged assume the phase that the loop holds, and neither frozen taps
+nor decision-directed adaptation from them follow a step of that size in
+256-QAM at a roll-off of 0.12. The release, ``timing_ready_x`` and the
+narrower gain hold until ``loop_clear``, and the integrator holds its value
+while the timing lock is low.
+
+The loaded mean is not the offset exactly. Over the four windows the same
+self-noise leaves it off by up to about 45 ppm, and at the edges of the
+pull-in range, where the phase still settles, by up to half the offset. The
+running integrator removes that rest over some 20 to 30 windows, and the
+halved proportional path holds the phase off by the rest over its gain
+meanwhile.
 
 At the nominal level of a 256-QAM channel the detector gives about 18,800
 error units per symbol of timing offset, so with the gains of 4 and 10 the
-proportional path corrects 0.0029 of the offset per symbol and the released
-integrator 7e-7. Until ready that is a damping of about 1.7, so the
-integrator takes over what the loaded mean left without an overshoot. Once
-ready the proportional path corrects 0.00145 per symbol: a natural period of
-about 7,500 symbols, a damping of about 0.87 and a noise bandwidth of 0.0005
-of the symbol rate. The first design cut the mid sample to six bits and ran
+proportional path corrects 0.0029 of the offset per symbol until ready, and
+from then 0.00145, with the integrator at 7e-7: a natural period of about
+7,500 symbols, a damping of about 0.87 and a noise bandwidth of 0.0005 of
+the symbol rate. The first design cut the mid sample to six bits and ran
 its integrator 64 times as fast as this one from the start: a period of 940
 symbols, a damping of 0.2 and a noise bandwidth of 0.0046. That loop raised
 the detector's low-frequency noise near its natural period, and the sampling
@@ -795,14 +807,16 @@ several windows. The figures of this section are from run record
 Open points
 -----------
 
-* Three cases of ``make unit-phase-sweep`` (phase_5.000_pos_1800,
-  phase_5.600_neg_0 and phase_5.600_neg_3800) give channel A 25.6 to 25.8 dB
-  of MER against the floor of 26 dB. At 200 ppm the loaded mean leaves more
-  to the integrator, which at its tracking gain removes it over some 20
-  windows while the halved proportional path holds the phase off (run
-  record ``revision-c-6``). A loop that keeps the acquisition gains until
-  the integrator has held still gave 26.8 to 29.4 dB there, but keeps
-  channels in TIMING longer than the chip bench's records allow.
+* ``make unit-phase-sweep`` passes with little margin at the edges of the
+  pull-in range: the smallest MER of channel A over its 160 cases is 26.2 dB
+  (phase_5.000_pos_1800), and four more cases stay under 27 dB, against the
+  floor of 26 dB (run record ``revision-c-7``). There the loaded mean leaves
+  up to half the offset to the integrator, which at its tracking rate removes
+  it over some 20 to 30 windows while the halved proportional path holds the
+  phase off. A loop whose integrator ran at four times that rate until its
+  value held still gave 26.6 dB at the least, but kept channels in TIMING up
+  to six windows longer, and one-lane bring-ups from kept taps still sent
+  wrong words under lock.
 * The units take about 13,500 cells, far above the 8,000 planned for them.
   The multipliers and the delay lines dominate, and no further saving of
   that size is possible without a cheaper interpolator or a shorter matched

@@ -7,10 +7,14 @@
 // register sums the correction over each lock window instead. The mean of a
 // window is the rate offset less the phase's change, so at the sixth window
 // under lock the integrator is loaded with the mean of the third to the
-// sixth and released. Two windows later the channel may leave TIMING
-// (timing_ready_x), and the proportional gain halves: at the acquisition gain
-// the detector's self-noise moves the phase by about a hundredth of a symbol
-// from window to window, more than decision-directed taps follow.
+// sixth and released. It then holds for two windows, while the proportional
+// path moves the phase from the offset it held to the balance of the loaded
+// integrator; an integrator that ran during that move would take it for a
+// rate offset and overshoot. Then the channel may leave TIMING
+// (timing_ready_x), the integrator runs, and the proportional gain halves:
+// at the acquisition gain the detector's self-noise moves the phase by about
+// a hundredth of a symbol from window to window, more than decision-directed
+// taps follow.
 // Lock is judged per window of 256
 // symbols from the mean magnitude of the on-time samples against that of the
 // mid samples, with max + 3/8 min standing in for the magnitude, because the
@@ -60,7 +64,8 @@ module timing_loop (
   localparam logic signed [25:0] REACH_MAX = 26'sd262143;
   // Lock windows, counted from 0, whose means load the integrator: the first
   // two carry the end of the pull-in. The last one releases it, and the
-  // channel is ready at the second window after the release.
+  // channel is ready at the second window after the release, when the
+  // integrator starts to run.
   localparam logic [2:0] SPAN_FIRST = 3'd2;
   localparam int SPAN_SHIFT = 2;
   localparam logic [2:0] SPAN_LAST = SPAN_FIRST + 3'((1 << SPAN_SHIFT) - 1);
@@ -235,7 +240,7 @@ module timing_loop (
           end
           if (!released[c] && judge_valid && (judge_chan == 1'(c))) begin
             integral[c] <= release_now ? preload : WINDOW_START;
-          end else if (released[c] && lock[c] && error_valid && (error_chan == 1'(c))) begin
+          end else if (ready[c] && lock[c] && error_valid && (error_chan == 1'(c))) begin
             integral[c] <= integral_limit(integral_sum);
           end else if (!released[c] && filter_valid && (filter_chan == 1'(c))) begin
             integral[c] <= window_next;
