@@ -1,37 +1,37 @@
 name,figure,value
 demod_chip,bench_cycles,133012
 demod_chip,bench_sustained_msym_s,5.4436
-demod_chip,cell_area_um2,1.01867e+06
+demod_chip,cell_area_um2,1.02521e+06
 demod_chip,core_area_um2,3.15615e+06
 demod_chip,die_area_um2,6.25061e+06
-demod_chip,excepted_endpoints,514
+demod_chip,excepted_endpoints,566
 demod_chip,exceptions,21
-demod_chip,hold_slack_ns,0.038217
+demod_chip,hold_slack_ns,0.048717
 demod_chip,max_delays_ns,7.3
 demod_chip,multicycles,2
 demod_chip,period_ns,7.3
-demod_chip,power_mw,126.08
-demod_chip,setup_slack_ns,0.53765
-demod_chip,synth_cells,49631
-demod_chip,timed_endpoints,43753
-demod_chip,wire_length_um,2.90057e+06
+demod_chip,power_mw,119.902
+demod_chip,setup_slack_ns,0.242206
+demod_chip,synth_cells,50385
+demod_chip,timed_endpoints,43752
+demod_chip,wire_length_um,2.94342e+06
 demod_chip_2l,bench_cycles,126603
-demod_chip_2l,bench_pre_echo_mer_db,30.8
+demod_chip_2l,bench_pre_echo_mer_db,30.2
 demod_chip_2l,bench_sustained_msym_s,5.4458
-demod_chip_2l,cell_area_um2,1.02854e+06
+demod_chip_2l,cell_area_um2,1.03053e+06
 demod_chip_2l,core_area_um2,3.58798e+06
 demod_chip_2l,die_area_um2,6.8675e+06
-demod_chip_2l,excepted_endpoints,586
+demod_chip_2l,excepted_endpoints,530
 demod_chip_2l,exceptions,21
-demod_chip_2l,hold_slack_ns,0.015929
+demod_chip_2l,hold_slack_ns,0.047136
 demod_chip_2l,max_delays_ns,7.3
 demod_chip_2l,multicycles,2
 demod_chip_2l,period_ns,7.3
-demod_chip_2l,power_mw,133.639
-demod_chip_2l,setup_slack_ns,0.355512
-demod_chip_2l,synth_cells,50478
+demod_chip_2l,power_mw,132.76
+demod_chip_2l,setup_slack_ns,0.271187
+demod_chip_2l,synth_cells,50232
 demod_chip_2l,timed_endpoints,43916
-demod_chip_2l,wire_length_um,3.26371e+06
+demod_chip_2l,wire_length_um,3.18447e+06
 demod_chip_2l_eco1,bench_cycles,81997
 demod_chip_2l_eco1,bench_pre_echo_mer_db,30.6
 demod_chip_2l_eco1,bench_sustained_msym_s,5.4441

@@ -20,9 +20,10 @@ The sources are revision C: release 1.2's lock confirmation and revision
 field, with these repairs. The trellis code is that of ITU-T J.83 Annex B,
 clause B.5.5. The symbol rate may lie between 5.00 and 5.60 Msym/s, and the
 interpolator step stays at 1.5 or more at every rate. The timing integrator
-is loaded with the mean of four lock windows after the pull-in, the channel
-leaves TIMING two windows later, when the loop halves its proportional gain,
-and a half-symbol label flip takes the sampling phase off the timing
+is loaded with the mean of four lock windows after the pull-in and holds for
+two windows while the phase settles; the channel then leaves TIMING, the
+integrator runs and the loop halves its proportional gain, and a half-symbol
+label flip takes the sampling phase off the timing
 detector's unstable point, on every start of both chips. The word ports change only on the edge that raises `fwd_clk`
 through a datapath reset. The ADC clock and `fwd_clk` end their phases on
 core edges at `rst_n`. In blind mode the carrier loop keeps the fourth-power
