@@ -317,7 +317,7 @@ proportional path, whose time constant is about 350 symbols, moves the
 phase from the offset that it held to the balance of the loaded integrator.
 An integrator that ran during that move would take it for a rate offset: at
 four times the tracking rate below it climbed to twice the load and came
-back only over some 25 windows, with the channel decision-directed and the
+back only over some 30 windows, with the channel decision-directed and the
 phase moving under its taps (run record ``revision-c-7``).
 
 The loop raises ``timing_ready_x`` at the end of the second window under lock

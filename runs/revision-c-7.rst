@@ -77,7 +77,7 @@ channel A, floor 26 dB).
 In the traced runs of the four-times-rate trial, an integrator that ran
 through the phase's move climbed from its load to about twice the load
 (one-lane read-back seed 2019, channel A: loaded with 288, 579 at ready)
-and came back over some 25 windows. The trials with a held integrator do
+and came back over some 30 windows. The trials with a held integrator do
 not climb. The trial whose loaded mean is replaced by the correction's mean
 after the move reads that mean while the phase still settles and loads the
 integrator further off.
@@ -99,3 +99,129 @@ its integrator settled near -210), lost its lock 600 us after ready in the
 blind bring-up, and its taps were read back from that state; from them the
 second bring-up locked at once in DD and sent 12 wrong words within 13 us
 of the lock. The sixth run's RTL passes that seed.
+
+Tests
+-----
+
+``scripts/start_sets.py`` runs each set on both chips with every word held
+to the sent ones; the trials above ran in traced copies, the release run
+below in clean clones. The front end's unit bench (no equalizer) ran ``make
+unit-phase-sweep`` in CI at ``84e1239``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set (``make``)
+     - Sixth run's RTL: one lane, derivative
+     - This RTL: one lane, derivative
+   * - ``readback-starts``: 120 bring-ups from read-back taps, 150 to 200 ppm
+       at 5.360537 Msym/s or within 50 ppm at 5.45 Msym/s
+     - 119 and 118 of 120
+     - 120 and 120 of 120
+   * - ``nearby-starts``: 120 bring-ups at 5.45 Msym/s, each channel within
+       50 ppm and 3 kHz
+     - 120 and 120 of 120
+     - 119 and 120 of 120 (seed 4028, above)
+   * - ``edge-starts``, ``phase-starts``
+     - 120 and 120, 100 and 100
+     - 120 and 120, 100 and 100
+   * - ``kept-starts``, ``top-starts``
+     - 5 of 5 and 4 of 4 on both chips
+     - 5 of 5 and 4 of 4 on both chips
+   * - ``unit-phase-sweep``: 160 cases
+     - 157 (25.6 to 25.8 dB)
+     - 160, smallest MER 26.2 dB (phase_5.000_pos_1800)
+
+The read-back set's test fails on the sixth run's RTL and passes on this
+one, as does the unit sweep.
+
+Bench records and reference words
+---------------------------------
+
+``timing_ready_x`` comes at the same window as before, so no record needed
+to be longer. ``make decoder-reference`` and ``decoder-reference-2l``
+rewrote the reference words of both chips; the 7-bit metric still differs
+from the reference on five words of the edge start of seed 1002 on each.
+
+Layout
+------
+
+``make demod_chip-final demod_chip_2l-final THREADS=8`` laid out both chips
+of ``84e1239`` on the outlines of the sixth run (497 and 565 rows). A quick
+sign-off read setup +0.242 and +0.271 ns and hold +0.049 and +0.047 ns. The
+one-lane chip fills 53.2% of its free core routed, the derivative 53.4%.
+``runs/signoff.csv`` was renewed from these layouts with the lane's own
+sign-off beside them (``9b00c43``) before the release run.
+
+Release run
+-----------
+
+``make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release -j 8"`` from a
+clean clone of ``9b00c43`` with an empty build folder laid out every level
+and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - ffe_lane
+     - SIGNOFF PASS, 30 checks
+     - setup +0.720 ns, hold +0.061 ns, 15.54 mW; the lane's sources and
+       flow are unchanged
+   * - demod_chip
+     - SIGNOFF FAIL on ``gatesim`` alone, 30 checks passed
+     - setup +0.242 ns (func, slow, inside a DFE lane's tap accumulator),
+       hold +0.049 ns (shift, fast), 119.9 mW on the workload, IR 0.61%
+       (7.36 mV), DRC clean, LVS 27 of 27, mutants 26 of 30 and 18 of 20,
+       coverage 99.12% of lines and 98.81% of branches, die 6,250,608 um2,
+       50,385 cells at synthesis; gate simulation 22 of 24 items
+   * - demod_chip_2l
+     - SIGNOFF PASS, 31 checks
+     - setup +0.271 ns (func, slow, the second lane's partial sum into the
+       derotator), hold +0.047 ns (func, fast, into a DFE lane's tap SRAM
+       enable), 132.8 mW, IR 0.77% (9.22 mV), DRC clean, LVS 28 of 28, gate
+       simulation 24 of 24, mutants 27 of 30 and 18 of 20, coverage 99.12%
+       of lines and 98.81% of branches, die 6,867,504 um2, 50,232 cells
+
+The one-lane chip's two gate-simulation misses are the workload and taps
+runs on the synthesized netlist from random starts 1 and 3. In both, the
+words leave from 225,742 ns instead of 523,056 ns, channel B goes
+decision-directed at 443 us and locks 112 symbols after its trellis sync,
+and its first ten words after the lock hold 3 (workload) and 11 (taps)
+wrong bits; the bench then aligns from the eleventh word and every later
+word is right. Starts 2 and all ones, and the routed netlist from every
+start, take the path of a start from zeros. An early word output from random
+starts is the mark of the datapath clear that starts low and never falls in
+the two-state simulator (the decoder chapter's open points); this netlist
+was not traced. The sixth run passed the same 24 items.
+
+The run was stopped after the three levels, before its own checks. Those
+ran in a second clean clone of ``9b00c43`` (``make STEP CHIP=...`` for
+every step of the sign-off list, ``THREADS=8 CPUS=8-14``), whose GDS of
+every level has the same sha256 sum as the release clone's. Every check
+passed on both chips but the one-lane chip's ``nearby-starts`` (119 of 120,
+seed 4028): scan shift (chains of 2,485 and 2,774 flops), reset states,
+flat timing (+0.262 / +0.057 ns and +0.405 / +0.061 ns), utilization
+(53.2% and 53.4%), ADC skew (0.036 and 0.048 ns), fill timing (+0.209 /
++0.063 ns and +0.360 / +0.068 ns), pads, analog nets, the hand-off model
+(84 arcs), the decoder checks (58,355 and 58,728 words of thirteen runs,
+157,980 and 160,644 of 36 runs from random starts), kept and top starts (5
+of 5, 4 of 4), edge, phase and read-back starts (120, 100 and 120), and the
+derivative's nearby starts (120). Every ``-short`` variant failed, as it
+must. ``make interface-timing`` wrote ``doc/interface_timing.rst`` from the
+one-lane layout in that clone.
+
+CI: ``make ci THREADS=7 CPUS=8-14`` with an empty HOME on a clean clone of
+``84e1239`` beside the layout runs (not literally ``.ci/run``, which pins
+CPUs 0 to 7) passed 47 of 47 steps.
+
+Open
+----
+
+* One-lane nearby seed 4028 (above): wrong words with lock high from kept
+  taps that were read back after a lost lock.
+* The one-lane chip's gate simulation from random starts 1 and 3 (above).
+* The tracking integrator's walk of about 45 ppm within 25 windows, which
+  every loop tried shares.

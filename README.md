@@ -31,9 +31,9 @@ detector until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
 derivative). Revision C is a new run of the flow on all three levels
 (`doc/plan.rst`, Revisions).
 
-![Revision C of the one-lane chip: its GDS with metal and fill, from the layout of 977e6ac](runs/demod_chip-final-9.png)
+![Revision C of the one-lane chip: its GDS with metal and fill, from the release run's layout of 9b00c43](runs/demod_chip-final-10.png)
 
-The derivative's GDS from the same run is `runs/demod_chip_2l-final-8.png`.
+The derivative's GDS from the same run is `runs/demod_chip_2l-final-9.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -42,100 +42,107 @@ interface, unit and ADC chapters, the timing constraints
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
 runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
-to `runs/revision-c-6.rst`.
+to `runs/revision-c-7.rst`.
 
-**Status: not signed off by the project's rule.** Revision C's sixth run
-(`runs/revision-c-6.rst`) laid both chips out again at `3142c14` and signed
-off every level from a clean clone with an empty build folder: SIGNOFF PASS
-on `ffe_lane` (30 checks), `demod_chip` (31) and `demod_chip_2l` (31), the
-chips in sign-off runs of their own after the record of `runs/signoff.csv`
-was renewed at `7494ea7`. Every own check of both chips passed but
-`readback-starts` (119 and 118 of 120, listed in `signoff/pending`) and the
-derivative's `decoder-random-start-edge`, whose qam64 record `f80ad6b`
-lengthens (the check then passes; sign-off's bench was not run again on the
-longer record). The `-short` variants fail as they must. `make ci THREADS=7 CPUS=8-14` on a
-clean clone of `a9c683d` with an empty HOME passed 45 of 47 steps in 44
-minutes; the misses are `unit-phase-sweep` (3 of 160 cases under the
-front-end MER floor) and the derivative's `readback-starts` (118 of 120),
-both open below. The last release, 1.2, is `7c947b6`.
+**Status: not signed off by the project's rule.** Revision C's seventh run
+(`runs/revision-c-7.rst`) laid both chips out again at `84e1239` (the timing
+integrator held until the channel is ready) and ran `make signoff
+THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release -j 8"` from a clean clone of
+`9b00c43` with an empty build folder: SIGNOFF PASS on `ffe_lane` (30
+checks) and `demod_chip_2l` (31); `demod_chip` gave SIGNOFF FAIL on `gatesim`
+alone (30 checks passed): from random starts 1 and 3 the synthesized
+netlist's workload and taps runs send 3 and 11 wrong bits in channel B's
+first words after its lock. Both rows are in `signoff/pending` with the
+reason `tool:` (the two-state simulator keeps gated-clock flops random
+through the reset when the datapath clear starts low), and `make
+decoder-random-start-edge` stands in; a listed row leaves the check open,
+so the one-lane chip is not signed off. The project's own checks, run in a second clean
+clone of `9b00c43` whose layouts are the same files (the same sha256 for
+every level's GDS), all passed but the one-lane chip's `nearby-starts`
+(119 of 120, seed 4028: 12 wrong words with lock high, `signoff/pending`);
+the `-short` variants fail as they must. `make ci THREADS=7 CPUS=8-14` on a
+clean clone of `84e1239` with an empty HOME passed 47 of 47 steps. The last
+release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's sixth run on the layouts of
-`3142c14` (`runs/revision-c-6.rst`): sign-off at the release bar and the
-project's own checks with `CHIP=demod_chip`, and the interface timing of
-`doc/interface_timing.rst`, written from the same layout. Timing is with 5% OCV and the specification's
+Every figure below comes from revision C's seventh run on the layouts of
+`9b00c43` (`runs/revision-c-7.rst`): sign-off at the release bar in `make
+signoff` from a clean clone, the project's own checks with
+`CHIP=demod_chip` in a second clean clone whose layouts are the same files,
+and the interface timing of `doc/interface_timing.rst`, written from the
+same layout. Timing is with 5% OCV and the specification's
 uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.538 ns worst (func, slow), the datapath hold flag into the Viterbi's path memory | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.038 ns worst (func, fast) | sign-off slack |
-| Flat timing across the lane's edge | met in both modes, both corners | setup +0.565 ns, hold +0.039 ns | `make flat-timing` |
-| Timing with the fill in | met | setup +0.491 ns, hold +0.052 ns | `make fill-timing` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.242 ns worst (func, slow), inside a DFE lane's tap accumulator | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.049 ns worst (shift, fast) | sign-off slack |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.262 ns, hold +0.057 ns | `make flat-timing` |
+| Timing with the fill in | met | setup +0.209 ns, hold +0.063 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
 | Die area | at most 6,270,000 um2 | 6,250,608 um2 (2,400.00 x 2,604.42 um, 497 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 52.9% routed (52.6% after the tree), lane 52.9% | `make utilization`, `make check-chip-floorplan` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.467 / +0.563 ns (slow), -0.885 / +0.374 ns (fast) | `make interface-timing` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.584 ns (slow), hold slack +25.4 ns (fast) | `make interface-timing` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.274 ns latest (slow), slack +21.506 ns | `make interface-timing` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.691 ns, hold slack +6.784 ns | `make interface-timing` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.037 ns | `make adc-skew` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.2% routed, lane 52.9% | `make utilization`, `make check-chip-floorplan` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.482 / +0.582 ns (slow), -0.889 / +0.380 ns (fast) | `make interface-timing` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.538 ns (slow), hold slack +25.5 ns (fast) | `make interface-timing` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.808 ns latest (slow), slack +21.972 ns | `make interface-timing` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.809 ns, hold slack +6.778 ns | `make interface-timing` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.036 ns | `make adc-skew` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,485 flops each (lane segment 1,155) flushed intact | `make scan-shift` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every one of 4,000 samples | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4436 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
-| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.62% (7.46 mV) | sign-off ir |
+| Static IR drop per core rail | 3% (2% top, 1% lane) | 0.61% (7.36 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean; LVS 27 of 27 items | sign-off drc, lvs |
 | Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
-| Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | passed, 6 and 7 items; against the RTL 482 of 28,011 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,027 words of thirteen runs, the twelve and the edge start of seed 1002, and 160,991 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
+| Gate simulation | every run from three random starts and all ones, both netlists | missed: 22 of 24 items; on the synthesized netlist the workload and taps runs from random starts 1 and 3 send 3 and 11 wrong bits in channel B's first ten words after its lock (`signoff/pending`, below) | sign-off gatesim |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | passed, 6 and 7 items; against the RTL 477 of 28,011 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,355 words of thirteen runs, the twelve and the edge start of seed 1002, and 157,980 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge` |
 | Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts` and their `-short` variants |
 | Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts` and their `-short` variants |
-| Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on, the symbol rate | 120 of 120 pass; cut short, none passes | `make nearby-starts` |
-| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | missed: 119 of 120 pass, in seed 2058 channel B never locks, no wrong word (`signoff/pending`); cut short, none passes | `make readback-starts` |
+| Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on, the symbol rate | missed: 119 of 120 pass; in seed 4028 channel B sends 12 wrong words with lock high (`signoff/pending`); cut short, none passes | `make nearby-starts` |
+| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | 120 of 120 pass; cut short, none passes | `make readback-starts` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
-| Power | | 126.1 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
-| Cells | about 32,000 (estimate) | 49,631 at synthesis at the top, 6,078 in the lane | sign-off size |
+| Power | | 119.9 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
+| Cells | about 32,000 (estimate) | 50,385 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
-The figures below come from the sixth run on the derivative's layout of
-`3142c14` (`runs/revision-c-6.rst`), the interface timing from `make
-interface-timing CHIP=demod_chip_2l` on the same layout. Its locked limits
+The figures below come from the seventh run on the derivative's layout of
+`9b00c43` (`runs/revision-c-7.rst`), as for the one-lane chip, the interface
+timing from `make interface-timing CHIP=demod_chip_2l` on the same layout. Its locked limits
 are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.356 ns worst (func, slow), the datapath hold flag into a DFE lane's tap sequencer | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.016 ns worst (shift, slow), `spi_mosi` into the SPI's first shift flop behind the ECO stage's delay cell | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.411 ns, hold +0.052 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.376 ns, hold +0.054 ns | `make fill-timing CHIP=demod_chip_2l` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.271 ns worst (func, slow), the second lane's partial sum into the derotator | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.047 ns worst (func, fast), into a DFE lane's tap SRAM enable | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.405 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.360 ns, hold +0.068 ns | `make fill-timing CHIP=demod_chip_2l` |
 | Die area | at most 7,050,000 um2 | 6,867,504 um2 (2,400.00 x 2,861.46 um, 565 rows) | sign-off goals |
-| Utilization of the free core | 53% within 0.5 point | chip 53.3% routed (52.8% after the tree), lane 52.9% | `make utilization CHIP=demod_chip_2l` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.373 / +0.601 ns (slow), -0.858 / +0.406 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.647 ns (slow), hold slack +25.5 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.276 ns latest (slow), slack +21.504 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.739 ns, hold slack +6.779 ns | `make interface-timing CHIP=demod_chip_2l` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.049 ns | `make adc-skew CHIP=demod_chip_2l` |
+| Utilization of the free core | 53% within 0.5 point | chip 53.4% routed, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.618 / +0.780 ns (slow), -0.919 / +0.454 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.161 ns (slow), hold slack +25.6 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.168 ns latest (slow), slack +21.612 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.802 ns, hold slack +6.769 ns | `make interface-timing CHIP=demod_chip_2l` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.048 ns | `make adc-skew CHIP=demod_chip_2l` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,774 flops each, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4458 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
-| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | passes in the CI run at `a9c683d` | `make blind-start-2l` |
+| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | passes in the CI run at `84e1239` | `make blind-start-2l` |
 | Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Blind starts at the edges and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on | 120 of 120 pass; cut short, none passes | `make nearby-starts CHIP=demod_chip_2l` |
-| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | missed: 118 of 120 pass, in seeds 2021 and 2043 one channel never locks, no wrong word (`signoff/pending`); cut short, none passes | `make readback-starts CHIP=demod_chip_2l` |
-| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.79% (9.49 mV) | sign-off ir |
+| Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | 120 of 120 pass; cut short, none passes | `make readback-starts CHIP=demod_chip_2l` |
+| Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.22 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean; LVS 28 of 28 items | sign-off drc, lvs |
-| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.8 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
+| Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.2 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
-| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,434 words of thirteen runs; from random starts 2 of 36 runs failed on the qam64 record of 45,000 samples, which ended in its signal-loss step; on its 60,000 samples at `f80ad6b`, 159,257 words of 36 runs `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
+| Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,728 words of thirteen runs, and 160,644 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | 133.6 mW on the bench's workload, typical corner, both lanes included | sign-off power |
-| Cells | | 50,478 at synthesis at the top, 6,078 in each lane | sign-off size |
+| Power | | 132.8 mW on the bench's workload, typical corner, both lanes included | sign-off power |
+| Cells | | 50,232 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
 
@@ -166,8 +173,9 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   the divided clocks at `rst_n` (bench runs `dp_reset` and `reset_transfer`).
   Each test failed on the former RTL and passes now.
 - The timing integrator's hand-over of the rate offset: it is loaded with
-  the mean of the third to sixth lock windows instead of released from zero,
-  and the channel leaves TIMING two windows later, when the loop halves its
+  the mean of the third to sixth lock windows instead of released from zero
+  and holds for two windows while the phase settles, and the channel then
+  leaves TIMING, when the integrator runs and the loop halves its
   proportional gain (damping 0.87, noise bandwidth 0.0005 of the symbol
   rate). Blind starts at both ends of the symbol-rate range and both edges
   of the pull-in range (`make edge-starts`) and over every start phase
@@ -176,7 +184,11 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   enable on, also while the host writes taps with `FREEZE` set, and a new
   set of 120 at 5.45 Msym/s within 50 ppm and 3 kHz per chip (`make
   nearby-starts`) failed 3 of 240 on the former RTL, one with 8 wrong words
-  under lock, and passes 240 of 240 (`runs/revision-c-6.rst`).
+  under lock, and passes 240 of 240 (`runs/revision-c-6.rst`). The
+  read-back set (`make readback-starts`) failed 3 of 240 with an integrator
+  that ran during those two windows and passes 240 of 240 with the held
+  one, as does `make unit-phase-sweep`, which failed 3 of its 160 cases on
+  the MER floor (`runs/revision-c-7.rst`).
 - The timing detector's unstable point: two lock windows whose mid samples
   are the larger flip the matched filter's labels, half a symbol. `make
   unit-unstable-point` (a quarter of the loop gain, 20 start phases) had six
@@ -204,8 +216,9 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   1.1's lane byte for byte, and both chips keep release 1.1's pins and pad
   order.
 - Utilization: the one-lane core has two more rows, within its new outline
-  goal (497, die 2,400.00 x 2,604.42 um, 6,250,608 um2), and the derivative
-  565 (die 2,400.00 x 2,861.46 um); see the tables for the routed figures.
+  goal (497, die 2,400.00 x 2,604.42 um, 6,250,608 um2), and fills 53.2% of
+  its free core routed; the derivative has 565 (die 2,400.00 x
+  2,861.46 um) and fills 53.4%.
 - Lock waits: every bench run counts a lock's wait from the first status
   read that finds the channel in DD, since a channel can gain trellis sync
   while it waits in TIMING; the blind run reads every 200 cycles.
@@ -219,22 +232,32 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   blind-starts`, not a sign-off step, run at `84f1ce6`), in 463 to 835 us at
   5.36 Msym/s and in 2.1 to 2.5 ms at 2.15 Msym/s, a rate now below the
   range.
-- Sign-off from a clean clone of `3142c14` with an empty build folder:
-  SIGNOFF PASS at the release bar on the lane (30 checks) in `make
-  signoff`, and on both chips (31 checks each) in runs of their own after
-  the record of `runs/signoff.csv` was renewed from the same layouts
-  (`runs/revision-c-6.rst`).
+- Sign-off from a clean clone of `9b00c43` with an empty build folder
+  (`make signoff`, release bar): SIGNOFF PASS on the lane (30 checks) and
+  on the derivative (31); the one-lane chip passed 30 checks and missed
+  `gatesim` (below).
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches with the top of
   the range and the timing-lock sweeps, the derivative's starts from kept
   taps, at the top of the range, at the edges, over every start phase and
   from read-back taps, and the case check. `make ci THREADS=7 CPUS=8-14`
-  passed 45 of 47 steps on a clean clone of `a9c683d` in 44 minutes; the
-  misses are listed below.
+  passed 47 of 47 steps on a clean clone of `84e1239`.
 
 ## What is open
 
+- The one-lane chip's sign-off misses `gatesim` in 2 of 24 items: on the
+  synthesized netlist from random starts 1 and 3, the workload and taps
+  runs send 3 and 11 wrong bits in channel B's first ten words after its
+  lock. Those starts take the path of a datapath clear that starts low and
+  never falls in the two-state simulator, where flops on gated clocks keep
+  their random values through the reset (`doc/decoder.rst`, Open points;
+  not traced in this netlist), so the rows in `signoff/pending` start with
+  `tool:` and `make decoder-random-start-edge` stands in (157,980 words of
+  36 runs from random starts held to the reference). The same runs passed
+  in the sixth run. A weakness stays either way: a decoder left in such a
+  state can lock with bits that it decided before decision-directed mode
+  still in its first words.
 - The 256-QAM part of the trellis code (the 38-bit group's parsing and the
   labels of its constellation) is our reading of clause B.5.5, not held to
   its text, and the sync bits that the clause places in the coded path of
@@ -247,23 +270,19 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   5.36 Msym/s from 0 to +-200 ppm and at 5.60 Msym/s at +-200 ppm; the
   former RTL failed the same way. Without the echo the same starts lock
   (`runs/revision-c-4.rst`, Probes).
-- Three of the 240 bring-ups from read-back taps fail (`make
-  readback-starts`: one-lane seed 2058, derivative seeds 2021 and 2043). In
-  each one channel never locks and no word leaves wrong with lock high: the
-  mean of its four lock windows loaded the integrator up to 500 off, and at
-  the narrower gain the phase stays off for some 25 windows while the kept
-  taps adapt away. A loop that keeps the acquisition gains until the
-  integrator has held still passed all 480 bring-ups of both sets, but its
-  channels wait in TIMING up to six windows longer than the bench's
-  carrier_echo and qam64 records allow; it is not in the RTL
-  (`runs/revision-c-6.rst`, Trials).
-- `make unit-phase-sweep` fails 3 of its 160 cases on the front-end MER
-  floor of 26 dB (25.6 to 25.8 dB, against 29.1 to 30.6 dB on the former
-  RTL), each a 256-QAM channel at an edge of the pull-in range: the
-  integrator, slow from its load, leaves the halved proportional path
-  holding the phase off for some 20 windows. Every channel locks in time,
-  and the chips' blind starts at the edges (with the equalizer) pass. The
-  trial loop above gives 26.8 to 29.4 dB there (`runs/revision-c-6.rst`).
+- One of the 240 bring-ups of the nearby set fails (`make nearby-starts`,
+  one-lane seed 4028; `signoff/pending`): channel B's blind bring-up was
+  loaded 280 (42 ppm) off, lost its lock some 600 us after ready while the
+  tracking integrator walked, its taps were read back from that state, and
+  from them the second bring-up locked at once and sent 12 wrong words with
+  lock high. On every loop tried the tracking integrator walks by a median
+  of about 45 ppm within 25 windows after ready, the Gardner detector's
+  self-noise at a roll-off of 0.12; the sixth run's loop passed this seed
+  but missed three read-back bring-ups (`runs/revision-c-7.rst`).
+- `make unit-phase-sweep` passes with 0.2 dB to spare: channel A's smallest
+  MER over its 160 cases is 26.2 dB against the floor of 26 dB, at the edge
+  of the pull-in range, where the loaded mean leaves up to half the offset
+  to the tracking integrator (`doc/frontend.rst`, Open points).
 - The model's timing loop is the chip's before the averaged hand-over
   (`doc/model.rst`); the benches' starts by the hundred need no model.
 - `make top-starts` gives its 64-QAM channel an echo: without one, a clean
@@ -294,9 +313,9 @@ check-handoff` holds the chip's timing model to the timer at its ports (on
 each chip with `CHIP=`), and `make signoff` runs it on every chip. `make
 handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
-abstract. In revision C's sixth run `make check-handoff` wrote the
-hand-off with its manifest from the clean tree of `7494ea7`, on the layouts
-of `3142c14`.
+abstract. In revision C's seventh run `make check-handoff` wrote the
+hand-off with its manifest from the clean tree of `9b00c43`, on the layouts
+of the same commit.
 
 | Level | Views |
 | --- | --- |
@@ -310,9 +329,8 @@ the steps to swap them in.
 
 ## RTL and outline
 
-The RTL of revision C is the sources at `9e7a21a`; the commits up to
-`3142c14` add the bench's case fix and the decoder check's 7-bit metric run,
-the rows, the derivative's ECO cell and the documents. The floorplan scripts
+The RTL of revision C is the sources at `84e1239`; the commits after it
+add the run record, the sign-off record and the documents. The floorplan scripts
 hold the outline as fixed numbers: a core of 1,680.00 x 1,878.66 um (497
 rows) inside a die of 2,400.00 x 2,604.42 um (6,250,608 um2), the lane at
 760.32 x 502.74 um, and the derivative's core of 565 rows (2,135.70 um) in a
