@@ -753,8 +753,8 @@ gain, at 20 points of a symbol, so that a start near the unstable point
 stays there unless the loop leaves it. Every channel must raise timing lock
 within 0.5 ms and keep it, and in the first sweep also meet the MER and
 level limits; at a quarter of the gain MER is not judged. Every channel
-locks in time, but three cases of the first sweep miss the MER floor (see
-the open points).
+locks in time and every case meets its limits, the first sweep's smallest
+MER 0.2 dB above its floor (see the open points).
 
 ``make unit-rate-sweep`` (not a check) runs eight starts each way at
 +-200 ppm, as the top cases, at rates across and below the range:
