@@ -195,7 +195,10 @@ word is right. Starts 2 and all ones, and the routed netlist from every
 start, take the path of a start from zeros. An early word output from random
 starts is the mark of the datapath clear that starts low and never falls in
 the two-state simulator (the decoder chapter's open points); this netlist
-was not traced. The sixth run passed the same 24 items.
+was not traced. The sixth run passed the same 24 items. ``signoff run
+signoff/demod_chip.toml --only gatesim`` in the same clone at ``29b6796``,
+with the two rows in ``signoff/pending``, gave the same two items and the
+check as OPEN.
 
 The run was stopped after the three levels, before its own checks. Those
 ran in a second clean clone of ``9b00c43`` (``make STEP CHIP=...`` for

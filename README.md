@@ -55,8 +55,10 @@ netlist's workload and taps runs send 3 and 11 wrong bits in channel B's
 first words after its lock. Both rows are in `signoff/pending` with the
 reason `tool:` (the two-state simulator keeps gated-clock flops random
 through the reset when the datapath clear starts low), and `make
-decoder-random-start-edge` stands in; a listed row leaves the check open,
-so the one-lane chip is not signed off. The project's own checks, run in a second clean
+decoder-random-start-edge` stands in. A run of `gatesim` alone in the
+same clone at `29b6796` gave the same two items, which the rows turn from
+FAIL to OPEN; a listed row leaves the check open, so the one-lane chip is
+not signed off. The project's own checks, run in a second clean
 clone of `9b00c43` whose layouts are the same files (the same sha256 for
 every level's GDS), all passed but the one-lane chip's `nearby-starts`
 (119 of 120, seed 4028: 12 wrong words with lock high, `signoff/pending`);
