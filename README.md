@@ -63,7 +63,8 @@ clone of `9b00c43` whose layouts are the same files (the same sha256 for
 every level's GDS), all passed but the one-lane chip's `nearby-starts`
 (119 of 120, seed 4028: 12 wrong words with lock high, `signoff/pending`);
 the `-short` variants fail as they must. `make ci THREADS=7 CPUS=8-14` on a
-clean clone of `84e1239` with an empty HOME passed 47 of 47 steps. The last
+clean clone of `84e1239` with an empty HOME passed 47 of 47 steps, and
+again on a clean clone of `29b6796`. The last
 release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
@@ -244,7 +245,7 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   the range and the timing-lock sweeps, the derivative's starts from kept
   taps, at the top of the range, at the edges, over every start phase and
   from read-back taps, and the case check. `make ci THREADS=7 CPUS=8-14`
-  passed 47 of 47 steps on a clean clone of `84e1239`.
+  passed 47 of 47 steps on clean clones of `84e1239` and `29b6796`.
 
 ## What is open
 
