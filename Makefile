@@ -521,7 +521,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_LAYOUTS := ffe_lane-final $(foreach chip,$(CHIPS),$(chip)-final)
 SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
 # Each step runs with CHIP set to every chip in turn.
-SIGNOFF_CHECKS := scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
+SIGNOFF_CHECKS := wide-spacing scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
 	decoder-random-start-edge decoder-random-start-edge-flipped kept-starts kept-starts-short top-starts top-starts-short \
 	edge-starts edge-starts-short phase-starts phase-starts-short readback-starts readback-starts-short \
 	nearby-starts nearby-starts-short
@@ -555,7 +555,7 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	phase-starts,CHIP=demod_chip_2l readback-starts,CHIP=demod_chip_2l readback-starts-short,CHIP=demod_chip_2l \
 	nearby-starts,CHIP=demod_chip_2l nearby-starts-short,CHIP=demod_chip_2l \
 	unit-false-sync unit-false-sync-unconfirmed unit-tcm-code unit-tcm-code-altered \
-	check-cases check-cases-altered check-cases-altered-rev-b
+	check-cases check-cases-altered check-cases-altered-rev-b wide-spacing-altered
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
@@ -591,6 +591,7 @@ help:
 	@echo "make ffe_lane-picture demod_chip-picture  layout pictures"
 	@echo "make adc-gds                            the ADC macro's GDS abstract"
 	@echo "make CHIP-gds                           the chip's GDS with seal ring and fill, for sign-off"
+	@echo "make wide-spacing wide-spacing-altered  TopMetal2 space beside wide lines on CHIP's GDS, and its bad input"
 	@echo "make ci                                 the CI steps, as .ci/run calls them"
 	@echo "make signoff                            every level to GDS, sign-off on each and the own checks on both chips"
 	@echo "make signoff SIGNOFF_ARGS=--record      the same, writing sign-off's figures to runs/signoff.csv"

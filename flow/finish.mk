@@ -41,6 +41,22 @@ $(CHIP_GDS): build/%/final_filled.gds: build/%/final.gds build/%/sealring.gds fl
 	    > build/$*/logs/fill.log 2>&1 \
 	    || { tail -20 build/$*/logs/fill.log; exit 1; }
 
+# TopMetal2 space beside lines wider than 5 um (the kit's rule TM2.bR) on the
+# chip's GDS, with two wide lines facing each other counted; sign-off's DRC
+# reports no marker between two wide lines. The altered case writes two 10 um
+# lines 3 um apart over 1268 um, which the check must report.
+.PHONY: wide-spacing wide-spacing-altered
+wide-spacing: build/$(CHIP)/final_filled.gds
+	$(PYTHON_EXE) scripts/check_wide_spacing.py $< --top $(CHIP)
+
+wide-spacing-altered:
+	mkdir -p build/wide_spacing
+	$(PYTHON_EXE) scripts/check_wide_spacing.py --write-bad build/wide_spacing/bad.gds
+	$(PYTHON_EXE) scripts/check_wide_spacing.py build/wide_spacing/bad.gds > build/wide_spacing/bad.log; \
+	    status=$$?; cat build/wide_spacing/bad.log; [ $$status -eq 1 ]
+	grep -qx 'TM2.bR: 3.00 um apart, .* at (1419.95, 347.38) in wide_spacing_bad' build/wide_spacing/bad.log
+	grep -qx 'wide-spacing wide_spacing_bad: wide TopMetal2 lines 4, markers 1' build/wide_spacing/bad.log
+
 # Flat timing of the chip (CHIP) with the metal fill in, extracted at both
 # levels, against the same limits as flat-timing. Sign-off's extraction
 # leaves fill out.
