@@ -7,13 +7,17 @@ connect_supplies
 
 # Core grid
 # The ring sits in the 40 um between the pads and the core, 4 um from the
-# core. The mesh pitch of 50.4 um is 12 Metal1 rail pairs, and 5 um straps
+# core, and takes 29 um of it: two 10 um lines 5 um apart on each layer.
+# The ring's TopMetal2 lines are wider than 5 um and run side by side for
+# the whole side of the core, so the kit's recommended rule TM2.bR asks
+# 5 um between them; TopMetal1 takes the same spacing so that the corners
+# of both layers meet. The mesh pitch of 50.4 um is 12 Metal1 rail pairs, and 5 um straps
 # on both top metals keep the static drop near the centre of the die, about
 # 0.9 mm from the ring, well under the top's 2% share. The keep-out around
 # the ADC is blocked on both top metals, so no strap crosses it but those
 # that feed the ADC's own digital supply (ADC grid below).
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {3.0 3.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {5.0 5.0} \
     -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 50.4 -offset 25.2 -extend_to_core_ring
