@@ -18,20 +18,20 @@ demod_chip,wire_length_um,2.94342e+06
 demod_chip_2l,bench_cycles,126603
 demod_chip_2l,bench_pre_echo_mer_db,30.2
 demod_chip_2l,bench_sustained_msym_s,5.4458
-demod_chip_2l,cell_area_um2,1.03053e+06
+demod_chip_2l,cell_area_um2,1.02964e+06
 demod_chip_2l,core_area_um2,3.58798e+06
 demod_chip_2l,die_area_um2,6.8675e+06
 demod_chip_2l,excepted_endpoints,530
 demod_chip_2l,exceptions,21
-demod_chip_2l,hold_slack_ns,0.047136
+demod_chip_2l,hold_slack_ns,0.044706
 demod_chip_2l,max_delays_ns,7.3
 demod_chip_2l,multicycles,2
 demod_chip_2l,period_ns,7.3
-demod_chip_2l,power_mw,132.76
-demod_chip_2l,setup_slack_ns,0.271187
+demod_chip_2l,power_mw,132.739
+demod_chip_2l,setup_slack_ns,0.11504
 demod_chip_2l,synth_cells,50232
 demod_chip_2l,timed_endpoints,43916
-demod_chip_2l,wire_length_um,3.18447e+06
+demod_chip_2l,wire_length_um,3.18505e+06
 demod_chip_2l_eco1,bench_cycles,81997
 demod_chip_2l_eco1,bench_pre_echo_mer_db,30.6
 demod_chip_2l_eco1,bench_sustained_msym_s,5.4441
