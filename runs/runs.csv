@@ -68,3 +68,6 @@ revision-c-6,demod_chip_2l,release,0.000,0.000,0.016,0,0,6867504,50478,53.3
 revision-c-7,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
 revision-c-7,demod_chip,release,0.000,0.000,0.049,0,0,6250608,50385,53.2
 revision-c-7,demod_chip_2l,release,0.000,0.000,0.047,0,0,6867504,50232,53.4
+revision-c-8,ffe_lane,release,0.000,0.000,0.061,0,0,382243,6078,52.9
+revision-c-8,demod_chip,release,0.000,0.000,0.046,0,0,6250608,50385,53.2
+revision-c-8,demod_chip_2l,release,0.000,0.000,0.045,0,0,6867504,50232,53.4

@@ -31,9 +31,9 @@ detector until carrier lock. The ID register reads 0x4D13 (0x4D23 on the
 derivative). Revision C is a new run of the flow on all three levels
 (`doc/plan.rst`, Revisions).
 
-![Revision C of the one-lane chip: its GDS with metal and fill, from the release run's layout of 9b00c43](runs/demod_chip-final-10.png)
+![Revision C of the one-lane chip: its GDS with metal and fill, from the eighth run's layout of 6378635](runs/demod_chip-final-11.png)
 
-The derivative's GDS from the same run is `runs/demod_chip_2l-final-9.png`.
+The derivative's GDS from the same run is `runs/demod_chip_2l-final-10.png`.
 
 The documents are in `doc/`: the plan, which is the specification, the
 interface, unit and ADC chapters, the timing constraints
@@ -42,35 +42,38 @@ interface, unit and ADC chapters, the timing constraints
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
 runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
-to `runs/revision-c-7.rst`.
+to `runs/revision-c-8.rst`.
 
-**Status: not signed off by the project's rule.** Revision C's seventh run
-(`runs/revision-c-7.rst`) laid both chips out again at `84e1239` (the timing
-integrator held until the channel is ready) and ran `make signoff
-THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release -j 8"` from a clean clone of
-`9b00c43` with an empty build folder: SIGNOFF PASS on `ffe_lane` (30
-checks) and `demod_chip_2l` (31); `demod_chip` gave SIGNOFF FAIL on `gatesim`
-alone (30 checks passed): from random starts 1 and 3 the synthesized
-netlist's workload and taps runs send 3 and 11 wrong bits in channel B's
-first words after its lock. Both rows are in `signoff/pending` with the
-reason `tool:` (the two-state simulator keeps gated-clock flops random
-through the reset when the datapath clear starts low), and `make
-decoder-random-start-edge` stands in. A run of `gatesim` alone in the
-same clone at `29b6796` gave the same two items, which the rows turn from
-FAIL to OPEN; a listed row leaves the check open, so the one-lane chip is
-not signed off. The project's own checks, run in a second clean
-clone of `9b00c43` whose layouts are the same files (the same sha256 for
-every level's GDS), all passed but the one-lane chip's `nearby-starts`
-(119 of 120, seed 4028: 12 wrong words with lock high, `signoff/pending`);
-the `-short` variants fail as they must. `make ci THREADS=7 CPUS=8-14` on a
-clean clone of `84e1239` with an empty HOME passed 47 of 47 steps, and
-again on a clean clone of `29b6796`. The last
+**Status: not signed off by the project's rule.** Revision C's eighth run
+(`runs/revision-c-8.rst`) laid both chips out again at `6378635`, whose
+core ring keeps 5 um between its lines for the kit's rule TM2.bR, on the
+RTL of `84e1239`. `make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release
+-j 8"` from a clean clone of `6378635` with an empty build folder gave
+SIGNOFF PASS on `ffe_lane` (30 checks) and SIGNOFF FAIL on `demod_chip`,
+on `gatesim` alone (30 checks passed): from random starts 1 and 3 the
+synthesized netlist's workload and taps runs send wrong bits in channel B's
+first words after its lock, as in the seventh run. Both rows are in
+`signoff/pending` with the reason `tool:` (the two-state simulator keeps
+gated-clock flops random through the reset when the datapath clear starts
+low); at the release bar a listed row does not turn the check to OPEN, and
+`make decoder-random-start-edge` stands in. The derivative's sign-off in
+that run failed on `record` alone, since its worst setup slack moved from
+the recorded +0.271 to +0.115 ns. The record is renewed at `89652ad`, and
+the derivative's sign-off on it, in a clean clone of that commit whose
+layouts are the same files, had not ended when this was written, so the
+derivative is not signed off either. The project's own checks, run in a second clean
+clone of `6378635` whose layouts are the same files, all passed but the
+one-lane chip's `nearby-starts` (119 of 120, seed 4028: 12 wrong words with
+lock high, `signoff/pending`); the `-short` variants see their sets fail,
+as they must. `make wide-spacing` finds no TopMetal2 line closer than 5 um
+beside a wide one on either chip. `make ci THREADS=7 CPUS=8-14` on a clean
+clone of `e45b6e8` with an empty HOME passed 48 of 48 steps. The last
 release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's seventh run on the layouts of
-`9b00c43` (`runs/revision-c-7.rst`): sign-off at the release bar in `make
+Every figure below comes from revision C's eighth run on the layouts of
+`6378635` (`runs/revision-c-8.rst`): sign-off at the release bar in `make
 signoff` from a clean clone, the project's own checks with
 `CHIP=demod_chip` in a second clean clone whose layouts are the same files,
 and the interface timing of `doc/interface_timing.rst`, written from the
@@ -79,24 +82,25 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.242 ns worst (func, slow), inside a DFE lane's tap accumulator | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.049 ns worst (shift, fast) | sign-off slack |
-| Flat timing across the lane's edge | met in both modes, both corners | setup +0.262 ns, hold +0.057 ns | `make flat-timing` |
-| Timing with the fill in | met | setup +0.209 ns, hold +0.063 ns | `make fill-timing` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.296 ns worst (func, slow), inside a DFE lane's accumulator | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.046 ns worst (shift, fast) | sign-off slack |
+| Flat timing across the lane's edge | met in both modes, both corners | setup +0.289 ns, hold +0.057 ns | `make flat-timing` |
+| Timing with the fill in | met | setup +0.238 ns, hold +0.060 ns | `make fill-timing` |
 | ffe_lane, whole sign-off | SIGNOFF PASS | PASS at the release bar, 30 checks: setup +0.720 ns, hold +0.061 ns, 15.54 mW; its files equal release 1.1's lane byte for byte | sign-off, lane |
 | Die area | at most 6,270,000 um2 | 6,250,608 um2 (2,400.00 x 2,604.42 um, 497 rows) | sign-off goals |
 | Utilization of the free core | 53% within 0.5 point | chip 53.2% routed, lane 52.9% | `make utilization`, `make check-chip-floorplan` |
 | Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.482 / +0.582 ns (slow), -0.889 / +0.380 ns (fast) | `make interface-timing` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.538 ns (slow), hold slack +25.5 ns (fast) | `make interface-timing` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.808 ns latest (slow), slack +21.972 ns | `make interface-timing` |
-| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.809 ns, hold slack +6.778 ns | `make interface-timing` |
-| ADC clock pin against its capture flops | within 0.6 ns | 0.036 ns | `make adc-skew` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.547 ns (slow), hold slack +25.5 ns (fast) | `make interface-timing` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 7.916 ns latest (slow), slack +21.864 ns | `make interface-timing` |
+| ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.821 ns, hold slack +6.774 ns | `make interface-timing` |
+| ADC clock pin against its capture flops | within 0.6 ns | 0.046 ns | `make adc-skew` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,485 flops each (lane segment 1,155) flushed intact | `make scan-shift` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every one of 4,000 samples | `make reset-x` |
 | AVDD, AVSS and pads | only their own pads and the ADC; specified sides | each of the 10 analog nets on its own pad and the ADC alone; 72 pads, every one on its side | `make analog-nets pad-list` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4436 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
 | Static IR drop per core rail | 3% (2% top, 1% lane) | 0.61% (7.36 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean; LVS 27 of 27 items | sign-off drc, lvs |
+| TopMetal2 space beside lines wider than 5 um, two wide lines included (the kit's TM2.bR) | 5 um over runs of more than 50 um | 0 markers among 178 wide lines | `make wide-spacing` |
 | Bench, mutants, coverage | pass, mutants 85% and 70%, coverage 90% | 15 of 15 items (12 runs); 26 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | missed: 22 of 24 items; on the synthesized netlist the workload and taps runs from random starts 1 and 3 send 3 and 11 wrong bits in channel B's first ten words after its lock (`signoff/pending`, below) | sign-off gatesim |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | passed, 6 and 7 items; against the RTL 477 of 28,011 compare points rest on 20,000 random cycles | sign-off equiv, rtl |
@@ -111,40 +115,41 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 
 ## Targets and results: demod_chip_2l
 
-The figures below come from the seventh run on the derivative's layout of
-`9b00c43` (`runs/revision-c-7.rst`), as for the one-lane chip, the interface
+The figures below come from the eighth run on the derivative's layout of
+`6378635` (`runs/revision-c-8.rst`), as for the one-lane chip, the interface
 timing from `make interface-timing CHIP=demod_chip_2l` on the same layout. Its locked limits
 are the one-lane chip's with its own outline goal.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.271 ns worst (func, slow), the second lane's partial sum into the derotator | sign-off slack |
-| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.047 ns worst (func, fast), into a DFE lane's tap SRAM enable | sign-off slack |
-| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.405 ns, hold +0.061 ns | `make flat-timing CHIP=demod_chip_2l` |
-| Timing with the fill in | met | setup +0.360 ns, hold +0.068 ns | `make fill-timing CHIP=demod_chip_2l` |
+| clk_core setup, func and shift | 7.30 ns at every corner | met, +0.115 ns worst (func, slow), the second lane's partial sum into the derotator | sign-off slack |
+| Hold, func and shift | 50 ps uncertainty, every corner | met, +0.045 ns worst (func, fast), into a DFE lane's tap SRAM enable | sign-off slack |
+| Flat timing across both lanes' edges | met in both modes, both corners | setup +0.323 ns, hold +0.060 ns | `make flat-timing CHIP=demod_chip_2l` |
+| Timing with the fill in | met | setup +0.298 ns, hold +0.068 ns | `make fill-timing CHIP=demod_chip_2l` |
 | Die area | at most 7,050,000 um2 | 6,867,504 um2 (2,400.00 x 2,861.46 um, 565 rows) | sign-off goals |
 | Utilization of the free core | 53% within 0.5 point | chip 53.4% routed, lane 52.9% | `make utilization CHIP=demod_chip_2l` |
-| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.618 / +0.780 ns (slow), -0.919 / +0.454 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.161 ns (slow), hold slack +25.6 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
-| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.168 ns latest (slow), slack +21.612 ns | `make interface-timing CHIP=demod_chip_2l` |
+| Decoded words against fwd_clk at 10 pF | within 2.5 ns either way | -1.612 / +0.687 ns (slow), -0.918 / +0.419 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| SPI inputs against spi_sclk | arrive within 20 ns | spi_mosi setup slack +1.110 ns (slow), hold slack +25.6 ns (fast) | `make interface-timing CHIP=demod_chip_2l` |
+| spi_miso clock to output | within 30 ns, 20 ns left to the host | 8.167 ns latest (slow), slack +21.613 ns | `make interface-timing CHIP=demod_chip_2l` |
 | ADC data capture | data valid 3.4 to 14.0 ns after the ADC clock | setup slack +2.802 ns, hold slack +6.769 ns | `make interface-timing CHIP=demod_chip_2l` |
 | ADC clock pin against its capture flops | within 0.6 ns | 0.048 ns | `make adc-skew CHIP=demod_chip_2l` |
 | Scan shift at 25 MHz | every chain | 4 chains of 2,774 flops each, each lane's segment of 1,155 measured | `make scan-shift CHIP=demod_chip_2l` |
 | Control outputs after reset, four states | none unknown | 10 of 10 known in every sample | `make reset-x CHIP=demod_chip_2l` |
 | AVDD, AVSS and pads | as the one-lane chip | the same 72 pads on the same sides and in the same order; each analog net on its own pad and the ADC alone | `make pad-list analog-nets CHIP=demod_chip_2l` |
 | Sustained workload, both channels | at least 5.36 Msym/s | 5.4458 Msym/s over the 50,000 cycles from both locks (run `workload`) | sign-off bench |
-| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | passes in the CI run at `84e1239` | `make blind-start-2l` |
+| Blind 256-QAM start 126 ppm slow, carrier 134 Hz high | lock | passes in the CI run at `e45b6e8` | `make blind-start-2l` |
 | Starts from kept taps at up to +-200 ppm, and blind at the top of the range | lock, every word right | 5 of 5 and 4 of 4 starts pass; cut to 20,000 ADC samples, none passes | `make kept-starts top-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Blind starts at the edges and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on | 120 of 120 pass; cut short, none passes | `make nearby-starts CHIP=demod_chip_2l` |
 | Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | 120 of 120 pass; cut short, none passes | `make readback-starts CHIP=demod_chip_2l` |
 | Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.22 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean; LVS 28 of 28 items | sign-off drc, lvs |
+| TopMetal2 space beside lines wider than 5 um, two wide lines included (the kit's TM2.bR) | 5 um over runs of more than 50 um | 0 markers among 207 wide lines | `make wide-spacing CHIP=demod_chip_2l` |
 | Bench, mutants, coverage | pass | 15 of 15 items (12 runs), pre-echo channel at 30.2 dB MER; 27 of 30 mutants and 18 of 20 in control logic; 99.12% of lines, 98.81% of branches | sign-off |
 | Gate simulation | every run from three random starts and all ones, both netlists | 24 of 24 items | sign-off gatesim |
 | Decoded words against the trellis reference | every word, also from random starts with the clear given its edge | 58,728 words of thirteen runs, and 160,644 words of 36 runs from random starts | `make decoder-check decoder-random-start-edge CHIP=demod_chip_2l` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff CHIP=demod_chip_2l` |
-| Power | | 132.8 mW on the bench's workload, typical corner, both lanes included | sign-off power |
+| Power | | 132.7 mW on the bench's workload, typical corner, both lanes included | sign-off power |
 | Cells | | 50,232 at synthesis at the top, 6,078 in each lane | sign-off size |
 
 ## Earlier releases
@@ -235,20 +240,36 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   blind-starts`, not a sign-off step, run at `84f1ce6`), in 463 to 835 us at
   5.36 Msym/s and in 2.1 to 2.5 ms at 2.15 Msym/s, a rate now below the
   range.
-- Sign-off from a clean clone of `9b00c43` with an empty build folder
-  (`make signoff`, release bar): SIGNOFF PASS on the lane (30 checks) and
-  on the derivative (31); the one-lane chip passed 30 checks and missed
-  `gatesim` (below).
+- TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR):
+  the core ring's lines, 10 um wide, stood 3 um apart and broke the rule
+  along the south and north sides of the one-lane chip's core (at
+  (1419.95, 347.38) and (1200.00, 2257.04)); they now stand 5 um apart on
+  both chips. Sign-off's DRC reports no TM2.bR marker between two wide
+  lines, since the kit's deck lets a wide line's own edge shield it, so
+  `make wide-spacing` checks the rule on each chip's GDS as a step of `make
+  signoff` and finds 0 markers; it gives the two markers on the former
+  layout, and `make wide-spacing-altered` (CI) must see it fail on a bad
+  pair of lines (`runs/revision-c-8.rst`).
+- Sign-off from a clean clone of `6378635` with an empty build folder
+  (`make signoff`, release bar): SIGNOFF PASS on the lane (30 checks); the
+  one-lane chip passed 30 checks and missed `gatesim`, and the derivative
+  passed 30 and missed `record` (both below).
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches with the top of
   the range and the timing-lock sweeps, the derivative's starts from kept
   taps, at the top of the range, at the edges, over every start phase and
-  from read-back taps, and the case check. `make ci THREADS=7 CPUS=8-14`
-  passed 47 of 47 steps on clean clones of `84e1239` and `29b6796`.
+  from read-back taps, the case check and the TopMetal2 spacing check's
+  bad input. `make ci THREADS=7 CPUS=8-14` passed 48 of 48 steps on a clean
+  clone of `e45b6e8`.
 
 ## What is open
 
+- The derivative's sign-off at the release bar failed on `record` alone:
+  its worst setup slack, +0.115 ns, lies more than 2% of the period from
+  the +0.271 ns of the former record. The record is renewed from the same
+  layout at `89652ad`; a sign-off run of the derivative on it had not ended
+  when these figures were written.
 - The one-lane chip's sign-off misses `gatesim` in 2 of 24 items: on the
   synthesized netlist from random starts 1 and 3, the workload and taps
   runs send 3 and 11 wrong bits in channel B's first ten words after its
@@ -258,9 +279,14 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   not traced in this netlist), so the rows in `signoff/pending` start with
   `tool:` and `make decoder-random-start-edge` stands in (157,980 words of
   36 runs from random starts held to the reference). The same runs passed
-  in the sixth run. A weakness stays either way: a decoder left in such a
+  in the sixth run and failed again in the eighth. A weakness stays either way: a decoder left in such a
   state can lock with bits that it decided before decision-directed mode
   still in its first words.
+- The derivative's worst setup path, the second lane's partial sum into
+  the derotator, lost 0.156 ns with the eighth run's routes (+0.271 to
+  +0.115 ns at sign-off, with the lane timed by its Liberty view); flat
+  timing across the lane's edge gives it +0.323 ns. The cause was not
+  traced.
 - The 256-QAM part of the trellis code (the 38-bit group's parsing and the
   labels of its constellation) is our reading of clause B.5.5, not held to
   its text, and the sync bits that the clause places in the coded path of
@@ -316,8 +342,8 @@ check-handoff` holds the chip's timing model to the timer at its ports (on
 each chip with `CHIP=`), and `make signoff` runs it on every chip. `make
 handoff` also checks that every view of a chip carries its own top-cell
 name, and `make handoff-names-mixed` shows that check failing on a mixed-up
-abstract. In revision C's seventh run `make check-handoff` wrote the
-hand-off with its manifest from the clean tree of `9b00c43`, on the layouts
+abstract. In revision C's eighth run `make check-handoff` wrote the
+hand-off with its manifest from the clean tree of `6378635`, on the layouts
 of the same commit.
 
 | Level | Views |
@@ -333,7 +359,8 @@ the steps to swap them in.
 ## RTL and outline
 
 The RTL of revision C is the sources at `84e1239`; the commits after it
-add the run record, the sign-off record and the documents. The floorplan scripts
+add the run records, the sign-off record and the documents, and `6378635`
+the core ring's 5 um spacing. The floorplan scripts
 hold the outline as fixed numbers: a core of 1,680.00 x 1,878.66 um (497
 rows) inside a die of 2,400.00 x 2,604.42 um (6,250,608 um2), the lane at
 760.32 x 502.74 um, and the derivative's core of 565 rows (2,135.70 um) in a
