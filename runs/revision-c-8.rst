@@ -116,8 +116,9 @@ slack,bench,power,constrained,sdc,exceptions,size,routing,placement,record
 clone of ``89652ad`` laid out the lane and the derivative again to the same
 files (the same sha256 sums), and its lane's sign-off gave SIGNOFF PASS (30
 checks). Its first sign-off of the derivative at the release bar was killed
-by the kernel for memory beside the one-lane chip's; the second had not
-ended when this record was written.
+by the kernel for memory beside the one-lane chip's; the second,
+``signoff run signoff/demod_chip_2l.toml --release -j 8``, gave SIGNOFF PASS
+(31 checks, record within its bounds) in 140 minutes, with the figures above.
 
 Own checks
 ----------
@@ -179,8 +180,6 @@ CI: ``make ci THREADS=7 CPUS=8-14`` with an empty HOME on a clean clone of
 Open
 ----
 
-* The derivative's sign-off at the release bar on the renewed record
-  (above).
 * One-lane nearby seed 4028 and the one-lane chip's gate simulation from
   random starts 1 and 3, as in the seventh run.
 * The derivative's worst setup path, the second lane's partial sum into

@@ -58,10 +58,10 @@ gated-clock flops random through the reset when the datapath clear starts
 low); at the release bar a listed row does not turn the check to OPEN, and
 `make decoder-random-start-edge` stands in. The derivative's sign-off in
 that run failed on `record` alone, since its worst setup slack moved from
-the recorded +0.271 to +0.115 ns. The record is renewed at `89652ad`, and
-the derivative's sign-off on it, in a clean clone of that commit whose
-layouts are the same files, had not ended when this was written, so the
-derivative is not signed off either. The project's own checks, run in a second clean
+the recorded +0.271 to +0.115 ns. With the record renewed at `89652ad`,
+`signoff run signoff/demod_chip_2l.toml --release -j 8` in a clean clone of
+that commit, whose layouts are the same files, gave SIGNOFF PASS on the
+derivative (31 checks). The project's own checks, run in a second clean
 clone of `6378635` whose layouts are the same files, all passed but the
 one-lane chip's `nearby-starts` (119 of 120, seed 4028: 12 wrong words with
 lock high, `signoff/pending`); the `-short` variants see their sets fail,
@@ -252,8 +252,9 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   pair of lines (`runs/revision-c-8.rst`).
 - Sign-off from a clean clone of `6378635` with an empty build folder
   (`make signoff`, release bar): SIGNOFF PASS on the lane (30 checks); the
-  one-lane chip passed 30 checks and missed `gatesim`, and the derivative
-  passed 30 and missed `record` (both below).
+  one-lane chip passed 30 checks and missed `gatesim` (below); the
+  derivative passed 30 and missed `record`, and gave SIGNOFF PASS (31
+  checks) on the renewed record of `89652ad` in a clean clone of it.
 - CI (`make ci`, called by `.ci/run`): the function checks of the lane and
   both chips with coverage and mutants, the decoder checks, both chips'
   floorplan checks, the front-end and decoder unit benches with the top of
@@ -265,11 +266,6 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
 
 ## What is open
 
-- The derivative's sign-off at the release bar failed on `record` alone:
-  its worst setup slack, +0.115 ns, lies more than 2% of the period from
-  the +0.271 ns of the former record. The record is renewed from the same
-  layout at `89652ad`; a sign-off run of the derivative on it had not ended
-  when these figures were written.
 - The one-lane chip's sign-off misses `gatesim` in 2 of 24 items: on the
   synthesized netlist from random starts 1 and 3, the workload and taps
   runs send 3 and 11 wrong bits in channel B's first ten words after its
