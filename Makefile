@@ -461,6 +461,18 @@ edge-starts-short phase-starts-short readback-starts-short nearby-starts-short: 
 	! taskset -c $(CPUS) python3 scripts/start_sets.py $(call set_kind,$*) --jobs $(THREADS) --chips $(CHIP) \
 	    --starts 8 --samples 20000 build/start_sets
 
+# Bring-ups from read-back taps with the host's wait of 30,000 cycles between
+# the blind locks and the tap reads (scripts/start_sets.py): those of the six
+# reported cases that belong to the chip CHIP, and 1,000 random bring-ups (not
+# a CI step: about an hour a chip on eight cores, with its cases). Both locks
+# must hold through the tap reads, and every word with lock high must be a
+# sent one.
+.PHONY: bringup-cases bringup-starts
+bringup-cases:
+	taskset -c $(CPUS) python3 scripts/start_sets.py cases --jobs $(THREADS) --chips $(CHIP) build/start_sets
+bringup-starts:
+	taskset -c $(CPUS) python3 scripts/start_sets.py bringups --jobs $(THREADS) --chips $(CHIP) build/start_sets
+
 # Timing lock from every start phase: the unit bench's edge starts at 5.00 and
 # 5.60 Msym/s with the symbol timing stepped over 40 points of a symbol
 .PHONY: unit-phase-sweep
@@ -524,7 +536,7 @@ SIGNOFF_VIEWS := $(foreach chip,$(CHIPS),$(chip)-gds) $(ANALOG_PAD_LIB)
 SIGNOFF_CHECKS := wide-spacing scan-shift reset-x figures fill-timing pad-list analog-nets check-handoff decoder-check decoder-check-flipped \
 	decoder-random-start-edge decoder-random-start-edge-flipped kept-starts kept-starts-short top-starts top-starts-short \
 	edge-starts edge-starts-short phase-starts phase-starts-short readback-starts readback-starts-short \
-	nearby-starts nearby-starts-short
+	nearby-starts nearby-starts-short bringup-cases bringup-starts
 .PHONY: signoff
 signoff:
 	@failed=0; \
@@ -553,7 +565,7 @@ CI_STEPS := check-designs check-adc-views adc-gds function-ffe_lane function-dem
 	kept-starts,CHIP=demod_chip_2l kept-starts-short,CHIP=demod_chip_2l top-starts,CHIP=demod_chip_2l \
 	top-starts-short,CHIP=demod_chip_2l unit-phase-sweep unit-unstable-point edge-starts,CHIP=demod_chip_2l \
 	phase-starts,CHIP=demod_chip_2l readback-starts,CHIP=demod_chip_2l readback-starts-short,CHIP=demod_chip_2l \
-	nearby-starts,CHIP=demod_chip_2l nearby-starts-short,CHIP=demod_chip_2l \
+	nearby-starts,CHIP=demod_chip_2l nearby-starts-short,CHIP=demod_chip_2l bringup-cases,CHIP=demod_chip_2l \
 	unit-false-sync unit-false-sync-unconfirmed unit-tcm-code unit-tcm-code-altered \
 	check-cases check-cases-altered check-cases-altered-rev-b wide-spacing-altered
 .PHONY: ci
@@ -585,6 +597,7 @@ help:
 	@echo "make kept-starts top-starts             starts from kept taps, and blind at the top of the range, on CHIP"
 	@echo "make edge-starts phase-starts readback-starts nearby-starts"
 	@echo "                                        starts by the hundred, blind and from read-back taps, on CHIP"
+	@echo "make bringup-cases bringup-starts        bring-ups from read-back taps with the host's wait: the six cases, and 1,000 on CHIP"
 	@echo "make unit-phase-sweep                   timing lock from 40 start phases at both edges and rates"
 	@echo "make unit-unstable-point                timing lock from 20 start phases at a quarter of the loop gain"
 	@echo "make unit-tcm-code unit-tcm-code-altered  the decoder gives back the words of the J.83 Annex B encoder, and its bad input"

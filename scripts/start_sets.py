@@ -18,6 +18,16 @@
   start_sets.py nearby FOLDER     the same bring-up at 5.45 Msym/s, each
                                   channel's rate offset within 50 ppm and
                                   its carrier offset within 3 kHz
+  start_sets.py bringups FOLDER   1,000 bring-ups from read-back taps, each
+                                  channel drawn on its own: a third as the
+                                  readback set's first half, a third as
+                                  nearby, and a third at a symbol rate
+                                  anywhere in 5.00 to 5.60 Msym/s with up to
+                                  200 ppm and 10 kHz of offset; the host
+                                  waits 30,000 cycles after both locks
+                                  before it freezes the channels
+  start_sets.py cases FOLDER      six bring-ups from read-back taps, each on
+                                  its own chip, with the same wait
 
 Each start draws its rate offsets, carrier offsets, carrier phases and
 symbol timing from its own seed. The cases do not depend on the chip, so one
@@ -26,7 +36,9 @@ case serves both benches. An edges run must raise timing lock within 0.5 ms
 50,000 cycles and send no wrong word. A readback or nearby run must keep
 both locks from their rise through its 55,000 cycles after FREEZE is
 cleared, decode at the symbol rate and send no wrong word with lock high
-from the enable on. The check passes when every run passes. With
+from the enable on. In the bringups and cases sets both locks must also
+hold from the blind lock through the tap reads. The check passes when every
+run passes. With
 --samples the cases are cut short, and a cut of 20,000 ADC samples must fail
 the check.
 """
@@ -47,11 +59,28 @@ import decoder_check  # noqa: E402
 import gen_cases  # noqa: E402
 
 CHIPS = {"demod_chip": 1, "demod_chip_2l": 2}
-STARTS = 120
-FIRST_SEED = {"edges": 1000, "phases": 3000, "readback": 2000, "nearby": 4000}
-SAMPLES = {"edges": 200000, "phases": 200000, "readback": 260000, "nearby": 260000}
+STARTS = {"bringups": 1000, "cases": 6, "phases": 100}
+FIRST_SEED = {"edges": 1000, "phases": 3000, "readback": 2000, "nearby": 4000, "bringups": 10000, "cases": 9000}
+SAMPLES = {"edges": 200000, "phases": 200000, "readback": 260000, "nearby": 260000, "bringups": 400000,
+           "cases": 400000}
 # the bench's run of each set, which reads the case of the same name
-TESTS = {"edges": "blind", "phases": "blind", "readback": "readback", "nearby": "readback"}
+TESTS = {"edges": "blind", "phases": "blind", "readback": "readback", "nearby": "readback", "bringups": "readback",
+         "cases": "readback"}
+
+# Bring-ups from read-back taps reported to fail with the timing loop's
+# hand-over: chip, symbol rate, and each channel's rate offset (ppm) and
+# carrier offset (Hz). Cases a to c sent wrong words with lock high right at
+# the lock, d and e left a channel in DD without carrier lock, and in f
+# channel A lost its lock while frozen for the tap reads. The reports give
+# no carrier phase or symbol timing, so these come from the seed.
+CASES = [
+    ("demod_chip_2l", 5.45e6, ((-38, -2074), (3, -834))),
+    ("demod_chip_2l", 5.45e6, ((-23, -688), (-48, -563))),
+    ("demod_chip_2l", 5.360537e6, ((150, 826), (-150, -1590))),
+    ("demod_chip", 5.360537e6, ((-192, 2628), (192, -2414))),
+    ("demod_chip_2l", 5.360537e6, ((-199, 2737), (199, 741))),
+    ("demod_chip_2l", 5.45e6, ((18, -1482), (21, 2901))),
+]
 
 # the host's settings for every start (integration notes)
 BENCH = {
@@ -61,6 +90,8 @@ BENCH = {
                "poll_cycles": 200, "timing_lock_cycles": 68500, "quick_blind": 1},
     "readback": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000},
     "nearby": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 300000},
+    "bringups": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 400000, "settle_cycles": 30000},
+    "cases": {"lock_window": 6, "timeout_blind": "0x0400", "blind_cycles": 400000, "settle_cycles": 30000},
 }
 
 
@@ -69,7 +100,24 @@ def draw(kind, seed):
     in Hz, intermediate frequency, carrier phase, symbol timing) of one start."""
     rng = np.random.default_rng(seed)
     index = seed - FIRST_SEED[kind]
-    if kind == "nearby":
+    span = 3000
+    if kind == "cases":
+        rate, offsets = CASES[index][1:]
+        frequencies, orders = (16e6, 15.6e6), (256, 256)
+        ppms = tuple(ppm for ppm, _ in offsets)
+    elif kind == "bringups":
+        frequencies, orders = (16e6, 15.6e6), (256, 256)
+        if index % 3 == 0:
+            rate = 5.360537e6
+            ppms = tuple(round(rng.choice((-1, 1)) * rng.uniform(150, 200)) for _ in range(2))
+        elif index % 3 == 1:
+            rate = 5.45e6
+            ppms = tuple(round(rng.uniform(-50, 50)) for _ in range(2))
+        else:
+            rate = round(rng.uniform(5.00e6, 5.60e6), -2)
+            ppms = tuple(round(rng.uniform(-200, 200)) for _ in range(2))
+            span = 10000
+    elif kind == "nearby":
         rate, frequencies, orders = 5.45e6, (16e6, 15.6e6), (256, 256)
         ppms = tuple(round(rng.uniform(-50, 50)) for _ in range(2))
     elif kind != "readback":
@@ -86,7 +134,9 @@ def draw(kind, seed):
         else:
             rate = 5.45e6
             ppms = tuple(round(rng.uniform(-50, 50)) for _ in range(2))
-    carriers = tuple(round(rng.uniform(-3000, 3000)) for _ in range(2))
+    carriers = tuple(round(rng.uniform(-span, span)) for _ in range(2))
+    if kind == "cases":
+        carriers = tuple(carrier for _, carrier in CASES[index][2])
     phases = tuple(round(rng.uniform(0, 2 * np.pi), 3) for _ in range(2))
     timings = tuple(round(rng.uniform(0, 1), 3) for _ in range(2))
     if kind == "phases":
@@ -143,7 +193,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--chips", default=",".join(CHIPS))
-    parser.add_argument("--starts", type=int, help=f"starts of the set (default {STARTS}, 100 for phases)")
+    parser.add_argument("--starts", type=int, help="starts of the set (default 120, 100 for phases, 1,000 for bringups)")
     parser.add_argument("--seeds", help="comma-separated seeds to run instead")
     parser.add_argument("--samples", type=int, help="cut every case to so many ADC samples")
     args = parser.parse_args()
@@ -155,7 +205,7 @@ def main():
     samples = args.samples or SAMPLES[args.kind]
     seeds = ([int(seed) for seed in args.seeds.split(",")] if args.seeds
              else list(range(FIRST_SEED[args.kind],
-                             FIRST_SEED[args.kind] + (args.starts or (100 if args.kind == "phases" else STARTS)))))
+                             FIRST_SEED[args.kind] + (args.starts or STARTS.get(args.kind, 120)))))
     binaries = {}
     for chip in chips:
         os.makedirs(os.path.join(folder, chip), exist_ok=True)
@@ -163,7 +213,8 @@ def main():
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
         list(pool.map(write_case, [folder] * len(seeds), [args.kind] * len(seeds), seeds,
                       [samples] * len(seeds)))
-    jobs = [(chip, seed) for seed in seeds for chip in chips]
+    jobs = [(chip, seed) for seed in seeds for chip in chips
+            if args.kind != "cases" or CASES[seed - FIRST_SEED["cases"]][0] == chip]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: run(folder, args.kind, job[0], binaries[job[0]], job[1], samples),
                                 jobs))

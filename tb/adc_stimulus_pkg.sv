@@ -7,7 +7,7 @@ package adc_stimulus_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int unsigned DEPTH = 1 << 18;
+  localparam int unsigned DEPTH = 1 << 19;
 
   // offset-binary codes, one pair per ADC clock
   logic [9:0] codes_a [DEPTH];

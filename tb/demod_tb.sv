@@ -1221,7 +1221,8 @@ module demod_tb;
   endtask
 
   // Bring-up from taps that the chip itself converged: both channels blind to
-  // LOCKED, frozen, every tap read back; then rst_n, the settings again, the
+  // LOCKED, the case's settle_cycles more, frozen, every tap read back; then
+  // rst_n, the settings again, the
   // taps written back while the channels wait in TIMING, FREEZE cleared, 5,000
   // cycles, both locks, and the 50,000-cycle workload. Every word with lock
   // high from the enable on must be a sent one, no lock may fall once risen,
@@ -1233,8 +1234,11 @@ module demod_tb;
     real rate;
     bit [1:0] locked;
     int state;
+    bit reading;
+    int settle;
     load_case("readback", 0);
-    watchdog_ns = (param_or("blind_cycles", 300000) + 200000) * period_ns;
+    settle = param_or("settle_cycles", 0);
+    watchdog_ns = (param_or("blind_cycles", 300000) + settle + 400000) * period_ns;
     power_on();
     write_settings();
     for (int channel = 0; channel < 2; channel++)
@@ -1253,12 +1257,38 @@ module demod_tb;
         end
     end
     check(locked == 2'b11, $sformatf("blind acquisition: channels locked %b within the case", locked));
+    // With the host's wait (settle_cycles), both locks must also hold from
+    // here through the tap reads, frozen on a steady signal, since a lost
+    // lock restarts the channel and its taps would be read back from INIT's
+    // values. Without it the taps are read at once, as the host of the
+    // readback and nearby sets does.
+    if (settle > 0) begin
+      lock_seen = '{1, 1};
+      watch_locks(settle);
+    end
     for (int channel = 0; channel < 2; channel++)
       write_reg(channel_reg(channel, CH_CTRL), channel_mode(channel, CH_FREEZE));
+    reading = 1;
+    if (settle > 0)
+      fork
+        while (reading)
+          watch_locks(50);
+      join_none
     for (int channel = 0; channel < 2; channel++)
       for (int lane = 0; lane < LANES; lane++)
         read_lane(channel, lane, kept[channel][lane]);
+    reading = 0;
     $display("taps read back at %0.0f ns", $realtime);
+    if (settle > 0) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        channel_state(channel, state);
+        check(lock_falls[channel] == 0 && state == STATE_LOCKED,
+              $sformatf("channel %s: lock fell %0d times between the blind lock and the end of the tap reads, state %0d",
+                        (channel != 0) ? "b" : "a", lock_falls[channel], state));
+      end
+      lock_seen = '{0, 0};
+      lock_falls = '{0, 0};
+    end
 
     pulse_rst_n(20);
     after_release();
