@@ -464,7 +464,7 @@ edge-starts-short phase-starts-short readback-starts-short nearby-starts-short: 
 # Bring-ups from read-back taps with the host's wait of 30,000 cycles between
 # the blind locks and the tap reads (scripts/start_sets.py): those of the six
 # reported cases that belong to the chip CHIP, and 1,000 random bring-ups (not
-# a CI step: about an hour a chip on eight cores, with its cases). Both locks
+# a CI step: about half an hour a chip on eight cores, with its cases). Both locks
 # must hold through the tap reads, and every word with lock high must be a
 # sent one.
 .PHONY: bringup-cases bringup-starts

@@ -874,8 +874,9 @@ sampling phase after the channel has locked.
 
 The timing loop therefore loads its integrator with the mean of its
 correction over four lock windows, from the third window under timing lock
-on, and the sequencer leaves TIMING two windows after that load, when the
-loop also halves its proportional gain and its integrator starts to run. This is the same for every start on
+on, or over eight for a channel started from kept taps, and the sequencer
+leaves TIMING two windows after that load, when the loop also halves its
+proportional gain and its integrator starts to run. This is the same for every start on
 both chips (:doc:`frontend`, Timing loop). An integrator that waits for
 carrier lock leaves the rate offset to the proportional path with a phase
 offset: a channel started from kept taps 150 ppm or more off then stays in
@@ -907,6 +908,16 @@ blind run with channel B 256-QAM at 5.360537 Msym/s, 126 ppm slow, carrier
 134 Hz high, IF 15 MHz. The ``-short`` variants cut the cases to 20,000 ADC
 samples, shorter than the locks need, and must fail. Run record
 ``revision-c-5`` gives the results.
+
+The read-back sets read the taps as soon as both channels lock. Two more
+targets follow the host steps of a hand-off with a wait of 30,000 cycles
+between the blind locks and the tap reads, and ask that both locks hold
+from the blind lock through the last tap read as well. ``make
+bringup-cases`` runs six reported bring-ups, each on its own chip, and
+``make bringup-starts`` 1,000 bring-ups a chip: a third at 5.360537 Msym/s
+with 150 to 200 ppm either way, a third at 5.45 Msym/s within 50 ppm, and a
+third at any rate of the range with up to 200 ppm and a carrier offset up to
+10 kHz. Run record ``revision-c-9`` gives the results.
 
 Size
 ----

@@ -658,8 +658,9 @@ order. The table gives channel A's addresses.
      - RW
      - ``DD_START``: after timing lock go straight to decision-directed
        mode, skipping blind acquisition, to run from taps that the host
-       loaded. In the two-lane derivative the timing integrator then also
-       waits for carrier lock (front-end chapter, Timing loop)
+       loaded. The channel leaves TIMING for DD once its timing loop has
+       handed the rate offset to its integrator, as a blind one leaves it for
+       BLIND (front-end chapter, Timing loop)
    * -
      -
      - 2

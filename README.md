@@ -42,9 +42,23 @@ interface, unit and ADC chapters, the timing constraints
 interface timing tables (`doc/interface_timing.rst`). The tools behind each
 step and their versions are in `tools/README.rst`. The run records and the
 runs table are in `runs/`; revision C's runs are `runs/revision-c-1.rst`
-to `runs/revision-c-8.rst`.
+to `runs/revision-c-9.rst`.
 
-**Status: not signed off by the project's rule.** Revision C's eighth run
+**Status: not signed off by the project's rule, and bring-ups from
+read-back taps are open.** Revision C's ninth run (`runs/revision-c-9.rst`)
+adds two sets of bring-ups from read-back taps with the host's wait of
+30,000 cycles before the tap reads, both locks held through the reads
+(`make bringup-cases bringup-starts`, added at `4e2afac`). On the RTL of
+`84e1239`, 980 of 1,000 such bring-ups pass on the one-lane chip and 966
+on the derivative, most of the misses a lock lost before the last tap
+read; the six reported cases pass as the bench draws them. The run tried
+twelve changes of the timing loop, and none passed both of the
+derivative's read-back sets and the bench's own records, so none was kept. The RTL and the layouts are still
+those of the eighth run: `6378635` holds the last finished layouts, every
+figure below but the ninth run's rows comes from them, and no new layout
+was started.
+
+Revision C's eighth run
 (`runs/revision-c-8.rst`) laid both chips out again at `6378635`, whose
 core ring keeps 5 um between its lines for the kit's rule TM2.bR, on the
 RTL of `84e1239`. `make signoff THREADS=8 CPUS=0-7 SIGNOFF_ARGS="--release
@@ -72,7 +86,8 @@ release, 1.2, is `7c947b6`.
 
 ## Targets and results: demod_chip
 
-Every figure below comes from revision C's eighth run on the layouts of
+Every figure below but the row that names the ninth run comes from
+revision C's eighth run on the layouts of
 `6378635` (`runs/revision-c-8.rst`): sign-off at the release bar in `make
 signoff` from a clean clone, the project's own checks with
 `CHIP=demod_chip` in a second clean clone whose layouts are the same files,
@@ -109,13 +124,15 @@ uncertainty (0.22 ns setup, 50 ps hold) on parasitics that sign-off extracts.
 | Blind starts at both ends of the range and both edges of the pull-in range, and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts` and their `-short` variants |
 | Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on, the symbol rate | missed: 119 of 120 pass; in seed 4028 channel B sends 12 wrong words with lock high (`signoff/pending`); cut short, none passes | `make nearby-starts` |
 | Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | 120 of 120 pass; cut short, none passes | `make readback-starts` |
+| Bring-ups from read-back taps with the host's wait of 30,000 cycles: the reported case on this chip, and 1,000 over the range, up to 200 ppm and 10 kHz | both locks held through the tap reads, every word with lock high right | missed in the ninth run (RTL of `84e1239`, tree of `4e2afac`): the case passes; 980 of 1,000 pass (15 locks lost before the last tap read, 2 late locks and 1 channel without lock from the read-back taps, 1 with wrong words under lock, 1 without blind lock; `signoff/pending`) | `make bringup-cases bringup-starts` |
 | Hand-off timing model | within 50 ps of the chip | 84 arcs within tolerance at slow and fast | `make check-handoff` |
 | Power | | 119.9 mW on the bench's workload, typical corner, the lane's 15.54 mW included | sign-off power |
 | Cells | about 32,000 (estimate) | 50,385 at synthesis at the top, 6,078 in the lane | sign-off size |
 
 ## Targets and results: demod_chip_2l
 
-The figures below come from the eighth run on the derivative's layout of
+The figures below, but the row that names the ninth run, come from the
+eighth run on the derivative's layout of
 `6378635` (`runs/revision-c-8.rst`), as for the one-lane chip, the interface
 timing from `make interface-timing CHIP=demod_chip_2l` on the same layout. Its locked limits
 are the one-lane chip's with its own outline goal.
@@ -142,6 +159,7 @@ are the one-lane chip's with its own outline goal.
 | Blind starts at the edges and over every start phase | timing lock within 0.5 ms, lock kept, every word right | 120 of 120 and 100 of 100 pass; cut short, none passes | `make edge-starts phase-starts CHIP=demod_chip_2l` and their `-short` variants |
 | Bring-ups from read-back taps at 5.45 Msym/s within 50 ppm and 3 kHz | lock kept, every word with lock high right from the enable on | 120 of 120 pass; cut short, none passes | `make nearby-starts CHIP=demod_chip_2l` |
 | Bring-ups from read-back taps, 150 to 200 ppm at 5.36 Msym/s or within 50 ppm at 5.45 Msym/s | the same | 120 of 120 pass; cut short, none passes | `make readback-starts CHIP=demod_chip_2l` |
+| Bring-ups from read-back taps with the host's wait of 30,000 cycles: the five reported cases on this chip, and 1,000 over the range, up to 200 ppm and 10 kHz | both locks held through the tap reads, every word with lock high right | missed in the ninth run (RTL of `84e1239`, tree of `4e2afac`): the five cases pass; 966 of 1,000 pass (31 locks lost before the last tap read, 2 late locks from the read-back taps, 1 without blind lock; `signoff/pending`) | `make bringup-cases bringup-starts CHIP=demod_chip_2l` |
 | Static IR drop per core rail | 3% (2% top, 1% each lane) | 0.77% (9.22 mV) | sign-off ir |
 | DRC, density included, and LVS | clean | clean; LVS 28 of 28 items | sign-off drc, lvs |
 | TopMetal2 space beside lines wider than 5 um, two wide lines included (the kit's TM2.bR) | 5 um over runs of more than 50 um | 0 markers among 207 wide lines | `make wide-spacing CHIP=demod_chip_2l` |
@@ -304,6 +322,21 @@ not need, stay in `eco/revision-c-4/` and run at `c58e73b`.
   of about 45 ppm within 25 windows after ready, the Gardner detector's
   self-noise at a roll-off of 0.12; the sixth run's loop passed this seed
   but missed three read-back bring-ups (`runs/revision-c-7.rst`).
+- Bring-ups from read-back taps with the host's wait of 30,000 cycles, the
+  requirements' hand-off workload, fail in 20 of 1,000 on the one-lane chip
+  and 34 of 1,000 on the derivative (`make bringup-starts`,
+  `signoff/pending`): most lose a lock between the blind lock and the last
+  tap read, a few lock late, never lock or send wrong words from the
+  read-back taps. Held through the tap reads, the readback and nearby sets
+  also fail on the derivative (119 and 117 of 120). Traces show a
+  first-order load off by up to about 60 ppm and a first-order loop that
+  still settles ten windows after timing lock. Of twelve changes of the
+  timing loop tried, only loading the integrator from sixteen lock windows
+  passed both of the derivative's read-back sets, and it needs channels to
+  stay in TIMING about 0.56 ms longer, for which eight of the bench's twelve
+  records are too short (`runs/revision-c-9.rst`). The six reported cases
+  pass as the bench draws them (their carrier phases and symbol timing come
+  from the seed), so they do not show the failure.
 - `make unit-phase-sweep` passes with 0.2 dB to spare: channel A's smallest
   MER over its 160 cases is 26.2 dB against the floor of 26 dB, at the edge
   of the pull-in range, where the loaded mean leaves up to half the offset
@@ -381,6 +414,7 @@ command, which is the project's sign-off.
     make unit-top-range unit-top-range-above unit-rate-sweep   # timing lock at the top of the range, above it, and across rates
     make kept-starts top-starts CHIP=demod_chip_2l   # starts from kept taps, and blind at the top of the range
     make edge-starts phase-starts readback-starts nearby-starts CHIP=demod_chip   # starts by the hundred, blind and from read-back taps
+    make bringup-cases bringup-starts CHIP=demod_chip   # bring-ups from read-back taps with the host's wait (1,000: outside CI)
     make unit-phase-sweep unit-unstable-point   # timing lock from every start phase
     make check-cases                 # the model writes every committed case again
     make handoff                     # the hand-off views of both chips and the lane, with a manifest
